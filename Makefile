@@ -20,11 +20,11 @@ SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 OPENROAD := openroad -no_init -no_splash -exit -threads $(NUM_CORES)
 
-.PHONY: all synth synth-units floorplan pdn scan global_place place ir check-floorplan check-constraints ci-flow early \
-  picture bench ci-signoff ci clean
+.PHONY: all synth synth-units floorplan pdn scan global_place place stitch cts shift_hold groute droute eco final gds ir \
+  check-floorplan check-constraints ci-flow early picture bench ci-signoff ci clean scan-shift reset-xcheck
 .DELETE_ON_ERROR:
 
-all: place
+all: gds
 
 synth: $(BUILD_DIR)/synth/$(DESIGN).odb
 floorplan: $(BUILD_DIR)/floorplan/$(DESIGN).odb
@@ -32,6 +32,14 @@ pdn: $(BUILD_DIR)/pdn/$(DESIGN).odb
 scan: $(BUILD_DIR)/scan/$(DESIGN).odb
 global_place: $(BUILD_DIR)/global_place/$(DESIGN).odb
 place: $(BUILD_DIR)/place/$(DESIGN).odb
+stitch: $(BUILD_DIR)/stitch/$(DESIGN).odb
+cts: $(BUILD_DIR)/cts/$(DESIGN).odb
+shift_hold: $(BUILD_DIR)/shift_hold/$(DESIGN).odb
+groute: $(BUILD_DIR)/groute/$(DESIGN).odb
+droute: $(BUILD_DIR)/droute/$(DESIGN).odb
+eco: $(BUILD_DIR)/eco/$(DESIGN).odb
+final: $(BUILD_DIR)/final/$(DESIGN).odb
+gds: $(BUILD_DIR)/final/$(DESIGN).gds
 
 # Content stamps
 # A stamp is rewritten only when the hash of its inputs and settings changes, so a stage is redone on a
@@ -73,9 +81,10 @@ $(BUILD_DIR)/synth/synth_units.txt: $(STAMPS)/synth.sha
 	cp $(ORFS_WORK)/reports/asap7/$(DESIGN)/units/synth_stat.txt $@
 
 # own stages in OpenROAD, one database each
+SDC_FILES := constraints/func.sdc constraints/shift.sdc
 STAGE_SETTINGS := $(CORE_UTILIZATION) $(CORE_ASPECT) $(MACRO_HALO) $(PLACE_DENSITY) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER)
 define stage
-$(eval $(call stamp,$(1),$(BUILD_DIR)/$(2)/$(DESIGN).odb flow/$(1).tcl flow/setup.tcl $(SDC_FILE),$(STAGE_SETTINGS)))
+$(eval $(call stamp,$(1),$(BUILD_DIR)/$(2)/$(DESIGN).odb flow/$(1).tcl flow/setup.tcl $(SDC_FILES),$(STAGE_SETTINGS)))
 $(BUILD_DIR)/$(1)/$(DESIGN).odb: $(STAMPS)/$(1).sha
 	@mkdir -p $$(@D)
 	$(OPENROAD) flow/$(1).tcl 2>&1 | tee $$(@D)/$(1).log
@@ -86,6 +95,27 @@ $(eval $(call stage,pdn,floorplan))
 $(eval $(call stage,scan,pdn))
 $(eval $(call stage,global_place,scan))
 $(eval $(call stage,place,global_place))
+$(eval $(call stage,stitch,place))
+$(eval $(call stage,cts,stitch))
+$(eval $(call stage,shift_hold,cts))
+$(eval $(call stage,groute,shift_hold))
+$(eval $(call stage,droute,groute))
+$(eval $(call stage,eco,droute))
+$(eval $(call stage,final,eco))
+
+# GDS from the final DEF, with the kit's cell layouts and its layer map. The SRAM model has no layout,
+# so its cells stay empty.
+PYTHON_EXE ?= python3
+KIT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+KIT_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+$(eval $(call stamp,gds,$(BUILD_DIR)/final/$(DESIGN).def))
+$(BUILD_DIR)/final/$(DESIGN).gds: $(STAMPS)/gds.sha
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --output $(@D)/klayout.lyt --lef-files $(KIT_LEFS) --reference-dir $(@D)
+	GDS_ALLOW_EMPTY=fakeram_256x64 klayout -zz -rd design_name=$(DESIGN) -rd in_def=$(@D)/$(DESIGN).def \
+	  -rd in_files="$(KIT_GDS)" -rd seal_file="" -rd layer_map="" -rd out_file=$@ -rd tech_file=$(@D)/klayout.lyt \
+	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(@D)/gds.log
 
 ir: $(BUILD_DIR)/place/$(DESIGN).odb
 	$(OPENROAD) flow/ir_estimate.tcl 2>&1 | tee $(BUILD_DIR)/place/ir_estimate.log
@@ -107,6 +137,20 @@ ci-flow: check-floorplan check-constraints
 early: $(CHECK_DB)
 	signoff run signoff/$(DESIGN).toml -j $(NUM_CORES) --out $(BUILD_DIR)/signoff/early --early $(CHECK_DB)
 
+# own checks in simulation
+# FAULT plants a fault in the check's own copy to show that it fails: break or reorder for scan-shift,
+# sync_x or short_reset for reset-xcheck.
+SCAN_NETLIST ?= $(BUILD_DIR)/final/$(DESIGN).v
+SCAN_CHAINS ?= $(BUILD_DIR)/stitch/scan_chains.tsv
+scan-shift: $(SCAN_NETLIST) $(SCAN_CHAINS)
+	NETLIST=$(SCAN_NETLIST) CHAINS=$(SCAN_CHAINS) FAULT=$(FAULT) WORK_DIR=$(BUILD_DIR)/checks/scan_shift \
+	  tclsh scripts/scan_shift_sim.tcl
+
+XCHECK_NETLIST ?= $(BUILD_DIR)/final/$(DESIGN).v
+reset-xcheck: $(XCHECK_NETLIST)
+	FAULT=$(FAULT) WORK_DIR=$(BUILD_DIR)/checks/reset_xcheck_rtl tclsh scripts/reset_xcheck.tcl
+	NETLIST=$(XCHECK_NETLIST) FAULT=$(FAULT) WORK_DIR=$(BUILD_DIR)/checks/reset_xcheck tclsh scripts/reset_xcheck.tcl
+
 # layout picture of the placed design, committed as runs/place.png
 picture: $(BUILD_DIR)/place/$(DESIGN).odb
 	PICTURE_DB=$< PICTURE_CSV=$(BUILD_DIR)/place/picture.csv $(OPENROAD) scripts/layout_dump.tcl
@@ -124,4 +168,5 @@ ci-signoff:
 ci: ci-signoff ci-flow early
 
 clean:
-	rm -rf $(STAMPS) $(ORFS_WORK) $(foreach stage,synth floorplan pdn scan global_place place,$(BUILD_DIR)/$(stage))
+	rm -rf $(STAMPS) $(ORFS_WORK) $(foreach stage,synth floorplan pdn scan global_place place stitch cts shift_hold groute \
+	  droute eco final,$(BUILD_DIR)/$(stage))

@@ -237,8 +237,10 @@ At 6 lanes and range 2, a search takes five passes, so a tile takes 20 cycles of
 2 x 40 of level 1 and 2 x 80 of level 0, 260 cycles in all. Because the fill latency is fixed and fills have
 the highest priority, the first pass of a search starts while its window is still being filled, as soon
 as the rows it reads are in place, and the tile load of the next level overlaps the drain of the last pass.
-The sustained workload measures 275 cycles a tile at 6 lanes (231 at 8), against the 384 that the target
-requires (0.71 Gpx/s) and the 544 the product needs (0.5 Gpx/s).
+The sustained workload takes 275 cycles a tile at 6 lanes (231 at 8), against the 384 that the target
+requires (0.71 Gpx/s) and the 544 the product needs (0.5 Gpx/s). These figures are the design's own
+limits: a fault that only slows the schedule still gives the right vectors, so the testbench fails its
+workload run above them.
 
 The bank load per tile is about 84 writes, 80 readbacks, 72 window rows and 28 tile rows. The builder needs
 about 1,450 cycles for a group of 32 rows while fills take a quarter of the bank cycles, against 8 x 275
@@ -311,6 +313,14 @@ one tester clock, timed as synchronous. Every clock gate takes ``scan_en`` on it
 not in the chains. Scan ports stand in the RTL with the outputs tied low, and the chains are stitched after
 placement.
 
+The stitching stage orders the ``clk`` flops along a serpentine of 32 horizontal bands, south to north, and
+cuts the order into runs, so that each chain stays within a band or two. With 12,832 scan flops every chain
+holds 802 flops. Chain 15 starts with the 65 ``cfg_clk`` flops, then a ``DLLx1`` lockup latch clocked by
+``cfg_clk`` and transparent while it is low, then 737 ``clk`` flops. A synchronizer's first stage is always
+placed directly ahead of its second stage, so its output feeds that flop alone and no chain ends on it.
+``SDFH`` flops have only an inverted output, so every stage inverts the shifted bit. Each scan port has its
+own buffer beside its pin.
+
 Timing
 ------
 
@@ -362,3 +372,10 @@ pins. Signals route on M1 to M7. A macro grid of M5 straps reaches each SRAM's M
 drop is at most 2% per rail with 3 mW per SRAM. The ``clk`` tree enters at the north centre, is estimated
 with the wire resistance of M5, and takes the SRAM clock pins on the register tree. Clock gates sit beside
 the rows and lanes they drive.
+
+The tree is built of LVT ``BUFx12`` buffers with level balancing. The SRAM clock pins are taken off the
+clock net before the tree is built, because the tree builder would otherwise give them a macro tree of
+their own, clocked apart from the bank registers. Each is then joined to the leaf net of the nearest
+register that is clocked through buffers alone, never through a clock gate. The constraints are read again
+once the tree is built, so that the port budgets count from the mean clock arrival at the registers, and
+timing is then repaired at the slow and the fast corner.

@@ -21,17 +21,28 @@ proc mended_liberty {path} {
   return $copy
 }
 
-# The slow corner's views, standard cells first so that the session works in ps and fF.
-proc read_design {odb} {
-  global platform
+# Liberty by corner, standard cells first so that the session works in ps and fF. The SRAM has one
+# view, read at both corners. Where the kit has two releases of a view (SIMPLE RVT at FF), the
+# first is read, as in synthesis.
+set corner_libraries {slow SS fast FF}
+proc read_design {odb {corners slow}} {
+  global platform corner_libraries
   source $platform/liberty_suppressions.tcl
-  foreach vt {LVT RVT SLVT} {
-    foreach group {AO INVBUF OA SIMPLE} {
-      read_liberty [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib.gz]
-    }
-    read_liberty [mended_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib]
+  if {[llength $corners] > 1} {
+    define_corners {*}$corners
   }
-  read_liberty $platform/lib/NLDM/fakeram_256x64.lib
+  foreach corner $corners {
+    set process [dict get $corner_libraries $corner]
+    set scope [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
+    foreach vt {LVT RVT SLVT} {
+      foreach group {AO INVBUF OA SIMPLE} {
+        set views [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${process}_nldm_*.lib.gz]]
+        read_liberty {*}$scope [lindex $views 0]
+      }
+      read_liberty {*}$scope [mended_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${process}_nldm_220123.lib]
+    }
+    read_liberty {*}$scope $platform/lib/NLDM/fakeram_256x64.lib
+  }
   read_db $odb
   read_sdc $::env(SDC_FILE)
   source $platform/setRC.tcl

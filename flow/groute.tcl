@@ -1,0 +1,48 @@
+source [file dirname [info script]]/setup.tcl
+set ::clock_tree_built 1
+read_design [stage_db shift_hold] {slow fast}
+unset_case_analysis [get_ports scan_en]
+
+# Signals and clocks route on M2 to M7, with M1 left to pin access and M8 and M9 to the supply mesh.
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_routing_layers -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.25
+
+set reports $::env(BUILD_DIR)/groute
+pin_access
+global_route -congestion_iterations 30 -congestion_report_file $reports/congestion.rpt -verbose
+
+# repair at both corners on global-route parasitics
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/congestion_repair_design.rpt
+
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 5 -repair_tns 100
+repair_timing -hold -hold_margin 5
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/congestion_repair_timing.rpt
+
+repair_antennas -iterations 5 -ratio_margin 30
+check_placement -verbose
+check_antennas -report_file $reports/antennas.rpt
+
+estimate_parasitics -global_routing
+report_design_area
+report_wns
+report_tns
+report_worst_slack -min
+report_clock_skew
+set report $reports/timing.rpt
+report_checks -path_delay max -group_path_count 1 -format full_clock_expanded > $report
+report_checks -path_delay max -path_group window_read -format full_clock_expanded >> $report
+report_checks -path_delay min -group_path_count 1 -format full_clock_expanded >> $report
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+write_guides $reports/route.guide
+global_connect
+write_db [stage_db groute]
