@@ -1,6 +1,7 @@
 DESIGN := dargaville_me
 FLOW_HOME ?= /opt/orfs/flow
-NUM_CORES ?= 4
+# Placement and routing repeat exactly only at one thread count, so every stage runs at eight.
+NUM_CORES ?= 8
 BUILD_DIR := build
 STAMPS := $(BUILD_DIR)/stamps
 
@@ -12,7 +13,7 @@ export SDC_FILE := constraints/func.sdc
 export CORE_UTILIZATION := 0.56
 export CORE_ASPECT := 1.6
 export MACRO_HALO := 2
-export PLACE_DENSITY := 0.68
+export PLACE_DENSITY := 0.60
 export MIN_ROUTING_LAYER := M2
 export MAX_ROUTING_LAYER := M7
 
@@ -21,7 +22,8 @@ SHELL := /bin/bash
 OPENROAD := openroad -no_init -no_splash -exit -threads $(NUM_CORES)
 
 .PHONY: all synth synth-units floorplan pdn scan global_place place stitch cts shift_hold groute droute eco final gds ir \
-  check-floorplan check-constraints ci-flow early picture bench ci-signoff ci clean scan-shift reset-xcheck
+  check-floorplan check-constraints ci-flow early picture bench ci-signoff ci clean scan-shift reset-xcheck \
+  report-targets views signoff
 .DELETE_ON_ERROR:
 
 all: gds
@@ -151,6 +153,36 @@ reset-xcheck: $(XCHECK_NETLIST)
 	FAULT=$(FAULT) WORK_DIR=$(BUILD_DIR)/checks/reset_xcheck_rtl tclsh scripts/reset_xcheck.tcl
 	NETLIST=$(XCHECK_NETLIST) FAULT=$(FAULT) WORK_DIR=$(BUILD_DIR)/checks/reset_xcheck tclsh scripts/reset_xcheck.tcl
 
+# targets that sign-off does not measure
+# FAULT names a fault that report-targets plants in its own session, to show that it fails.
+REPORT_DB ?= $(BUILD_DIR)/final/$(DESIGN).odb
+REPORT_SPEF ?= $(BUILD_DIR)/final/$(DESIGN).spef
+report-targets: $(REPORT_DB)
+	REPORT_DB=$(REPORT_DB) SPEF_FILE=$(REPORT_SPEF) REPORT_FILE=$(BUILD_DIR)/final/targets.rpt FAULT=$(FAULT) \
+	  SDC_FILE=constraints/func.sdc $(OPENROAD) scripts/report_targets.tcl
+
+# hand-off views, one openroad session a corner
+# The slow session extracts the SPEF and writes the views that have no corner. The fast one reads that SPEF.
+VIEWS := $(BUILD_DIR)/views
+CORNER_FREE_VIEWS := $(addprefix $(VIEWS)/$(DESIGN),.spef .sdc .v .lef)
+$(eval $(call stamp,views,$(BUILD_DIR)/final/$(DESIGN).odb flow/views.tcl flow/setup.tcl constraints/func.sdc))
+views: $(CORNER_FREE_VIEWS) $(VIEWS)/$(DESIGN)_SS.lib $(VIEWS)/$(DESIGN)_FF.lib
+$(CORNER_FREE_VIEWS) $(VIEWS)/$(DESIGN)_SS.lib &: $(STAMPS)/views.sha
+	@mkdir -p $(VIEWS)
+	VIEW_CORNER=slow SDC_FILE=constraints/func.sdc $(OPENROAD) flow/views.tcl 2>&1 | tee $(VIEWS)/views_slow.log
+$(VIEWS)/$(DESIGN)_FF.lib: $(VIEWS)/$(DESIGN).spef
+	VIEW_CORNER=fast SDC_FILE=constraints/func.sdc $(OPENROAD) flow/views.tcl 2>&1 | tee $(VIEWS)/views_fast.log
+
+# full sign-off: every stage to the GDS and the views, the command, then the own checks. Every part
+# runs even when an earlier one fails, and the target fails if any did.
+signoff: gds views
+	@status=0; \
+	$(SIGNOFF) -j $(NUM_CORES) --out $(BUILD_DIR)/signoff/full $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory scan-shift || status=1; \
+	$(MAKE) --no-print-directory reset-xcheck || status=1; \
+	$(MAKE) --no-print-directory report-targets || status=1; \
+	exit $$status
+
 # layout picture of the placed design, committed as runs/place.png
 picture: $(BUILD_DIR)/place/$(DESIGN).odb
 	PICTURE_DB=$< PICTURE_CSV=$(BUILD_DIR)/place/picture.csv $(OPENROAD) scripts/layout_dump.tcl
@@ -169,4 +201,4 @@ ci: ci-signoff ci-flow early
 
 clean:
 	rm -rf $(STAMPS) $(ORFS_WORK) $(foreach stage,synth floorplan pdn scan global_place place stitch cts shift_hold groute \
-	  droute eco final,$(BUILD_DIR)/$(stage))
+	  droute eco final views,$(BUILD_DIR)/$(stage))

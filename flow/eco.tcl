@@ -8,11 +8,8 @@ set_routing_layers -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set reports $::env(BUILD_DIR)/eco
 
 # parasitics of the routed wires at both corners
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $reports/routed.spef
-read_spef -corner slow $reports/routed.spef
-read_spef -corner fast $reports/routed.spef
+read_spef -corner slow $::env(BUILD_DIR)/droute/dargaville_me.spef
+read_spef -corner fast $::env(BUILD_DIR)/droute/dargaville_me.spef
 report_worst_slack -max
 report_worst_slack -min
 report_tns
@@ -48,7 +45,6 @@ puts "eco: wires of $touched nets taken up"
 global_route -end_incremental -congestion_report_file $reports/congestion.rpt
 
 detailed_route -output_drc $reports/route_drc.rpt \
-  -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
   -or_seed 1 -droute_end_iter 64 -verbose 1
 check_antennas -report_file $reports/antennas.rpt
 if {![design_is_routed]} {
