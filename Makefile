@@ -183,10 +183,12 @@ signoff: gds views
 	$(MAKE) --no-print-directory report-targets || status=1; \
 	exit $$status
 
-# layout picture of the placed design, committed as runs/place.png
-picture: $(BUILD_DIR)/place/$(DESIGN).odb
-	PICTURE_DB=$< PICTURE_CSV=$(BUILD_DIR)/place/picture.csv $(OPENROAD) scripts/layout_dump.tcl
-	$${PYTHON_EXE:-python3} scripts/layout_picture.py $(BUILD_DIR)/place/picture.csv $(BUILD_DIR)/place/picture.png
+# layout picture of a stage, the final one unless PICTURE_STAGE names another
+PICTURE_STAGE ?= final
+picture: $(BUILD_DIR)/$(PICTURE_STAGE)/$(DESIGN).odb
+	PICTURE_DB=$< PICTURE_CSV=$(BUILD_DIR)/$(PICTURE_STAGE)/picture.csv $(OPENROAD) scripts/layout_dump.tcl
+	$${PYTHON_EXE:-python3} scripts/layout_picture.py $(BUILD_DIR)/$(PICTURE_STAGE)/picture.csv \
+	  $(BUILD_DIR)/$(PICTURE_STAGE)/picture.png
 
 # sign-off of the sources: bench, coverage and mutants
 SIGNOFF := signoff run signoff/$(DESIGN).toml

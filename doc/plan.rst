@@ -364,6 +364,22 @@ North     register port, clocks, resets, scan
 South     none
 ========= ===============================
 
+Outline and RTL freeze
+~~~~~~~~~~~~~~~~~~~~~~
+
+The RTL is frozen at commit 510d27b, the last commit that changed ``rtl/``. The outline that 56% starting
+utilization gives for it is fixed with it:
+
+============ ==================== ===========
+Box          Width x height (um)  Area (um2)
+============ ==================== ===========
+Die          211.68 x 133.65      28,291.0
+Core         207.36 x 129.33      26,817.9
+============ ==================== ===========
+
+The core margin is 2.16 um on each side. After the freeze, an RTL change needs a reason from a report, a
+review finding or a failing test, and the outline stays as it is.
+
 Power and clock
 ---------------
 

@@ -5,23 +5,33 @@ Every figure is at SS, 0.63 V, 100 C with 5% derates and 28 ps of setup uncertai
 placement parasitics unless a record says otherwise. Areas are standard cells without taps and macros.
 The SRAM has a typical-only view, so every figure that includes an SRAM path is an estimate.
 
-==== ======================== ========= ====== ========= ======= ======== ===== ============ ===========
-Run  Design                   Stage     WNS    TNS       Hold    Overflow DRC   Cells        Area (um2)
-==== ======================== ========= ====== ========= ======= ======== ===== ============ ===========
-001  8 lanes, f261625         synthesis n/a    n/a       n/a     n/a      n/a   65,279       9,502.8
-001  6 lanes, f261625         synthesis n/a    n/a       n/a     n/a      n/a   56,129       8,249.5
-002  8 lanes, f261625         placement met    0 ps      not run n/a      n/a   63,496       n/a
-003  6 lanes, b2750f3         placement +103.5 0 ps      not run 0.03%    n/a   54,923       9,280.3
-==== ======================== ========= ====== ========= ======= ======== ===== ============ ===========
+=== ===================== =============== ====== ==== ======= ======== ====== ====== ==========
+Run Design                Stage           WNS    TNS  Hold    Overflow DRC    Cells  Area (um2)
+=== ===================== =============== ====== ==== ======= ======== ====== ====== ==========
+001 8 lanes, f261625      synthesis       n/a    n/a  n/a     n/a      n/a    65,279 9,502.8
+001 6 lanes, f261625      synthesis       n/a    n/a  n/a     n/a      n/a    56,129 8,249.5
+002 8 lanes, f261625      placement       met    0 ps not run n/a      n/a    63,496 n/a
+003 6 lanes, b2750f3      placement       +103.5 0 ps not run 0.03%    n/a    54,923 9,280.3
+005 510d27b, flow 42ddabe droute, stopped +5.2   0 ps -4.1    0        57,460 67,621 10,487
+006 510d27b, flow 899d8ee logic checks    n/a    n/a  n/a     n/a      n/a    n/a    n/a
+007 510d27b, flow 899d8ee droute          +5.4   0 ps -13.6   0        47,690 66,072 10,424.4
+=== ===================== =============== ====== ==== ======= ======== ====== ====== ==========
 
-Overflow is the global placer's share of overflowed tiles; no run has reached global routing yet, so no
-routing overflow or DRC count exists. Hold is not judged before the clock tree.
+Up to run 003, overflow is the global placer's share of overflowed tiles; from run 005 on it is the global
+router's, and WNS and hold are on global-route parasitics after repair at both corners. The DRC count of a
+detailed route is the router's violation count after its first iteration. Hold is not judged before the
+clock tree.
 
 Source sign-off
 ---------------
 
 ``signoff run --only lock,design,bench,coverage,mutants`` on commit 510d27b passed every item: twelve
 bench runs, coverage of lines and branches, 30 mutants over all modules and 20 in control logic, with
-seven survivors that the README lists. ``bench_tile_cycles`` is 275. The same run on commit b2750f3 had
+seven survivors at the time. ``bench_tile_cycles`` is 275. The same run on commit b2750f3 had
 passed too, with the fault that 510d27b fixes unseen, because the bench then ran ``ranges`` and
 ``back_to_back`` with seed 1 only.
+
+``signoff run --only lock,design,bench,coverage,mutants`` on the bench of commit ecda4d9 passed every item:
+lines 98.79%, branches 98.67%, 30 of 30 mutants over all modules and 17 of 20 in control logic, with three
+equivalent survivors that the README explains. The workload run now fails above 275 cycles a tile at six
+lanes, which catches three mutants that only slow the schedule.

@@ -6,6 +6,8 @@ set tech [[ord::get_db] getTech]
 # targets of the specification
 set target_utilization 0.56
 set target_aspect 1.6
+# outline frozen with the RTL
+set frozen_die {211.68 133.65}
 set halo 2.0
 set minimum_channel 8.0
 set top_signal_layer M7
@@ -64,6 +66,9 @@ switch -- $::env(FAULT) {
       }
     }
   }
+  outline {
+    $block setDieArea [odb::new_Rect 0 0 212000 133650]
+  }
   signal_wire {
     set wire [odb::dbWire_create [[$block findBTerm s_axis_pix_tvalid] getNet]]
     set encoder [odb::dbWireEncoder]
@@ -87,6 +92,10 @@ set core_height [um [$core dy]]
 set aspect [expr {$core_width / $core_height}]
 result outline [expr {abs($aspect / $target_aspect - 1) < 0.005}] \
   [format "core %.3f x %.3f um, aspect %.4f (target %.1f)" $core_width $core_height $aspect $target_aspect]
+set die_size [list [um [$die dx]] [um [$die dy]]]
+result frozen [expr {abs([lindex $die_size 0] - [lindex $frozen_die 0]) < 0.001
+                     && abs([lindex $die_size 1] - [lindex $frozen_die 1]) < 0.001}] \
+  [format "die %.3f x %.3f um (frozen %.2f x %.2f)" {*}$die_size {*}$frozen_die]
 
 # utilization of the floorplan, with scan flops and before any buffer of the placer
 set floorplan [odb::dbDatabase_create]

@@ -6,7 +6,7 @@ lassign [ord::get_die_area] left bottom right top
 puts $out "die,$left,$bottom,$right,$top"
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master getType] in {CORE_WELLTAP ENDCAP}} {
+  if {[$master getType] in {CORE_WELLTAP ENDCAP CORE_SPACER}} {
     continue
   }
   set unit other

@@ -6,48 +6,69 @@ eight 256x64 SRAM banks, searches each 16x16 tile coarse to fine with six SAD la
 motion vector per tile in quarter pels with its minimum SAD and a confidence. It is one flat block on
 ASAP7 at 1.0625 GHz (941 ps), with a register port on its own 100 MHz clock.
 
-![Placed design: SRAM band in the south, flops coloured by unit](runs/place.png)
+![Globally routed design: SRAM band in the south, cells coloured by unit](runs/groute.png)
 
-The picture is the placed design of run 003 (flops coloured by unit, logic grey, SRAMs dark grey).
+The picture is the globally routed design of run 007 (cells coloured by unit, buffers and other logic
+grey, SRAMs dark grey).
 
 ## Status
 
-The block is **not signed off**. The RTL, the bench and the flow through detailed placement are done;
-the clock tree, scan stitching, routing, GDS and the full `signoff run` are not. The source sign-off
-figures come from commit 510d27b (RTL with the job-start fix), the layout figures from run 003 on the RTL
-of commit b2750f3 with the flow of commit 60a0087.
+The block is **not signed off**. The RTL is frozen at commit 510d27b with its outline (below). The flow
+runs from synthesis through scan stitching, the clock tree, hold repair in both modes, global routing,
+detailed routing, an ECO stage, fill and GDS, and `make signoff` runs the command and the own checks on
+the result. Detailed routing of the full design has not yet finished a run, so no GDS has been signed off
+and the layout, timing and deck checks of the command have not run. The figures come from the flow of
+commit 899d8ee on the RTL of commit 510d27b, in the runs that the last column names.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Bench on the RTL, 12 runs | all pass | all pass | `signoff run --only lock,design,bench,coverage,mutants`, 510d27b |
-| Coverage of lines and branches | 90% | passes | same run |
-| Mutants caught | 26 of 30, 14 of 20 | passes, 7 survivors listed below | same run |
+| Bench on the RTL, 12 runs | all pass | all pass | `signoff run --only lock,design,bench,coverage,mutants` on ecda4d9 |
+| Coverage of lines and branches | 90% | 98.8% lines, 98.7% branches | same run |
+| Mutants caught | 85% of 30, 70% of 20 in control | 30 of 30, 17 of 20 (3 equivalent, below) | same run |
 | Throughput (`bench_tile_cycles`) | 384 cycles a tile | 275 (0.99 Gpx/s) | bench workload run |
-| `clk` setup at SS, placed, ideal clock | 941 ps | +103.5 ps slack | run 003 |
-| `window_read` group, placed | no exception | +247.9 ps slack | run 003 |
-| Placed cells | about 52,000 | 54,923 (before clock tree) | run 003 |
-| Starting utilization, aspect | 56%, 1.6:1 | 56%, core 206.604 x 129.06 um | run 003 |
-| SLVT share | at most 32% of cells | 10.1% | run 003 |
-| Static IR drop, early estimate | 2% per rail | 0.92% VDD, 1.03% VSS | run 003 |
-| `signoff run --early` (constraints, taps) | pass | PARTIAL, every item passes | globally placed database of run 003 |
-| `cfg_clk`, modes `func` and `shift` | timed | constraints written, not yet signed off | |
-| Hold at SS and FF, hold buffers under 8% | met | not run | |
-| Scan in 16 chains | stitched | flops swapped, chains not stitched | |
-| Routing, DRC, LVS, antennas, power, sign-off IR | pass | not run | |
+| Bench on the synthesized and routed netlists | all pass | all pass, 24 of 24 | run 006, globally routed netlist |
+| Netlist equal to the synthesized one | proved | proved | run 006 |
+| Netlist equal to the RTL | proved | fails on register names, see open items | run 006 |
+| Crossings and structure | listed schemes | pass | runs 005 and 006 |
+| `clk` setup at SS, global-route parasitics | 941 ps | met after repair (+5 ps margin) | run 007 |
+| Hold at SS and FF, global-route parasitics | met | -13.6 ps at one scan input | run 007 |
+| Hold buffers | under 8% of cell area | 5.4% (7,740 buffers, 564 um2) | `report-targets` on run 007, global route |
+| SLVT share | at most 32% of cells | 9.6% of 66,072 cells | same report |
+| `window_read` group | own group, no exception | +138.6 ps at SS, 768 endpoints single-cycle | same report |
+| `clk` insertion delay and skew | reported | 285 to 404 ps, skew 119 ps at SS; 163 to 254 ps at FF | same report |
+| Outline | 1.6:1 at 56% | core 207.36 x 129.33 um, 56.0% | floorplan stage |
+| Scan | 16 chains within 2% | 16 x 802 flops, shift simulated | stitching stage, `scan-shift` |
+| Control outputs after reset | never unknown | none unknown (RTL, synthesized and stitched netlists) | `reset-xcheck` |
+| Routing, DRC, LVS, antennas, power, sign-off IR, slack | pass | not run | |
 
-Open items, in the order they will be worked:
+## RTL freeze and outline
 
-- Scan chains, clock tree, routing, fill and GDS, then `make signoff` and the full `signoff run`; every
-  miss will go to `signoff/pending`.
-- The own scripts that the command does not cover: scan shift simulation, a four-state simulation of
-  the control outputs after reset, hold-buffer share, clock skew and insertion delay.
-- Seven mutants survive the bench although the bar passes: the reset values of
-  `search_control.fill_tile_phase`, `column_rotator.valid_q` and a lane's `valid_q`, bit 4 of
-  `search_control.fill_tile_next`, the clear of `search_control.snapshot_tile` held on, the enable of
-  `search_control.predictor_l1b`, and one bit of `pyramid_builder.queue_pad_only_q`. Each still needs a
-  test that catches it, or a reason that no output can show it.
-- The synthesized logic is mostly RVT: the flops and clock buffers are LVT, but synthesis mapped 61% of
-  the cells to RVT, not LVT as the specification plans. Timing is met with it.
+The RTL is frozen at commit 510d27b, and the outline that 56% starting utilization gives for it is fixed
+with it: die 211.68 x 133.65 um (28,291.0 um2), core 207.36 x 129.33 um (26,817.9 um2). The floorplan
+check in CI fails on any other die. After the freeze an RTL change needs a reason from a report, a review
+finding or a failing test.
+
+## Open items
+
+- Detailed routing: the first run stopped at 57,460 violations after its first iteration (run 005),
+  because repair and hold buffers had filled some regions to 94%. At a placement density of 60% the
+  second run (run 007) started at 47,690 and was still converging; the ECO, fill, GDS and the full
+  `signoff run` follow it.
+- `rtl` (the final netlist against the RTL) fails because synthesis flattens unpacked register arrays
+  into words of its own naming, so the check pairs their flops with the wrong RTL elements (run 006).
+  The fix is to split the arrays and keep each flop's RTL name in synthesis. It is listed in
+  `signoff/pending`.
+- One hold miss of 13.6 ps at a scan input after global-route repair (RSZ-0064), for the ECO stage.
+- Three mutants survive and are equivalent: the reset of `column_rotator.valid_q` and of a lane's
+  `valid_q` (both are cleared by their inputs within the minimum reset length, and nothing reads them
+  before the next job rewrites what they enable), and the load enable of `search_control.predictor_l1b`
+  (it is loaded from a register that stays constant until after its only read).
+- The `clk` tree reaches the registers between 285 and 404 ps at SS (placement parasitics), and the
+  spread costs most of the hold buffers.
+- The synthesized logic is mostly RVT: the flops and clock buffers are LVT, but synthesis mapped most
+  logic cells to RVT, not LVT as the specification plans. Timing is met with it.
+- The SRAM model has only a typical view and no layout, so every figure with an SRAM path is an estimate,
+  and the SRAM cells of the GDS are empty.
 
 ## Documents
 
@@ -66,7 +87,8 @@ Open items, in the order they will be worked:
 | `tb/` | self-checking testbench `dargaville_me_tb` |
 | `constraints/` | SDC for the modes `func` and `shift` |
 | `flow/` | ORFS synthesis settings and the project's own OpenROAD stages |
-| `scripts/` | own checks (constraints, floorplan) and the layout picture |
+| `scripts/` | own checks (constraints, floorplan, targets, scan shift, reset) and the layout picture |
+| `tests/cases/` | testbenches of the own simulation checks |
 | `signoff/` | sign-off configuration; `dargaville_me.limits.toml` is locked |
 
 ## Building and testing
@@ -80,8 +102,17 @@ platform. Build results go under `build/`.
 | `make ci` | the test command: sign-off of the sources (lock, design, bench, coverage, mutants), the flow through global placement with its constraint and floorplan checks, and `signoff run --early` |
 | `make bench` | `signoff run --only lock,design,bench` |
 | `make place` | synthesis, floorplan, power grid, scan swap, global and detailed placement |
+| `make gds` | every stage to the routed, filled database and its GDS |
+| `make views` | hand-off views: abstract LEF, Liberty at SS and FF, netlist, SPEF, SDC |
+| `make signoff` | the GDS and views, the full `signoff run`, then `scan-shift`, `reset-xcheck` and `report-targets` |
+| `make scan-shift` | shifts a pattern through every chain of the final netlist in Icarus |
+| `make reset-xcheck` | four-state simulation: no control output unknown after reset (RTL and final netlist) |
+| `make report-targets` | utilization, SLVT share, hold-buffer area, clock insertion and skew, `window_read` |
 | `make ir` | early static drop estimate on the placed design |
-| `make picture` | the layout picture of the placed design |
+| `make picture` | the layout picture of a stage (`PICTURE_STAGE`, final by default) |
 
-Each flow stage writes its own database under `build/STAGE/` and is redone when the content of its
-inputs changes. `.ci/run` calls `make ci`.
+The stages are synth, floorplan, pdn, scan, global_place, place, stitch, cts, shift_hold, groute,
+droute, eco and final. Each writes its own database under `build/STAGE/` and is redone when the content
+of its inputs changes. Every stage runs at eight threads, at which its results repeat. The own checks take
+`FAULT=NAME` to plant a fault in their own copy and show that they fail. The block is one flat level, so
+its flat timing is the command's own timing check. `.ci/run` calls `make ci`.
