@@ -50,4 +50,23 @@ and spacing, which later iterations clear::
     eolKeepOut           0  10125      0   3147      0   2306
     [INFO DRT-0267] cpu time = 03:48:47, elapsed time = 00:29:17, memory = 22682.84 (MB), peak = 25536.76 (MB)
 
-Each of the first iterations takes about half an hour at eight threads and 23 GB.
+The router converged slowly. Each iteration took half an hour to forty minutes at eight threads and
+26 GB, and the run had not finished when the session's work was landed:
+
+========= ========== ===========
+Iteration Violations Elapsed
+========= ========== ===========
+0         47,690     29 min
+1         13,343     about 35 min
+2         12,041     40 min
+3         3,989      37 min
+4         3,329 at 60% still running
+========= ========== ===========
+
+After iteration 3, 126 M1 spacing violations remained. No signal is routed on M1, so these lie between
+the first-metal shapes of the cells themselves and cannot be mended by the router; they fell from 625
+only as neighbouring wires moved. They point at cell pairs that break M1 spacing when they abut, which a
+placement check before routing can find and placement padding for those masters can prevent. No route
+was written, so the ECO, fill, GDS, the hand-off views and the full ``signoff run`` did not run on this
+design, and neither did ``scan-shift`` or ``reset-xcheck`` on a final netlist (both passed on the
+stitched netlist).

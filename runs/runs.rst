@@ -19,7 +19,8 @@ Run Design                Stage           WNS    TNS  Hold    Overflow DRC    Ce
 
 Up to run 003, overflow is the global placer's share of overflowed tiles; from run 005 on it is the global
 router's, and WNS and hold are on global-route parasitics after repair at both corners. The DRC count of a
-detailed route is the router's violation count after its first iteration. Hold is not judged before the
+detailed route is the router's violation count after its first iteration; run 007 was at 3,989 after its
+fourth. Hold is not judged before the
 clock tree.
 
 Source sign-off

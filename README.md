@@ -18,7 +18,8 @@ runs from synthesis through scan stitching, the clock tree, hold repair in both 
 detailed routing, an ECO stage, fill and GDS, and `make signoff` runs the command and the own checks on
 the result. Detailed routing of the full design has not yet finished a run, so no GDS has been signed off
 and the layout, timing and deck checks of the command have not run. The figures come from the flow of
-commit 899d8ee on the RTL of commit 510d27b, in the runs that the last column names.
+commit 899d8ee on the RTL of commit 510d27b, in the runs that the last column names; the documents
+were last brought up to date in the commit that carries this README.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -52,8 +53,10 @@ finding or a failing test.
 
 - Detailed routing: the first run stopped at 57,460 violations after its first iteration (run 005),
   because repair and hold buffers had filled some regions to 94%. At a placement density of 60% the
-  second run (run 007) started at 47,690 and was still converging; the ECO, fill, GDS and the full
-  `signoff run` follow it.
+  second run (run 007) went from 47,690 to 3,989 violations in four iterations of 30 to 40 minutes each
+  and had not finished when this work was landed. The ECO, fill, GDS, hand-off views and the full
+  `signoff run` follow it. About 126 M1 spacing violations between abutting cells outlast the router's
+  iterations and call for a placement check and padding before routing.
 - `rtl` (the final netlist against the RTL) fails because synthesis flattens unpacked register arrays
   into words of its own naming, so the check pairs their flops with the wrong RTL elements (run 006).
   The fix is to split the arrays and keep each flop's RTL name in synthesis. It is listed in
