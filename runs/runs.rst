@@ -36,3 +36,11 @@ passed too, with the fault that 510d27b fixes unseen, because the bench then ran
 lines 98.79%, branches 98.67%, 30 of 30 mutants over all modules and 17 of 20 in control logic, with three
 equivalent survivors that the README explains. The workload run now fails above 275 cycles a tile at six
 lanes, which catches three mutants that only slow the schedule.
+
+CI
+--
+
+``.ci/run`` on a fresh clone of commit 30824dc with an empty HOME and six threads passed in 9 min 14 s:
+the source sign-off (bench 16 of 16 items, coverage, mutants), the flow through global placement, the
+floorplan check with the frozen die, the constraint checks and ``signoff run --early``. The clone had no
+locked limits beside it, so ``lock`` read N/A there.
