@@ -1,7 +1,9 @@
 DESIGN := dargaville_me
 FLOW_HOME ?= /opt/orfs/flow
-# Placement and routing repeat exactly only at one thread count, so every stage runs at eight.
+# Placement and routing repeat exactly only at one thread count, so every stage runs at eight
+# and detailed routing, which takes most of the run, at twelve.
 NUM_CORES ?= 8
+ROUTE_CORES ?= 12
 BUILD_DIR := build
 STAMPS := $(BUILD_DIR)/stamps
 
@@ -20,6 +22,7 @@ export MAX_ROUTING_LAYER := M7
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 OPENROAD := openroad -no_init -no_splash -exit -threads $(NUM_CORES)
+ROUTER := openroad -no_init -no_splash -exit -threads $(ROUTE_CORES)
 
 .PHONY: all synth synth-units floorplan pdn scan global_place place stitch cts shift_hold groute droute eco final gds ir \
   check-floorplan check-constraints ci-flow early picture bench ci-signoff ci clean scan-shift reset-xcheck \
@@ -89,7 +92,7 @@ define stage
 $(eval $(call stamp,$(1),$(BUILD_DIR)/$(2)/$(DESIGN).odb flow/$(1).tcl flow/setup.tcl $(SDC_FILES),$(STAGE_SETTINGS)))
 $(BUILD_DIR)/$(1)/$(DESIGN).odb: $(STAMPS)/$(1).sha
 	@mkdir -p $$(@D)
-	$(OPENROAD) flow/$(1).tcl 2>&1 | tee $$(@D)/$(1).log
+	$(if $(filter droute eco,$(1)),$(ROUTER),$(OPENROAD)) flow/$(1).tcl 2>&1 | tee $$(@D)/$(1).log
 endef
 
 $(eval $(call stage,floorplan,synth))

@@ -5,13 +5,13 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_routing_layers -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
 set reports $::env(BUILD_DIR)/droute
-detailed_route -output_drc $reports/route_drc.rpt -output_maze $reports/maze.log \
-  -or_seed 1 -droute_end_iter 64 -drc_report_iter_step 5 -verbose 1
+detailed_route -output_drc $reports/route_drc.rpt \
+  -or_seed 1 -droute_end_iter 64 -drc_report_iter_step 1 -verbose 1
 
 # antenna repair, then a second routing pass over the diodes
 if {[repair_antennas]} {
-  detailed_route -output_drc $reports/route_drc.rpt -output_maze $reports/maze.log \
-    -or_seed 1 -droute_end_iter 64 -drc_report_iter_step 5 -verbose 1
+  detailed_route -output_drc $reports/route_drc.rpt \
+    -or_seed 1 -droute_end_iter 64 -drc_report_iter_step 1 -verbose 1
 }
 check_antennas -report_file $reports/antennas.rpt
 if {![design_is_routed]} {

@@ -6,7 +6,12 @@ unset_case_analysis [get_ports scan_en]
 # Signals and clocks route on M2 to M7, with M1 left to pin access and M8 and M9 to the supply mesh.
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_routing_layers -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.25
+# Run 007 routed globally at a flat 0.25 and left 47,690 violations after the first detailed pass,
+# four fifths of them on M2 and M3, where every cell pin is reached. Global routing therefore keeps
+# more of M2 and M3 free for pin access and moves the long wires up to M4 to M7.
+set_global_routing_layer_adjustment M2 0.55
+set_global_routing_layer_adjustment M3 0.40
+set_global_routing_layer_adjustment M4-M7 0.15
 
 set reports $::env(BUILD_DIR)/groute
 pin_access

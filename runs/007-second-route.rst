@@ -51,7 +51,8 @@ and spacing, which later iterations clear::
     [INFO DRT-0267] cpu time = 03:48:47, elapsed time = 00:29:17, memory = 22682.84 (MB), peak = 25536.76 (MB)
 
 The router converged slowly. Each iteration took half an hour to forty minutes at eight threads and
-26 GB, and the run had not finished when the session's work was landed:
+26 GB, and the run had not finished when the session's work was landed. Iteration 4 ended after the
+landing, and its figures below were read from the router's log before the session stopped:
 
 ========= ========== ===========
 Iteration Violations Elapsed
@@ -60,13 +61,14 @@ Iteration Violations Elapsed
 1         13,343     about 35 min
 2         12,041     40 min
 3         3,989      37 min
-4         3,329 at 60% still running
+4         2,594      29 min
+5         not ended  stopped with the session
 ========= ========== ===========
 
-After iteration 3, 126 M1 spacing violations remained. No signal is routed on M1, so these lie between
-the first-metal shapes of the cells themselves and cannot be mended by the router; they fell from 625
-only as neighbouring wires moved. They point at cell pairs that break M1 spacing when they abut, which a
-placement check before routing can find and placement padding for those masters can prevent. No route
+After iteration 3, 126 M1 spacing violations remained, and 56 after iteration 4. No signal is routed on
+M1, so these involve the cells' own first-metal pins and the router's via landings on them. They fell
+from 625 as neighbouring wires moved, so the router can clear them; the earlier reading that they were
+fixed by cell abutment alone was not confirmed. No route
 was written, so the ECO, fill, GDS, the hand-off views and the full ``signoff run`` did not run on this
 design, and neither did ``scan-shift`` or ``reset-xcheck`` on a final netlist (both passed on the
 stitched netlist).
