@@ -66,6 +66,14 @@ switch -- $::env(FAULT) {
       }
     }
   }
+  chain {
+    foreach inst [$block getInsts] {
+      if {[string match SDFH* [[$inst getMaster] getName]] && [[$inst findITerm SI] getNet] ne "NULL"} {
+        [$inst findITerm SI] disconnect
+        break
+      }
+    }
+  }
   outline {
     $block setDieArea [odb::new_Rect 0 0 212000 133650]
   }
@@ -314,7 +322,9 @@ foreach inst [$block getInsts] {
     if {[dict get $sources $net] ne "scan_en"} {
       lappend open_enable [$inst getName]
     }
-  } elseif {[regexp {^(DFF|DHL|DLL|SDF)} $master]} {
+  } elseif {[regexp {^(DFF|SDF)} $master]} {
+    lappend plain [$inst getName]
+  } elseif {[regexp {^(DHL|DLL)} $master] && [$inst getName] ne "scan_lockup_latch"} {
     lappend plain [$inst getName]
   }
 }
@@ -325,7 +335,40 @@ result scan $ok [format "%d scan flops, %d plain (%d in the reset synchronizers)
   [expr {[llength $open_enable] ? ": [lrange $open_enable 0 2]" : ""}]]
 
 # scan chains
-# A chain runs from scan_in[i] through SI and QN, buffers and the lockup latch aside, to scan_out[i].
+# A chain runs from scan_in[i] through SI and QN to scan_out[i]. The next flop is the one whose SI a QN
+# reaches through buffers, inverters and the lockup latch, because hold buffers sit on these paths and a
+# QN can also feed functional logic.
+proc next_in_chain {net chain depth} {
+  if {[lsearch -exact [lmap bterm [$net getBTerms] {$bterm getName}] "scan_out\[$chain\]"] >= 0} {
+    return end
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match SDFH* [[$inst getMaster] getName]]
+        && [[$iterm getMTerm] getName] eq "SI"} {
+      return $inst
+    }
+  }
+  if {$depth >= 12} {
+    return ""
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || ![regexp {^(BUF|INV|HB|DLL|DHL)} [[$inst getMaster] getName]]} {
+      continue
+    }
+    foreach out [$inst getITerms] {
+      if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+        set found [next_in_chain [$out getNet] $chain [expr {$depth + 1}]]
+        if {$found ne ""} {
+          return $found
+        }
+      }
+    }
+  }
+  return ""
+}
+
 set stitched 0
 foreach inst [$block getInsts] {
   if {[string match SDFH* [[$inst getMaster] getName]] && [[$inst findITerm SI] getNet] ne "NULL"} {
@@ -340,34 +383,13 @@ if {$stitched == 0 && $::env(REQUIRE_CHAINS) ne "1"} {
   for {set chain 0} {$chain < $chain_count} {incr chain} {
     set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
     set length 0
-    set visited {}
-    while {$net ne "NULL" && [llength $visited] <= $scan_flops} {
-      set next "NULL"
-      foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal]} {
-          set inst [$iterm getInst]
-          set master [[$inst getMaster] getName]
-          set pin [[$iterm getMTerm] getName]
-          if {[string match SDFH* $master] && $pin eq "SI"} {
-            incr length
-            lappend visited $inst
-            set next [[$inst findITerm QN] getNet]
-          } elseif {[regexp {^(BUF|INV|DLL|DHL)} $master]} {
-            foreach out [$inst getITerms] {
-              if {[$out isOutputSignal]} {
-                set next [$out getNet]
-              }
-            }
-          }
-        }
-      }
-      if {$next eq "NULL"} {
-        break
-      }
-      set net $next
+    set next [expr {$net eq "NULL" ? "" : [next_in_chain $net $chain 0]}]
+    while {$next ne "" && $next ne "end" && $length <= $scan_flops} {
+      incr length
+      set net [[$next findITerm QN] getNet]
+      set next [expr {$net eq "NULL" ? "" : [next_in_chain $net $chain 0]}]
     }
-    set ends [expr {$net ne "NULL" && [lsearch -exact [lmap bterm [$net getBTerms] {$bterm getName}] "scan_out\[$chain\]"] >= 0}]
-    if {!$ends} {
+    if {$next ne "end"} {
       lappend bad "chain $chain does not reach scan_out\[$chain\]"
     }
     lappend lengths $length
