@@ -122,7 +122,9 @@ $(eval $(call stage,shift_hold,cts))
 $(eval $(call stage,groute,shift_hold))
 $(eval $(call stage,droute,groute))
 $(eval $(call stage,eco,droute))
-$(eval $(call stage,final,eco,$(FLOP_NAMES) flow/flop_names.tcl))
+# FINAL_FROM=droute takes the final stage straight from detailed routing, without the ECO's repair.
+export FINAL_FROM ?= eco
+$(eval $(call stage,final,$(FINAL_FROM),$(FLOP_NAMES) flow/flop_names.tcl))
 $(BUILD_DIR)/final/scan_chains.tsv: $(BUILD_DIR)/final/$(DESIGN).odb ;
 
 # GDS from the final DEF, with the kit's cell layouts and its layer map. The SRAM model has no layout,

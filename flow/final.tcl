@@ -1,6 +1,6 @@
 source [file dirname [info script]]/setup.tcl
 set ::clock_tree_built 1
-read_design [stage_db eco]
+read_design [stage_db $::env(FINAL_FROM)]
 set final $::env(BUILD_DIR)/final
 
 # flop names of the synthesized netlist of record
