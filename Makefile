@@ -12,8 +12,6 @@ export BUILD_DIR
 export SDC_FILE := constraints/func.sdc
 
 # floorplan and placement settings
-export CORE_UTILIZATION := 0.56
-export CORE_ASPECT := 1.6
 export MACRO_HALO := 2
 export PLACE_DENSITY := 0.60
 export MIN_ROUTING_LAYER := M2
@@ -103,7 +101,7 @@ $(FLOP_NAMES) $(BUILD_DIR)/synth/$(DESIGN)_named.v &: $(STAMPS)/names.sha
 
 # own stages in OpenROAD, one database each
 SDC_FILES := constraints/func.sdc constraints/shift.sdc
-STAGE_SETTINGS := $(CORE_UTILIZATION) $(CORE_ASPECT) $(MACRO_HALO) $(PLACE_DENSITY) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER)
+STAGE_SETTINGS := $(MACRO_HALO) $(PLACE_DENSITY) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER)
 define stage
 $(eval $(call stamp,$(1),$(BUILD_DIR)/$(2)/$(DESIGN).odb flow/$(1).tcl flow/setup.tcl $(SDC_FILES) $(3),$(STAGE_SETTINGS)))
 $(BUILD_DIR)/$(1)/$(DESIGN).odb: $(STAMPS)/$(1).sha

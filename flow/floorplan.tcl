@@ -19,20 +19,22 @@ foreach inst [$block getInsts] {
   set cell_area [expr {$cell_area + $area}]
 }
 
-# core outline
-# The width is an even number of sites, so that the four SRAM channels fall on the manufacturing grid.
+# core outline, frozen with the RTL
+# The width is an even number of sites, so that the four SRAM channels fall on the manufacturing grid. The
+# margin is a whole number of rows and of M4 tracks, so that SRAM pins flush with the core edge sit on track.
+set core_width [ord::microns_to_dbu 207.36]
+set core_height [ord::microns_to_dbu 129.33]
+set margin [ord::microns_to_dbu 2.16]
+
 foreach lib [[ord::get_db] getLibs] {
   if {[set site [$lib findSite asap7sc7p5t]] ne "NULL"} break
 }
 set site_width [$site getWidth]
 set row_height [$site getHeight]
-set core_area [expr {($cell_area + $macro_area) / $::env(CORE_UTILIZATION)}]
-set rows [expr {round(sqrt($core_area / $::env(CORE_ASPECT)) / $row_height)}]
-set core_height [expr {$rows * $row_height}]
-set core_width [expr {2 * $site_width * round($core_area / $core_height / (2 * $site_width))}]
+if {$core_width % (2 * $site_width) || $core_height % $row_height || $margin % $row_height} {
+  error "outline: core or margin off the site grid"
+}
 
-# The margin is a whole number of rows and of M4 tracks, so that SRAM pins flush with the core edge sit on track.
-set margin [ord::microns_to_dbu 2.16]
 initialize_floorplan -site [$site getName] \
   -die_area [list 0 0 [ord::dbu_to_microns [expr {$core_width + 2 * $margin}]] \
                       [ord::dbu_to_microns [expr {$core_height + 2 * $margin}]]] \
@@ -77,5 +79,6 @@ tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_
 
 puts "floorplan: core [ord::dbu_to_microns $core_width] x [ord::dbu_to_microns $core_height] um,\
   channel [ord::dbu_to_microns $channel] um, cells [format %.1f [expr {$cell_area / 1e6}]] um2 with scan flops,\
-  macros [format %.1f [expr {$macro_area / 1e6}]] um2"
+  macros [format %.1f [expr {$macro_area / 1e6}]] um2,\
+  utilization [format %.2f [expr {100.0 * ($cell_area + $macro_area) / $core_width / $core_height}]]%"
 write_db [stage_db floorplan]
