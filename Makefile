@@ -22,7 +22,7 @@ SHELL := /bin/bash
 OPENROAD := openroad -no_init -no_splash -exit -threads $(NUM_CORES)
 ROUTER := openroad -no_init -no_splash -exit -threads $(ROUTE_CORES)
 
-.PHONY: all synth synth-units names floorplan pdn scan global_place place stitch cts shift_hold groute droute eco final gds ir \
+.PHONY: all synth synth-units floorplan pdn scan global_place place stitch cts shift_hold groute droute eco final gds ir \
   check-floorplan check-constraints ci-flow early picture bench ci-signoff ci clean scan-shift reset-xcheck \
   report-targets views signoff
 .DELETE_ON_ERROR:
@@ -66,7 +66,7 @@ DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
   WORK_HOME=$(ORFS_WORK) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE_CELLS)'
 
-$(eval $(call stamp,synth,$(RTL) flow/config.mk flow/clock_gate_icg.v constraints/func.sdc,$(DONT_USE_CELLS)))
+$(eval $(call stamp,synth,$(RTL) flow/config.mk flow/synth_names.tcl flow/clock_gate_icg.v constraints/func.sdc,$(DONT_USE_CELLS)))
 $(BUILD_DIR)/synth/$(DESIGN).odb: $(STAMPS)/synth.sha
 	@mkdir -p $(@D)
 	$(ORFS) clean_synth
@@ -83,27 +83,11 @@ $(BUILD_DIR)/synth/synth_units.txt: $(STAMPS)/synth.sha
 	$(ORFS) FLOW_VARIANT=units SYNTH_HIERARCHICAL=1 SYNTH_MINIMUM_KEEP_SIZE=0 $(ORFS_WORK)/results/asap7/$(DESIGN)/units/1_2_yosys.v
 	cp $(ORFS_WORK)/reports/asap7/$(DESIGN)/units/synth_stat.txt $@
 
-# Flop names
-# The layout of record was synthesized while register arrays were still stored as wide words, so the
-# flops of such arrays are named after the bits of those words. A second synthesis keeps every element
-# apart. Its names are given to the synthesized netlist of record and, in the final stage, to the layout.
-FLOP_NAMES := $(BUILD_DIR)/synth/flop_names.tsv
-NAMES_NETLIST := $(ORFS_WORK)/results/asap7/$(DESIGN)/names/1_2_yosys.v
-$(eval $(call stamp,names,$(BUILD_DIR)/synth/$(DESIGN).odb flow/synth_names.tcl scripts/flop_names.tcl \
-  flow/flop_names.tcl flow/names.tcl))
-names: $(BUILD_DIR)/synth/$(DESIGN)_named.v
-$(FLOP_NAMES) $(BUILD_DIR)/synth/$(DESIGN)_named.v &: $(STAMPS)/names.sha
-	$(ORFS) FLOW_VARIANT=names SYNTH_CANONICALIZE_TCL=$(CURDIR)/flow/synth_names.tcl clean_synth
-	$(ORFS) FLOW_VARIANT=names SYNTH_CANONICALIZE_TCL=$(CURDIR)/flow/synth_names.tcl $(NAMES_NETLIST)
-	OLD_NETLIST=$(BUILD_DIR)/synth/$(DESIGN).v NEW_NETLIST=$(NAMES_NETLIST) MAP_FILE=$(FLOP_NAMES) \
-	  tclsh scripts/flop_names.tcl
-	$(OPENROAD) flow/names.tcl 2>&1 | tee $(BUILD_DIR)/synth/names.log
-
 # own stages in OpenROAD, one database each
 SDC_FILES := constraints/func.sdc constraints/shift.sdc
 STAGE_SETTINGS := $(MACRO_HALO) $(PLACE_DENSITY) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER)
 define stage
-$(eval $(call stamp,$(1),$(BUILD_DIR)/$(2)/$(DESIGN).odb flow/$(1).tcl flow/setup.tcl $(SDC_FILES) $(3),$(STAGE_SETTINGS)))
+$(eval $(call stamp,$(1),$(BUILD_DIR)/$(2)/$(DESIGN).odb flow/$(1).tcl flow/setup.tcl $(SDC_FILES),$(STAGE_SETTINGS)))
 $(BUILD_DIR)/$(1)/$(DESIGN).odb: $(STAMPS)/$(1).sha
 	@mkdir -p $$(@D)
 	$(if $(filter droute eco,$(1)),$(ROUTER),$(OPENROAD)) flow/$(1).tcl 2>&1 | tee $$(@D)/$(1).log
@@ -120,8 +104,7 @@ $(eval $(call stage,shift_hold,cts))
 $(eval $(call stage,groute,shift_hold))
 $(eval $(call stage,droute,groute))
 $(eval $(call stage,eco,droute))
-$(eval $(call stage,final,eco,$(FLOP_NAMES) flow/flop_names.tcl))
-$(BUILD_DIR)/final/scan_chains.tsv: $(BUILD_DIR)/final/$(DESIGN).odb ;
+$(eval $(call stage,final,eco))
 
 # GDS from the final DEF, with the kit's cell layouts and its layer map. The SRAM model has no layout,
 # so its cells stay empty.
@@ -154,14 +137,14 @@ check-constraints: $(CHECK_DB)
 
 ci-flow: check-floorplan check-constraints
 
-early: $(CHECK_DB) names
+early: $(CHECK_DB)
 	signoff run signoff/$(DESIGN).toml -j $(NUM_CORES) --out $(BUILD_DIR)/signoff/early --early $(CHECK_DB)
 
 # own checks in simulation
 # FAULT plants a fault in the check's own copy to show that it fails: break or reorder for scan-shift,
 # sync_x or short_reset for reset-xcheck.
 SCAN_NETLIST ?= $(BUILD_DIR)/final/$(DESIGN).v
-SCAN_CHAINS ?= $(BUILD_DIR)/final/scan_chains.tsv
+SCAN_CHAINS ?= $(BUILD_DIR)/stitch/scan_chains.tsv
 scan-shift: $(SCAN_NETLIST) $(SCAN_CHAINS)
 	NETLIST=$(SCAN_NETLIST) CHAINS=$(SCAN_CHAINS) FAULT=$(FAULT) WORK_DIR=$(BUILD_DIR)/checks/scan_shift \
 	  tclsh scripts/scan_shift_sim.tcl
@@ -193,7 +176,7 @@ $(VIEWS)/$(DESIGN)_FF.lib: $(VIEWS)/$(DESIGN).spef
 
 # full sign-off: every stage to the GDS and the views, the command, then the own checks. Every part
 # runs even when an earlier one fails, and the target fails if any did.
-signoff: gds views names
+signoff: gds views
 	@status=0; \
 	$(SIGNOFF) -j $(NUM_CORES) --out $(BUILD_DIR)/signoff/full $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory scan-shift || status=1; \

@@ -8,6 +8,7 @@ export CORNER = WC
 export ASAP7_USE_VT = LVT RVT SLVT
 export SYNTH_HDL_FRONTEND = slang
 export SYNTH_HIERARCHICAL = 0
+export SYNTH_CANONICALIZE_TCL = $(PROJECT_DIR)/flow/synth_names.tcl
 
 # The behavioural clock_gate is for simulation. Synthesis reads the ICG view in its place.
 export VERILOG_FILES = $(filter-out %/clock_gate.sv,$(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv))) \

@@ -3,12 +3,6 @@ set ::clock_tree_built 1
 read_design [stage_db eco]
 set final $::env(BUILD_DIR)/final
 
-# flop names of the synthesized netlist of record
-source [file dirname [info script]]/flop_names.tcl
-set renames [read_flop_names $::env(BUILD_DIR)/synth/flop_names.tsv]
-rename_flops $renames
-rename_chain_flops $renames $::env(BUILD_DIR)/stitch/scan_chains.tsv $final/scan_chains.tsv
-
 # Every row gap is filled. Decap cells are left out, because their first-metal shapes placed after
 # routing can break spacing to the wires, and the drop limit is static.
 filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}

@@ -3,7 +3,7 @@ design = "design.json"
 patience = 4
 
 [files]
-synth = "build/synth/dargaville_me_named.v"
+synth = "build/synth/dargaville_me.v"
 odb = "build/final/dargaville_me.odb"
 gds = "build/final/dargaville_me.gds"
 
