@@ -62,7 +62,8 @@ RTL := $(sort $(wildcard rtl/*.sv))
 ORFS_WORK := $(CURDIR)/$(BUILD_DIR)/orfs
 ORFS_RESULTS := $(ORFS_WORK)/results/asap7/$(DESIGN)/base
 # DFFHQx4 has no scan twin. The platform sets DONT_USE_CELLS itself, so the list is given here in full.
-DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+# pin access of OAI22x1 leaves M1 spacing markers that detailed routing does not clear
+DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* OAI22x1_ASAP7*
 ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
   WORK_HOME=$(ORFS_WORK) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE_CELLS)'
 

@@ -48,7 +48,8 @@ proc read_design {odb {corners slow}} {
   source $platform/setRC.tcl
 
   # DFFHQx4 has no scan twin. Scan flops and clock gates come from the RTL and the scan stage only.
-  set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
+  # pin access of OAI22x1 leaves M1 spacing markers that detailed routing does not clear
+  set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* OAI22x1_ASAP7*}
 }
 
 proc sram_banks {} {
