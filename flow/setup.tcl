@@ -48,7 +48,8 @@ proc read_design {odb {corners slow}} {
   source $platform/setRC.tcl
 
   # DFFHQx4 has no scan twin. Scan flops and clock gates come from the RTL and the scan stage only.
-  set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
+  # OAI22x1 pin access left M1 spacing markers that took the router seven passes to clear
+  set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* OAI22x1_ASAP7*}
 }
 
 proc sram_banks {} {
