@@ -13,8 +13,10 @@ foreach bank [sram_banks] {
 # clock tree
 # The tree is routed on M5 and above, whose resistance is well under the platform's default estimate.
 set_wire_rc -clock -layer M5
+# The row trees of the window and tile files share one shape, so their upper levels stack up at a few
+# points. With the default double-spacing rule on those nets, detailed routing stalled there (run 008).
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list BUFx12_ASAP7_75t_L -sink_clustering_enable \
-  -balance_levels -repair_clock_nets
+  -balance_levels -repair_clock_nets -apply_ndr none
 
 # Each SRAM takes the leaf net of the nearest register whose clock comes from the clk port through
 # buffers alone, never through a clock gate.
