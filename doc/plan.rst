@@ -377,8 +377,9 @@ Die          211.68 x 133.65      28,291.0
 Core         207.36 x 129.33      26,817.9
 ============ ==================== ===========
 
-The core margin is 2.16 um on each side. After the freeze, an RTL change needs a reason from a report, a
-review finding or a failing test, and the outline stays as it is.
+The core margin is 2.16 um on each side. The floorplan stage takes these figures as settings, so later
+changes to synthesis do not move the outline. After the freeze, an RTL change needs a reason from a
+report, a review finding or a failing test, and the outline stays as it is.
 
 Power and clock
 ---------------
@@ -386,10 +387,14 @@ Power and clock
 The rails are on M1 and M2, with straps on M5 and M6 and a mesh on M8 and M9 that forms the block's supply
 pins. Signals route on M1 to M7. A macro grid of M5 straps reaches each SRAM's M4 supply pins. Static IR
 drop is at most 2% per rail with 3 mW per SRAM. The ``clk`` tree enters at the north centre, is estimated
-with the wire resistance of M5, and takes the SRAM clock pins on the register tree. Clock gates sit beside
-the rows and lanes they drive.
+with the wire resistance of M5, and takes the SRAM clock pins on the register tree. Each clock gate stands
+at the root of its own tree, at the centre of the registers it gates. The lane gates are therefore spread,
+but the registers of a window-file or tile-file row lie across the core width, bit by bit, so the row
+gates of each file stand together.
 
-The tree is built of LVT ``BUFx12`` buffers with level balancing. The SRAM clock pins are taken off the
+The tree is built of LVT ``BUFx12`` buffers with level balancing, and without the builder's
+double-spacing rule, because the 36 row trees share one shape and their upper levels stack up at a few
+points, where the wider nets stalled detailed routing. The SRAM clock pins are taken off the
 clock net before the tree is built, because the tree builder would otherwise give them a macro tree of
 their own, clocked apart from the bank registers. Each is then joined to the leaf net of the nearest
 register that is clocked through buffers alone, never through a clock gate. The constraints are read again

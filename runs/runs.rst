@@ -15,14 +15,15 @@ Run Design                Stage           WNS    TNS  Hold    Overflow DRC    Ce
 005 510d27b, flow 42ddabe droute, stopped +5.2   0 ps -4.1    0        57,460 67,621 10,487
 006 510d27b, flow 899d8ee logic checks    n/a    n/a  n/a     n/a      n/a    n/a    n/a
 007 510d27b, flow 899d8ee droute          +5.4   0 ps -13.6   0        47,690 66,072 10,424.4
+008 510d27b, flow f33b033 droute, stopped +5.4   0 ps -4.7    0        34,704 65,199 10,365.5
 009 510d27b, flow c3f1778 global route    +5.0   0 ps -0.1    0        n/a    66,298 10,439.3
 009 same, gates moved     global route    -1.6   -3.2 +4.3    0        n/a    66,251 10,436.9
 === ===================== =============== ====== ==== ======= ======== ====== ====== ==========
 
 Up to run 003, overflow is the global placer's share of overflowed tiles; from run 005 on it is the global
 router's, and WNS and hold are on global-route parasitics after repair at both corners. The DRC count of a
-detailed route is the router's violation count after its first iteration; run 007 was at 3,989 after its
-fourth. Hold is not judged before the
+detailed route is the router's violation count after its first iteration; run 007 was at 2,594 after its
+fifth, and run 008 at 98 after its eighth. Hold is not judged before the
 clock tree.
 
 Source sign-off

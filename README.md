@@ -8,18 +8,26 @@ ASAP7 at 1.0625 GHz (941 ps), with a register port on its own 100 MHz clock.
 
 ![Globally routed design: SRAM band in the south, cells coloured by unit](runs/groute.png)
 
-The picture is the globally routed design of run 007 (cells coloured by unit, buffers and other logic
+The picture is the globally routed design of run 008 (cells coloured by unit, buffers and other logic
 grey, SRAMs dark grey).
 
 ## Status
 
-The block is **not signed off**. The RTL is frozen at commit 510d27b with its outline (below). The flow
-runs from synthesis through scan stitching, the clock tree, hold repair in both modes, global routing,
-detailed routing, an ECO stage, fill and GDS, and `make signoff` runs the command and the own checks on
-the result. Detailed routing of the full design has not yet finished a run, so no GDS has been signed off
-and the layout, timing and deck checks of the command have not run. The figures come from the flow of
-commit 899d8ee on the RTL of commit 510d27b, in the runs that the last column names; the documents
-were last brought up to date in the commit that carries this README.
+The block is **not signed off**. No detailed route of the full design has finished, so there is no
+routed GDS, and the layout, deck and timing checks of the command have not run on this design. The RTL
+is frozen at commit 510d27b with its outline (below).
+
+The figures in the table come from run 008, the RTL of commit 510d27b with the flow of commit f33b033,
+unless the last column names another run. Run 008 routed globally without overflow and took detailed
+routing from 34,704 violations to 98 in eight passes (3 h 40 min at twelve threads). The ninth pass then
+worked on one spot with a single thread and was stopped: the 98 markers sit where placement had put
+the 16 tile-file and the 20 window-file row clock gates together, so that 36 clock roots with the tree's
+double-spacing rule leave two small areas (`runs/008-third-route.rst`).
+
+The flow at the commit that carries this README differs from run 008 in four ways: synthesis keeps the
+elements of register arrays apart, so that flops carry their RTL names; OAI22x1 is not used; the
+floorplan takes the frozen outline as a setting; and the clock tree is built without the double-spacing
+rule. Run 010 takes this flow through global routing.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -29,18 +37,19 @@ were last brought up to date in the commit that carries this README.
 | Throughput (`bench_tile_cycles`) | 384 cycles a tile | 275 (0.99 Gpx/s) | bench workload run |
 | Bench on the synthesized and routed netlists | all pass | all pass, 24 of 24 | run 006, globally routed netlist |
 | Netlist equal to the synthesized one | proved | proved | run 006 |
-| Netlist equal to the RTL | proved | fails on register names, see open items | run 006 |
+| Netlist equal to the RTL | proved | fails on register names in run 006; passes on the synthesized netlist of the current flow | runs 006 and 009 |
 | Crossings and structure | listed schemes | pass | runs 005 and 006 |
-| `clk` setup at SS, global-route parasitics | 941 ps | met after repair (+5 ps margin) | run 007 |
-| Hold at SS and FF, global-route parasitics | met | -13.6 ps at one scan input | run 007 |
-| Hold buffers | under 8% of cell area | 5.4% (7,740 buffers, 564 um2) | `report-targets` on run 007, global route |
-| SLVT share | at most 32% of cells | 9.6% of 66,072 cells | same report |
+| `clk` setup at SS, global-route parasitics | 941 ps | met after repair (+5.4 ps margin) | run 008 |
+| Hold at SS and FF, global-route parasitics | met | -4.7 ps at one scan input | run 008 |
+| Hold buffers | under 8% of cell area | 4.79% (6,807 buffers, 496 um2) | `report-targets` on run 008, global route |
+| SLVT share | at most 32% of cells | 9.7% of 65,199 cells | same report |
 | `window_read` group | own group, no exception | +138.6 ps at SS, 768 endpoints single-cycle | same report |
 | `clk` insertion delay and skew | reported | 285 to 404 ps, skew 119 ps at SS; 163 to 254 ps at FF | same report |
 | Outline | 1.6:1 at 56% | core 207.36 x 129.33 um, 56.0% | floorplan stage |
-| Scan | 16 chains within 2% | 16 x 802 flops, shift simulated | stitching stage, `scan-shift` |
+| Scan | 16 chains within 2% | 16 x 802 flops, shift simulated | stitching stage, `scan-shift`, `check-floorplan` |
 | Control outputs after reset | never unknown | none unknown (RTL, synthesized and stitched netlists) | `reset-xcheck` |
-| Routing, DRC, LVS, antennas, power, sign-off IR, slack | pass | not run | |
+| Detailed routing | no violation | 98 after eight passes, stopped | run 008 |
+| DRC, LVS, antennas, power, sign-off IR, slack | pass | not run | |
 
 ## RTL freeze and outline
 
@@ -51,27 +60,32 @@ finding or a failing test.
 
 ## Open items
 
-- Detailed routing: the first run stopped at 57,460 violations after its first iteration (run 005),
-  because repair and hold buffers had filled some regions to 94%. At a placement density of 60% the
-  second run (run 007) went from 47,690 to 3,989 violations in four iterations of 30 to 40 minutes each
-  and had not finished when this work was landed. The ECO, fill, GDS, hand-off views and the full
-  `signoff run` follow it. About 126 M1 spacing violations between abutting cells outlast the router's
-  iterations and call for a placement check and padding before routing.
-- `rtl` (the final netlist against the RTL) fails because synthesis flattens unpacked register arrays
-  into words of its own naming, so the check pairs their flops with the wrong RTL elements (run 006).
-  The fix is to split the arrays and keep each flop's RTL name in synthesis. It is listed in
-  `signoff/pending`.
-- One hold miss of 13.6 ps at a scan input after global-route repair (RSZ-0064), for the ECO stage.
+- Detailed routing has not finished (run 008, above). The clock tree is now built without the
+  double-spacing rule that held on the stacked upper levels of the 36 row trees; moving the row clock
+  gates before the tree did not spread them (run 009). The ECO, fill, GDS, hand-off views and the full
+  `signoff run` follow a finished route. Run 008 needed three hours at twelve threads to reach 98
+  violations, so a routing run must start early in a session.
+- `rtl` (the final netlist against the RTL) failed in run 006 because synthesis stored register arrays
+  as wide words and named their flops after those words' bits. Synthesis now keeps each element apart;
+  the check passes on that synthesized netlist, but no final netlist of it exists yet, so the item stays
+  in `signoff/pending`.
+- Hold missed by 4.7 ps at a scan input after global-route repair in run 008 (RSZ-0064), for the ECO
+  stage.
 - Three mutants survive and are equivalent: the reset of `column_rotator.valid_q` and of a lane's
   `valid_q` (both are cleared by their inputs within the minimum reset length, and nothing reads them
   before the next job rewrites what they enable), and the load enable of `search_control.predictor_l1b`
   (it is loaded from a register that stays constant until after its only read).
-- The `clk` tree reaches the registers between 285 and 404 ps at SS (placement parasitics), and the
-  spread costs most of the hold buffers.
+- The `clk` tree reaches the registers between 285 and 404 ps at SS (placement parasitics). The tree
+  balances the gated branches of the lanes and rows coarsely against the ungated one, and the spread
+  costs most of the hold buffers.
+- The plan wants clock gates beside the rows they drive. The registers of a window-file or tile-file row
+  lie across the core width, bit by bit, so each file's row gates stand together at the centre of the
+  core.
 - The synthesized logic is mostly RVT: the flops and clock buffers are LVT, but synthesis mapped most
   logic cells to RVT, not LVT as the specification plans. Timing is met with it.
 - The SRAM model has only a typical view and no layout, so every figure with an SRAM path is an estimate,
   and the SRAM cells of the GDS are empty.
+- The ECO stage and the final stage's extraction have not yet run on a routed database.
 
 ## Documents
 
@@ -116,6 +130,8 @@ platform. Build results go under `build/`.
 
 The stages are synth, floorplan, pdn, scan, global_place, place, stitch, cts, shift_hold, groute,
 droute, eco and final. Each writes its own database under `build/STAGE/` and is redone when the content
-of its inputs changes. Every stage runs at eight threads, at which its results repeat. The own checks take
+of its inputs changes. Every stage runs at eight threads, and detailed routing and the ECO at twelve
+(`ROUTE_CORES`); results repeat only at the same thread counts. `FINAL_FROM=droute` takes the final stage
+straight from detailed routing. The own checks take
 `FAULT=NAME` to plant a fault in their own copy and show that they fail. The block is one flat level, so
 its flat timing is the command's own timing check. `.ci/run` calls `make ci`.
