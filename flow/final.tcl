@@ -5,7 +5,9 @@ set final $::env(BUILD_DIR)/final
 
 # Every row gap is filled. Decap cells are left out, because their first-metal shapes placed after
 # routing can break spacing to the wires, and the drop limit is static.
-filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+# Each gap takes the filler of its neighbours' threshold voltage, so all three flavours are offered.
+filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 global_connect
 check_placement -verbose
 
