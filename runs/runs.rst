@@ -18,12 +18,16 @@ Run Design                Stage           WNS    TNS  Hold    Overflow DRC    Ce
 008 510d27b, flow f33b033 droute, stopped +5.4   0 ps -4.7    0        34,704 65,199 10,365.5
 009 510d27b, flow c3f1778 global route    +5.0   0 ps -0.1    0        n/a    66,298 10,439.3
 009 same, gates moved     global route    -1.6   -3.2 +4.3    0        n/a    66,251 10,436.9
+010 510d27b, flow 3b1df91 global route    -7.5   -12  +4.5    0        n/a    66,203 10,431.0
+010 same                  sign-off        -27.4  -315 -14.8   n/a      0      66,203 10,431.0
 === ===================== =============== ====== ==== ======= ======== ====== ====== ==========
 
 Up to run 003, overflow is the global placer's share of overflowed tiles; from run 005 on it is the global
 router's, and WNS and hold are on global-route parasitics after repair at both corners. The DRC count of a
 detailed route is the router's violation count after its first iteration; run 007 was at 2,594 after its
-fifth, and run 008 at 98 after its eighth. Hold is not judged before the
+fifth, and run 008 at 98 after its eighth. Run 010's sign-off row gives the command's own figures on the
+final database (extracted parasitics, TNS in ps over the failing endpoints) and its router and DRC
+violations. Hold is not judged before the
 clock tree.
 
 Source sign-off

@@ -6,50 +6,52 @@ eight 256x64 SRAM banks, searches each 16x16 tile coarse to fine with six SAD la
 motion vector per tile in quarter pels with its minimum SAD and a confidence. It is one flat block on
 ASAP7 at 1.0625 GHz (941 ps), with a register port on its own 100 MHz clock.
 
-![Globally routed design: SRAM band in the south, cells coloured by unit](runs/groute.png)
+![Routed and filled design: SRAM band in the south, cells coloured by unit](runs/final.png)
 
-The picture is the globally routed design of run 008 (cells coloured by unit, buffers and other logic
-grey, SRAMs dark grey).
+The picture is the final database of run 010 (cells coloured by unit, buffers and other logic grey,
+SRAMs dark grey).
 
 ## Status
 
-The block is **not signed off**. No detailed route of the full design has finished, so there is no
-routed GDS, and the layout, deck and timing checks of the command have not run on this design. The RTL
-is frozen at commit 510d27b with its outline (below).
+The block is **not signed off**. Run 010 (RTL of commit 510d27b, flow of commit 3b1df91 with the fill
+of commit 6e426d4) took the design through detailed routing with no violation, fill, extraction
+and GDS, and the full `signoff run` on it ended **SIGNOFF FAIL** with 25 checks passed and three failed:
 
-The figures in the table come from run 008, the RTL of commit 510d27b with the flow of commit f33b033,
-unless the last column names another run. Run 008 routed globally without overflow and took detailed
-routing from 34,704 violations to 98 in eight passes (3 h 40 min at twelve threads). The ninth pass then
-worked on one spot with a single thread and was stopped: the 98 markers sit where placement had put
-the 16 tile-file and the 20 window-file row clock gates together, so that 36 clock roots with the tree's
-double-spacing rule leave two small areas (`runs/008-third-route.rst`).
+- `slack`: setup misses by 27.4 ps at SS in the functional mode (25 endpoints), hold by 4.7 ps at FF in
+  the functional mode (3 endpoints) and by 14.8 ps at FF in the shift mode (4 endpoints).
+- `electrical`: the `scan_en` buffer tree gives 442 scan-enable pins a slew above the 320 ps limit at SS.
+- `rtl`: the comparison passes, and failed only because its pending row was still listed; the row is
+  now removed.
 
-The flow at the commit that carries this README differs from run 008 in four ways: synthesis keeps the
-elements of register arrays apart, so that flops carry their RTL names; OAI22x1 is not used; the
-floorplan takes the frozen outline as a setting; and the clock tree is built without the double-spacing
-rule. Run 010 takes this flow through global routing.
+The run went from detailed routing straight to fill (`FINAL_FROM=droute`), without the ECO stage whose
+repair on routed parasitics addresses the first two; `signoff/pending` lists them. DRC, LVS, routing,
+power, IR drop, clocks, gate-level simulation, equivalence, crossings, coverage and mutants pass
+(`runs/010-current-flow.rst`). The figures below come from run 010 unless the last column names
+another run, and the run table is in `runs/runs.rst`.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Bench on the RTL, 12 runs | all pass | all pass | `signoff run --only lock,design,bench,coverage,mutants` on ecda4d9 |
+| Bench on the RTL, 12 runs | all pass | all pass, 16 of 16 items | `signoff run`, run 010 |
 | Coverage of lines and branches | 90% | 98.8% lines, 98.7% branches | same run |
 | Mutants caught | 85% of 30, 70% of 20 in control | 30 of 30, 17 of 20 (3 equivalent, below) | same run |
-| Throughput (`bench_tile_cycles`) | 384 cycles a tile | 275 (0.99 Gpx/s) | bench workload run |
-| Bench on the synthesized and routed netlists | all pass | all pass, 24 of 24 | run 006, globally routed netlist |
-| Netlist equal to the synthesized one | proved | proved | run 006 |
-| Netlist equal to the RTL | proved | fails on register names in run 006; passes on the synthesized netlist of the current flow | runs 006 and 009 |
-| Crossings and structure | listed schemes | pass | runs 005 and 006 |
-| `clk` setup at SS, global-route parasitics | 941 ps | met after repair (+5.4 ps margin) | run 008 |
-| Hold at SS and FF, global-route parasitics | met | -4.7 ps at one scan input | run 008 |
-| Hold buffers | under 8% of cell area | 4.79% (6,807 buffers, 496 um2) | `report-targets` on run 008, global route |
-| SLVT share | at most 32% of cells | 9.7% of 65,199 cells | same report |
-| `window_read` group | own group, no exception | +138.6 ps at SS, 768 endpoints single-cycle | same report |
-| `clk` insertion delay and skew | reported | 285 to 404 ps, skew 119 ps at SS; 163 to 254 ps at FF | same report |
-| Outline | 1.6:1 at 56% | core 207.36 x 129.33 um, 56.0% | floorplan stage |
-| Scan | 16 chains within 2% | 16 x 802 flops, shift simulated | stitching stage, `scan-shift`, `check-floorplan` |
-| Control outputs after reset | never unknown | none unknown (RTL, synthesized and stitched netlists) | `reset-xcheck` |
-| Detailed routing | no violation | 98 after eight passes, stopped | run 008 |
-| DRC, LVS, antennas, power, sign-off IR, slack | pass | not run | |
+| Throughput (`bench_tile_cycles`) | 384 cycles a tile | 275 (0.99 Gpx/s) | same run |
+| Bench on the synthesized and final netlists | all pass | all pass, 24 of 24 | same run |
+| Final netlist equal to the synthesized one and to the RTL | proved | proved; 4 of 39,438 points rest on random cycles | same run |
+| Crossings and structure | listed schemes | pass | same run |
+| `clk` setup, extracted, SS / TT / FF | 941 ps | -27.4 ps / +213.0 ps / +279.0 ps | same run |
+| Hold, func and shift, SS / TT / FF | met | +10.6 ps / +2.7 ps / -14.8 ps | same run |
+| Slew, capacitance, fanout | Liberty and SDC limits | 442 scan-enable pins above 320 ps at SS | same run |
+| Clock latency, skew and slew; port registers near the mean | limits of the specification | 331.5 ps, 63.0 ps, 55.3 ps; port skew 36.7 ps | same run |
+| Routing, DRC, LVS | clean | 0 router violations; DRC and LVS pass (see the notes in run 010) | same run |
+| Static IR drop | 5% | 1.72% (12.1 mV) | same run |
+| Power on the workload | reported | 76.7 mW, of it 48.1 mW in the SRAMs | same run |
+| Hold buffers | under 8% of cell area | 5.30% (7,584 buffers, 553 um2) | `report-targets`, run 010 final database |
+| SLVT share | at most 32% of cells | 9.1% of 66,203 cells | same report |
+| `window_read` group | own group, no exception | +79.3 ps at SS, 768 endpoints single-cycle | same report |
+| `clk` insertion delay and skew | reported | 284 to 398 ps, skew 115 ps at SS; 159 to 241 ps at FF | same report |
+| Outline | 1.6:1 at 56% | core 207.36 x 129.33 um, 56.0% | floorplan stage, `check-floorplan` |
+| Scan | 16 chains within 2% | 16 chains of 801 to 802 flops, shifted through on the final netlist | `check-floorplan`, `scan-shift`, run 010 |
+| Control outputs after reset | never unknown | none unknown (RTL and final netlist) | `reset-xcheck`, run 010 |
 
 ## RTL freeze and outline
 
@@ -60,32 +62,28 @@ finding or a failing test.
 
 ## Open items
 
-- Detailed routing has not finished (run 008, above). The clock tree is now built without the
-  double-spacing rule that held on the stacked upper levels of the 36 row trees; moving the row clock
-  gates before the tree did not spread them (run 009). The ECO, fill, GDS, hand-off views and the full
-  `signoff run` follow a finished route. Run 008 needed three hours at twelve threads to reach 98
-  violations, so a routing run must start early in a session.
-- `rtl` (the final netlist against the RTL) failed in run 006 because synthesis stored register arrays
-  as wide words and named their flops after those words' bits. Synthesis now keeps each element apart;
-  the check passes on that synthesized netlist, but no final netlist of it exists yet, so the item stays
-  in `signoff/pending`.
-- Hold missed by 4.7 ps at a scan input after global-route repair in run 008 (RSZ-0064), for the ECO
-  stage.
+- `slack` and `electrical` fail on run 010 (above). The ECO stage, which repairs setup, hold and slew on
+  the routed parasitics and routes the changes, has not yet run on a routed database. Detailed routing
+  now takes 14 minutes, so the next pass is `make signoff` with the ECO in place.
+- The hand-off views (`make views`) have not been written from a final database.
+- The flow times `scan_en` as a clocked input so that repair buffers its tree. At global route it
+  missed by 7.5 ps into a clock gate's test enable, and the tree's slew fails the sign-off limit. Neither
+  sign-off mode times the `scan_en` paths, since each holds the pin by case analysis.
+- The sign-off DRC ran on 62 of the die's 308 windows, and ASAP7 has no LVS deck, so LVS traced metal
+  and vias to the cell pins without extracting devices (notes of the command).
 - Three mutants survive and are equivalent: the reset of `column_rotator.valid_q` and of a lane's
   `valid_q` (both are cleared by their inputs within the minimum reset length, and nothing reads them
   before the next job rewrites what they enable), and the load enable of `search_control.predictor_l1b`
   (it is loaded from a register that stays constant until after its only read).
-- The `clk` tree reaches the registers between 285 and 404 ps at SS (placement parasitics). The tree
-  balances the gated branches of the lanes and rows coarsely against the ungated one, and the spread
-  costs most of the hold buffers.
+- The `clk` tree reaches the registers between 284 and 398 ps at SS. The tree balances the gated branches
+  of the lanes and rows coarsely against the ungated one, and the spread costs most of the hold buffers.
 - The plan wants clock gates beside the rows they drive. The registers of a window-file or tile-file row
   lie across the core width, bit by bit, so each file's row gates stand together at the centre of the
-  core.
+  core (run 009).
 - The synthesized logic is mostly RVT: the flops and clock buffers are LVT, but synthesis mapped most
-  logic cells to RVT, not LVT as the specification plans. Timing is met with it.
+  logic cells to RVT, not LVT as the specification plans.
 - The SRAM model has only a typical view and no layout, so every figure with an SRAM path is an estimate,
   and the SRAM cells of the GDS are empty.
-- The ECO stage and the final stage's extraction have not yet run on a routed database.
 
 ## Documents
 
@@ -93,7 +91,8 @@ finding or a failing test.
   floorplan.
 - `doc/interface.rst`: ports, registers, refusals, and the outcome wherever requests meet.
 - `doc/design_review.rst`: the findings of the plan reviews, their fixes and the runs that cover them.
-- `runs/`: the run table and a record of each run that decided something.
+- `runs/`: the run table, a record of each run that decided something, and `signoff.csv`, the main
+  figures of the last full `signoff run`.
 
 ## Layout of the repository
 
