@@ -141,3 +141,15 @@ final netlist) and ``report-targets`` (extracted parasitics)::
     PASS window_read   worst setup slack 79.3 ps at the slow corner, 768 endpoints, 0 not single-cycle
 
 The hand-off views (``make views``) were not written in this run.
+
+ECO attempt
+-----------
+
+After the sign-off run the ECO stage was started on the routed database. Its repair inserted 108
+buffers for slew and capacitance, cloned 3 gates, resized 13 and added 23 hold buffers, and 125 nets
+lost their wires for rerouting. Its detailed routing then stopped in the first pass::
+
+    [ERROR DRT-1231] Pin g_lane\[2\].u_sad_lane.window_operand_q\[93\]$_DFF_P_/SE does not have access point
+
+The pin's net was not among those taken up. The ECO stage must also take up the wires of such nets
+before routing; it wrote no database, and the final database of record is the one without it.

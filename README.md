@@ -63,8 +63,10 @@ finding or a failing test.
 ## Open items
 
 - `slack` and `electrical` fail on run 010 (above). The ECO stage, which repairs setup, hold and slew on
-  the routed parasitics and routes the changes, has not yet run on a routed database. Detailed routing
-  now takes 14 minutes, so the next pass is `make signoff` with the ECO in place.
+  the routed parasitics and routes the changes, was tried once on run 010 and stopped in detailed
+  routing with DRT-1231 (a scan-enable pin without access point on a net it had not taken up), so it
+  must also take up the wires of the nets around the repaired cells. Detailed routing now takes 14
+  minutes, so the next pass is `make signoff` with a working ECO stage.
 - The hand-off views (`make views`) have not been written from a final database.
 - The flow times `scan_en` as a clocked input so that repair buffers its tree. At global route it
   missed by 7.5 ps into a clock gate's test enable, and the tree's slew fails the sign-off limit. Neither
