@@ -22,7 +22,7 @@ SHELL := /bin/bash
 OPENROAD := openroad -no_init -no_splash -exit -threads $(NUM_CORES)
 ROUTER := openroad -no_init -no_splash -exit -threads $(ROUTE_CORES)
 
-.PHONY: all synth synth-units floorplan pdn scan global_place place stitch cts shift_hold groute droute eco final gds ir \
+.PHONY: all synth synth-units floorplan pdn scan global_place place stitch cts shift_hold groute droute eco eco2 final gds ir \
   check-floorplan check-constraints ci-flow early picture bench ci-signoff ci clean scan-shift reset-xcheck \
   report-targets views signoff
 .DELETE_ON_ERROR:
@@ -41,6 +41,7 @@ shift_hold: $(BUILD_DIR)/shift_hold/$(DESIGN).odb
 groute: $(BUILD_DIR)/groute/$(DESIGN).odb
 droute: $(BUILD_DIR)/droute/$(DESIGN).odb
 eco: $(BUILD_DIR)/eco/$(DESIGN).odb
+eco2: $(BUILD_DIR)/eco2/$(DESIGN).odb
 final: $(BUILD_DIR)/final/$(DESIGN).odb
 gds: $(BUILD_DIR)/final/$(DESIGN).gds
 
@@ -92,7 +93,7 @@ define stage
 $(eval $(call stamp,$(1),$(BUILD_DIR)/$(2)/$(DESIGN).odb flow/$(1).tcl flow/setup.tcl $(SDC_FILES),$(STAGE_SETTINGS)))
 $(BUILD_DIR)/$(1)/$(DESIGN).odb: $(STAMPS)/$(1).sha
 	@mkdir -p $$(@D)
-	$(if $(filter droute eco,$(1)),$(ROUTER),$(OPENROAD)) flow/$(1).tcl 2>&1 | tee $$(@D)/$(1).log
+	$(if $(filter droute,$(1)),$(ROUTER),$(OPENROAD)) flow/$(1).tcl 2>&1 | tee $$(@D)/$(1).log
 endef
 
 $(eval $(call stage,floorplan,synth))
@@ -105,9 +106,33 @@ $(eval $(call stage,cts,stitch))
 $(eval $(call stage,shift_hold,cts))
 $(eval $(call stage,groute,shift_hold))
 $(eval $(call stage,droute,groute))
-$(eval $(call stage,eco,droute))
-# FINAL_FROM=droute takes the final stage straight from detailed routing, without the ECO's repair.
-export FINAL_FROM ?= eco
+# The ECO stage runs in three sessions: functional repair on the routed parasitics (eco.tcl), shift-mode
+# hold and routing again (eco_route.tcl), and a timing report of each mode on the new parasitics.
+ECO_SCRIPTS := flow/eco.tcl flow/eco_common.tcl flow/eco_route.tcl flow/eco_report.tcl
+$(eval $(call stamp,eco,$(BUILD_DIR)/droute/$(DESIGN).odb $(ECO_SCRIPTS) flow/setup.tcl $(SDC_FILES),$(STAGE_SETTINGS)))
+$(BUILD_DIR)/eco/$(DESIGN).odb: $(STAMPS)/eco.sha
+	@mkdir -p $(@D)
+	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(@D)/eco.log
+	$(ROUTER) flow/eco_route.tcl 2>&1 | tee $(@D)/eco_route.log
+	$(OPENROAD) flow/eco_report.tcl 2>&1 | tee $(@D)/timing_func.rpt
+	SDC_FILE=constraints/shift.sdc $(OPENROAD) flow/eco_report.tcl 2>&1 | tee $(@D)/timing_shift.rpt
+# The second ECO round repairs on the first round's parasitics and routes only around what it changed.
+# An untouched pin without access point (DRT-1231) stops its router; the route then starts again from
+# the placed database with every wire taken up.
+ECO2_SCRIPTS := flow/eco2.tcl flow/eco_common.tcl flow/eco2_route.tcl flow/eco_report.tcl
+$(eval $(call stamp,eco2,$(BUILD_DIR)/eco/$(DESIGN).odb $(ECO2_SCRIPTS) flow/setup.tcl $(SDC_FILES),$(STAGE_SETTINGS)))
+$(BUILD_DIR)/eco2/$(DESIGN).odb: $(STAMPS)/eco2.sha
+	@mkdir -p $(@D)
+	$(OPENROAD) flow/eco2.tcl 2>&1 | tee $(@D)/eco2.log
+	ECO_RADIUS=0.3 $(ROUTER) flow/eco2_route.tcl 2>&1 | tee $(@D)/eco2_route.log || \
+	  ECO_RADIUS=-1 $(ROUTER) flow/eco2_route.tcl 2>&1 | tee $(@D)/eco2_route_all.log
+	ECO_REPORT_STAGE=eco2 $(OPENROAD) flow/eco_report.tcl 2>&1 | tee $(@D)/timing_func.rpt
+	ECO_REPORT_STAGE=eco2 SDC_FILE=constraints/shift.sdc $(OPENROAD) flow/eco_report.tcl 2>&1 | \
+	  tee $(@D)/timing_shift.rpt
+
+# FINAL_FROM names the stage that the final stage takes: droute leaves out the ECO's repair, and eco the
+# second round.
+export FINAL_FROM ?= eco2
 $(eval $(call stage,final,$(FINAL_FROM)))
 
 # GDS from the final DEF, with the kit's cell layouts and its layer map. The SRAM model has no layout,
@@ -208,4 +233,4 @@ ci: ci-signoff ci-flow early
 
 clean:
 	rm -rf $(STAMPS) $(ORFS_WORK) $(foreach stage,synth floorplan pdn scan global_place place stitch cts shift_hold groute \
-	  droute eco final views,$(BUILD_DIR)/$(stage))
+	  droute eco eco2 final views,$(BUILD_DIR)/$(stage))
