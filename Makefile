@@ -141,6 +141,8 @@ PYTHON_EXE ?= python3
 KIT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(PLATFORM_DIR)/lef/fakeram_256x64.lef
 KIT_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+# The DEF comes with the final database, so its stamp is taken only once the final stage has run.
+$(BUILD_DIR)/final/$(DESIGN).def: $(BUILD_DIR)/final/$(DESIGN).odb ;
 $(eval $(call stamp,gds,$(BUILD_DIR)/final/$(DESIGN).def))
 $(BUILD_DIR)/final/$(DESIGN).gds: $(STAMPS)/gds.sha
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
