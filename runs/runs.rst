@@ -20,6 +20,8 @@ Run Design                Stage           WNS    TNS  Hold    Overflow DRC    Ce
 009 same, gates moved     global route    -1.6   -3.2 +4.3    0        n/a    66,251 10,436.9
 010 510d27b, flow 3b1df91 global route    -7.5   -12  +4.5    0        n/a    66,203 10,431.0
 010 same                  sign-off        -27.4  -315 -14.8   n/a      0      66,203 10,431.0
+011 010, ECO fff84eb       first ECO round -13.0  -21  -12.6   0        25,417 n/a    n/a
+011 same                  sign-off        +8.2   0 ps +2.7    n/a      1      n/a    10,487.2
 === ===================== =============== ====== ==== ======= ======== ====== ====== ==========
 
 Up to run 003, overflow is the global placer's share of overflowed tiles; from run 005 on it is the global
@@ -27,7 +29,8 @@ router's, and WNS and hold are on global-route parasitics after repair at both c
 detailed route is the router's violation count after its first iteration; run 007 was at 2,594 after its
 fifth, and run 008 at 98 after its eighth. Run 010's sign-off row gives the command's own figures on the
 final database (extracted parasitics, TNS in ps over the failing endpoints) and its router and DRC
-violations. Hold is not judged before the
+violations; run 011's first-ECO row is the ECO stage's own timing on its extraction, and its DRC the
+router's first pass. Hold is not judged before the
 clock tree.
 
 Source sign-off

@@ -8,50 +8,52 @@ ASAP7 at 1.0625 GHz (941 ps), with a register port on its own 100 MHz clock.
 
 ![Routed and filled design: SRAM band in the south, cells coloured by unit](runs/final.png)
 
-The picture is the final database of run 010 (cells coloured by unit, buffers and other logic grey,
+The picture is the final database of run 011 (cells coloured by unit, buffers and other logic grey,
 SRAMs dark grey).
 
 ## Status
 
-The block is **not signed off**. Run 010 (RTL of commit 510d27b, flow of commit 3b1df91 with the fill
-of commit 6e426d4) took the design through detailed routing with no violation, fill, extraction
-and GDS, and the full `signoff run` on it ended **SIGNOFF FAIL** with 25 checks passed and three failed:
+The block is **not signed off**. Run 011 (RTL of commit 510d27b; run 010's databases to detailed
+routing; the two ECO rounds of commit fff84eb and the GDS stamp fix after it) repaired the routed design
+twice, filled it, streamed the GDS and ran `make signoff`: the full `signoff run` ended **SIGNOFF FAIL**
+with 23 checks passed and five failed:
 
-- `slack`: setup misses by 27.4 ps at SS in the functional mode (25 endpoints), hold by 4.7 ps at FF in
-  the functional mode (3 endpoints) and by 14.8 ps at FF in the shift mode (4 endpoints).
-- `electrical`: the `scan_en` buffer tree gives 442 scan-enable pins a slew above the 320 ps limit at SS.
-- `rtl`: the comparison passes, and failed only because its pending row was still listed; the row is
-  now removed.
+- `slack` and `electrical`: every figure is met (below); each failed only because its pending row from
+  run 010 was still listed. The rows are now removed.
+- `clocks`: six clock pins of one leaf of the window file's row 17 see 65.8 ps of slew at TT, against
+  60 ps.
+- `drc` and `routing`: one M4 spacing violation between a signal wire and a VDD strap at
+  143.10, 67.25 um (two DRC markers, two router rules), new after the ECO rounds.
 
-The run went from detailed routing straight to fill (`FINAL_FROM=droute`), without the ECO stage whose
-repair on routed parasitics addresses the first two; `signoff/pending` lists them. DRC, LVS, routing,
-power, IR drop, clocks, gate-level simulation, equivalence, crossings, coverage and mutants pass
-(`runs/010-current-flow.rst`). The figures below come from run 010 unless the last column names
-another run, and the run table is in `runs/runs.rst`.
+The last three stand in `signoff/pending`. LVS, power, IR drop, gate-level simulation, equivalence,
+the comparison with the RTL, crossings, coverage and mutants pass (`runs/011-eco-rounds.rst`). The
+figures below come from run 011 unless the last column names another run, and the run table is in
+`runs/runs.rst`.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Bench on the RTL, 12 runs | all pass | all pass, 16 of 16 items | `signoff run`, run 010 |
-| Coverage of lines and branches | 90% | 98.8% lines, 98.7% branches | same run |
-| Mutants caught | 85% of 30, 70% of 20 in control | 30 of 30, 17 of 20 (3 equivalent, below) | same run |
+| Bench on the RTL, 12 runs | all pass | all pass, 16 of 16 items | `signoff run`, run 011 |
+| Coverage of lines and branches | 90% | 98.8% lines, 98.7% branches | `signoff run`, run 010 (same sources) |
+| Mutants caught | 85% of 30, 70% of 20 in control | 30 of 30, 17 of 20 (3 equivalent, below) | `signoff run`, run 011 |
 | Throughput (`bench_tile_cycles`) | 384 cycles a tile | 275 (0.99 Gpx/s) | same run |
 | Bench on the synthesized and final netlists | all pass | all pass, 24 of 24 | same run |
 | Final netlist equal to the synthesized one and to the RTL | proved | proved; 4 of 39,438 points rest on random cycles | same run |
 | Crossings and structure | listed schemes | pass | same run |
-| `clk` setup, extracted, SS / TT / FF | 941 ps | -27.4 ps / +213.0 ps / +279.0 ps | same run |
-| Hold, func and shift, SS / TT / FF | met | +10.6 ps / +2.7 ps / -14.8 ps | same run |
-| Slew, capacitance, fanout | Liberty and SDC limits | 442 scan-enable pins above 320 ps at SS | same run |
-| Clock latency, skew and slew; port registers near the mean | limits of the specification | 331.5 ps, 63.0 ps, 55.3 ps; port skew 36.7 ps | same run |
-| Routing, DRC, LVS | clean | 0 router violations; DRC and LVS pass (see the notes in run 010) | same run |
-| Static IR drop | 5% | 1.72% (12.1 mV) | same run |
+| `clk` setup, extracted, SS / TT / FF | 941 ps | +8.2 ps / +209.9 ps / +276.5 ps | same run |
+| Hold, func SS / TT / FF | met | +6.8 ps / +5.3 ps / +4.1 ps | same run |
+| Hold, shift SS / TT / FF | met | +6.8 ps / +5.3 ps / +2.7 ps | same run |
+| Slew, capacitance, fanout | Liberty and SDC limits | met | same run |
+| Clock latency, skew and slew; port registers near the mean | limits of the specification | 336.8 ps, 55.3 ps, 65.8 ps (6 pins over 60 ps); port skew 27.1 ps | same run |
+| Routing, DRC, LVS | clean | 1 M4 spacing violation (router rules and DRC); LVS passes (see the notes in run 011) | same run |
+| Static IR drop | 5% | 1.72% (12.0 mV) | same run |
 | Power on the workload | reported | 76.7 mW, of it 48.1 mW in the SRAMs | same run |
-| Hold buffers | under 8% of cell area | 5.30% (7,584 buffers, 553 um2) | `report-targets`, run 010 final database |
+| Hold buffers | under 8% of cell area | 5.30% (7,584 buffers, 553 um2) | `report-targets`, run 010 final database (not yet rerun on run 011) |
 | SLVT share | at most 32% of cells | 9.1% of 66,203 cells | same report |
 | `window_read` group | own group, no exception | +79.3 ps at SS, 768 endpoints single-cycle | same report |
 | `clk` insertion delay and skew | reported | 284 to 398 ps, skew 115 ps at SS; 159 to 241 ps at FF | same report |
 | Outline | 1.6:1 at 56% | core 207.36 x 129.33 um, 56.0% | floorplan stage, `check-floorplan` |
-| Scan | 16 chains within 2% | 16 chains of 801 to 802 flops, shifted through on the final netlist | `check-floorplan`, `scan-shift`, run 010 |
-| Control outputs after reset | never unknown | none unknown (RTL and final netlist) | `reset-xcheck`, run 010 |
+| Scan | 16 chains within 2% | 16 chains of 801 to 802 flops, shifted through on the final netlist | `check-floorplan`, run 010; `scan-shift`, run 011 |
+| Control outputs after reset | never unknown | none unknown (RTL and final netlist) | `reset-xcheck`, run 011 |
 
 ## RTL freeze and outline
 
@@ -62,12 +64,15 @@ finding or a failing test.
 
 ## Open items
 
-- `slack` and `electrical` fail on run 010 (above). The ECO stage, which repairs setup, hold and slew on
-  the routed parasitics and routes the changes, was tried once on run 010 and stopped in detailed
-  routing with DRT-1231 (a scan-enable pin without access point on a net it had not taken up), so it
-  must also take up the wires of the nets around the repaired cells. Detailed routing now takes 14
-  minutes, so the next pass is `make signoff` with a working ECO stage.
-- The hand-off views (`make views`) have not been written from a final database.
+- `clocks`, `drc` and `routing` fail on run 011 (above, and in `signoff/pending`). The clock slew
+  needs the leaf's load split or its driver moved; the M4 spacing needs that one wire rerouted. Both are
+  for a third, smaller ECO round on the routed database, which has not been written.
+- The ECO works in two rounds: the first takes up every wire, which moved every path and missed again
+  by 13 ps, and only the second, incremental round converged. repair_design does not see a routed
+  net's slew in a session with SPEF read, so the second round splits the loads of such nets itself.
+- `make signoff` has not been run from a clean checkout in one go: run 011 took run 010's databases up
+  to detailed routing (same inputs, same stamps) and rebuilt from the ECO on.
+- The hand-off views were written by `make views` in run 011 and have not been read by a top.
 - The flow times `scan_en` as a clocked input so that repair buffers its tree. At global route it
   missed by 7.5 ps into a clock gate's test enable, and the tree's slew fails the sign-off limit. Neither
   sign-off mode times the `scan_en` paths, since each holds the pin by case analysis.
@@ -130,9 +135,9 @@ platform. Build results go under `build/`.
 | `make picture` | the layout picture of a stage (`PICTURE_STAGE`, final by default) |
 
 The stages are synth, floorplan, pdn, scan, global_place, place, stitch, cts, shift_hold, groute,
-droute, eco and final. Each writes its own database under `build/STAGE/` and is redone when the content
+droute, eco, eco2 and final. Each writes its own database under `build/STAGE/` and is redone when the content
 of its inputs changes. Every stage runs at eight threads, and detailed routing and the ECO at twelve
 (`ROUTE_CORES`); results repeat only at the same thread counts. `FINAL_FROM=droute` takes the final stage
-straight from detailed routing. The own checks take
+straight from detailed routing, and `FINAL_FROM=eco` from the first ECO round. The own checks take
 `FAULT=NAME` to plant a fault in their own copy and show that they fail. The block is one flat level, so
 its flat timing is the command's own timing check. `.ci/run` calls `make ci`.
