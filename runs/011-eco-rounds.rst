@@ -89,4 +89,17 @@ hold here too.
 ``make signoff`` ran ``make views`` (Liberty at SS and FF, one session a corner), then the own checks
 after the command: ``scan-shift`` passed (16 chains of 801 to 802 flops, no output or state error on
 the final netlist) and ``reset-xcheck`` passed (no unknown control output after reset, RTL and final
-netlist). ``report-targets`` was still running when this record was written.
+netlist). ``report-targets`` passed on the final database with its extracted parasitics::
+
+    PASS utilization   49.5% of the core less macros (60.1% of the core with macros, 56% at the floorplan), placement legal
+    PASS slvt          9.3% of standard cells are SLVT (6231 of 66901), at most 32%
+    PASS hold_buffers  5.56% of standard-cell area in 8003 hold buffers (583.4 um2), under 8%
+    PASS clock_slow    clk insertion delay 291.7 to 399.1 ps, skew 107.4 ps; with uncertainty 267.8 ps for setup, 159.0 ps for hold
+    PASS clock_fast    clk insertion delay 162.4 to 235.5 ps, skew 73.1 ps; with uncertainty 178.4 ps for setup, 101.3 ps for hold
+    PASS window_read   worst setup slack 103.6 ps at the slow corner, 768 endpoints, 0 not single-cycle
+
+The ``make signoff`` target therefore exited with a failure, from the command alone.
+
+The detailed-routing and antenna block of the ECO routing sessions repeats that of the detailed-routing
+stage (three copies); it is left so, since moving it into a shared procedure would change the stamps of
+every stage from detailed routing on.

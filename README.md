@@ -47,10 +47,10 @@ figures below come from run 011 unless the last column names another run, and th
 | Routing, DRC, LVS | clean | 1 M4 spacing violation (router rules and DRC); LVS passes (see the notes in run 011) | same run |
 | Static IR drop | 5% | 1.72% (12.0 mV) | same run |
 | Power on the workload | reported | 76.7 mW, of it 48.1 mW in the SRAMs | same run |
-| Hold buffers | under 8% of cell area | 5.30% (7,584 buffers, 553 um2) | `report-targets`, run 010 final database (not yet rerun on run 011) |
-| SLVT share | at most 32% of cells | 9.1% of 66,203 cells | same report |
-| `window_read` group | own group, no exception | +79.3 ps at SS, 768 endpoints single-cycle | same report |
-| `clk` insertion delay and skew | reported | 284 to 398 ps, skew 115 ps at SS; 159 to 241 ps at FF | same report |
+| Hold buffers | under 8% of cell area | 5.56% (8,003 buffers, 583 um2) | `report-targets`, run 011 final database |
+| SLVT share | at most 32% of cells | 9.3% of 66,901 cells | same report |
+| `window_read` group | own group, no exception | +103.6 ps at SS, 768 endpoints single-cycle | same report |
+| `clk` insertion delay and skew | reported | 292 to 399 ps, skew 107 ps at SS; 162 to 236 ps at FF | same report |
 | Outline | 1.6:1 at 56% | core 207.36 x 129.33 um, 56.0% | floorplan stage, `check-floorplan` |
 | Scan | 16 chains within 2% | 16 chains of 801 to 802 flops, shifted through on the final netlist | `check-floorplan`, run 010; `scan-shift`, run 011 |
 | Control outputs after reset | never unknown | none unknown (RTL and final netlist) | `reset-xcheck`, run 011 |
