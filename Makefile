@@ -266,7 +266,7 @@ views-commit: views
 # FAULT plants a bad view in the check's own copy: size, pin_layer or shifted_arcs.
 VIEW_DIR ?= views
 VIEW_CHECKS := $(BUILD_DIR)/checks/views
-$(VIEW_CHECKS)/block_%.tsv: $(VIEWS)/$(DESIGN).spef scripts/read_views.tcl constraints/func.sdc
+$(VIEW_CHECKS)/block_%.tsv: $(VIEWS)/$(DESIGN).spef scripts/read_views.tcl scripts/check_lines.tcl constraints/func.sdc
 	@mkdir -p $(@D)
 	VIEW_SOURCE=block VIEW_CORNER=$(if $(filter SS,$*),slow,fast) WORK_DIR=$(@D) SPEF_FILE=$< \
 	  SDC_FILE=constraints/func.sdc $(OPENROAD) scripts/read_views.tcl 2>&1 | tee $(@D)/block_$*.log

@@ -223,18 +223,8 @@ switch -- $fault {
   }
 }
 
-set lines {}
-set failures 0
-proc say {text} {
-  puts $text
-  lappend ::lines $text
-}
-proc result {name ok detail} {
-  say [format "%-4s %-16s %s" [expr {$ok ? "PASS" : "FAIL"}] $name $detail]
-  if {!$ok} {
-    incr ::failures
-  }
-}
+set result_width 16
+source [file dirname [info script]]/check_lines.tcl
 
 # one-instance wrapper
 read_lef $platform/lef/asap7_tech_1x_201209.lef

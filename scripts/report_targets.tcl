@@ -68,18 +68,8 @@ switch -- $fault {
   }
 }
 
-set lines {}
-set failures 0
-proc say {text} {
-  puts $text
-  lappend ::lines $text
-}
-proc result {name ok detail} {
-  say [format "%-4s %-13s %s" [expr {$ok ? "PASS" : "FAIL"}] $name $detail]
-  if {!$ok} {
-    incr ::failures
-  }
-}
+set result_width 13
+source [file dirname [info script]]/check_lines.tcl
 proc um2 {area} {
   return [expr {$area / double([$::block getDbUnitsPerMicron]) ** 2}]
 }
