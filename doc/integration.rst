@@ -4,8 +4,9 @@ Dargaville-ME integration notes
 Dargaville-ME is delivered to the chip as a hard macro, ``dargaville_me``, with an outline of
 211.68 x 133.65 um. The chip reads its abstract LEF and its timing models at SS and FF from ``views/``,
 and takes its GDS, netlist, SPEF and the constraints of both modes from ``make views``. The views and the
-figures below come from the final database of run 014 (commit d86e5db), the signed-off run, and each
-table names the run behind its figures.
+figures below come from the final database of run 015, the release run of release 1.0 (commit 82cb2fd),
+and each table names the run behind its figures. Run 015 repeated every figure of run 014 (commit
+d86e5db), the earlier sign-off run, exactly.
 
 Every figure that includes an SRAM path or the SRAM supply current rests on ``fakeram_256x64``, a model
 with a typical view only and no layout, and is therefore an estimate. This covers the static drop and the
@@ -15,7 +16,7 @@ through an SRAM.
 Pins
 ----
 
-The pins below are those of the abstract LEF of run 014 (commit d86e5db). All signal pins are 24 nm wide
+The pins below are those of the abstract LEF of run 015 (commit 82cb2fd). All signal pins are 24 nm wide
 and 84 nm deep, and none lies on the south edge. The pixel and vector pins sit above the SRAM band,
 which ends 46.16 um above the south edge.
 
@@ -38,7 +39,7 @@ Supply pins
 -----------
 
 ``VDD`` and ``VSS`` are the block's mesh on M8 and M9, and no signal pin uses either layer. In the LEF of
-run 014 (commit d86e5db) every strap is 1.6 um wide, and each net repeats every 21.6 um.
+run 015 (commit 82cb2fd) every strap is 1.6 um wide, and each net repeats every 21.6 um.
 
 ======= ========================= ================================================ ====================
 Net     Layer and direction       Centre lines (um, from the block origin)          Extent (um)
@@ -62,7 +63,7 @@ The specification allows a static drop of 2% per rail. In a hierarchy the drops 
 that figure is shared between the block and the levels above it.
 
 ================================ ================ ================
-Figure (run 014, commit d86e5db) ``VDD``           ``VSS``
+Figure (run 015, commit 82cb2fd) ``VDD``           ``VSS``
 ================================ ================ ================
 Block's own worst drop           11.4 mV, 1.63%   6.6 mV, 0.94%
 Left for the levels above        2.6 mV, 0.37%    7.4 mV, 1.06%
@@ -92,7 +93,7 @@ Clock       Corner  Model tree path (ps)  Register arrival (ps)   Register arriv
 ``cfg_clk`` FF      41.4 to 54.2          42.5, 47.9, 50.2        56.6, 62.1, 64.3
 =========== ======= ===================== ======================= ================================
 
-The register arrivals are run 014's final database (commit d86e5db) from ``make check-views``, midway
+The register arrivals are run 015's final database (commit 82cb2fd) from ``make check-views``, midway
 between early and late arrival at each register's clock pin. The first register column is without
 derate or driving cell, as the model is written, and the last is with the functional constraints' 5%
 derate and ``BUFx2`` driving the clock pin. The sign-off command measured 346.4 ps of mean ``clk``
@@ -127,7 +128,7 @@ outputs 10 fF (5 fF on the register port in the shift mode). The minimum input a
 with 8 ps of hold uncertainty, 28 ps of setup uncertainty and 5% derate.
 
 The models give the block's side of these budgets, counted from the clock edge at the block's clock pin
-with the insertion included. The worst figures of each port group follow (run 014, commit d86e5db, from
+with the insertion included. The worst figures of each port group follow (run 015, commit 82cb2fd, from
 the committed models, without derate or driving cell). A negative setup time means that the data may
 arrive after the clock edge at the pin.
 
@@ -200,7 +201,7 @@ The block has 16 scan chains. Chain i runs from ``scan_in[i]`` to ``scan_out[i]`
 enable of every clock gate. The SRAMs and the four reset synchronizer flops are not in the chains.
 
 ========== ==================================================================== ==================
-Chains     Content (stitch stage, run 014, commit d86e5db)                      Flops
+Chains     Content (stitch stage, run 015, commit 82cb2fd)                      Flops
 ========== ==================================================================== ==================
 0 to 10    ``clk`` flops                                                        802 each
 11 to 14   ``clk`` flops                                                        801 each
@@ -215,7 +216,7 @@ its bits inverted at ``scan_out``.
 
 ``scan_en`` has a budget of 30% of the shift period, 3,000 ps, from the tester side. The shift
 constraints time it as an input with that budget, so its tree to the scan flops and clock gates is
-checked at sign-off, and in run 014 (commit d86e5db) the shift mode met setup at SS with 518.1 ps to
+checked at sign-off, and in run 015 (commit 82cb2fd) the shift mode met setup at SS with 518.1 ps to
 spare. The models are written in the functional mode, where ``scan_en`` is held at 0, so they carry no
 arc for it.
 

@@ -29,6 +29,7 @@ Run Design                Stage           WNS    TNS  Hold    Overflow DRC    Ce
 013 same                  ECO round       +15.7  0 ps +4.7    0        0      n/a    n/a
 013 same                  sign-off        +15.7  0 ps +4.7    n/a      0      69,687 11,039.8
 014 d86e5db, clean clone  sign-off        +15.7  0 ps +4.3    n/a      0      69,688 11,039.9
+015 82cb2fd, release 1.0  sign-off        +15.7  0 ps +4.3    n/a      0      69,688 11,039.9
 === ===================== =============== ====== ==== ======= ======== ====== ====== ==========
 
 Up to run 003, overflow is the global placer's share of overflowed tiles; from run 005 on it is the global
@@ -40,7 +41,9 @@ violations; run 011's first-ECO row is the ECO stage's own timing on its extract
 router's first pass. Run 012's global-route row is on the fitted layer values of its record, not the platform's, and its
 clock-tree row is run 011's stitch database through the new tree stage. Run 013's detailed-route row is
 the ECO stage's first timing on the routed extraction. Hold is not judged before the
-clock tree.
+clock tree. Run 015 is the release run of one commit (``runs/015-release.rst``): ``make signoff`` and
+``signoff run --release`` on a clean clone of 82cb2fd, both SIGNOFF PASS, with every figure equal to
+run 014's.
 
 Source sign-off
 ---------------
@@ -63,3 +66,6 @@ CI
 the source sign-off (bench 16 of 16 items, coverage, mutants), the flow through global placement, the
 floorplan check with the frozen die, the constraint checks and ``signoff run --early``. The clone had no
 locked limits beside it, so ``lock`` read N/A there.
+
+``.ci/run`` on a fresh clone of commit 82cb2fd (release 1.0) with an empty HOME and six threads passed in
+12 min 18 s, beside run 015's flow.

@@ -8,27 +8,28 @@ ASAP7 at 1.0625 GHz (941 ps), with a register port on its own 100 MHz clock.
 
 ![Routed and filled design: SRAM band in the south, cells coloured by unit](runs/final.png)
 
-The picture is the final database of run 014, drawn by `make picture`. Cells that carry a unit's name
-are coloured by unit, and logic that synthesis flattened and the buffers are light grey, as its legend
-shows.
+The picture is the final database of run 015 (release 1.0), drawn by `make picture`. Cells that carry a
+unit's name are coloured by unit, and logic that synthesis flattened and the buffers are light grey, as
+its legend shows.
 
 ## Status
 
-Run 014 gave **SIGNOFF PASS** on `dargaville_me`: one `make signoff SIGNOFF_ARGS="-j 14 --record"` on a
-fresh clone with an empty `build/`, from synthesis through the ECO round, the GDS and the views to the
-full `signoff run` and the own checks, in 2 h 05 min. The clone was made at commit 3ec0984 and brought
-forward during the run: to 0104f27 (the ECO's `scan_en` port buffer) while the run was in global
-routing, and to d86e5db (empty pending list, views) before the sign-off step. Each changed file was read
-only by a step that ran after its update, and the detailed route's extraction equals run 013's byte for
-byte past its date line, so the run stands for a clean run of d86e5db. It is not yet the strict single-commit
-run that the release asks for. The command passed 28 checks, with lock, frozen, antenna, levels, faults
-and record not applicable (the clone has no locked limits beside it, nothing is frozen, ASAP7 has no
-antenna rules, there is one level, no fault is listed, and the run wrote the record). The own checks passed: `scan-shift` (16 chains), `reset-xcheck` (RTL and final netlist), `report-targets`, `check-views` (the committed views read back at SS and FF) and `clock-report`, and the make target ended with status 0.
-`signoff/pending` is empty. Run 014's record is `runs/014-signoff.rst`, its worst paths are in `runs/014-paths.txt`, and every figure below comes from it.
+Release 1.0 is commit 82cb2fd, and it is signed off: **SIGNOFF PASS** on `dargaville_me` both from
+`make signoff` and from `signoff run --release`. Run 015 was one `make signoff SIGNOFF_ARGS="-j 14 --record"`
+on a fresh clone of 82cb2fd with an empty `build/`, left untouched from synthesis through the ECO round,
+the GDS and the views to the full `signoff run` and the own checks (1 h 54 min, make status 0). The
+command passed 29 checks, lock included, with frozen, antenna, levels, faults and record not applicable
+(nothing is frozen, ASAP7 has no antenna rules, there is one level, no fault is listed, and the run wrote
+the record). The own checks passed: `scan-shift` (16 chains), `reset-xcheck` (RTL and final netlist),
+`report-targets`, `check-views` (the committed views read back at SS and FF) and `clock-report`.
+`signoff run --release` on the same results then passed 30 checks, the record among them. `signoff/pending`
+is empty. Every figure of run 015 equals run 014's, the earlier sign-off run, as the flow repeats at fixed
+thread counts. Run 015's record is `runs/015-release.rst`, its worst paths are in `runs/015-paths.txt`,
+and every figure below comes from it.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Bench on the RTL, 12 runs | all pass | all pass, 16 of 16 items | `signoff run`, run 014 |
+| Bench on the RTL, 12 runs | all pass | all pass, 16 of 16 items | `signoff run`, run 015 |
 | Coverage of lines and branches | 90% | 98.8% lines, 98.7% branches | same run |
 | Mutants caught | 85% of 30, 70% of 20 in control | 30 of 30, 17 of 20 (3 equivalent, below) | same run |
 | Throughput (`bench_tile_cycles`) | 384 cycles a tile, 0.5 Gpx/s | 275 (0.99 Gpx/s) | same run |
@@ -45,15 +46,15 @@ antenna rules, there is one level, no fault is listed, and the run wrote the rec
 | Static IR drop | 2% per rail | 1.63% on VDD (11.4 mV), 0.94% on VSS (6.6 mV) | same run |
 | Power on the workload | reported | 77.0 mW, of it 48.1 mW in the SRAMs | same run |
 | Committed views against the rebuilt ones | equal | LEF and both Liberty files equal | same run |
-| Hold buffers | under 8% of cell area | 5.51% (8,350 buffers, 608.7 um2) | `report-targets`, run 014 |
+| Hold buffers | under 8% of cell area | 5.51% (8,350 buffers, 608.7 um2) | `report-targets`, run 015 |
 | SLVT share | at most 32% of cells | 8.5% of 69,688 cells | same report |
 | `window_read` group | own group, no exception | +84.6 ps at SS, 768 endpoints, all single-cycle | same report |
 | Utilization | 56% at the floorplan | 62.1% of the core with macros, 52.1% without | same report |
-| `clk` insertion delay and spread at the registers and SRAMs | reported | 348.9 to 407.9 ps, spread 58.9 ps at SS; 196.1 to 249.3 ps, 53.2 ps at FF; largest slew 52.0 ps at TT | `clock-report`, run 014 |
+| `clk` insertion delay and spread at the registers and SRAMs | reported | 348.9 to 407.9 ps, spread 58.9 ps at SS; 196.1 to 249.3 ps, 53.2 ps at FF; largest slew 52.0 ps at TT | `clock-report`, run 015 |
 | Outline | 1.6:1 at 56%, frozen die | die 211.68 x 133.65 um, core 207.36 x 129.33 um | `signoff run` (size), `check-floorplan` |
-| Scan | 16 chains within 2% | 16 chains of 801 to 802 flops, shifted through on the final netlist | `scan-shift`, run 014 |
-| Control outputs after reset | never unknown | none unknown (RTL and final netlist) | `reset-xcheck`, run 014 |
-| Views read by a top | port timing as the block's own | 344 figures at SS and at FF within 0.1 ps on checks and 4.6 ps on clock-to-output; size, pins and supply layers as the floorplan | `check-views`, run 014 |
+| Scan | 16 chains within 2% | 16 chains of 801 to 802 flops, shifted through on the final netlist | `scan-shift`, run 015 |
+| Control outputs after reset | never unknown | none unknown (RTL and final netlist) | `reset-xcheck`, run 015 |
+| Views read by a top | port timing as the block's own | 344 figures at SS and at FF within 0.1 ps on checks and 4.6 ps on clock-to-output; size, pins and supply layers as the floorplan | `check-views`, run 015 |
 
 ## RTL freeze and outline
 
@@ -73,26 +74,42 @@ the shift stage buffers its tree. Global routing estimates wires with layer valu
 extraction, and repairs with 20 ps of setup and 10 ps of hold margin. Detailed routing ends with a check
 of the wires as written, and one incremental ECO round on the routed extraction closes the design. The
 records are `runs/012-clock-structure.rst`, `runs/012-parasitics.rst`, `runs/012-eco-router.rst`,
-`runs/013-closure-flow.rst` and `runs/014-signoff.rst`.
+`runs/013-closure-flow.rst`, `runs/014-signoff.rst` and `runs/015-release.rst`.
+
+## Release 1.0
+
+| | |
+|---|---|
+| Commit | 82cb2fd, tagged `v1.0` |
+| Verdict | SIGNOFF PASS from `make signoff` (29 passed) and from `signoff run --release` (30 passed), run 015 |
+| Hand-off views | `views/dargaville_me.lef`, `views/dargaville_me_SS.lib`, `views/dargaville_me_FF.lib`, equal to the ones run 015 rebuilt; GDS, netlist, SPEF and the mode SDCs from `make views` |
+| Integration notes | `doc/integration.rst`, figures from run 015 |
+| Record | `runs/015-release.rst` |
+
+The commits after 82cb2fd add only the release's records, the run names in the integration notes and this
+README's account of them; no RTL,
+constraint, flow, check or view changed. The release carries the open items below; none of them is a
+failed check.
 
 ## Open items
 
-- Release 1.0 has not been made. Its `make signoff` from a clean checkout of the release commit and
-  `signoff run --release` were not run.
 - The views have been read back only by the project's own wrapper (`check-views`), not by a top, so the
   top's grid connection on M9 and its tree balance against the block are untried.
-- The route check that now ends detailed routing has found no violation in runs 013 and 014. On run
+- The route check that now ends detailed routing has found no violation in runs 013 to 015. On run
   011's database it found the missed M4 spacing but did not clear it in the same session, so a routed
   design with such a violation would stop the stage (runs/012-eco-router.rst).
 - An ECO route from the detailed-routing database stopped with DRT-1231 on run 011's design, where the
-  round changed 496 cells. Run 014's round changed 29 and routed without it. The fallback is a full
+  round changed 496 cells. Run 015's round changed 29 and routed without it. The fallback is a full
   reroute.
 - The scan_en port buffer is inserted by the ECO's shift session, because the placement stage's
   `buffer_ports` leaves out inputs held by case analysis. The placement stage would be its natural place.
 - Nine tenths of the hold buffers sit on scan paths (runs/013-closure-flow.rst). The scan order follows
   placement, not clock leaves.
-- The sign-off DRC ran on a share of the die's windows, and ASAP7 has no LVS deck, so LVS traced metal
+- The sign-off DRC ran on 62 of the die's 308 windows, and ASAP7 has no LVS deck, so LVS traced metal
   and vias to the cell pins without extracting devices (notes of the command).
+- The command's proof that the final netlist equals the RTL holds with `scan_en` at 0, leaves the scan
+  outputs out (the chains are shifted by `scan-shift` instead), and rests on 20,000 random cycles, not a
+  proof, for 4 of its 39,438 compare points, registers of the search control's predictor.
 - Three mutants survive and are equivalent: the reset of `column_rotator.valid_q` and of a lane's
   `valid_q` (both are cleared by their inputs within the minimum reset length, and nothing reads them
   before the next job rewrites what they enable), and the load enable of `search_control.predictor_l1b`
@@ -110,7 +127,8 @@ records are `runs/012-clock-structure.rst`, `runs/012-parasitics.rst`, `runs/012
 - `doc/interface.rst`: ports, registers, refusals, and the outcome wherever requests meet.
 - `doc/design_review.rst`: the findings of the plan reviews, their fixes and the runs that cover them.
 - `runs/`: the run table, a record of each run that decided something, `signoff.csv`, the main
-  figures of the last full `signoff run`, and `014-paths.txt`, the worst paths of run 014.
+  figures of the last full `signoff run`, `015-release.rst`, the release run, and `015-paths.txt`, its
+  worst paths.
 
 ## Layout of the repository
 
