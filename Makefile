@@ -197,11 +197,13 @@ report-targets: $(REPORT_DB)
 VIEWS := $(BUILD_DIR)/views
 CORNER_FREE_VIEWS := $(addprefix $(VIEWS)/$(DESIGN),.spef _func.sdc .v .lef)
 $(eval $(call stamp,views,$(BUILD_DIR)/final/$(DESIGN).odb flow/views.tcl flow/setup.tcl $(SDC_FILES)))
-views: gds $(CORNER_FREE_VIEWS) $(VIEWS)/$(DESIGN)_SS.lib $(VIEWS)/$(DESIGN)_FF.lib $(VIEWS)/$(DESIGN)_shift.sdc
-$(CORNER_FREE_VIEWS) $(VIEWS)/$(DESIGN)_SS.lib &: $(STAMPS)/views.sha
+SLOW_MODELS := $(VIEWS)/$(DESIGN)_SS.lib $(VIEWS)/$(DESIGN)_SS_min.lib
+FAST_MODELS := $(VIEWS)/$(DESIGN)_FF.lib $(VIEWS)/$(DESIGN)_FF_min.lib
+views: gds $(CORNER_FREE_VIEWS) $(SLOW_MODELS) $(FAST_MODELS) $(VIEWS)/$(DESIGN)_shift.sdc
+$(CORNER_FREE_VIEWS) $(SLOW_MODELS) &: $(STAMPS)/views.sha
 	@mkdir -p $(VIEWS)
 	VIEW_CORNER=slow SDC_FILE=constraints/func.sdc $(OPENROAD) flow/views.tcl 2>&1 | tee $(VIEWS)/views_slow.log
-$(VIEWS)/$(DESIGN)_FF.lib: $(VIEWS)/$(DESIGN).spef
+$(FAST_MODELS) &: $(VIEWS)/$(DESIGN).spef
 	VIEW_CORNER=fast SDC_FILE=constraints/func.sdc $(OPENROAD) flow/views.tcl 2>&1 | tee $(VIEWS)/views_fast.log
 $(VIEWS)/$(DESIGN)_shift.sdc: $(STAMPS)/views.sha
 	@mkdir -p $(VIEWS)
@@ -215,7 +217,7 @@ signoff: gds views
 	$(MAKE) --no-print-directory scan-shift || status=1; \
 	$(MAKE) --no-print-directory reset-xcheck || status=1; \
 	$(MAKE) --no-print-directory report-targets || status=1; \
-	$(MAKE) --no-print-directory check-views || status=1; \
+	$(MAKE) --no-print-directory trial-top || status=1; \
 	$(MAKE) --no-print-directory clock-report || status=1; \
 	exit $$status
 
@@ -254,27 +256,33 @@ path-excerpts:
 	python3 scripts/path_excerpts.py --run $(or $(RUN),$(error path-excerpts needs RUN)) $(BUILD_DIR)/signoff/full \
 	  runs/$(RUN)-paths.txt
 
-.PHONY: views-commit check-views
+.PHONY: views-commit trial-top
 
-# committed views: the abstract and both timing models, copied from the last make views
-COMMITTED_VIEWS := $(DESIGN).lef $(DESIGN)_SS.lib $(DESIGN)_FF.lib
+# committed views: the abstract and the timing models, copied from the last make views
+COMMITTED_VIEWS := $(DESIGN).lef $(foreach corner,SS FF,$(DESIGN)_$(corner).lib $(DESIGN)_$(corner)_min.lib)
 views-commit: views
 	cp $(addprefix $(VIEWS)/,$(COMMITTED_VIEWS)) views/
 
-# Views read back at each corner: the block's own timing on the final database first, then the views in
-# a one-instance wrapper against it. VIEW_DIR names the views to read, the committed ones unless told.
-# FAULT plants a bad view in the check's own copy: size, pin_layer or shifted_arcs.
+# Trial top: the committed views in a small top that places the block as a fixed macro, joins its grid
+# on M9, routes its pins and times it at each corner against the block's own timing of the final
+# database. VIEW_DIR names the views to read, the committed ones unless told. FAULT plants a bad view in
+# the check's own copy: min_as_max or hidden_pin.
 VIEW_DIR ?= views
-VIEW_CHECKS := $(BUILD_DIR)/checks/views
-$(VIEW_CHECKS)/block_%.tsv: $(VIEWS)/$(DESIGN).spef scripts/read_views.tcl scripts/check_lines.tcl constraints/func.sdc
+TRIAL := $(BUILD_DIR)/checks/trial_top
+TRIAL_INPUTS := scripts/trial_top.tcl scripts/check_lines.tcl tests/cases/trial_top.sdc
+$(TRIAL)/block_%.tsv: $(VIEWS)/$(DESIGN).spef $(VIEW_DIR)/$(DESIGN)_%.lib $(TRIAL_INPUTS) flow/setup.tcl
 	@mkdir -p $(@D)
-	VIEW_SOURCE=block VIEW_CORNER=$(if $(filter SS,$*),slow,fast) WORK_DIR=$(@D) SPEF_FILE=$< \
-	  SDC_FILE=constraints/func.sdc $(OPENROAD) scripts/read_views.tcl 2>&1 | tee $(@D)/block_$*.log
-check-views: $(VIEW_CHECKS)/block_SS.tsv $(VIEW_CHECKS)/block_FF.tsv
+	TRIAL_STEP=block TRIAL_CORNER=$(if $(filter SS,$*),slow,fast) WORK_DIR=$(@D) VIEW_DIR=$(VIEW_DIR) SPEF_FILE=$< \
+	  $(OPENROAD) scripts/trial_top.tcl 2>&1 | tee $(@D)/block_$*.log
+trial-top: $(TRIAL)/block_SS.tsv $(TRIAL)/block_FF.tsv
 	@status=0; \
+	TRIAL_STEP=layout WORK_DIR=$(TRIAL) VIEW_DIR=$(VIEW_DIR) FAULT=$(FAULT) $(OPENROAD) scripts/trial_top.tcl \
+	  > $(TRIAL)/layout.log 2>&1 || status=1; \
+	grep -E '^(PASS|FAIL)' $(TRIAL)/layout.log; \
 	for corner in slow fast; do \
-	  VIEW_SOURCE=model VIEW_CORNER=$$corner VIEW_DIR=$(VIEW_DIR) WORK_DIR=$(VIEW_CHECKS) FAULT=$(FAULT) \
-	    $(OPENROAD) scripts/read_views.tcl || status=1; \
+	  TRIAL_STEP=timing TRIAL_CORNER=$$corner WORK_DIR=$(TRIAL) VIEW_DIR=$(VIEW_DIR) FAULT=$(FAULT) \
+	    $(OPENROAD) scripts/trial_top.tcl > $(TRIAL)/timing_$$corner.log 2>&1 || status=1; \
+	  grep -E '^(PASS|FAIL|budgets|data|clock|input|output|the top)' $(TRIAL)/timing_$$corner.log; \
 	done; \
 	exit $$status
 

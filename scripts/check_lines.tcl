@@ -1,4 +1,4 @@
-# Result lines of the project's own checks (report-targets, check-views). say prints a line and keeps it
+# Result lines of the project's own checks (report-targets, trial-top). say prints a line and keeps it
 # for the check's report file; result prints PASS or FAIL with the item's name and counts the failures.
 # The caller sets result_width, the width of the name column, before sourcing this file.
 set lines {}

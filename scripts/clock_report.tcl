@@ -92,8 +92,8 @@ foreach class {"ungated register" "gated register" "clock gate" sram} {
     [lindex $arrivals end] [expr {[lindex $arrivals end] - [lindex $arrivals 0]}] [lindex $slews end]]
 }
 set everything [lsort -real $everything]
-puts $report [format "registers and SRAMs: insertion %.1f to %.1f ps, spread %.1f ps" [lindex $everything 0] \
-  [lindex $everything end] [expr {[lindex $everything end] - [lindex $everything 0]}]]
+puts $report [format "registers and SRAMs, late arrival with 5%% derate, clock gates left out: %.1f to %.1f ps, %.1f ps apart" \
+  [lindex $everything 0] [lindex $everything end] [expr {[lindex $everything end] - [lindex $everything 0]}]]
 
 # clock slew against the typical corner's limit
 set over {}

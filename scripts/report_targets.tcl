@@ -179,8 +179,9 @@ foreach corner {slow fast} {
         error "no $key figure for clk in the clock reports"
       }
     }
-    result clock_$corner 1 [format "clk insertion delay %s to %s ps, skew %s ps; with uncertainty %s ps for setup, %s ps for hold" \
-      {*}[lmap key {minimum maximum skew setup hold} {dict get $figures $key}]]
+    result clock_$corner 1 [format "clk latency at register and SRAM clock pins with 5%% derate (report_clock_latency): earliest\
+      early arrival %s ps, latest late arrival %s ps, %s ps apart; worst skew of a timed register pair with uncertainty\
+      (report_clock_skew): %s ps setup, %s ps hold" {*}[lmap key {minimum maximum skew setup hold} {dict get $figures $key}]]
   } message]} {
     result clock_$corner 0 "cannot measure: $message"
   }
