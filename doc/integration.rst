@@ -2,11 +2,12 @@ Dargaville-ME integration notes
 ===============================
 
 Dargaville-ME is delivered to the chip as a hard macro, ``dargaville_me``, with an outline of
-211.68 x 133.65 um. The chip reads its abstract LEF and its timing models at SS and FF from ``views/``,
-and takes its GDS, netlist, SPEF and the constraints of both modes from ``make views``. The views and the
-figures below come from the final database of run 015, the release run of release 1.0 (commit 82cb2fd),
-and each table names the run behind its figures. Run 015 repeated every figure of run 014 (commit
-d86e5db), the earlier sign-off run, exactly.
+211.68 x 133.65 um. The chip reads its abstract LEF and a pair of timing models at each of SS and FF
+from ``views/``, and takes its GDS, netlist, SPEF and the constraints of both modes from ``make views``.
+The block's own figures below come from the final database of run 015, the release run of release 1.0
+(commit 82cb2fd), which release 1.0.1 keeps unchanged. The views and the trial top come from run 016, in
+which ``make views`` and ``make trial-top`` of release 1.0.1 ran on that database. Each table names its
+run.
 
 Every figure that includes an SRAM path or the SRAM supply current rests on ``fakeram_256x64``, a model
 with a typical view only and no layout, and is therefore an estimate. This covers the static drop and the
@@ -16,7 +17,7 @@ through an SRAM.
 Pins
 ----
 
-The pins below are those of the abstract LEF of run 015 (commit 82cb2fd). All signal pins are 24 nm wide
+The pins below are those of the abstract LEF of run 016, whose pins equal run 015's. All signal pins are 24 nm wide
 and 84 nm deep, and none lies on the south edge. The pixel and vector pins sit above the SRAM band,
 which ends 46.16 um above the south edge.
 
@@ -39,7 +40,7 @@ Supply pins
 -----------
 
 ``VDD`` and ``VSS`` are the block's mesh on M8 and M9, and no signal pin uses either layer. In the LEF of
-run 015 (commit 82cb2fd) every strap is 1.6 um wide, and each net repeats every 21.6 um.
+run 016 every strap is 1.6 um wide, and each net repeats every 21.6 um.
 
 ======= ========================= ================================================ ====================
 Net     Layer and direction       Centre lines (um, from the block origin)          Extent (um)
@@ -51,10 +52,11 @@ Net     Layer and direction       Centre lines (um, from the block origin)      
 ======= ========================= ================================================ ====================
 
 A top meets the block on M9. The block is placed so that the top's M9 straps of each net fall on the
-block's M9 pins (the same 21.6 um pitch and 1.6 um width), and the top's straps end on the pins, so that
-the block's mesh continues its own. The top's M8 straps stop at the block's edge, because the block owns
-M8 and M9 inside its outline. No top has been built on these views yet, so this connection has not been
-run through a power-grid or LVS check.
+block's M9 pins (the same 21.6 um pitch and 1.6 um width), and the top's straps run over the pins, so
+that the block's mesh continues its own. The abstract leaves M9 open along each pin from the south edge
+to the north edge. The top's M8 straps stop at the block's edge, because the block owns M8 inside its
+outline. The trial top below built this connection and found every M9 pin under a top strap of its net;
+it checked the geometry only, not the top's own drop.
 
 Static drop
 -----------
@@ -75,34 +77,99 @@ along its whole length. The top must therefore hold its own drop to the block's 
 that is left, which on ``VDD`` is small. Because the SRAM current comes from the typical-only SRAM
 model, both drops are estimates.
 
-Clocks
-------
+Reading the views
+-----------------
 
-The timing models carry the block's clock insertion in every arc, and state it on the clock pins as
-``min_clock_tree_path`` and ``max_clock_tree_path``. The top balances the block against its own
-registers by this insertion, so its tree must reach the block's ``clk`` pin earlier than its own
-registers by about the block's mean register arrival.
+Each corner has a maximum and a minimum model of the same cell, which OpenSTA and OpenROAD read as a
+pair. The maximum model times setup and the minimum model hold:
 
-=========== ======= ===================== ======================= ================================
-Clock       Corner  Model tree path (ps)  Register arrival (ps)   Register arrival as signed off
-                    min to max            min, mean, max          (ps) min, mean, max
-=========== ======= ===================== ======================= ================================
-``clk``     SS      244.2 to 341.3        251.6, 274.1, 306.2     323.3, 346.4, 379.6
-``clk``     FF      154.4 to 223.9        158.3, 177.9, 208.5     182.5, 202.3, 232.9
-``cfg_clk`` SS      62.0 to 81.0          63.7, 69.1, 71.3        102.1, 107.5, 109.8
-``cfg_clk`` FF      41.4 to 54.2          42.5, 47.9, 50.2        56.6, 62.1, 64.3
-=========== ======= ===================== ======================= ================================
+.. code-block:: tcl
 
-The register arrivals are run 015's final database (commit 82cb2fd) from ``make check-views``, midway
-between early and late arrival at each register's clock pin. The first register column is without
-derate or driving cell, as the model is written, and the last is with the functional constraints' 5%
-derate and ``BUFx2`` driving the clock pin. The sign-off command measured 346.4 ps of mean ``clk``
-latency and 56.3 ps of skew in the same run. The SRAM clock pins load the register tree, and their
-capacitance comes from the typical-only SRAM model.
+   read_lef $PLATFORM_DIR/lef/asap7_tech_1x_201209.lef
+   read_lef views/dargaville_me.lef
+   define_corners ss ff
+   read_liberty -corner ss -max views/dargaville_me_SS.lib
+   read_liberty -corner ss -min views/dargaville_me_SS_min.lib
+   read_liberty -corner ff -max views/dargaville_me_FF.lib
+   read_liberty -corner ff -min views/dargaville_me_FF_min.lib
 
-With ideal clocks, OpenSTA takes the model's clock tree path off the block's arcs, as if the top's tree
-had already balanced it. At SS the clock-to-output times then shrink by up to 341.3 ps and the input
-setup times grow by 244.2 ps. The figures below hold with propagated clocks.
+With one corner loaded, ``-corner`` is left out. The two models of a corner differ only in their
+clock-to-output tables. The models carry the block's clock insertion in every arc, so the top propagates
+its clocks. With ideal clocks OpenSTA takes the models' clock tree path off the block's arcs, as if the
+top's tree had already balanced it.
+
+The models are written for these conditions:
+
+- The clock-to-output tables carry no derate, so the top applies its own 5% OCV derate to them. The
+  setup and hold constraints already carry the block's 5% derate, so the top derates no check of the
+  block (no ``set_timing_derate -cell_check`` on it). Clock uncertainty is the top's.
+- Each input's closing transition is the one that ``BUFx2_ASAP7_75t_R``, the driving cell of the
+  block's constraints, gives it at sign-off. Its ``max_transition`` is that transition, or the Liberty
+  limit of its loads where that is lower, so the top's design-rule checks hold every pin to the edge the
+  block was closed with. The driving cell's own delay is the top's to time.
+- Within the limits the pair of models bounds the block for every edge: a faster edge moves registers
+  or data earlier, so the hold constraints and the latest clock-to-output are timed with the clocks at
+  their closing transition and the data inputs at a step, and the setup constraints and the earliest
+  clock-to-output the other way round.
+- A driver in the top sees each block pin as one lumped capacitance, the ``capacitance`` of the pin,
+  where the block's own timing sees part of it behind the wire from the pin to its first cell. The clock
+  pins have the longest such wires (75 um from the ``clk`` pin to its first buffers). In the development
+  of run 016, a ``BUFx2`` driving the ``clk`` pin through the lumped load put the block's registers about
+  10 ps later at SS than the block's own timing did, so the top should drive each clock pin from a
+  buffer next to it.
+
+=========== ======= ===================== =================== ========================================
+Clock       Corner  Model tree path (ps)  Closing transition  Mean register arrival without derate
+                    min to max, rising    (rising)            (ps), at a step and at the closing edge
+=========== ======= ===================== =================== ========================================
+``clk``     SS      267.2 to 338.5        145.2 ps            274.1, 297.8
+``clk``     FF      161.0 to 220.5        65.6 ps             177.9, 184.9
+``cfg_clk`` SS      78.2 to 89.9          65.7 ps             69.1, 85.3
+``cfg_clk`` FF      46.8 to 57.0          30.5 ps             47.9, 53.3
+=========== ======= ===================== =================== ========================================
+
+The tree paths and limits are the models of run 016. The register arrivals are run 015's final database
+timed without derate or driving cell, with a step and with the closing transition at the clock pin,
+midway between early and late arrival at each register's clock pin. The top's tree must reach the
+block's ``clk`` pin earlier than its own registers by about the block's mean register arrival. The SRAM
+clock pins load the register tree, and their capacitance comes from the typical-only SRAM model.
+
+Three clock figures of the block measure different things, and each report says which:
+
+- ``make report-targets`` takes ``report_clock_latency`` with the 5% derate over the register and SRAM
+  clock pins: the earliest early arrival and the latest late arrival (297.7 to 407.9 ps at SS in run 015),
+  so its 110.1 ps spread holds both the spread of the tree and the derate between early and late.
+- ``make clock-report`` takes the late arrival with the 5% derate at every register and SRAM clock pin,
+  clock gates left out (348.9 to 407.9 ps at SS, 58.9 ps apart, in run 015).
+- The sign-off command gives 346.4 ps of mean ``clk`` latency, midway between early and late at each
+  register as ``mean_clock_arrival`` defines it, and 56.3 ps of skew (run 015), which is its own figure.
+
+All three include the constraints' ``BUFx2`` on the ``clk`` port, which the models leave to the top.
+
+Pin limits, area and leakage
+----------------------------
+
+The constraints set no transition or capacitance limit of their own. An input's ``max_transition`` is
+its closing transition where that is below the 320 ps that its port buffer allows, which it is on every
+input that has a load. ``cfg_wdata[31:16]`` is not read and has no limit. Every output is driven by a
+buffer whose ``max_capacitance`` is 92.16 fF, and the model's limit is that less the net inside the
+block. Outputs that are tied to a constant have no limit.
+
+=================================== ======================== ========================
+Figure (run 016)                    SS                       FF
+=================================== ======================== ========================
+``max_transition``, ``clk``         145.2 ps                 65.6 ps
+``max_transition``, ``cfg_clk``     65.7 ps                  30.5 ps
+``max_transition``, data inputs     11.3 to 26.8 ps          5.3 to 13.7 ps
+``max_capacitance``, outputs        88.7 to 92.0 fF          88.7 to 92.0 fF
+``area``                            28,291.0 um2             28,291.0 um2
+``cell_leakage_power``              1.99 mW                  1.10 mW
+=================================== ======================== ========================
+
+The data inputs' limits are tight because ``BUFx2`` drives them from next to the pin in the block's
+constraints, so a top must drive each input from a buffer close to it. The area is the die, the block's
+footprint. The leakage is the whole block's at the corner, with the typical-only SRAM model read at both,
+so the SRAM part is an estimate.
 
 Port timing
 -----------
@@ -128,49 +195,106 @@ outputs 10 fF (5 fF on the register port in the shift mode). The minimum input a
 with 8 ps of hold uncertainty, 28 ps of setup uncertainty and 5% derate.
 
 The models give the block's side of these budgets, counted from the clock edge at the block's clock pin
-with the insertion included. The worst figures of each port group follow (run 015, commit 82cb2fd, from
-the committed models, without derate or driving cell). A negative setup time means that the data may
-arrive after the clock edge at the pin.
+with the insertion included. The worst figures of each port group follow, from the models of run 016 at
+their stated conditions. A negative setup time means that the data may arrive after the clock edge at
+the pin.
 
 =========================================== =========== =========== =========== ===========
 Inputs                                      Setup SS    Hold SS     Setup FF    Hold FF
 =========================================== =========== =========== =========== ===========
-``s_axis_pix_tdata``                        -92.5 ps    154.2 ps    -95.2 ps    130.7 ps
-``s_axis_pix_tuser``                        28.8 ps     151.5 ps    -23.0 ps    128.3 ps
-``s_axis_pix_tvalid``                       -48.9 ps    165.4 ps    -61.4 ps    135.4 ps
-``s_axis_pix_tlast``                        35.8 ps     155.4 ps    -19.8 ps    129.9 ps
-``m_axis_vec_tready``                       71.8 ps     189.2 ps    34.2 ps     141.6 ps
-``cfg_req``, ``cfg_we``, ``cfg_addr``,      450.3 ps    9.1 ps      209.0 ps    22.8 ps
+``s_axis_pix_tdata``                        -66.3 ps    196.7 ps    -80.3 ps    149.8 ps
+``s_axis_pix_tuser``                        63.1 ps     193.3 ps    -4.4 ps     147.4 ps
+``s_axis_pix_tvalid``                       -18.1 ps    207.5 ps    -44.5 ps    153.8 ps
+``s_axis_pix_tlast``                        70.8 ps     197.9 ps    -0.9 ps     148.5 ps
+``m_axis_vec_tready``                       111.6 ps    223.9 ps    57.7 ps     157.7 ps
+``cfg_req``, ``cfg_we``, ``cfg_addr``,      482.2 ps    26.3 ps     225.1 ps    30.0 ps
 ``cfg_wdata[15:0]`` (to ``cfg_clk``)
 =========================================== =========== =========== =========== ===========
 
 =========================================== =========== =========== =========== ===========
 Outputs, at 5 fF (stream) or 10 fF (port)   Latest SS   Earliest SS Latest FF   Earliest FF
 =========================================== =========== =========== =========== ===========
-``s_axis_pix_tready``                       560.3 ps    434.9 ps    354.0 ps    257.1 ps
-``m_axis_vec_tvalid``                       570.0 ps    471.6 ps    333.4 ps    279.5 ps
-``m_axis_vec_tdata[54:0]``                  525.5 ps    386.6 ps    296.7 ps    239.9 ps
-``m_axis_vec_tlast``                        541.9 ps    512.5 ps    310.1 ps    298.1 ps
-``cfg_ack`` (from ``cfg_clk``)              287.4 ps    209.5 ps    153.9 ps    119.5 ps
-``cfg_rdata`` (from ``cfg_clk``)            226.5 ps    189.1 ps    127.0 ps    111.8 ps
+``s_axis_pix_tready``                       583.4 ps    432.0 ps    360.9 ps    255.4 ps
+``m_axis_vec_tvalid``                       593.9 ps    470.3 ps    340.7 ps    278.5 ps
+``m_axis_vec_tdata[54:0]``                  550.2 ps    385.8 ps    304.3 ps    239.3 ps
+``m_axis_vec_tlast``                        566.1 ps    510.9 ps    317.5 ps    297.1 ps
+``cfg_ack`` (from ``cfg_clk``)              303.1 ps    208.5 ps    158.8 ps    118.6 ps
+``cfg_rdata`` (from ``cfg_clk``)            240.4 ps    188.0 ps    131.3 ps    111.0 ps
 =========================================== =========== =========== =========== ===========
 
-The latest clock-to-output is the model's, and the earliest is the block's own timing, because the model
-has no such figure. ``cfg_wdata[31:16]``, the constant bits of ``cfg_rdata`` (16 and 31 to 19) and
+The latest clock-to-output is the maximum model's and the earliest the minimum model's, both without
+derate. ``cfg_wdata[31:16]``, the constant bits of ``cfg_rdata`` (16 and 31 to 19) and
 ``m_axis_vec_tdata[63:55]`` have no arc.
 
-Because the models have one clock-to-output figure for each output transition, the latest, a top that
-checks hold at a receiver of these outputs with the models alone is optimistic by about the difference
-between the two columns. ``make check-views`` puts the worst case at 125 ps at SS and 94 ps at FF, both
-on ``s_axis_pix_tready``. The top must either allow that margin or time the block's netlist flat with its
-SPEF.
+Trial top
+---------
 
-The models are written without derate and without a driving cell, because ``write_timing_model`` counts
-an input's driving cell into every arc, so the top applies its own derate and drivers to the block's
-arcs. The block's own timing with the functional constraints' ``BUFx2`` on every input and 5% derate is
-up to 93 ps more demanding on input hold and 108 ps later on clock-to-output at SS (36 ps and 45 ps at
-FF). Most of that is the driving cell and derate on ``clk``, which add about 72 ps of insertion at SS and
-24 ps at FF and which the top's own tree and derate replace.
+``make trial-top`` builds the smallest top that uses the block as the integration's first placement
+would, from the committed LEF and Liberty pairs alone. The top's die is 216.48 x 145.746 um with the
+block placed as a fixed macro 2.4 um from the west and east edges and 6.048 um from the south and north
+edges, on the M4 and M5 track grids. Each of the block's 248 signal pins has a top port of the same name
+on the die edge facing it, on the same layer and track. The top's grid has M9 straps of both nets over
+the block's M9 pins from die edge to die edge, and two M8 straps of each net in the south and north
+margins, joined to the M9 straps by via arrays. The top's signal nets are routed on M2 to M7 and
+extracted.
+
+The top is then timed at SS and at FF, one corner a session, with the port budgets of the functional
+constraints moved to its ports (``tests/cases/trial_top.sdc``): the same clocks, uncertainty, derates,
+case analysis, loads and exceptions, with the budgets counted from the clock edge at the clock port plus
+the models' mean insertion, midway along their clock tree path. Every input arrives with an edge 10%
+under the ``max_transition`` of its pin and no driver, which leaves room for the top's own wire to the
+pin, and an unread input at its closing transition. The block's own flat timing is taken under the same file, with the final database and its SPEF,
+once at the trial's edges and once at the models' own edges, and the worst setup and hold slack of each
+of the 172 ports with a clocked budget is compared, 344 figures a corner.
+
+The allowed differences are derived, not fitted. The models' arcs do not change with the edge at a pin,
+so the top without its own wires must give the block's slack at the models' edges. Only the outputs
+differ by construction: the models add the outside load through the driver's table, where the block
+sees it behind the wire from the driver to the pin, so a figure may differ by that wire's resistance at
+the M2 rate (46.2 ohm/um, the highest of the signal layers) times the load. 0.1 ps covers rounding and
+table interpolation. Against the block at the trial's own edges the top may only be more pessimistic,
+within the same tolerance. A figure outside either bound fails the check, as does any figure that one
+side has and the other lacks.
+
+================================================== =================================== ===================================
+Run 016                                            SS                                  FF
+================================================== =================================== ===================================
+Abstract                                           outline as frozen, 248 pins on      same
+                                                   their edges and layers, supply on
+                                                   M8 and M9
+Grid                                               20 M9 pins under a top strap of     same
+                                                   their net; 20 via arrays a net
+Routing of the top's 248 signal nets               0 violations, none unrouted         same
+Inputs, top minus block at the models' edges       0.00 ps on every figure             0.00 ps on every figure
+Outputs, top minus block at the models' edges      -1.24 to +1.61 ps (up to 5.23 ps    -1.07 to +1.34 ps
+                                                   allowed)
+Block at the trial's edges minus top, least        -0.01 ps (output setup),            -0.90 ps (output setup,
+                                                   +4.44 ps (input hold),              allowed -4.86 ps), +1.40 ps
+                                                   +14.48 ps (input setup),            (input hold), +5.02 ps (input
+                                                   +14.40 ps (output hold)             setup), +5.27 ps (output hold)
+Figures within their bounds                        344 of 344                          344 of 344
+The top's own routed wires, largest effect         3.41 ps                             2.30 ps
+Routed top, worst setup / hold slack               +120.62 ps / +43.15 ps              +290.89 ps / +10.94 ps
+Pin limits in the routed top                       0 transition, 0 capacitance         same
+                                                   violations
+================================================== =================================== ===================================
+
+At the models' own edges the inputs match the block to the rounding, and the outputs to within 1.61 ps,
+inside the output wire's allowance. At the trial's edges every input setup and output hold figure is at
+least 14.4 ps more pessimistic than the block's at SS (5.0 ps at FF), the price of bounding every edge
+down to a step, every input hold figure at least 4.4 ps (1.4 ps), and the output setup figures come
+within 0.01 ps of the block at SS and 0.90 ps on the optimistic side at FF, inside the allowance.
+
+The check fails when a view is wrong: with the maximum model read as the minimum one
+(``FAULT=min_as_max``), all 77 output hold figures at each corner left their bounds, up to
+142.7 ps optimistic at SS and 96.8 ps at FF (``s_axis_pix_tready``), and with an obstruction over the
+pin of ``s_axis_pix_tvalid`` (``FAULT=hidden_pin``) detailed routing stopped with DRT-0073, no access
+point.
+
+The trial does not stand in for the integration. It has no floorplan around the block, no cells and no
+clock tree of its own, and its grid was checked for connection only, so the top's own drop, the balance
+of its tree against the block and its drivers' placement are still the integration's. Neither a DRC nor an LVS
+run was made on the top, and the block's GDS was not merged into it.
 
 Resets
 ------
@@ -223,8 +347,10 @@ arc for it.
 Halos and keep-outs
 -------------------
 
-The abstract obstructs M1 to M9 over the whole outline, so the top places no cell and routes no wire
-inside it, and meets the block only at its pins. Inside, the core is inset 2.16 um from the die on every
-side. The eight SRAMs stand along the south core edge with a 2 um halo to the rows, and the band up to
-46.16 um above the south die edge, with the four channels between the SRAM pairs, holds no rows
-(``flow/floorplan.tcl``).
+The abstract obstructs M1 to M9 over the whole outline, less an opening around each pin at the spacing
+that the layer asks next to wide metal: 72 nm around each signal pin on M4 and M5 and out to its edge,
+and 1 um along each supply strap on M8 and M9 to both edges, where the block has no other metal on those
+layers. The top therefore places no cell and routes no wire inside the outline, and meets the block
+only at its pins. Inside, the core is inset 2.16 um from the die on every side. The eight SRAMs stand
+along the south core edge with a 2 um halo to the rows, and the band up to 46.16 um above the south die
+edge, with the four channels between the SRAM pairs, holds no rows (``flow/floorplan.tcl``).

@@ -93,9 +93,9 @@ proc liberty_limit {master pin attribute} {
 }
 
 # pin limits
-# The constraints set no transition or capacitance limit, so the Liberty limits of the cells on each pin
-# bind, except on the clock pins below. A data input takes the smallest max_transition of its loads. An
-# output takes its driver's max_capacitance less the net inside the block, and an output tied to a
+# The constraints set no transition or capacitance limit of their own. An input takes the smallest
+# max_transition of its loads, or its closing transition below (the driving cell's), whichever is less.
+# An output takes its driver's max_capacitance less the net inside the block, and an output tied to a
 # constant has no limit.
 set input_limits {}
 set output_limits {}
@@ -185,15 +185,31 @@ proc input_requirement {port check edge} {
   return [format %.5f [expr {$arrival - [get_property $path slack] - $delay}]]
 }
 
-# clock edges
-# The models hold for any clock edge from a step up to the closing transition, which becomes the clock
-# pins' max_transition. A faster edge brings the registers earlier, so the hold checks and the latest
-# clock-to-output are timed at the closing transition, and the setup checks and the earliest
-# clock-to-output with a step at the clock pins. The minimum model takes the gap between the earliest and
-# the latest arrival at each output off the latest table.
+# edges
+# Each input's max_transition is its closing transition, where that is below the Liberty limit of its
+# loads (an unread input has neither), and the models hold for any edge from a step up to it. A faster clock edge brings the registers
+# earlier and a faster data edge the data, so the hold checks and the latest clock-to-output are timed
+# with the clocks at their closing transition and the data inputs at a step, and the setup checks and
+# the earliest clock-to-output the other way round. The minimum model takes the gap between the earliest
+# and the latest arrival at each output off the latest table.
 set clocks [get_ports {clk cfg_clk}]
-foreach port $clocks {
-  dict set input_limits [get_full_name $port] [format %.2f [lindex [dict get $transitions $port] 0]]
+dict for {port edges} $transitions {
+  set name [get_full_name $port]
+  set closing [expr {$port in $clocks ? [lindex $edges 0] : min([lindex $edges 0], [lindex $edges 1])}]
+  if {[dict exists $input_limits $name] && $closing < [dict get $input_limits $name]} {
+    dict set input_limits $name [format %.2f $closing]
+  }
+}
+proc set_edges {ports edge} {
+  foreach port $ports {
+    if {$edge eq "step"} {
+      set_input_transition 0 $port
+    } else {
+      lassign [dict get $::transitions $port] rise fall
+      set_input_transition -rise $rise $port
+      set_input_transition -fall $fall $port
+    }
+  }
 }
 set clocked_inputs [get_ports {s_axis_pix_tvalid s_axis_pix_tdata* s_axis_pix_tuser* s_axis_pix_tlast m_axis_vec_tready
   cfg_req cfg_we cfg_addr* cfg_wdata*}]
@@ -201,10 +217,9 @@ set_clock_uncertainty 0 [all_clocks]
 set checks {}
 set latest {}
 set shifts {}
-foreach {step check side} {closing hold max step setup min} {
-  if {$step eq "step"} {
-    set_input_transition 0 $clocks
-  }
+foreach {clock_edge data_edge check side} {closing step hold max step closing setup min} {
+  set_edges $clocks $clock_edge
+  set_edges [all_inputs -no_clocks] $data_edge
   foreach port $clocked_inputs {
     foreach edge {rise fall} {
       set value [input_requirement $port $check $edge]
@@ -226,11 +241,7 @@ foreach {step check side} {closing hold max step setup min} {
     }
   }
 }
-foreach port $clocks {
-  lassign [dict get $transitions $port] rise fall
-  set_input_transition -rise $rise $port
-  set_input_transition -fall $fall $port
-}
+set_edges [all_inputs] closing
 
 # timing model
 set model $views/dargaville_me_$process.model

@@ -30,6 +30,7 @@ Run Design                Stage           WNS    TNS  Hold    Overflow DRC    Ce
 013 same                  sign-off        +15.7  0 ps +4.7    n/a      0      69,687 11,039.8
 014 d86e5db, clean clone  sign-off        +15.7  0 ps +4.3    n/a      0      69,688 11,039.9
 015 82cb2fd, release 1.0  sign-off        +15.7  0 ps +4.3    n/a      0      69,688 11,039.9
+016 015's final database  trial top       n/a    n/a  n/a     0        0      n/a    n/a
 === ===================== =============== ====== ==== ======= ======== ====== ====== ==========
 
 Up to run 003, overflow is the global placer's share of overflowed tiles; from run 005 on it is the global
@@ -43,7 +44,9 @@ clock-tree row is run 011's stitch database through the new tree stage. Run 013'
 the ECO stage's first timing on the routed extraction. Hold is not judged before the
 clock tree. Run 015 is the release run of one commit (``runs/015-release.rst``): ``make signoff`` and
 ``signoff run --release`` on a clean clone of 82cb2fd, both SIGNOFF PASS, with every figure equal to
-run 014's.
+run 014's. Run 016 made the views of release 1.0.1 on run 015's final database and placed them in the
+trial top (``runs/016-views-trial-top.rst``); its overflow and DRC are the trial top's global and
+detailed routing.
 
 Source sign-off
 ---------------

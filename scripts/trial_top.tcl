@@ -5,6 +5,7 @@ set view_dir $::env(VIEW_DIR)
 set fault [expr {[info exists ::env(FAULT)] ? $::env(FAULT) : ""}]
 file mkdir $work
 set corner_libraries {slow SS fast FF}
+package require fileutil
 
 # ports with a clocked budget
 # The reset pins have a bound of their own (set_max_delay) and the scan ports are held by case analysis,
@@ -21,13 +22,6 @@ proc port_names {patterns} {
   return [lsort -dictionary $names]
 }
 
-proc read_text {path} {
-  set file [open $path]
-  set text [read $file]
-  close $file
-  return $text
-}
-
 proc write_rows {path rows} {
   set file [open $path w]
   dict for {port figures} $rows {
@@ -38,7 +32,7 @@ proc write_rows {path rows} {
 
 proc read_rows {path} {
   set rows {}
-  foreach line [split [string trim [read_text $path]] \n] {
+  foreach line [split [string trim [fileutil::cat $path]] \n] {
     set fields [split $line \t]
     dict set rows [lindex $fields 0] [lrange $fields 1 end]
   }
@@ -48,7 +42,7 @@ proc read_rows {path} {
 # Mean insertion of a clock pin, midway between the model's min_clock_tree_path and max_clock_tree_path
 # on the rising edge. The top and the block both count their budgets from the pin plus this figure.
 proc model_insertion {liberty clock} {
-  set text [read_text $liberty]
+  set text [fileutil::cat $liberty]
   set start [string first "pin(\"$clock\")" $text]
   set times {}
   foreach type {min_clock_tree_path max_clock_tree_path} {
@@ -64,21 +58,15 @@ proc model_insertion {liberty clock} {
 # Worst setup and hold slack of every port with a clocked budget, with the uncertainty of the constraints.
 proc port_slacks {} {
   set rows {}
-  foreach port [port_names $::input_patterns] {
-    set figures {}
-    foreach side {max min} {
-      set path [lindex [find_timing_paths -from [get_ports $port] -path_delay $side -sort_by_slack] 0]
-      lappend figures [expr {$path eq "" ? "-" : [format %.2f [get_property $path slack]]}]
+  foreach patterns [list $::input_patterns $::output_patterns] end {-from -to} {
+    foreach port [port_names $patterns] {
+      set figures {}
+      foreach side {max min} {
+        set path [lindex [find_timing_paths $end [get_ports $port] -path_delay $side -sort_by_slack] 0]
+        lappend figures [expr {$path eq "" ? "-" : [format %.2f [get_property $path slack]]}]
+      }
+      dict set rows $port $figures
     }
-    dict set rows $port $figures
-  }
-  foreach port [port_names $::output_patterns] {
-    set figures {}
-    foreach side {max min} {
-      set path [lindex [find_timing_paths -to [get_ports $port] -path_delay $side -sort_by_slack] 0]
-      lappend figures [expr {$path eq "" ? "-" : [format %.2f [get_property $path slack]]}]
-    }
-    dict set rows $port $figures
   }
   return $rows
 }
@@ -112,57 +100,67 @@ if {$step eq "block"} {
   # Closing transition of every input: the functional constraints' driving cell on the port. SDC has no
   # command that removes a driving cell, so set_drive_cell_cmd is given none once they are measured.
   set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
-  set input_transitions {}
+  set closing {}
   foreach port [all_inputs] {
-    dict set input_transitions [get_full_name $port] \
-      [list [format %.3f [get_property $port slew_max_rise]] [format %.3f [get_property $port slew_max_fall]]]
+    dict set closing [get_full_name $port] [list [get_property $port slew_max_rise] [get_property $port slew_max_fall]]
   }
   foreach port [all_inputs] {
     sta::set_drive_cell_cmd NULL NULL $port NULL 0 0 NULL rise_fall all
   }
 
-  # The clocks of the trial arrive 10% faster than the models' limit, the closing transition, which
-  # leaves room for the top's own wire to the pin. The minimum models assume a step there, and the
-  # maximum ones the limit, so both sides of a figure may be pessimistic by the shift of the registers'
-  # clock arrival between the trial's edge and the models' (earliest arrival against a step, latest
-  # against the limit).
-  set closing {}
-  foreach port {clk cfg_clk} {
-    dict set closing $port [dict get $input_transitions $port]
-    dict set input_transitions $port [lmap value [dict get $input_transitions $port] {format %.3f [expr {0.9 * $value}]}]
+  # Every input of the trial arrives 10% under the max_transition of its pin in the maximum model, which
+  # leaves room for the top's own wire to the pin, and an unread input, which has none, at its closing
+  # transition.
+  set limits {}
+  set pin ""
+  foreach line [split [fileutil::cat $liberty_max] \n] {
+    regexp {^\s*pin\("([^"]+)"\)} $line -> pin
+    if {[regexp {max_transition : ([0-9.]+);} $line -> limit]} {
+      dict set limits $pin $limit
+    }
+  }
+  set input_transitions {}
+  foreach port [all_inputs] {
+    set name [get_full_name $port]
+    set edges [dict get $closing $name]
+    if {[dict exists $limits $name]} {
+      set edge [expr {0.9 * [dict get $limits $name]}]
+      set edges [list $edge $edge]
+    }
+    dict set input_transitions $name [lmap edge $edges {format %.3f $edge}]
   }
   write_rows $work/transitions_$process.tsv $input_transitions
   source tests/cases/trial_top.sdc
-  set registers [all_registers -clock_pins]
-  proc register_arrivals {side} {
-    set arrivals {}
-    foreach pin $::registers {
-      lappend arrivals [get_property $pin arrival_${side}_rise]
+  write_rows $work/block_$process.tsv [port_slacks]
+
+  # The same figures with the inputs at the models' own edges. Input setup and output hold are timed with
+  # a step at the clock pins and the data inputs at their closing transition, input hold and output setup
+  # the other way round.
+  proc set_edges {ports edge} {
+    foreach port $ports {
+      if {$edge eq "step"} {
+        set_input_transition 0 $port
+      } else {
+        lassign [dict get $::closing [get_full_name $port]] rise fall
+        set_input_transition -rise $rise $port
+        set_input_transition -fall $fall $port
+      }
     }
-    return $arrivals
   }
-  proc clock_edges {edges} {
-    dict for {port values} $edges {
-      set_input_transition -rise [lindex $values 0] [get_ports $port]
-      set_input_transition -fall [lindex $values 1] [get_ports $port]
-    }
+  set clocks [get_ports {clk cfg_clk}]
+  foreach {name clock_edge data_edge} {early step closing late closing step} {
+    set_edges $clocks $clock_edge
+    set_edges [all_inputs -no_clocks] $data_edge
+    set slacks($name) [port_slacks]
   }
-  set trial_early [register_arrivals min]
-  set trial_late [register_arrivals max]
-  clock_edges {clk {0 0} cfg_clk {0 0}}
-  set step_early [register_arrivals min]
-  clock_edges $closing
-  set closing_late [register_arrivals max]
-  clock_edges [dict filter $input_transitions key clk cfg_clk]
-  set early_shift 0
-  set late_shift 0
-  foreach trial $trial_early step $step_early {
-    set early_shift [expr {max($early_shift, $trial - $step)}]
+  set model_edges {}
+  foreach port [port_names $input_patterns] {
+    dict set model_edges $port [list [lindex [dict get $slacks(early) $port] 0] [lindex [dict get $slacks(late) $port] 1]]
   }
-  foreach trial $trial_late limit $closing_late {
-    set late_shift [expr {max($late_shift, $limit - $trial)}]
+  foreach port [port_names $output_patterns] {
+    dict set model_edges $port [list [lindex [dict get $slacks(late) $port] 0] [lindex [dict get $slacks(early) $port] 1]]
   }
-  write_rows $work/edges_$process.tsv [dict create early [format %.2f $early_shift] late [format %.2f $late_shift]]
+  write_rows $work/model_edges_$process.tsv $model_edges
 
   # distance from each output's driver to its pin, in um
   set wires {}
@@ -178,7 +176,6 @@ if {$step eq "block"} {
     dict set wires $port [format %.1f $longest]
   }
   write_rows $work/wires_$process.tsv $wires
-  write_rows $work/block_$process.tsv [port_slacks]
   exit
 }
 
@@ -186,7 +183,7 @@ if {$step eq "block"} {
 # Faults for showing that the check fails, each planted in a copy of one view in the work folder.
 set lef $view_dir/dargaville_me.lef
 proc planted_copy {path pattern replacement} {
-  set text [read_text $path]
+  set text [fileutil::cat $path]
   if {![regsub $pattern $text $replacement text]} {
     error "fault: no '$pattern' in $path"
   }
@@ -416,7 +413,12 @@ if {$step eq "layout"} {
     write_report layout
     exit 1
   }
-  set violations [expr {[file exists $work/route_drc.rpt] ? [regexp -all {violation type} [read_text $work/route_drc.rpt]] : 0}]
+  # A report that is not empty but names no violation type is not understood, and fails.
+  set drc_report [expr {[file exists $work/route_drc.rpt] ? [fileutil::cat $work/route_drc.rpt] : ""}]
+  set violations [regexp -all {violation type} $drc_report]
+  if {!$violations && [string trim $drc_report] ne ""} {
+    set violations "an unread report with"
+  }
   set open_nets {}
   foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} continue
@@ -424,7 +426,7 @@ if {$step eq "layout"} {
       lappend open_nets [$net getName]
     }
   }
-  result route [expr {!$violations && ![llength $open_nets]}] \
+  result route [expr {$violations eq "0" && ![llength $open_nets]}] \
     "[llength [$block getNets]] nets, [expr {[llength [$block getNets]] - 2 - [llength $open_nets]}] routed, $violations violations[expr {[llength $open_nets] ? ", unrouted: [lrange $open_nets 0 4]" : ""}]"
 
   # parasitics of the top's own wires
@@ -455,7 +457,7 @@ set input_transitions [read_rows $work/transitions_$process.tsv]
 source tests/cases/trial_top.sdc
 say [format "budgets count from the clock ports' edge plus the models' mean insertion, clk %.1f ps, cfg_clk %.1f ps" \
   $clk_insertion $cfg_insertion]
-say [format "data inputs at the transitions of the block's sign-off, clocks 10%% under the models' limit, rise and fall: clk %.1f and %.1f ps, cfg_clk %.1f and %.1f ps" \
+say [format "inputs 10%% under the models' max_transition, rise and fall: clk %.1f and %.1f ps, cfg_clk %.1f and %.1f ps" \
   {*}[dict get $input_transitions clk] {*}[dict get $input_transitions cfg_clk]]
 
 # first without the top's wires, then with them
@@ -463,23 +465,30 @@ set unrouted [port_slacks]
 read_spef $work/dargaville_me_trial.spef
 set routed [port_slacks]
 set block [read_rows $work/block_$process.tsv]
+set model_edges [read_rows $work/model_edges_$process.tsv]
 set wires [read_rows $work/wires_$process.tsv]
-set edges [read_rows $work/edges_$process.tsv]
 
-# Tolerance of each port
-# Without the top's wires the top drives each block pin as the trial constraints drive the block's port,
-# so the models may be pessimistic by the clock edge shift measured on the block, and otherwise must give
-# the block's own slack. On an output they add the outside load through the driver's own table, where
-# the block sees it behind the wire from the driver to the pin, so a figure may differ by that wire's
-# resistance times the load. The wire is taken at the distance from the driver to the pin and at the
-# resistance of M2 (46.2 ohm/um), the highest of the signal layers, which covers a route on M4 and M5
-# (20 ohm/um) with its bends. 0.1 ps covers the rounding of both sides and the interpolation of the
-# output tables.
+# Comparison
+# The models' arcs do not change with the edge at a pin, so without the top's wires the top must give the
+# block's own slack at the models' edges (setup of inputs and hold of outputs with a step at the clock
+# pins and the data inputs at their closing transition, the other two the other way round). Against the
+# block at the trial's own edges the top may only be more pessimistic. On an output the models add the
+# outside load through the driver's own table, where the block sees it behind the wire from the driver to
+# the pin, so a figure may differ by that wire's resistance times the load. The wire is taken at the
+# distance from the driver to the pin and at the resistance of M2 (46.2 ohm/um), the highest of the
+# signal layers, which covers a route on M4 and M5 (20 ohm/um) with its bends. 0.1 ps covers the rounding
+# of both sides and the interpolation of the output tables.
 set resistance 0.0462
 set rows {}
 set mismatches {}
 set count 0
 set worst {}
+proc widen {key end value port} {
+  if {![dict exists $::worst $key $end] || ($end eq "low" ? $value < [lindex [dict get $::worst $key $end] 0] \
+      : $value > [lindex [dict get $::worst $key $end] 0])} {
+    dict set ::worst $key $end [list $value $port]
+  }
+}
 dict for {port figures} $block {
   set output [expr {$port in [port_names $output_patterns]}]
   set tolerance 0.1
@@ -489,52 +498,52 @@ dict for {port figures} $block {
   }
   foreach index {0 1} check {setup hold} {
     set block_slack [lindex $figures $index]
+    set model_slack [lindex [dict get $model_edges $port] $index]
     set top_slack [lindex [dict get $unrouted $port] $index]
     set routed_slack [lindex [dict get $routed $port] $index]
-    if {$block_slack eq "-" || $top_slack eq "-"} {
-      if {$block_slack ne $top_slack} {
-        lappend mismatches "$port $check: top $top_slack, block $block_slack"
+    if {"-" in [list $block_slack $model_slack $top_slack]} {
+      if {[llength [lsort -unique [list $block_slack $model_slack $top_slack]]] > 1} {
+        lappend mismatches "$port $check: top $top_slack, block $block_slack at the trial's edges, $model_slack at the models'"
       }
       continue
     }
     incr count
-    # input setup and output hold rest on the earliest clock arrival, input hold and output setup on the latest
-    set pessimism [lindex [dict get $edges [expr {$output == ($check eq "hold") ? "early" : "late"}]] 0]
-    set difference [expr {$top_slack - $block_slack}]
     set key [expr {$output ? "output" : "input"}]/$check
-    set figure [list $difference $port [expr {-($tolerance + $pessimism)}] $tolerance]
-    if {![dict exists $worst $key lowest] || $difference < [lindex [dict get $worst $key lowest] 0]} {
-      dict set worst $key lowest $figure
+    set exact [expr {$top_slack - $model_slack}]
+    set margin [expr {$block_slack - $top_slack}]
+    widen $key low $exact $port
+    widen $key high $exact $port
+    widen $key.margin low $margin $port
+    widen $key.tolerance high $tolerance $port
+    if {abs($exact) > $tolerance} {
+      lappend mismatches [format "%s %s: top %.2f, block %.2f at the models' edges, tolerance %.2f" $port $check \
+        $top_slack $model_slack $tolerance]
     }
-    if {![dict exists $worst $key highest] || $difference > [lindex [dict get $worst $key highest] 0]} {
-      dict set worst $key highest $figure
+    if {$margin < -$tolerance} {
+      lappend mismatches [format "%s %s: top %.2f, block %.2f at the trial's edges, tolerance %.2f" $port $check \
+        $top_slack $block_slack $tolerance]
     }
-    if {$difference > $tolerance || $difference < -($tolerance + $pessimism)} {
-      lappend mismatches [format "%s %s: top %.2f, block %.2f, allowed %+.2f to %+.2f" $port $check $top_slack \
-        $block_slack [expr {-($tolerance + $pessimism)}] $tolerance]
-    }
-    lappend rows [list $port $check $block_slack $top_slack $routed_slack [format %.2f $tolerance] [format %.2f $pessimism]]
+    lappend rows [list $port $check $block_slack $model_slack $top_slack $routed_slack [format %.2f $tolerance]]
   }
 }
 set file [open $work/ports_$process.tsv w]
-puts $file "port\tcheck\tblock\ttop_unrouted\ttop_routed\ttolerance\tpessimism"
+puts $file "port\tcheck\tblock_trial_edges\tblock_model_edges\ttop_unrouted\ttop_routed\ttolerance"
 foreach row $rows {
   puts $file [join $row \t]
 }
 close $file
-say [format "clock edge shift on the block: earliest arrival %.2f ps (trial edge against a step), latest %.2f ps (limit against the trial edge)" \
-  [lindex [dict get $edges early] 0] [lindex [dict get $edges late] 0]]
-foreach key [lsort [dict keys $worst]] {
-  set text {}
-  foreach end {lowest highest} {
-    lassign [dict get $worst $key $end] difference port low high
-    lappend text [format "%+.2f at %s (allowed %+.2f to %+.2f)" $difference $port $low $high]
-  }
-  say [format "%-12s top minus block from %s to %s ps" $key {*}$text]
+foreach key {input/setup input/hold output/setup output/hold} {
+  if {![dict exists $worst $key]} continue
+  lassign [dict get $worst $key low] low low_port
+  lassign [dict get $worst $key high] high high_port
+  lassign [dict get $worst $key.margin low] margin margin_port
+  say [format "%-12s top minus block at the models' edges %+.2f (%s) to %+.2f (%s), tolerance up to %.2f;\
+    block at the trial's edges minus top at least %+.2f (%s)" $key $low $low_port $high $high_port \
+    [lindex [dict get $worst $key.tolerance high] 0] $margin $margin_port]
 }
 set wire_effect 0
 foreach row $rows {
-  set wire_effect [expr {max($wire_effect, abs([lindex $row 4] - [lindex $row 3]))}]
+  set wire_effect [expr {max($wire_effect, abs([lindex $row 5] - [lindex $row 4]))}]
 }
 say [format "the top's own routed wires move a figure by at most %.2f ps" $wire_effect]
 result timing [expr {$count > 0 && ![llength $mismatches]}] [format "%d figures at %s against the block's own timing%s" \

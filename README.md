@@ -50,11 +50,11 @@ and every figure below comes from it.
 | SLVT share | at most 32% of cells | 8.5% of 69,688 cells | same report |
 | `window_read` group | own group, no exception | +84.6 ps at SS, 768 endpoints, all single-cycle | same report |
 | Utilization | 56% at the floorplan | 62.1% of the core with macros, 52.1% without | same report |
-| `clk` insertion delay and spread at the registers and SRAMs | reported | 348.9 to 407.9 ps, spread 58.9 ps at SS; 196.1 to 249.3 ps, 53.2 ps at FF; largest slew 52.0 ps at TT | `clock-report`, run 015 |
+| `clk` late arrival with 5% derate at the register and SRAM clock pins | reported | 348.9 to 407.9 ps, 58.9 ps apart at SS; 196.1 to 249.3 ps, 53.2 ps apart at FF; largest slew 52.0 ps at TT | `clock-report`, run 015 |
 | Outline | 1.6:1 at 56%, frozen die | die 211.68 x 133.65 um, core 207.36 x 129.33 um | `signoff run` (size), `check-floorplan` |
 | Scan | 16 chains within 2% | 16 chains of 801 to 802 flops, shifted through on the final netlist | `scan-shift`, run 015 |
 | Control outputs after reset | never unknown | none unknown (RTL and final netlist) | `reset-xcheck`, run 015 |
-| Views read by a top | port timing as the block's own | 344 figures at SS and at FF within 0.1 ps on checks and 4.6 ps on clock-to-output; size, pins and supply layers as the floorplan | `check-views`, run 015 |
+| Views in a trial top | connect, route and time as the block | grid reaches all 20 M9 pins; 248 nets routed, 0 violations; 344 figures a corner within their derived bounds at SS and FF (inputs 0.00 ps, outputs within 1.61 ps of the block at the models' edges); fails on a planted bad view | `trial-top`, run 016 |
 
 ## RTL freeze and outline
 
@@ -93,8 +93,16 @@ failed check.
 
 ## Open items
 
-- The views have been read back only by the project's own wrapper (`check-views`), not by a top, so the
-  top's grid connection on M9 and its tree balance against the block are untried.
+- The trial top (`make trial-top`) connects, routes and times the views, but it has no floorplan, cells
+  or clock tree of its own and a grid fed along all its straps, and no DRC or LVS ran on it. The top's
+  own drop and its tree's balance against the block are still the integration's.
+- The views hold every input to the transition that the constraints' `BUFx2` gave it (11.3 to 26.8 ps
+  on the data inputs at SS, 5.3 to 13.7 ps at FF), because their setup and hold constraints hold only
+  up to it. A top that cannot drive the pins that fast needs a transition budget in the block's
+  constraints and new views.
+- A driver in a top sees a block pin as one lumped capacitance. On `clk`, 75 um of wire behind the pin
+  made that about 10 ps later at SS than the block's own timing in the development of run 016, so the
+  top's clock pins want a buffer next to them.
 - The route check that now ends detailed routing has found no violation in runs 013 to 015. On run
   011's database it found the missed M4 spacing but did not clear it in the same session, so a routed
   design with such a violation would stop the stage (runs/012-eco-router.rst).
@@ -126,6 +134,7 @@ failed check.
   floorplan.
 - `doc/interface.rst`: ports, registers, refusals, and the outcome wherever requests meet.
 - `doc/design_review.rst`: the findings of the plan reviews, their fixes and the runs that cover them.
+- `doc/integration.rst`: how a top reads the views, their conditions and limits, and the trial top.
 - `runs/`: the run table, a record of each run that decided something, `signoff.csv`, the main
   figures of the last full `signoff run`, `015-release.rst`, the release run, and `015-paths.txt`, its
   worst paths.
@@ -139,9 +148,10 @@ failed check.
 | `tb/` | self-checking testbench `dargaville_me_tb` |
 | `constraints/` | SDC for the modes `func` and `shift` |
 | `flow/` | ORFS synthesis settings and the project's own OpenROAD stages |
-| `scripts/` | own checks (constraints, floorplan, targets, scan shift, reset), the layout picture and the worst-path excerpts |
-| `tests/cases/` | testbenches of the own simulation checks |
+| `scripts/` | own checks (constraints, floorplan, targets, scan shift, reset, trial top), the layout picture and the worst-path excerpts |
+| `tests/cases/` | testbenches of the own simulation checks and the trial top's constraints |
 | `signoff/` | sign-off configuration; `dargaville_me.limits.toml` is locked |
+| `views/` | committed hand-off views: abstract LEF and the Liberty models |
 
 ## Building and testing
 
@@ -155,15 +165,15 @@ platform. Build results go under `build/`.
 | `make bench` | `signoff run --only lock,design,bench` |
 | `make place` | synthesis, floorplan, power grid, scan swap, global and detailed placement |
 | `make gds` | every stage to the routed, filled database and its GDS |
-| `make views` | hand-off views: abstract LEF, Liberty at SS and FF, netlist, SPEF, SDC |
-| `make signoff` | the GDS and views, the full `signoff run`, then `scan-shift`, `reset-xcheck`, `report-targets`, `check-views` and `clock-report` |
+| `make views` | hand-off views: abstract LEF, a maximum and a minimum Liberty model at SS and at FF, netlist, SPEF, SDC |
+| `make signoff` | the GDS and views, the full `signoff run`, then `scan-shift`, `reset-xcheck`, `report-targets`, `trial-top` and `clock-report` |
 | `make scan-shift` | shifts a pattern through every chain of the final netlist in Icarus |
 | `make reset-xcheck` | four-state simulation: no control output unknown after reset (RTL and final netlist) |
-| `make report-targets` | utilization, SLVT share, hold-buffer area, clock insertion and skew, `window_read` |
+| `make report-targets` | utilization, SLVT share, hold-buffer area, clock latency and skew, `window_read` |
 | `make ir` | early static drop estimate on the placed design |
 | `make picture` | the layout picture of a stage (`PICTURE_STAGE`, final by default) |
 | `make views-commit` | copies the rebuilt LEF and Liberty views into `views/`, where the command compares them with every rebuild |
-| `make check-views` | reads the committed views into a one-instance wrapper at SS and FF and holds their port timing to the block's own, and their size, pins and supply layers to the floorplan |
+| `make trial-top` | places the committed views in a small top, joins its M8/M9 grid to the block's M9 pins, routes the signal pins and times the top at SS and FF against the block's own timing; also holds the abstract's size, pins and supply layers to the floorplan |
 | `make clock-report` | clock arrival and slew by sink class, SRAM clocks against their bank registers, hold buffers by endpoint class, at SS, FF and TT |
 | `make path-excerpts RUN=N` | the worst setup, hold and `window_read` paths of `build/signoff/full` into `runs/N-paths.txt` |
 
