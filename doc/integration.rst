@@ -6,8 +6,9 @@ Dargaville-ME is delivered to the chip as a hard macro, ``dargaville_me``, with 
 from ``views/``, and takes its GDS, netlist, SPEF and the constraints of both modes from ``make views``.
 The block's own figures below come from the final database of run 015, the release run of release 1.0
 (commit 82cb2fd), which release 1.0.1 keeps unchanged. The views and the trial top come from run 016, in
-which ``make views`` and ``make trial-top`` of release 1.0.1 ran on that database. Each table names its
-run.
+which ``make views`` and ``make trial-top`` of release 1.0.1 ran on that database. Run 017, the release
+run of release 1.0.1 (commit 5f17328), rebuilt that database byte for byte and repeated every figure of
+the views and the trial. Each table names its run.
 
 Every figure that includes an SRAM path or the SRAM supply current rests on ``fakeram_256x64``, a model
 with a typical view only and no layout, and is therefore an estimate. This covers the static drop and the
@@ -113,26 +114,25 @@ The models are written for these conditions:
   clock-to-output the other way round.
 - A driver in the top sees each block pin as one lumped capacitance, the ``capacitance`` of the pin,
   where the block's own timing sees part of it behind the wire from the pin to its first cell. The clock
-  pins have the longest such wires (75 um from the ``clk`` pin to its first buffers). In the development
+  pins have the longest such wires, from the north edge to the first buffers inside. In the development
   of run 016, a ``BUFx2`` driving the ``clk`` pin through the lumped load put the block's registers about
   10 ps later at SS than the block's own timing did, so the top should drive each clock pin from a
   buffer next to it.
 
-=========== ======= ===================== =================== ========================================
-Clock       Corner  Model tree path (ps)  Closing transition  Mean register arrival without derate
-                    min to max, rising    (rising)            (ps), at a step and at the closing edge
-=========== ======= ===================== =================== ========================================
-``clk``     SS      267.2 to 338.5        145.2 ps            274.1, 297.8
-``clk``     FF      161.0 to 220.5        65.6 ps             177.9, 184.9
-``cfg_clk`` SS      78.2 to 89.9          65.7 ps             69.1, 85.3
-``cfg_clk`` FF      46.8 to 57.0          30.5 ps             47.9, 53.3
-=========== ======= ===================== =================== ========================================
+=========== ======= ======================= ================== ====================
+Clock       Corner  Model tree path (ps),   Midpoint (ps)      Closing transition
+                    min to max, rising                         (rising)
+=========== ======= ======================= ================== ====================
+``clk``     SS      267.2 to 338.5          302.9              145.2 ps
+``clk``     FF      161.0 to 220.5          190.7              65.6 ps
+``cfg_clk`` SS      78.2 to 89.9            84.0               65.7 ps
+``cfg_clk`` FF      46.8 to 57.0            51.9               30.5 ps
+=========== ======= ======================= ================== ====================
 
-The tree paths and limits are the models of run 016. The register arrivals are run 015's final database
-timed without derate or driving cell, with a step and with the closing transition at the clock pin,
-midway between early and late arrival at each register's clock pin. The top's tree must reach the
-block's ``clk`` pin earlier than its own registers by about the block's mean register arrival. The SRAM
-clock pins load the register tree, and their capacitance comes from the typical-only SRAM model.
+The figures are the models of run 016, without derate. The top's tree must reach the block's ``clk`` pin
+earlier than its own registers by about the block's mean register arrival, for which the midpoint of
+the tree path stands in the trial top below. The SRAM clock pins load the register tree, and their
+capacitance comes from the typical-only SRAM model.
 
 Three clock figures of the block measure different things, and each report says which:
 

@@ -27,7 +27,8 @@ Checks without derate    ``write_timing_model`` sets the derates aside. The top 
 Ideal edges              The models were written with no driving cell and no transition at the
                          inputs, so the clocks had a step at the pins. At the closing transition
                          (the constraints' ``BUFx2`` on the ``clk`` port, 145.2 ps at SS) the mean
-                         ``clk`` register arrival is 297.8 ps against 274.1 ps with a step.
+                         ``clk`` register arrival is 297.8 ps against 274.1 ps with a step (probe,
+                         below).
 ======================== ============================================================================
 
 Fixes
@@ -62,9 +63,10 @@ Faults met on the way
 - ``set_input_delay -reference_pin`` on a top-level port dropped the input delay of some ports (none
   of ``cfg_addr`` had a path). The trial's budgets count from the clock port's edge instead.
 - With ``BUFx2`` driving the trial's pins, the top saw each pin's capacitance lumped, where the block sees
-  part of it behind the wire to its first cell. On ``clk`` (75 um to its first buffers) that put the
-  block's registers about 10 ps later at SS than the block's own timing, so the trial drives every
-  input with an edge and no driver, as the models are written.
+  part of it behind the wire to its first cell. On ``clk`` (74.8 um from the pin to the farther of its two
+  first cells) that put the block's registers about 10 ps later at SS than the block's own timing
+  (input setup +12.3 ps, output hold +12.2 ps, input hold -8.2 ps, output setup -8.7 ps against the
+  block), so the trial drives every input with an edge and no driver, as the models are written.
 
 Views
 -----
@@ -94,9 +96,10 @@ Figures in parentheses are release 1.0's views. The earliest clock-to-output now
 own, because the minimum model assumes a step at the clock pins. The abstract has 836 obstruction
 rectangles, full on M1 to M3, M6 and M7, and with openings on M4, M5, M8 and M9.
 
-The mean ``clk`` register arrival without derate, from the final database: 274.1 ps with a step at the
-pin and 297.8 ps at the closing transition at SS, 177.9 and 184.9 ps at FF. Release 1.0's models had the
-step, so their latest clock-to-output and hold checks were short by about that difference against the
+A probe session beside run 016 (not a committed script) timed the final database without derate or
+driving cell: the mean ``clk`` register arrival was 274.1 ps with a step at the pin, as release 1.0's
+models were written, and 297.8 ps at the closing transition at SS (177.9 and 184.9 ps at FF). Release
+1.0's latest clock-to-output and hold checks were therefore short by about that difference against the
 block as closed.
 
 Trial top

@@ -20,7 +20,7 @@ Run Design                Stage           WNS    TNS  Hold    Overflow DRC    Ce
 009 same, gates moved     global route    -1.6   -3.2 +4.3    0        n/a    66,251 10,436.9
 010 510d27b, flow 3b1df91 global route    -7.5   -12  +4.5    0        n/a    66,203 10,431.0
 010 same                  sign-off        -27.4  -315 -14.8   n/a      0      66,203 10,431.0
-011 010, ECO fff84eb       first ECO round -13.0  -21  -12.6   0        25,417 n/a    n/a
+011 010, ECO fff84eb      first ECO round -13.0  -21  -12.6   0        25,417 n/a    n/a
 011 same                  sign-off        +8.2   0 ps +2.7    n/a      1      n/a    10,487.2
 012 010, flow 3771e32     global route    +16.0  0 ps +8.7    0        n/a    n/a    n/a
 012 011 stitch, bbcf951   clock tree      0.0    0 ps +1.6    n/a      n/a    n/a    n/a
@@ -31,6 +31,7 @@ Run Design                Stage           WNS    TNS  Hold    Overflow DRC    Ce
 014 d86e5db, clean clone  sign-off        +15.7  0 ps +4.3    n/a      0      69,688 11,039.9
 015 82cb2fd, release 1.0  sign-off        +15.7  0 ps +4.3    n/a      0      69,688 11,039.9
 016 015's final database  trial top       n/a    n/a  n/a     0        0      n/a    n/a
+017 5f17328, v1.0.1       sign-off        +15.7  0 ps +4.3    n/a      0      69,688 11,039.9
 === ===================== =============== ====== ==== ======= ======== ====== ====== ==========
 
 Up to run 003, overflow is the global placer's share of overflowed tiles; from run 005 on it is the global
@@ -46,7 +47,8 @@ clock tree. Run 015 is the release run of one commit (``runs/015-release.rst``):
 ``signoff run --release`` on a clean clone of 82cb2fd, both SIGNOFF PASS, with every figure equal to
 run 014's. Run 016 made the views of release 1.0.1 on run 015's final database and placed them in the
 trial top (``runs/016-views-trial-top.rst``); its overflow and DRC are the trial top's global and
-detailed routing.
+detailed routing. Run 017 is the release run of release 1.0.1 (``runs/017-release.rst``), whose final
+database is byte for byte run 015's.
 
 Source sign-off
 ---------------

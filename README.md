@@ -8,28 +8,32 @@ ASAP7 at 1.0625 GHz (941 ps), with a register port on its own 100 MHz clock.
 
 ![Routed and filled design: SRAM band in the south, cells coloured by unit](runs/final.png)
 
-The picture is the final database of run 015 (release 1.0), drawn by `make picture`. Cells that carry a
+The picture is the final database of run 015 (release 1.0), which run 017 (release 1.0.1) rebuilt byte
+for byte, drawn by `make picture`. Cells that carry a
 unit's name are coloured by unit, and logic that synthesis flattened and the buffers are light grey, as
 its legend shows.
 
 ## Status
 
-Release 1.0 is commit 82cb2fd, and it is signed off: **SIGNOFF PASS** on `dargaville_me` both from
-`make signoff` and from `signoff run --release`. Run 015 was one `make signoff SIGNOFF_ARGS="-j 14 --record"`
-on a fresh clone of 82cb2fd with an empty `build/`, left untouched from synthesis through the ECO round,
-the GDS and the views to the full `signoff run` and the own checks (1 h 54 min, make status 0). The
-command passed 29 checks, lock included, with frozen, antenna, levels, faults and record not applicable
-(nothing is frozen, ASAP7 has no antenna rules, there is one level, no fault is listed, and the run wrote
-the record). The own checks passed: `scan-shift` (16 chains), `reset-xcheck` (RTL and final netlist),
-`report-targets`, `check-views` (the committed views read back at SS and FF) and `clock-report`.
-`signoff run --release` on the same results then passed 30 checks, the record among them. `signoff/pending`
-is empty. Every figure of run 015 equals run 014's, the earlier sign-off run, as the flow repeats at fixed
-thread counts. Run 015's record is `runs/015-release.rst`, its worst paths are in `runs/015-paths.txt`,
-and every figure below comes from it.
+Release 1.0.1 is commit 5f17328, and it is signed off: **SIGNOFF PASS** on `dargaville_me` both from
+`make signoff` and from `signoff run --release`. It mends the hand-off views and proves them in a trial
+top, and leaves the block's database as release 1.0 built it. Run 017 was one
+`make signoff SIGNOFF_ARGS="-j 14 --record"` on a fresh clone of 5f17328 with an empty `build/`, left
+untouched from synthesis through the ECO round, the GDS and the views to the full `signoff run` and the
+own checks (1 h 58 min, make status 0). The command passed 29 checks, lock and rebuilt views included,
+with frozen, antenna, levels, faults and record not applicable (nothing is frozen, ASAP7 has no antenna
+rules, there is one level, no fault is listed, and the run wrote the record). The own checks passed:
+`scan-shift` (16 chains), `reset-xcheck` (RTL and final netlist), `report-targets`, `trial-top` (the
+committed views in a small top at SS and FF) and `clock-report`. `signoff run --release` on the same
+results then passed 30 checks, the record among them. `signoff/pending` is empty. The final
+database of run 017 is byte for byte that of run 015, the release run of 1.0, and every figure of the
+command's report equals run 015's. Run 017's record is `runs/017-release.rst`, the views' and the trial's
+is `runs/016-views-trial-top.rst`, the worst paths are in `runs/015-paths.txt`, and every figure below
+comes from run 017.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Bench on the RTL, 12 runs | all pass | all pass, 16 of 16 items | `signoff run`, run 015 |
+| Bench on the RTL, 12 runs | all pass | all pass, 16 of 16 items | `signoff run`, run 017 |
 | Coverage of lines and branches | 90% | 98.8% lines, 98.7% branches | same run |
 | Mutants caught | 85% of 30, 70% of 20 in control | 30 of 30, 17 of 20 (3 equivalent, below) | same run |
 | Throughput (`bench_tile_cycles`) | 384 cycles a tile, 0.5 Gpx/s | 275 (0.99 Gpx/s) | same run |
@@ -45,16 +49,16 @@ and every figure below comes from it.
 | Routing, DRC, LVS | clean | 0 router violations, 0 DRC markers, LVS passes | same run |
 | Static IR drop | 2% per rail | 1.63% on VDD (11.4 mV), 0.94% on VSS (6.6 mV) | same run |
 | Power on the workload | reported | 77.0 mW, of it 48.1 mW in the SRAMs | same run |
-| Committed views against the rebuilt ones | equal | LEF and both Liberty files equal | same run |
-| Hold buffers | under 8% of cell area | 5.51% (8,350 buffers, 608.7 um2) | `report-targets`, run 015 |
+| Committed views against the rebuilt ones | equal | LEF and the four Liberty models equal | same run |
+| Hold buffers | under 8% of cell area | 5.51% (8,350 buffers, 608.7 um2) | `report-targets`, run 017 |
 | SLVT share | at most 32% of cells | 8.5% of 69,688 cells | same report |
 | `window_read` group | own group, no exception | +84.6 ps at SS, 768 endpoints, all single-cycle | same report |
 | Utilization | 56% at the floorplan | 62.1% of the core with macros, 52.1% without | same report |
-| `clk` late arrival with 5% derate at the register and SRAM clock pins | reported | 348.9 to 407.9 ps, 58.9 ps apart at SS; 196.1 to 249.3 ps, 53.2 ps apart at FF; largest slew 52.0 ps at TT | `clock-report`, run 015 |
+| `clk` late arrival with 5% derate at the register and SRAM clock pins | reported | 348.9 to 407.9 ps, 58.9 ps apart at SS; 196.1 to 249.3 ps, 53.2 ps apart at FF; largest slew 52.0 ps at TT | `clock-report`, run 017 |
 | Outline | 1.6:1 at 56%, frozen die | die 211.68 x 133.65 um, core 207.36 x 129.33 um | `signoff run` (size), `check-floorplan` |
-| Scan | 16 chains within 2% | 16 chains of 801 to 802 flops, shifted through on the final netlist | `scan-shift`, run 015 |
-| Control outputs after reset | never unknown | none unknown (RTL and final netlist) | `reset-xcheck`, run 015 |
-| Views in a trial top | connect, route and time as the block | grid reaches all 20 M9 pins; 248 nets routed, 0 violations; 344 figures a corner within their derived bounds at SS and FF (inputs 0.00 ps, outputs within 1.61 ps of the block at the models' edges); fails on a planted bad view | `trial-top`, run 016 |
+| Scan | 16 chains within 2% | 16 chains of 801 to 802 flops, shifted through on the final netlist | `scan-shift`, run 017 |
+| Control outputs after reset | never unknown | none unknown (RTL and final netlist) | `reset-xcheck`, run 017 |
+| Views in a trial top | connect, route and time as the block | grid reaches all 20 M9 pins; 248 nets routed, 0 violations; 344 figures a corner within their derived bounds at SS and FF (inputs 0.00 ps, outputs within 1.61 ps of the block at the models' edges); fails on a planted bad view | `trial-top`, runs 016 and 017 |
 
 ## RTL freeze and outline
 
@@ -74,9 +78,28 @@ the shift stage buffers its tree. Global routing estimates wires with layer valu
 extraction, and repairs with 20 ps of setup and 10 ps of hold margin. Detailed routing ends with a check
 of the wires as written, and one incremental ECO round on the routed extraction closes the design. The
 records are `runs/012-clock-structure.rst`, `runs/012-parasitics.rst`, `runs/012-eco-router.rst`,
-`runs/013-closure-flow.rst`, `runs/014-signoff.rst` and `runs/015-release.rst`.
+`runs/013-closure-flow.rst`, `runs/014-signoff.rst`, `runs/015-release.rst` and `runs/017-release.rst`.
+
+## Release 1.0.1
+
+| | |
+|---|---|
+| Commit | 5f17328, tagged `v1.0.1` |
+| Verdict | SIGNOFF PASS from `make signoff` (29 passed) and from `signoff run --release` (30 passed), run 017 |
+| Hand-off views | `views/dargaville_me.lef`, `views/dargaville_me_SS.lib` and `_SS_min.lib`, `views/dargaville_me_FF.lib` and `_FF_min.lib`, equal to the ones run 017 rebuilt; GDS, netlist, SPEF and the mode SDCs from `make views` |
+| Trial top | `make trial-top`, passed in runs 016 and 017 |
+| Integration notes | `doc/integration.rst`, the block's figures from run 015, the views' and the trial's from run 016 |
+| Record | `runs/017-release.rst`, `runs/016-views-trial-top.rst` |
+
+Release 1.0.1 changes the views, their generation and checks, and the documents, and nothing up to the
+final database: the RTL, the constraints and every flow stage are release 1.0's. The commits after
+5f17328 add only the release's records and corrections to the documents (the integration notes' clock
+table now gives only the models' own figures). The release carries the open items below; none of them
+is a failed check.
 
 ## Release 1.0
+
+Release 1.0 is kept as history; release 1.0.1 replaced its views.
 
 | | |
 |---|---|
@@ -86,23 +109,21 @@ records are `runs/012-clock-structure.rst`, `runs/012-parasitics.rst`, `runs/012
 | Integration notes | `doc/integration.rst`, figures from run 015 |
 | Record | `runs/015-release.rst` |
 
-The commits after 82cb2fd add only the release's records, the run names in the integration notes and this
-README's account of them; no RTL,
-constraint, flow, check or view changed. The release carries the open items below; none of them is a
-failed check.
+The commits between 82cb2fd and release 1.0.1's work added only the release's records, the run names in
+the integration notes and this README's account of them.
 
 ## Open items
 
 - The trial top (`make trial-top`) connects, routes and times the views, but it has no floorplan, cells
-  or clock tree of its own and a grid fed along all its straps, and no DRC or LVS ran on it. The top's
-  own drop and its tree's balance against the block are still the integration's.
+  or clock tree of its own, its grid was checked for connection only, and no DRC or LVS ran on it. The
+  top's own drop and its tree's balance against the block are still the integration's.
 - The views hold every input to the transition that the constraints' `BUFx2` gave it (11.3 to 26.8 ps
   on the data inputs at SS, 5.3 to 13.7 ps at FF), because their setup and hold constraints hold only
   up to it. A top that cannot drive the pins that fast needs a transition budget in the block's
   constraints and new views.
-- A driver in a top sees a block pin as one lumped capacitance. On `clk`, 75 um of wire behind the pin
-  made that about 10 ps later at SS than the block's own timing in the development of run 016, so the
-  top's clock pins want a buffer next to them.
+- A driver in a top sees a block pin as one lumped capacitance. On `clk`, whose wire runs from the
+  north edge to the first buffers inside, that was about 10 ps later at SS than the block's own timing
+  in the development of run 016, so the top's clock pins want a buffer next to them.
 - The route check that now ends detailed routing has found no violation in runs 013 to 015. On run
   011's database it found the missed M4 spacing but did not clear it in the same session, so a routed
   design with such a violation would stop the stage (runs/012-eco-router.rst).
@@ -136,8 +157,9 @@ failed check.
 - `doc/design_review.rst`: the findings of the plan reviews, their fixes and the runs that cover them.
 - `doc/integration.rst`: how a top reads the views, their conditions and limits, and the trial top.
 - `runs/`: the run table, a record of each run that decided something, `signoff.csv`, the main
-  figures of the last full `signoff run`, `015-release.rst`, the release run, and `015-paths.txt`, its
-  worst paths.
+  figures of the last full `signoff run`, `015-release.rst` and `017-release.rst`, the release runs of
+  1.0 and 1.0.1, `016-views-trial-top.rst`, the views and trial top of 1.0.1, and `015-paths.txt`, the
+  worst paths of both releases.
 
 ## Layout of the repository
 
