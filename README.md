@@ -124,12 +124,12 @@ the integration notes and this README's account of them.
 - A driver in a top sees a block pin as one lumped capacitance. On `clk`, whose wire runs from the
   north edge to the first buffers inside, that was about 10 ps later at SS than the block's own timing
   in the development of run 016, so the top's clock pins want a buffer next to them.
-- The route check that now ends detailed routing has found no violation in runs 013 to 015. On run
+- The route check that now ends detailed routing has found no violation in runs 013 to 015 and 017. On run
   011's database it found the missed M4 spacing but did not clear it in the same session, so a routed
   design with such a violation would stop the stage (runs/012-eco-router.rst).
 - An ECO route from the detailed-routing database stopped with DRT-1231 on run 011's design, where the
-  round changed 496 cells. Run 015's round changed 29 and routed without it. The fallback is a full
-  reroute.
+  round changed 496 cells. The round of runs 015 and 017 changed 29 and routed without it. The fallback is
+  a full reroute.
 - The scan_en port buffer is inserted by the ECO's shift session, because the placement stage's
   `buffer_ports` leaves out inputs held by case analysis. The placement stage would be its natural place.
 - Nine tenths of the hold buffers sit on scan paths (runs/013-closure-flow.rst). The scan order follows
