@@ -450,6 +450,246 @@ on one shared leaf net made 95 ps of slew. The constraints are read again
 once the tree is built, so that the port budgets count from the mean clock arrival at the registers, and
 timing is then repaired at the slow and the fast corner.
 
+Clock gating of held registers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.0 gates only the window-file and tile-file rows and the lanes. Its sign-off power at the workload
+(one job of 48 tiles, 15,682 ``clk`` cycles, run 015) is 29.0 mW outside the SRAMs, of which 12.20 mW is in
+registers and 8.15 mW in the clock tree. The other units' 4,181 registers run on the free clock and draw
+about 1.4 uW each whether their value changes or not, against about 0.2 uW behind a row gate. From 1.1 on,
+the groups below are gated as well. Their activity was measured on run 015's netlist and workload activity:
+the load fraction is the share of ``clk`` cycles in which the group's enable is 1 (the static probability
+of the enable net, or of the register that drives it). The saving is estimated two ways: on the register
+figures above (1.2 uW a register times the share of cycles it is held, less the gate), and on measured costs
+(each register's clock pin and its share of the tree it leaves, less the place of a new gate in the tree and
+the tree below it at its duty). Both are estimates; the release run's power report gives the result.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 14 30 7 33 9 11
+
+   * - Gate
+     - Unit
+     - Registers
+     - Flops
+     - Enable
+     - Load fraction
+     - Saving uW, register figures / measured costs
+   * - SC1
+     - search control
+     - ``cost_store``, one gate a pass p = 0 to 4
+     - 480
+     - ``capture_tag_q.valid``, level 0, pass p
+     - 0.0055
+     - 568 / 852
+   * - SC2
+     - search control
+     - ``fit_a_q``; ``fit_b_q``
+     - 188
+     - ``extract_active``, step 3, ``!extract_b``; and ``extract_b``
+     - 0.0028
+     - 223 / 322
+   * - SC3
+     - search control
+     - ``extract_cost``
+     - 48
+     - ``extract_active``, step not 3
+     - 0.0222
+     - 56 / 78
+   * - SC4
+     - search control
+     - ``capture_q``
+     - 125
+     - ``tag_q[6].valid``
+     - 0.0730
+     - 137 / 199
+   * - SC5
+     - search control
+     - ``tree_q``
+     - 46
+     - ``capture_tag_q.valid``
+     - 0.0730
+     - 50 / 67
+   * - SC6
+     - search control
+     - ``best_cost_q``, ``best_row_q``, ``best_column_q``, ``done_search_q``, ``done_cost_q``,
+       ``done_row_q``, ``done_column_q``
+     - 47
+     - ``tree_tag_q.valid``
+     - 0.0730
+     - 51 / 69
+   * - PS1
+     - pyramid store
+     - ``read_data_q[b]``, one gate a bank
+     - 512
+     - ``read_issued_q[b]``, a new register: the bank's chip enable without its write enable,
+       one cycle after the SRAM sampled them
+     - 0.1287
+     - 514 / 709
+   * - PB1
+     - pyramid builder
+     - queue entry e (``queue_data_q``, ``queue_first_q``, ``queue_restart_q``, ``queue_close_q``,
+       ``queue_pad_only_q``), one gate an entry
+     - 204
+     - ``queue_push``, ``queue_write_q`` is e
+     - 0.0653
+     - 226 / 310
+   * - PB2
+     - pyramid builder
+     - level-0 entry e (``level0_pixels_q``, ``level0_column_q``, ``level0_context_q``), one gate
+       an entry
+     - 152
+     - ``item_valid & odd_row``, ``level0_write_q`` is e
+     - 0.1660
+     - 149 / 178
+   * - PB3
+     - pyramid builder
+     - level-1 entry e (``level1_word_q``, ``level1_column_q``, ``level1_context_q``), one gate
+       an entry
+     - 150
+     - ``level1_push``, ``level1_write_q`` is e
+     - 0.0245
+     - 174 / 251
+   * - PB4
+     - pyramid builder
+     - filter entry e (``filter_word_q``, ``filter_column_q``, ``filter_context_q``), one gate an
+       entry
+     - 150
+     - ``level1_valid & level1_odd_row``, ``filter_write_q`` is e
+     - 0.0663
+     - 166 / 229
+   * - PB5
+     - pyramid builder
+     - ``level2_word_q``, ``level2_column_q``, ``level2_context_q``
+     - 72
+     - ``level2_push``
+     - 0.0122
+     - 85 / 121
+   * - PB6
+     - pyramid builder
+     - ``sum_q``, ``sum_level_q``, ``sum_column_q``, ``sum_first_q``, ``sum_context_q``,
+       ``previous_left_q``
+     - 104
+     - ``middle_return``
+     - 0.1224
+     - 108 / 143
+   * - PB7
+     - pyramid builder
+     - ``top_q``
+     - 64
+     - ``readback_valid & ~phase_q``
+     - 0.1224
+     - 66 / 87
+   * - PB8
+     - pyramid builder
+     - ``previous_q``, ``low_half_q``, one gate a level l
+     - 84
+     - ``sum_valid_q``, ``sum_level_q`` is l
+     - 0.0379
+     - 95 / 132
+   * - SF1
+     - sub-pixel fit
+     - ``input_info_q``, ``neighbour_cost_q``, ``neighbour_valid_q``
+     - 106
+     - ``accept``
+     - 0.0031
+     - 126 / 186
+   * - SF2
+     - sub-pixel fit
+     - ``curve_info_q``, ``curvature_x_q``, ``curvature_y_q``, ``slope_x_q``, ``slope_y_q``,
+       ``negative_x_q``, ``negative_y_q``
+     - 106
+     - ``input_valid_q``
+     - 0.0031
+     - 126 / 184
+   * - SF3
+     - sub-pixel fit
+     - ``fraction_info_q``, ``fraction_x_q``, ``fraction_y_q``, ``confidence_q``
+     - 52
+     - ``curve_valid_q``
+     - 0.0031
+     - 61 / 88
+   * - SF4
+     - sub-pixel fit
+     - ``result_word_q``, ``result_last_q``
+     - 52
+     - ``fraction_valid_q``
+     - 0.0031
+     - 61 / 88
+   * - CR1
+     - column rotator
+     - write staging (``pixels_q``, ``row_q``)
+     - 165
+     - ``select_valid_q``
+     - 0.2931
+     - 135 / 166
+   * - VO1
+     - vector output
+     - ``skid_word_q``, ``skid_last_q``
+     - 52
+     - ``accept``
+     - 0.0000
+     - 62 / 92
+
+The 21 groups hold 2,959 registers behind 39 gates in the RTL and save an estimated 3.2 mW on the register
+figures and 4.6 mW on the measured costs, against the 3.5 mW that brings the block from 29.0 to 25.5 mW.
+The scan chain order below saves hold buffers on top, and the release's power report decides. A group
+whose gate costs more than it saves there is taken out again.
+
+Rules for every gate:
+
+- The gate is the ``clock_gate`` wrapper, a latch open while ``clk`` is low and an AND, with its test
+  enable on ``scan_en`` like every other gate, so every gated register shifts.
+- Wherever the register already loads under a condition, the ``if`` stays inside the gated process and
+  the condition implies the gate's enable. The register then takes the same value in every cycle as
+  before, and the gate only stops the clock in cycles where the register would hold. SC1 to SC3, SC6, PB1
+  to PB8, SF1 to SF4 and VO1 are of this kind. The enable is the condition itself, except where the
+  condition holds a term of this cycle's bank grant or a port: PB2 and PB4 leave out their room term and
+  VO1 leaves out ``output_free``, which follows ``m_axis_vec_tready``, so those gates also open in stall
+  cycles.
+- An enable is a valid flag ANDed with its decode, so it is 0, never unknown, after reset.
+- SC4, SC5, PS1 and CR1 load every cycle today. Gated, they keep an old value in cycles where nothing reads
+  them: ``capture_q`` is read by the tree stage, whose result counts only under ``capture_tag_q.valid``,
+  which follows ``tag_q[6].valid``, and by the cost store, which loads only under the same flag; ``tree_q`` counts only under ``tree_tag_q.valid``, which follows
+  ``capture_tag_q.valid``; a bank's read register is selected by the rotator and by the builder's readback only in
+  the cycle after that bank was read, and where the rotator takes bytes of an unread bank at a clamped
+  edge, those bytes are replaced by edge pixels, which always come from a bank that was read; the rotator's write staging register is written to a file only under ``window_valid_q`` or
+  ``tile_valid_q``, which follow ``select_valid_q``.
+- No gated register has a reset, and no register that must change during reset is gated. Valid and
+  handshake flags, counters and state stay on the free clock, ``extract_valid`` and ``done_valid_q``
+  among them.
+- The port registers (pixel input, vector output and its last flag) are not gated, so their clock arrival
+  and the port budgets stay as they are. The ``cfg_clk`` side has no new gate: its 67 registers at 100 MHz
+  draw about 23 uW in all. The ``clk`` side of the configuration capture is not gated either. It stays a
+  plain enabled register, the qualified load of the start crossing, and would save under 60 uW.
+- An enable is timed to the gate's clock pin, which the tree reaches about 100 ps before the registers.
+  The enables of SC4 to SC6, PS1, SF2 to SF4 and CR1 are register outputs; the others are a few gates
+  from registers.
+- Each gate is cloned for every group of about 40 of its registers before the tree is built, like the
+  existing gates.
+
+Scan chain order
+~~~~~~~~~~~~~~~~
+
+In release 1.0 the chains follow placement only, so neighbours on a chain often hang on different clock
+leaves, and their skew exceeds the short shift path: 7,471 of the 8,350 hold buffers sit on scan inputs.
+From 1.1 on, each chain is ordered again once the tree is built. The ``clk`` flops of all chains are grouped by the
+leaf net that clocks them (a leaf buffer's net or a gate clone's net), the groups are taken along a
+serpentine of 16 horizontal bands at their mean position, and each group is walked from the flop nearest
+the one before. The order is then cut again into the stitched lengths, so the 16 chains, the ports and
+their lengths stay as stitched. Chain 15 is ordered in two parts, its ``cfg_clk`` flops among themselves
+ahead of the lockup latch and its ``clk`` flops after it, so it changes clock only at the latch. A synchronizer's first stage stays directly ahead of its second stage, so no chain ends on
+it. The order is written with the chain table, and ``scan-shift`` shifts every chain of the final netlist
+in that order. The target is at most 1,500 hold buffers on scan inputs and hold buffers at most 2.5% of the
+cell area.
+
+SRAM check margin
+~~~~~~~~~~~~~~~~~
+
+The SRAM model has a typical view only. The constraints derate its delays by 10% (early 0.90, late 1.10),
+and from 1.1 on its setup and hold check times as well, in both modes: a setup or hold time of the SRAM is
+taken 10% larger at every corner.
+
 Implementation flow
 -------------------
 
