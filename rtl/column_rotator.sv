@@ -1,6 +1,7 @@
 module column_rotator (
   input  logic           clk,
   input  logic           reset,
+  input  logic           test_enable,
 
   input  logic           fill_valid,
   input  logic           fill_tile,
@@ -54,6 +55,7 @@ module column_rotator (
   logic                  tile_valid_q;
   logic [4:0]            row_q;
   logic [159:0]          pixels_q;
+  logic                  staging_clock;
 
   // request info, two cycles while the banks are read
   always_ff @(posedge clk) begin
@@ -156,7 +158,16 @@ module column_rotator (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The staging register is written to a file only behind window_valid_q or tile_valid_q, which
+  // follow select_valid_q, so it loads only then.
+  clock_gate u_staging_gate (
+    .clk         (clk),
+    .enable      (select_valid_q),
+    .test_enable (test_enable),
+    .gated_clk   (staging_clock)
+  );
+
+  always_ff @(posedge staging_clock) begin
     row_q <= select_dest_q;
     pixels_q <= pixels;
   end

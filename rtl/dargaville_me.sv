@@ -186,6 +186,7 @@ module dargaville_me #(
   vector_output u_vector_output (
     .clk(clk),
     .reset(reset),
+    .test_enable(scan_en),
     .result_valid(result_valid),
     .result_word(result_word),
     .result_last(result_last),
@@ -204,6 +205,7 @@ module dargaville_me #(
   ) u_search_control (
     .clk                (clk),
     .reset              (reset),
+    .test_enable        (scan_en),
     .job_start          (job_start),
     .job_frame_rows     (job_frame_rows),
     .job_range_l2       (job_range_l2),
@@ -280,6 +282,7 @@ module dargaville_me #(
   subpel_fit u_subpel_fit (
     .clk            (clk),
     .reset          (reset),
+    .test_enable    (scan_en),
     .fit_valid      (fit_valid),
     .fit_ready      (fit_ready),
     .fit_vector_y   (fit_vector_y),
@@ -303,6 +306,7 @@ module dargaville_me #(
   pyramid_builder u_pyramid_builder (
     .clk               (clk),
     .reset             (reset),
+    .test_enable       (scan_en),
     .s_axis_pix_tvalid (s_axis_pix_tvalid),
     .s_axis_pix_tdata  (s_axis_pix_tdata),
     .s_axis_pix_tuser  (s_axis_pix_tuser),
@@ -330,6 +334,7 @@ module dargaville_me #(
   pyramid_store u_pyramid_store (
     .clk               (clk),
     .reset             (reset),
+    .test_enable       (scan_en),
     .fill_valid        (fill_valid),
     .fill_tile         (fill_tile),
     .fill_level        (fill_level),
@@ -353,6 +358,7 @@ module dargaville_me #(
   column_rotator u_column_rotator (
     .clk                (clk),
     .reset              (reset),
+    .test_enable        (scan_en),
     .fill_valid         (fill_valid),
     .fill_tile          (fill_tile),
     .fill_level         (fill_level),

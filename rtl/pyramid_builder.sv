@@ -1,6 +1,7 @@
 module pyramid_builder (
   input  logic        clk,
   input  logic        reset,
+  input  logic        test_enable,
 
   input  logic        s_axis_pix_tvalid,
   input  logic [63:0] s_axis_pix_tdata,
@@ -93,10 +94,10 @@ module pyramid_builder (
 
   // beat queue
   logic [63:0] queue_data_q [3];
-  logic [2:0]  queue_first_q;
-  logic [2:0]  queue_restart_q;
-  logic [2:0]  queue_close_q;
-  logic [2:0]  queue_pad_only_q;
+  logic        queue_first_q [3];
+  logic        queue_restart_q [3];
+  logic        queue_close_q [3];
+  logic        queue_pad_only_q [3];
   logic [1:0]  queue_write_q;
   logic [1:0]  queue_read_q;
   logic [1:0]  queue_count_q;
@@ -199,6 +200,9 @@ module pyramid_builder (
 
   // filter taps
   logic [63:0] top_q;
+  logic        top_clock;
+  logic        sum_clock;
+  logic        level2_clock;
   logic [9:0]  sum_q [8];
   logic        sum_valid_q;
   logic        sum_level_q;
@@ -348,14 +352,39 @@ module pyramid_builder (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (queue_push) begin
-      queue_data_q[queue_write_q] <= beat_data_q;
-      queue_first_q[queue_write_q] <= beat_start_q;
-      queue_restart_q[queue_write_q] <= restart;
-      queue_close_q[queue_write_q] <= beat_last_q;
-      queue_pad_only_q[queue_write_q] <= ~placed;
+  for (genvar entry = 0; entry < 3; entry++) begin : g_queue_entry
+    logic        queue_load;
+    logic        queue_clock;
+    logic [63:0] data_q;
+    logic        first_q;
+    logic        restart_q;
+    logic        close_q;
+    logic        pad_only_q;
+
+    assign queue_load = queue_push && queue_write_q == 2'(entry);
+
+    clock_gate u_queue_gate (
+      .clk         (clk),
+      .enable      (queue_load),
+      .test_enable (test_enable),
+      .gated_clk   (queue_clock)
+    );
+
+    always_ff @(posedge queue_clock) begin
+      if (queue_load) begin
+        data_q <= beat_data_q;
+        first_q <= beat_start_q;
+        restart_q <= restart;
+        close_q <= beat_last_q;
+        pad_only_q <= ~placed;
+      end
     end
+
+    assign queue_data_q[entry] = data_q;
+    assign queue_first_q[entry] = first_q;
+    assign queue_restart_q[entry] = restart_q;
+    assign queue_close_q[entry] = close_q;
+    assign queue_pad_only_q[entry] = pad_only_q;
   end
 
   // row placement
@@ -571,12 +600,31 @@ module pyramid_builder (
   end
 
   // the free entry is written ahead of the start, which keeps the port stall off these enables
-  always_ff @(posedge clk) begin
-    if (level0_room & item_valid & odd_row) begin
-      level0_pixels_q[level0_write_q] <= item_pixels;
-      level0_column_q[level0_write_q] <= item_column;
-      level0_context_q[level0_write_q] <= item_context;
+  // The gate leaves out level0_room, which follows this cycle's grant. Its enable covers the load.
+  for (genvar entry = 0; entry < 2; entry++) begin : g_level0_entry
+    logic        level0_clock;
+    logic [63:0] entry_pixels_q;
+    logic [3:0]  entry_column_q;
+    logic [7:0]  entry_context_q;
+
+    clock_gate u_level0_gate (
+      .clk         (clk),
+      .enable      (item_valid & odd_row & level0_write_q == 1'(entry)),
+      .test_enable (test_enable),
+      .gated_clk   (level0_clock)
+    );
+
+    always_ff @(posedge level0_clock) begin
+      if (level0_room & item_valid & odd_row & level0_write_q == 1'(entry)) begin
+        entry_pixels_q <= item_pixels;
+        entry_column_q <= item_column;
+        entry_context_q <= item_context;
+      end
     end
+
+    assign level0_pixels_q[entry] = entry_pixels_q;
+    assign level0_column_q[entry] = entry_column_q;
+    assign level0_context_q[entry] = entry_context_q;
   end
 
   // vertical taps
@@ -594,9 +642,26 @@ module pyramid_builder (
     end
   end
 
-  always_ff @(posedge clk) begin
+  clock_gate u_top_gate (
+    .clk         (clk),
+    .enable      (readback_valid & ~phase_q),
+    .test_enable (test_enable),
+    .gated_clk   (top_clock)
+  );
+
+  always_ff @(posedge top_clock) begin
     if (readback_valid & ~phase_q)
       top_q <= readback_data;
+  end
+
+  clock_gate u_sum_gate (
+    .clk         (clk),
+    .enable      (middle_return),
+    .test_enable (test_enable),
+    .gated_clk   (sum_clock)
+  );
+
+  always_ff @(posedge sum_clock) begin
     if (middle_return) begin
       for (int i = 0; i < 8; i++)
         sum_q[i] <= {2'b00, top_q[8*i +: 8]} + {1'b0, readback_data[8*i +: 8], 1'b0} + {2'b00, current_row[8*i +: 8]};
@@ -621,12 +686,31 @@ module pyramid_builder (
   assign level1_push = sum_valid_q & ~sum_level_q & sum_column_q[0];
   assign level2_push = sum_valid_q & sum_level_q & sum_column_q[0];
 
-  always_ff @(posedge clk) begin
-    if (sum_valid_q) begin
-      previous_q[sum_level_q] <= sum_q[7];
-      if (~sum_column_q[0])
-        low_half_q[sum_level_q] <= filtered;
+  for (genvar level = 0; level < 2; level++) begin : g_level_tap
+    logic        tap_load;
+    logic        tap_clock;
+    logic [9:0]  previous_word_q;
+    logic [31:0] low_word_q;
+
+    assign tap_load = sum_valid_q & sum_level_q == 1'(level);
+
+    clock_gate u_tap_gate (
+      .clk         (clk),
+      .enable      (tap_load),
+      .test_enable (test_enable),
+      .gated_clk   (tap_clock)
+    );
+
+    always_ff @(posedge tap_clock) begin
+      if (tap_load) begin
+        previous_word_q <= sum_q[7];
+        if (~sum_column_q[0])
+          low_word_q <= filtered;
+      end
     end
+
+    assign previous_q[level] = previous_word_q;
+    assign low_half_q[level] = low_word_q;
   end
 
   // level-1 words waiting for their requests
@@ -646,12 +730,33 @@ module pyramid_builder (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (level1_push) begin
-      level1_word_q[level1_write_q] <= {filtered, low_half_q[0]};
-      level1_column_q[level1_write_q] <= sum_column_q[3:1];
-      level1_context_q[level1_write_q] <= sum_context_q;
+  for (genvar entry = 0; entry < 2; entry++) begin : g_level1_entry
+    logic        level1_load;
+    logic        level1_clock;
+    logic [63:0] entry_word_q;
+    logic [2:0]  entry_column_q;
+    logic [7:0]  entry_context_q;
+
+    assign level1_load = level1_push & level1_write_q == 1'(entry);
+
+    clock_gate u_level1_gate (
+      .clk         (clk),
+      .enable      (level1_load),
+      .test_enable (test_enable),
+      .gated_clk   (level1_clock)
+    );
+
+    always_ff @(posedge level1_clock) begin
+      if (level1_load) begin
+        entry_word_q <= {filtered, low_half_q[0]};
+        entry_column_q <= sum_column_q[3:1];
+        entry_context_q <= sum_context_q;
+      end
     end
+
+    assign level1_word_q[entry] = entry_word_q;
+    assign level1_column_q[entry] = entry_column_q;
+    assign level1_context_q[entry] = entry_context_q;
   end
 
   // level-1 words waiting for their readbacks
@@ -669,12 +774,31 @@ module pyramid_builder (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (filter_room & level1_valid & level1_odd_row) begin
-      filter_word_q[filter_write_q] <= level1_word;
-      filter_column_q[filter_write_q] <= level1_column;
-      filter_context_q[filter_write_q] <= level1_context;
+  // The gate leaves out filter_room, which follows this cycle's grant. Its enable covers the load.
+  for (genvar entry = 0; entry < 2; entry++) begin : g_filter_entry
+    logic        filter_clock;
+    logic [63:0] entry_word_q;
+    logic [2:0]  entry_column_q;
+    logic [7:0]  entry_context_q;
+
+    clock_gate u_filter_gate (
+      .clk         (clk),
+      .enable      (level1_valid & level1_odd_row & filter_write_q == 1'(entry)),
+      .test_enable (test_enable),
+      .gated_clk   (filter_clock)
+    );
+
+    always_ff @(posedge filter_clock) begin
+      if (filter_room & level1_valid & level1_odd_row & filter_write_q == 1'(entry)) begin
+        entry_word_q <= level1_word;
+        entry_column_q <= level1_column;
+        entry_context_q <= level1_context;
+      end
     end
+
+    assign filter_word_q[entry] = entry_word_q;
+    assign filter_column_q[entry] = entry_column_q;
+    assign filter_context_q[entry] = entry_context_q;
   end
 
   // level-2 word, reserved when its last level-1 sequence starts
@@ -694,7 +818,14 @@ module pyramid_builder (
     end
   end
 
-  always_ff @(posedge clk) begin
+  clock_gate u_level2_gate (
+    .clk         (clk),
+    .enable      (level2_push),
+    .test_enable (test_enable),
+    .gated_clk   (level2_clock)
+  );
+
+  always_ff @(posedge level2_clock) begin
     if (level2_push) begin
       level2_word_q <= {filtered, low_half_q[1]};
       level2_column_q <= sum_column_q[2:1];

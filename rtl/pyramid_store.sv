@@ -1,6 +1,7 @@
 module pyramid_store (
   input  logic           clk,
   input  logic           reset,
+  input  logic           test_enable,
 
   input  logic           fill_valid,
   input  logic           fill_tile,
@@ -64,6 +65,7 @@ module pyramid_store (
   logic [63:0]           write_data_q;
   logic [63:0]           ram_data [8];
   logic [63:0]           read_data_q [8];
+  logic [7:0]            read_issued_q;
 
   logic [2:0]            pending_valid_q;
   logic [2:0]            pending_level_q;
@@ -167,7 +169,19 @@ module pyramid_store (
     write_data_q <= candidate_data;
   end
 
+  // A bank's read register loads only in the cycle after the bank was read. Its readers select it in
+  // that cycle alone, and bytes of an unread bank at a clamped edge are replaced by edge pixels.
+  always_ff @(posedge clk) begin
+    if (reset)
+      read_issued_q <= 8'h00;
+    else
+      read_issued_q <= bank_enable_q & ~bank_write_q;
+  end
+
   for (genvar b = 0; b < 8; b++) begin : g_bank
+    logic        read_clock;
+    logic [63:0] data_q;
+
     always_ff @(posedge clk) begin
       bank_address_q[b] <= fill_take[b] ? fill_address[b] : candidate_address;
     end
@@ -181,9 +195,18 @@ module pyramid_store (
       .read_data    (ram_data[b])
     );
 
-    always_ff @(posedge clk) begin
-      read_data_q[b] <= ram_data[b];
+    clock_gate u_read_gate (
+      .clk         (clk),
+      .enable      (read_issued_q[b]),
+      .test_enable (test_enable),
+      .gated_clk   (read_clock)
+    );
+
+    always_ff @(posedge read_clock) begin
+      data_q <= ram_data[b];
     end
+
+    assign read_data_q[b] = data_q;
 
     assign bank_read_data[64*b +: 64] = read_data_q[b];
   end

@@ -4,6 +4,7 @@ module search_control #(
 ) (
   input  logic                         clk,
   input  logic                         reset,
+  input  logic                         test_enable,
 
   input  logic                         job_start,
   input  logic [8:0]                   job_frame_rows,
@@ -359,6 +360,12 @@ module search_control #(
   candidate_t [1:0]    tree_third;
   candidate_t          winner;
   fit_entry_t          fit_entry;
+  logic                capture_clock;
+  logic                tree_clock;
+  logic                result_clock;
+  logic                extract_clock;
+  logic                fit_a_clock;
+  logic                fit_b_clock;
 
   assign fill_level_now = level_of(fill_search);
   assign fill_range_now = range_of(fill_level_now);
@@ -741,8 +748,17 @@ module search_control #(
       capture_tag_q <= tag_q[6];
   end
 
+  // The lane results and the tree stage are read only behind the valid of their tag, so they load only
+  // with a valid tag.
+  clock_gate u_capture_gate (
+    .clk         (clk),
+    .enable      (tag_q[6].valid),
+    .test_enable (test_enable),
+    .gated_clk   (capture_clock)
+  );
+
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
-    always_ff @(posedge clk) begin
+    always_ff @(posedge capture_clock) begin
       capture_q[lane] <= candidate(tag_q[6].valid
                                    && ((lane % 2 == 1) ? capture_setup.pair_valid[lane/2]
                                                        : capture_setup.port_valid[lane/2])
@@ -771,8 +787,15 @@ module search_control #(
       tree_tag_q <= capture_tag_q;
   end
 
+  clock_gate u_tree_gate (
+    .clk         (clk),
+    .enable      (capture_tag_q.valid),
+    .test_enable (test_enable),
+    .gated_clk   (tree_clock)
+  );
+
   for (genvar node = 0; node < 4; node++) begin : g_second
-    always_ff @(posedge clk) begin
+    always_ff @(posedge tree_clock) begin
       tree_q[node] <= lesser(tree_first[2*node], tree_first[2*node+1]);
     end
   end
@@ -783,7 +806,14 @@ module search_control #(
     winner = lesser(tree_third[0], tree_third[1]);
   end
 
-  always_ff @(posedge clk) begin
+  clock_gate u_result_gate (
+    .clk         (clk),
+    .enable      (tree_tag_q.valid),
+    .test_enable (test_enable),
+    .gated_clk   (result_clock)
+  );
+
+  always_ff @(posedge result_clock) begin
     if (tree_tag_q.valid && winner.valid) begin
       best_cost_q <= winner.cost;
       best_row_q <= winner.row;
@@ -799,7 +829,7 @@ module search_control #(
                       && tree_tag_q.pass == pass_count(range_of(level_of(tree_tag_q.search))) - 3'd1;
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge result_clock) begin
     if (tree_tag_q.valid) begin
       done_search_q <= tree_tag_q.search;
       done_cost_q <= winner.valid ? winner.cost : best_cost_q;
@@ -810,10 +840,29 @@ module search_control #(
 
   // level-0 costs, entry 2 (r + 1)(dy + r) + dx + r written by lane entry mod LANES in pass entry / LANES;
   // the extraction below reads them within eight cycles, before the next level-0 pass, 16 rows long, ends
-  always_ff @(posedge clk) begin
-    for (int entry = 0; entry < COST_ENTRIES; entry++) begin
-      if (capture_tag_q.valid && level_of(capture_tag_q.search) == 2'd0 && capture_tag_q.pass == 3'(entry / LANES))
-        cost_store[entry] <= leaf[entry % LANES].cost;
+  for (genvar pass = 0; pass * LANES < COST_ENTRIES; pass++) begin : g_cost_pass
+    logic cost_load;
+    logic cost_clock;
+
+    assign cost_load = capture_tag_q.valid && level_of(capture_tag_q.search) == 2'd0
+                       && capture_tag_q.pass == 3'(pass);
+
+    clock_gate u_cost_gate (
+      .clk         (clk),
+      .enable      (cost_load),
+      .test_enable (test_enable),
+      .gated_clk   (cost_clock)
+    );
+
+    for (genvar lane = 0; lane < LANES && pass * LANES + lane < COST_ENTRIES; lane++) begin : g_entry
+      logic [15:0] cost_q;
+
+      always_ff @(posedge cost_clock) begin
+        if (cost_load)
+          cost_q <= leaf[lane].cost;
+      end
+
+      assign cost_store[pass * LANES + lane] = cost_q;
     end
   end
 
@@ -966,15 +1015,45 @@ module search_control #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (extract_active && extract_step != 2'd3) begin
+  clock_gate u_extract_gate (
+    .clk         (clk),
+    .enable      (extract_active && extract_step != 2'd3),
+    .test_enable (test_enable),
+    .gated_clk   (extract_clock)
+  );
+
+  always_ff @(posedge extract_clock) begin
+    if (extract_active && extract_step != 2'd3)
       extract_cost[extract_step] <= extract_present ? cost_store[extract_index] : 16'd0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (extract_active && extract_step != 2'd3)
       extract_valid[extract_step] <= extract_present;
-    end
-    if (extract_active && extract_step == 2'd3 && extract_b)
-      fit_b_q <= extracted;
+  end
+
+  clock_gate u_fit_a_gate (
+    .clk         (clk),
+    .enable      (extract_active && extract_step == 2'd3 && !extract_b),
+    .test_enable (test_enable),
+    .gated_clk   (fit_a_clock)
+  );
+
+  clock_gate u_fit_b_gate (
+    .clk         (clk),
+    .enable      (extract_active && extract_step == 2'd3 && extract_b),
+    .test_enable (test_enable),
+    .gated_clk   (fit_b_clock)
+  );
+
+  always_ff @(posedge fit_a_clock) begin
     if (extract_active && extract_step == 2'd3 && !extract_b)
       fit_a_q <= extracted;
+  end
+
+  always_ff @(posedge fit_b_clock) begin
+    if (extract_active && extract_step == 2'd3 && extract_b)
+      fit_b_q <= extracted;
   end
 
   assign extracted_up_to_down = {extract_present ? cost_store[extract_index] : 16'd0,

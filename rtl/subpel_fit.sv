@@ -1,6 +1,7 @@
 module subpel_fit (
   input  logic              clk,
   input  logic              reset,
+  input  logic              test_enable,
 
   input  logic              fit_valid,
   output logic              fit_ready,
@@ -60,6 +61,10 @@ module subpel_fit (
   logic [16:0]        confidence;
   logic signed [9:0]  quarter_x;
   logic signed [9:0]  quarter_y;
+  logic               input_clock;
+  logic               curve_clock;
+  logic               fraction_clock;
+  logic               result_clock;
 
   // quarter-pel step from the slope d and curvature c: |2d / c| >= 2 when |d| >= c, >= 1 when 2|d| >= c
   function automatic logic signed [2:0] fraction(input logic [15:0] magnitude, input logic negative,
@@ -97,7 +102,14 @@ module subpel_fit (
     end
   end
 
-  always_ff @(posedge clk) begin
+  clock_gate u_input_gate (
+    .clk         (clk),
+    .enable      (accept),
+    .test_enable (test_enable),
+    .gated_clk   (input_clock)
+  );
+
+  always_ff @(posedge input_clock) begin
     if (accept) begin
       input_info_q <= {fit_vector_y, fit_vector_x, fit_cost, fit_tile, fit_last};
       neighbour_cost_q <= {fit_cost_down, fit_cost_up, fit_cost_right, fit_cost_left};
@@ -108,7 +120,14 @@ module subpel_fit (
   // curvature and slope per axis
   // the centre is the least cost of its search, so the curvature is never negative;
   // a missing neighbour makes the curvature count as zero
-  always_ff @(posedge clk) begin
+  clock_gate u_curve_gate (
+    .clk         (clk),
+    .enable      (input_valid_q),
+    .test_enable (test_enable),
+    .gated_clk   (curve_clock)
+  );
+
+  always_ff @(posedge curve_clock) begin
     if (input_valid_q) begin
       curve_info_q <= input_info_q;
       curvature_x_q <= (neighbour_valid_q[0] & neighbour_valid_q[1])
@@ -131,7 +150,14 @@ module subpel_fit (
     confidence = (curvature_x_q < curvature_y_q) ? curvature_x_q : curvature_y_q;
   end
 
-  always_ff @(posedge clk) begin
+  clock_gate u_fraction_gate (
+    .clk         (clk),
+    .enable      (curve_valid_q),
+    .test_enable (test_enable),
+    .gated_clk   (fraction_clock)
+  );
+
+  always_ff @(posedge fraction_clock) begin
     if (curve_valid_q) begin
       fraction_info_q <= curve_info_q;
       fraction_x_q <= fraction_x;
@@ -146,7 +172,14 @@ module subpel_fit (
     quarter_y = 10'(fraction_info_q.vector_y) * 10'sd4 + 10'(fraction_y_q);
   end
 
-  always_ff @(posedge clk) begin
+  clock_gate u_result_gate (
+    .clk         (clk),
+    .enable      (fraction_valid_q),
+    .test_enable (test_enable),
+    .gated_clk   (result_clock)
+  );
+
+  always_ff @(posedge result_clock) begin
     if (fraction_valid_q) begin
       result_word_q <= {9'd0, fraction_info_q.tile, confidence_q, fraction_info_q.cost, quarter_y, quarter_x};
       result_last_q <= fraction_info_q.last;

@@ -1,6 +1,7 @@
 module vector_output (
   input  logic        clk,
   input  logic        reset,
+  input  logic        test_enable,
 
   input  logic        result_valid,
   input  logic [63:0] result_word,
@@ -25,6 +26,7 @@ module vector_output (
   logic        accept;
   logic        transfer;
   logic        output_free;
+  logic        skid_clock;
 
   assign result_ready = ~skid_valid_q;
   assign accept = result_valid & ~skid_valid_q;
@@ -59,7 +61,15 @@ module vector_output (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The gate leaves out output_free, which follows m_axis_vec_tready. Its enable covers the load.
+  clock_gate u_skid_gate (
+    .clk         (clk),
+    .enable      (accept),
+    .test_enable (test_enable),
+    .gated_clk   (skid_clock)
+  );
+
+  always_ff @(posedge skid_clock) begin
     if (accept & ~output_free) begin
       skid_word_q <= result_word;
       skid_last_q <= result_last;
