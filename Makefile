@@ -101,7 +101,10 @@ $(eval $(call stage,scan,pdn))
 $(eval $(call stage,global_place,scan))
 $(eval $(call stage,place,global_place))
 $(eval $(call stage,stitch,place))
-$(eval $(call stage,cts,stitch))
+# The chain tables come with their stage's database.
+$(BUILD_DIR)/stitch/scan_chains.tsv: $(BUILD_DIR)/stitch/$(DESIGN).odb ;
+$(BUILD_DIR)/cts/scan_chains.tsv: $(BUILD_DIR)/cts/$(DESIGN).odb ;
+$(eval $(call stage,cts,stitch,flow/scan_order.tcl $(BUILD_DIR)/stitch/scan_chains.tsv))
 $(eval $(call stage,shift_hold,cts))
 $(eval $(call stage,groute,shift_hold))
 $(eval $(call stage,droute,groute,flow/eco_common.tcl))
@@ -173,7 +176,7 @@ early: $(CHECK_DB)
 # FAULT plants a fault in the check's own copy to show that it fails: break or reorder for scan-shift,
 # sync_x or short_reset for reset-xcheck.
 SCAN_NETLIST ?= $(BUILD_DIR)/final/$(DESIGN).v
-SCAN_CHAINS ?= $(BUILD_DIR)/stitch/scan_chains.tsv
+SCAN_CHAINS ?= $(BUILD_DIR)/cts/scan_chains.tsv
 scan-shift: $(SCAN_NETLIST) $(SCAN_CHAINS)
 	NETLIST=$(SCAN_NETLIST) CHAINS=$(SCAN_CHAINS) FAULT=$(FAULT) WORK_DIR=$(BUILD_DIR)/checks/scan_shift \
 	  tclsh scripts/scan_shift_sim.tcl

@@ -185,6 +185,9 @@ foreach bank [sram_banks] {
   puts "cts: [$bank getName] clocked beside [$leaf_buffer getName], [ord::dbu_to_microns $best_gap] um away"
 }
 
+source [file dirname [info script]]/scan_order.tcl
+order_scan_chains $::env(BUILD_DIR)/stitch/scan_chains.tsv $::env(BUILD_DIR)/cts/scan_chains.tsv
+
 # The constraints are read again with the tree built, so that the port budgets count from the mean
 # arrival at the registers.
 set ::clock_tree_built 1
