@@ -181,6 +181,14 @@ scan-shift: $(SCAN_NETLIST) $(SCAN_CHAINS)
 	NETLIST=$(SCAN_NETLIST) CHAINS=$(SCAN_CHAINS) FAULT=$(FAULT) WORK_DIR=$(BUILD_DIR)/checks/scan_shift \
 	  tclsh scripts/scan_shift_sim.tcl
 
+# Registers that loaded every cycle before they were gated must be read only after a load: the bench
+# runs again with those registers scrambled whenever their gate held them. FAULT=held_queue scrambles a
+# queue entry too, to show that it fails.
+.PHONY: gate-scramble
+gate-scramble:
+	PLATFORM_DIR=$(PLATFORM_DIR) WORK_DIR=$(BUILD_DIR)/checks/gate_scramble FAULT=$(FAULT) JOBS=$(NUM_CORES) \
+	  tclsh scripts/gate_scramble.tcl
+
 XCHECK_NETLIST ?= $(BUILD_DIR)/final/$(DESIGN).v
 reset-xcheck: $(XCHECK_NETLIST)
 	FAULT=$(FAULT) WORK_DIR=$(BUILD_DIR)/checks/reset_xcheck_rtl tclsh scripts/reset_xcheck.tcl
@@ -219,6 +227,7 @@ signoff: gds views
 	$(SIGNOFF) -j $(NUM_CORES) --out $(BUILD_DIR)/signoff/full $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory scan-shift || status=1; \
 	$(MAKE) --no-print-directory reset-xcheck || status=1; \
+	$(MAKE) --no-print-directory gate-scramble || status=1; \
 	$(MAKE) --no-print-directory report-targets || status=1; \
 	$(MAKE) --no-print-directory trial-top || status=1; \
 	$(MAKE) --no-print-directory clock-report || status=1; \
@@ -240,7 +249,7 @@ ci-signoff:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out $(BUILD_DIR)/signoff/ci
 
 # continuous integration: sources, the flow through global placement and its constraints
-ci: ci-signoff ci-flow early
+ci: ci-signoff ci-flow early gate-scramble
 
 # clock arrival and slew by sink class, SRAM clocks against their bank registers and hold buffers by
 # endpoint class, at each corner in a session of its own; the final stage reads its extracted SPEF

@@ -1,0 +1,70 @@
+source [file dirname [info script]]/simulation.tcl
+set root [file normalize [file dirname [info script]]/..]
+
+set work [file normalize $::env(WORK_DIR)]
+set fault [expr {[info exists ::env(FAULT)] ? $::env(FAULT) : ""}]
+set jobs [expr {[info exists ::env(JOBS)] ? $::env(JOBS) : 4}]
+file mkdir $work
+
+# The bench runs of the design description, each with every held register scrambled. The fault also
+# scrambles a queue entry, which holds a beat until it is read.
+set text [read_text $root/design.json]
+if {![regexp {"bench":\s*\{.*?"plusargs":\s*\[([^\]]*)\]} $text match list]} {
+  error "no bench runs in design.json"
+}
+set runs [regexp -all -inline {"[^"]+"} $list]
+if {[llength $runs] == 0} {
+  error "no bench runs in design.json"
+}
+switch -- $fault {
+  "" {set groups 15}
+  held_queue {set groups 31}
+  default {error "unknown fault $fault"}
+}
+
+# The kit's SRAM model ORs write data into the old word. The copy here writes the word, as the bench's
+# own model does.
+set model [read_text $platform_verilog/fakeram_256x64.v]
+if {[regsub {mem\[addr_in\] <= \(wd_in\) \| \(mem\[addr_in\]\);} $model {mem[addr_in] <= wd_in;} model] != 1} {
+  error "unexpected form of $platform_verilog/fakeram_256x64.v"
+}
+write_text $work/fakeram_256x64.v "`timescale 1ns/1ps\n$model"
+
+set sources [list $work/fakeram_256x64.v]
+foreach file [regexp -all -inline {"rtl/[^"]+"} $text] {
+  lappend sources $root/[string trim $file \"]
+}
+lappend sources $root/model/dargaville_me_model.sv $root/tb/dargaville_me_stimulus.sv \
+  $root/tb/dargaville_me_tb.sv $root/tests/cases/gate_scramble.sv
+
+set command [list verilator --timing --timescale 1ps/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+  -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL --x-initial unique --x-assign unique \
+  --cc --main --exe --Mdir $work/obj --top-module gate_scramble -o scramble -I$root/model -I$root/tb \
+  -I$root/rtl {*}$sources]
+if {[catch {exec {*}$command 2>@1} output]} {
+  puts $output
+  error "verilator failed"
+}
+if {[catch {exec make -s -C $work/obj -f Vgate_scramble.mk -j $jobs OPT_FAST=-O1 OPT_GLOBAL=-O1 2>@1} output]} {
+  puts $output
+  error "compile failed"
+}
+
+set failed 0
+foreach run $runs {
+  set plusargs [list +verilator+seed+1 +period_ns=0.941 +scramble=$groups {*}[string trim $run \"]]
+  set status [catch {exec prlimit --stack=1000000000 $work/obj/scramble {*}$plusargs 2>@1} output]
+  set lines [split $output \n]
+  if {$status == 0 && [lsearch -exact $lines "BENCH PASS"] >= 0} {
+    puts "scramble: pass [string trim $run \"]"
+  } else {
+    set reason [lsearch -inline -glob $lines "BENCH FAIL*"]
+    puts "scramble: FAIL [string trim $run \"] [expr {$reason ne "" ? $reason : "(no pass line, status $status)"}]"
+    incr failed
+  }
+}
+if {$failed > 0} {
+  puts "scramble: $failed of [llength $runs] runs failed"
+  exit 1
+}
+puts "scramble: [llength $runs] of [llength $runs] runs passed with held registers scrambled"
