@@ -120,3 +120,96 @@ covers the case. Bench runs are named by their ``+test`` plusarg.
      - Done and input error cross as events with a request and acknowledge, a further event waits as
        pending, and the sticky bits are set on ``cfg_clk`` from events only.
      - ``back_to_back``: ``CONTROL`` = 3 after a job with an input error
+
+Clock gating of held registers
+------------------------------
+
+The clock gating of held registers, the scan order by clock leaf and the SRAM check margin of release
+1.1 were reviewed before their RTL by one review that had no part in them and was given only the
+requirements and the specification with those sections. It worked each gate through a late or glitching
+enable, a load in the cycle the gate opens, scan shift and capture, reset, the ``cfg_clk`` side and the
+stale values of registers that loaded every cycle before. Findings G4, G5, G8, G10, G11, G14 and G18 are
+cases that it worked and found sound; they are not listed. The specification was changed as stated.
+``gate-scramble`` is the project's check that reruns the twelve bench runs with every such register
+scrambled after each edge its gate held back.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 8 32 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - G1
+     - A flag in a gated group (``extract_valid``, a done flag) keeps its value through an abort, so the
+       next job's search looks finished, or stays unknown after reset.
+     - serious
+     - ``extract_valid`` stays on the free clock. The gated result group holds only data registers
+       (``best_*``, ``done_search_q``, ``done_cost_q``, ``done_row_q``, ``done_column_q``), none with a
+       reset; ``done_valid_q`` stays on the free clock with its reset.
+     - ``engine_reset``, ``reset_lengths``, ``start_sweep`` and ``gate-scramble``; ``reset-xcheck``
+   * - G2
+     - Groups named too loosely to check that no flag or reset is gated.
+     - minor
+     - The specification lists every register of every gate.
+     - Reading of the RTL against the list, this release
+   * - G3
+     - An enable that holds this cycle's bank grant (PB2, PB4) or ``m_axis_vec_tready`` (VO1) reaches a
+       gate about 100 ps before the registers, and the port's budget would shrink.
+     - moderate
+     - The rule is that the load condition implies the enable. PB2 and PB4 leave out their room term and
+       VO1 leaves out ``output_free``; the ``if`` inside the gated process still holds the condition.
+     - Sign-off timing of both modes, every gate enable included
+   * - G6
+     - The read register of a bank must open in the cycle the SRAM's data is out, not in the grant
+       cycle; the builder's readback also reads it.
+     - minor
+     - ``read_issued_q`` follows the bank's chip enable register, so it is 1 in the cycle after the SRAM
+       sampled its pins. Both readers are named in the specification.
+     - ``edges``, ``workload`` and ``gate-scramble`` (read data scrambled while held)
+   * - G7
+     - The cost store also reads ``capture_q``.
+     - minor
+     - It loads under ``capture_tag_q.valid``, which follows ``tag_q[6].valid``; the text names it.
+     - ``gate-scramble``
+   * - G9
+     - An enable written as an indexed assignment is unknown after reset in four-state simulation.
+     - minor
+     - Every enable is a valid flag ANDed with its decode.
+     - ``reset-xcheck`` checks the outputs; the gate enables themselves are not checked (listed open)
+   * - G12
+     - Reordering chain 15 as a whole can mix ``cfg_clk`` and ``clk`` flops around the lockup latch.
+     - moderate
+     - Chain 15 is ordered in two parts, ``cfg_clk`` flops ahead of the latch and ``clk`` flops after it.
+     - ``scan-shift`` of the final netlist
+   * - G13
+     - Shift-mode hold repair may buffer the scan input of a synchronizer's second stage, which adds a
+       load on the first stage's output.
+     - minor
+     - Not changed in this release. The first stage stays directly ahead of its second stage, so no
+       chain ends on it.
+     - Listed open
+   * - G15
+     - A check derate that reuses the delays' early 0.90 makes hold times smaller.
+     - moderate
+     - Setup and hold times are both taken 1.10 times (``-late`` and ``-early``), on the SRAM's cells
+       only. The kit's SRAM check values are positive.
+     - Run 017's database: FF hold into ``wd_in[36]`` +4.27 ps without, -0.73 ps with the derate;
+       sign-off timing of both modes
+   * - G16
+     - The locked bench sees only the ports, so a reader of a stale value passes when old and new values
+       agree, and an enable tied to 1 is the release 1.0 behaviour and survives every test.
+     - moderate
+     - ``gate-scramble`` fills the held registers with random bits. The implication of each load
+       condition by its enable holds by construction (the same expression, or the same less one term)
+       and was read, not proved. Mutants that tie an enable to 1 are equivalent.
+     - ``gate-scramble`` (12 of 12 runs pass; FAULT=held_queue fails 12 of 12); the mutant report
+   * - G17
+     - The SRAM leaf buffers now follow other registers, because the read registers next to the SRAMs are
+       gated, and the bank-read slack rests on a typical view.
+     - minor
+     - The leaf rule is unchanged (nearest register clocked through buffers alone). The SRAM's 10%
+       derate covers delays and checks.
+     - ``clock-report`` (SRAM clocks against their bank registers)
