@@ -182,8 +182,8 @@ scan-shift: $(SCAN_NETLIST) $(SCAN_CHAINS)
 	  tclsh scripts/scan_shift_sim.tcl
 
 # Registers that loaded every cycle before they were gated must be read only after a load: the bench
-# runs again with those registers scrambled whenever their gate held them. FAULT=held_queue scrambles a
-# queue entry too, to show that it fails.
+# runs again with those registers scrambled whenever their gate held them, and every new gate must hold
+# at least once. FAULT=held_queue scrambles a queue entry too, FAULT=open_gate holds a gate open.
 .PHONY: gate-scramble
 gate-scramble:
 	PLATFORM_DIR=$(PLATFORM_DIR) WORK_DIR=$(BUILD_DIR)/checks/gate_scramble FAULT=$(FAULT) JOBS=$(NUM_CORES) \

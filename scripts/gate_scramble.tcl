@@ -6,8 +6,9 @@ set fault [expr {[info exists ::env(FAULT)] ? $::env(FAULT) : ""}]
 set jobs [expr {[info exists ::env(JOBS)] ? $::env(JOBS) : 4}]
 file mkdir $work
 
-# The bench runs of the design description, each with every held register scrambled. The fault also
-# scrambles a queue entry, which holds a beat until it is read.
+# The bench runs of the design description, each with every held register scrambled and every new gate
+# seen to hold at least once. FAULT=held_queue also scrambles a queue entry, which holds a beat until it
+# is read, and FAULT=open_gate holds one bank's read gate open.
 set text [read_text $root/design.json]
 if {![regexp {"bench":\s*\{.*?"plusargs":\s*\[([^\]]*)\]} $text match list]} {
   error "no bench runs in design.json"
@@ -19,6 +20,7 @@ if {[llength $runs] == 0} {
 switch -- $fault {
   "" {set groups 15}
   held_queue {set groups 31}
+  open_gate {set groups 47}
   default {error "unknown fault $fault"}
 }
 
@@ -55,7 +57,27 @@ foreach run $runs {
   set plusargs [list +verilator+seed+1 +period_ns=0.941 +scramble=$groups {*}[string trim $run \"]]
   set status [catch {exec prlimit --stack=1000000000 $work/obj/scramble {*}$plusargs 2>@1} output]
   set lines [split $output \n]
-  if {$status == 0 && [lsearch -exact $lines "BENCH PASS"] >= 0} {
+  set open_gates {}
+  set gate_count 0
+  foreach line $lines {
+    if {[regexp {^GATE (\S+) held (\d+) of (\d+) edges$} $line match gate held edges]} {
+      incr gate_count
+      if {$held == 0} {
+        lappend open_gates $gate
+      }
+      if {[string match "*test=workload*" $run]} {
+        puts [format "scramble: workload, %-44s open %6.2f%% of %d edges" $gate \
+          [expr {100.0 * ($edges - $held) / max(1, $edges)}] $edges]
+      }
+    }
+  }
+  if {$gate_count != 39} {
+    puts "scramble: FAIL [string trim $run \"] reported $gate_count gates, not 39"
+    incr failed
+  } elseif {[llength $open_gates] > 0} {
+    puts "scramble: FAIL [string trim $run \"] gates that never held: $open_gates"
+    incr failed
+  } elseif {$status == 0 && [lsearch -exact $lines "BENCH PASS"] >= 0} {
     puts "scramble: pass [string trim $run \"]"
   } else {
     set reason [lsearch -inline -glob $lines "BENCH FAIL*"]
