@@ -174,7 +174,7 @@ early: $(CHECK_DB)
 
 # own checks in simulation
 # FAULT plants a fault in the check's own copy to show that it fails: break or reorder for scan-shift,
-# sync_x or short_reset for reset-xcheck.
+# sync_x, short_reset or gate_x for reset-xcheck.
 SCAN_NETLIST ?= $(BUILD_DIR)/final/$(DESIGN).v
 SCAN_CHAINS ?= $(BUILD_DIR)/cts/scan_chains.tsv
 scan-shift: $(SCAN_NETLIST) $(SCAN_CHAINS)

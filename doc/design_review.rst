@@ -178,7 +178,8 @@ scrambled after each edge its gate held back.
      - An enable written as an indexed assignment is unknown after reset in four-state simulation.
      - minor
      - Every enable is a valid flag ANDed with its decode.
-     - ``reset-xcheck`` checks the outputs; the gate enables themselves are not checked (listed open)
+     - ``reset-xcheck``: every clock gate's enable sampled after both resets, RTL (81 gates) and
+       final netlist (every ICG); FAULT=gate_x fails
    * - G12
      - Reordering chain 15 as a whole can mix ``cfg_clk`` and ``clk`` flops around the lockup latch.
      - moderate

@@ -29,6 +29,62 @@ if {$netlist eq ""} {
 }
 puts "xcheck: design [expr {$netlist eq "" ? "RTL" : $netlist}]"
 
+# Every clock gate's enable is sampled with the control outputs. In the netlist the gates are the ICG
+# cells; in the RTL they are the clock_gate instances, listed here by unit.
+if {$netlist eq ""} {
+  set gates {}
+  foreach name {u_capture_gate u_tree_gate u_result_gate u_extract_gate u_fit_a_gate u_fit_b_gate} {
+    lappend gates u_search_control.$name
+  }
+  for {set pass 0} {$pass < 5} {incr pass} {
+    lappend gates "u_search_control.g_cost_pass\[$pass\].u_cost_gate"
+  }
+  for {set bank 0} {$bank < 8} {incr bank} {
+    lappend gates "u_pyramid_store.g_bank\[$bank\].u_read_gate"
+  }
+  foreach name {g_queue_entry[0].u_queue_gate g_queue_entry[1].u_queue_gate g_queue_entry[2].u_queue_gate
+                g_level0_entry[0].u_level0_gate g_level0_entry[1].u_level0_gate u_top_gate u_sum_gate
+                g_level_tap[0].u_tap_gate g_level_tap[1].u_tap_gate g_level1_entry[0].u_level1_gate
+                g_level1_entry[1].u_level1_gate g_filter_entry[0].u_filter_gate
+                g_filter_entry[1].u_filter_gate u_level2_gate} {
+    lappend gates u_pyramid_builder.$name
+  }
+  foreach name {u_input_gate u_curve_gate u_fraction_gate u_result_gate} {
+    lappend gates u_subpel_fit.$name
+  }
+  lappend gates u_column_rotator.u_staging_gate u_vector_output.u_skid_gate
+  for {set row 0} {$row < 20} {incr row} {
+    lappend gates "u_window_file.g_row\[$row\].u_clock_gate"
+  }
+  for {set row 0} {$row < 16} {incr row} {
+    lappend gates "u_tile_file.g_row\[$row\].u_clock_gate"
+  }
+  for {set lane 0} {$lane < 6} {incr lane} {
+    lappend gates "g_lane\[$lane\].u_sad_lane.u_clock_gate"
+  }
+  set enables [lmap gate $gates {string cat "dut.[string map {\\ {}} $gate].enable"}]
+} else {
+  set enables {}
+  foreach {match name} [regexp -all -inline {\n\s*ICGx\S+\s+\\?(\S+)\s*\(} $text] {
+    lappend enables "dut.\\$name .ENA"
+  }
+}
+if {[llength $enables] == 0} {
+  error "no clock gates found"
+}
+set include "  int gate_count = [llength $enables];\n  int gate_unknown_count = 0;\n\n"
+append include "  always @(negedge clk) begin\n    if (checking) begin\n"
+foreach enable $enables {
+  append include "      if (\$isunknown($enable)) begin\n"
+  append include "        gate_unknown_count++;\n"
+  append include "        if (gate_unknown_count <= 10)\n"
+  append include "          \$display(\"xcheck: %0t enable unknown at [string map {\\ \\\\} $enable]\", \$realtime);\n"
+  append include "      end\n"
+}
+append include "    end\n  end\n"
+write_text $work/xcheck_gates.svh $include
+puts "xcheck: [llength $enables] clock gate enables sampled"
+
 # faults for showing that the check fails
 set defines {}
 set plusargs {}
@@ -40,6 +96,10 @@ switch -- $fault {
   }
   short_reset {
     lappend plusargs +reset_ps=2000
+  }
+  gate_x {
+    write_text $work/xcheck_fault.svh "initial force [lindex $enables 0] = 1'bx;\n"
+    lappend defines XCHECK_FAULT
   }
   default {
     error "unknown fault $fault"

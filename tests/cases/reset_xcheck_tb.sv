@@ -92,6 +92,9 @@ module reset_xcheck_tb;
   always @(negedge clk) sample("clk");
   always @(negedge cfg_clk) sample("cfg_clk");
 
+  // clock gate enables, written by the script for the design under test
+  `include "xcheck_gates.svh"
+
   task automatic wait_ack(logic level, output bit timed_out);
     timed_out = 1;
     repeat (ACK_TIMEOUT) begin
@@ -156,7 +159,8 @@ module reset_xcheck_tb;
     repeat (CYCLES) @(negedge clk);
     $display("xcheck: %0d clk cycles after the read, %0d unknown samples in all", CYCLES, unknown_count);
 
-    if (failures == 0 && unknown_count == 0)
+    $display("xcheck: %0d clock gates, %0d unknown enable samples", gate_count, gate_unknown_count);
+    if (failures == 0 && unknown_count == 0 && gate_unknown_count == 0)
       $display("XCHECK PASS");
     else
       $display("XCHECK FAIL");
