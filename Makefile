@@ -98,7 +98,7 @@ endef
 $(eval $(call stage,floorplan,synth))
 $(eval $(call stage,pdn,floorplan))
 $(eval $(call stage,scan,pdn))
-$(eval $(call stage,global_place,scan))
+$(eval $(call stage,global_place,scan,flow/pins.tsv))
 $(eval $(call stage,place,global_place))
 $(eval $(call stage,stitch,place))
 # The chain tables come with their stage's database.

@@ -7,10 +7,23 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 remove_buffers
 buffer_ports
 
-# pins follow a first placement
-global_placement -skip_io -density $::env(PLACE_DENSITY)
-constrain_pins
-place_pins -hor_layers M4 -ver_layers M5
+# Pins stand where release 1.0.1 put them, so that the abstract stays the same for every netlist.
+set pin_table [open [file dirname [info script]]/pins.tsv]
+set placed 0
+while {[gets $pin_table line] >= 0} {
+  if {[string match #* $line] || [string match pin\t* $line]} {
+    continue
+  }
+  lassign [split $line \t] pin layer x_min y_min x_max y_max
+  place_pin -pin_name $pin -layer $layer -location [list [expr {($x_min + $x_max) / 2}] [expr {($y_min + $y_max) / 2}]] \
+    -pin_size [list [expr {$x_max - $x_min}] [expr {$y_max - $y_min}]]
+  incr placed
+}
+close $pin_table
+set ports [llength [get_ports *]]
+if {$placed != $ports - 2} {
+  error "placed $placed pins from flow/pins.tsv for $ports ports less the two supplies"
+}
 
 global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
 estimate_parasitics -placement
