@@ -316,11 +316,13 @@ not in the chains. Scan ports stand in the RTL with the outputs tied low, and th
 placement.
 
 The stitching stage orders the ``clk`` flops along a serpentine of 32 horizontal bands, south to north, and
-cuts the order into runs, so that each chain stays within a band or two. With 12,832 scan flops every chain
-holds 802 flops. Chain 15 starts with the 65 ``cfg_clk`` flops, then a ``DLLx1`` lockup latch clocked by
-``cfg_clk`` and transparent while it is low, then 737 ``clk`` flops. A synchronizer's first stage is always
-placed directly ahead of its second stage, so its output feeds that flop alone and no chain ends on it.
-``SDFH`` flops have only an inverted output, so every stage inverts the shifted bit. Each scan port has its
+cuts the order into runs, so that each chain stays within a band or two. With 12,835 scan flops the chains
+hold 802 or 803 flops. Chain 15 starts with the 65 ``cfg_clk`` flops, then a ``DLLx1`` lockup latch
+clocked by ``cfg_clk`` and transparent while it is low, then 737 ``clk`` flops. A synchronizer's first
+stage is always placed directly ahead of its second stage, so its output feeds that flop alone and no
+chain ends on it. Once the clock tree is built, the chains are ordered again by clock leaf, as the Scan
+chain order section below describes, with the same lengths. ``SDFH`` flops have only an inverted output,
+so every stage inverts the shifted bit. Each scan port has its
 own buffer beside its pin.
 
 Timing
@@ -403,7 +405,9 @@ South     none
 Outline and RTL freeze
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The RTL is frozen at commit 510d27b, the last commit that changed ``rtl/``. The outline that 56% starting
+The RTL was first frozen at commit 510d27b. Release 1.1 changed the clocking after that freeze, for
+the power report's reason (clock gating of held registers, below), and the RTL is frozen again at commit
+03ec936, the last commit that changed ``rtl/``. The outline that 56% starting
 utilization gives for it is fixed with it:
 
 ============ ==================== ===========
@@ -695,8 +699,8 @@ Implementation flow
 
 Synthesis runs in OpenROAD-flow-scripts. Every later stage is a Tcl script of the project for OpenROAD
 that reads the database of the stage before it and writes its own: floorplan, power grid, scan swap,
-global placement, placement, scan stitching, clock tree, shift, global route, detailed route, ECO and
-final. Timing is repaired at the slow and the fast corner together in every stage from the clock tree on.
+global placement, placement, scan stitching, clock tree (with the chain order by clock leaf), shift,
+global route, detailed route, ECO and final. Timing is repaired at the slow and the fast corner together in every stage from the clock tree on.
 
 The functional constraints hold ``scan_en`` at 0, so the shift stage reads the shift constraints,
 buffers the ``scan_en`` tree against its budget and mends hold between ``clk`` and ``cfg_clk``, which one
