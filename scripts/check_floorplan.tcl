@@ -4,6 +4,8 @@ set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
 
 # targets of the specification
+# The outline was sized at 56% of release 1.0's netlist and is frozen. A later netlist may fill less of
+# it, never more.
 set target_utilization 0.56
 set target_aspect 1.6
 # outline frozen with the RTL
@@ -77,6 +79,7 @@ switch -- $::env(FAULT) {
   outline {
     $block setDieArea [odb::new_Rect 0 0 212000 133650]
   }
+  crowded {}
   signal_wire {
     set wire [odb::dbWire_create [[$block findBTerm s_axis_pix_tvalid] getNet]]
     set encoder [odb::dbWireEncoder]
@@ -116,11 +119,15 @@ foreach inst [$floorplan_block getInsts] {
     set area [expr {$area + [$master getWidth] * [$master getHeight]}]
   }
 }
+if {$::env(FAULT) eq "crowded"} {
+  set extra [odb::dbInst_create $floorplan_block [$floorplan findMaster fakeram_256x64] crowded_bank]
+  set area [expr {$area + [[$extra getMaster] getWidth] * [[$extra getMaster] getHeight]}]
+}
 set floorplan_core [$floorplan_block getCoreArea]
 set utilization [expr {double($area) / ([$floorplan_core dx] * [$floorplan_core dy])}]
-result utilization [expr {abs($utilization - $target_utilization) < 0.002}] \
-  [format "%.2f%% of the core at the floorplan (target %.0f%%), taps left out" \
-     [expr {100 * $utilization}] [expr {100 * $target_utilization}]]
+result utilization [expr {$utilization < $target_utilization + 0.002}] \
+  [format "%.2f%% of the core at the floorplan (outline sized at %.0f%%, at most %.1f%%), taps left out" \
+     [expr {100 * $utilization}] [expr {100 * $target_utilization}] [expr {100 * $target_utilization + 0.2}]]
 
 # SRAM band
 set banks [lsort -command {apply {{a b} {expr {[bank_index $a] - [bank_index $b]}}}} [sram_banks]]
