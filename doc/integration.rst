@@ -4,23 +4,24 @@ Dargaville-ME integration notes
 Dargaville-ME is delivered to the chip as a hard macro, ``dargaville_me``, with an outline of
 211.68 x 133.65 um. The chip reads its abstract LEF and a pair of timing models at each of SS and FF
 from ``views/``, and takes its GDS, netlist, SPEF and the constraints of both modes from ``make views``.
-The block's own figures below come from the final database of run 015, the release run of release 1.0
-(commit 82cb2fd), which release 1.0.1 keeps unchanged. The views and the trial top come from run 016, in
-which ``make views`` and ``make trial-top`` of release 1.0.1 ran on that database. Run 017, the release
-run of release 1.0.1 (commit 5f17328), rebuilt that database byte for byte and repeated every figure of
-the views and the trial. Each table names its run.
+The notes describe release 1.1. Its views and the trial top come from run 019 (``make views`` and
+``make trial-top`` of commit 257a2e2), and the block's own figures from run 020, the release run of
+release 1.1 (commit dce44ff), which rebuilt run 019's final database and views byte for byte and
+repeated its sign-off figures. Release 1.1 has a new netlist and new Liberty models, but its outline,
+pins and abstract LEF are release 1.0.1's byte for byte. Each table names its run.
 
 Every figure that includes an SRAM path or the SRAM supply current rests on ``fakeram_256x64``, a model
 with a typical view only and no layout, and is therefore an estimate. This covers the static drop and the
-timing of every register that an SRAM clocks or feeds. None of the port paths in the tables below passes
-through an SRAM.
+timing of every register that an SRAM clocks or feeds. The constraints derate the SRAM's delays by 10%
+and, from release 1.1 on, take its setup and hold times 10% larger as well. None of the port paths in the
+tables below passes through an SRAM.
 
 Pins
 ----
 
-The pins below are those of the abstract LEF of run 016, whose pins equal run 015's. All signal pins are 24 nm wide
-and 84 nm deep, and none lies on the south edge. The pixel and vector pins sit above the SRAM band,
-which ends 46.16 um above the south edge.
+The pins below are those of the abstract LEF of run 016, which release 1.1's abstract equals. All signal
+pins are 24 nm wide and 84 nm deep, and none lies on the south edge. The pixel and vector pins sit above
+the SRAM band, which ends 46.16 um above the south edge.
 
 ======== ====== ============================================================== ============================
 Edge     Layer  Pins                                                           Span along the edge (um)
@@ -41,7 +42,8 @@ Supply pins
 -----------
 
 ``VDD`` and ``VSS`` are the block's mesh on M8 and M9, and no signal pin uses either layer. In the LEF of
-run 016 every strap is 1.6 um wide, and each net repeats every 21.6 um.
+run 016, which release 1.1's abstract equals, every strap is 1.6 um wide, and each net repeats every
+21.6 um.
 
 ======= ========================= ================================================ ====================
 Net     Layer and direction       Centre lines (um, from the block origin)          Extent (um)
@@ -66,16 +68,16 @@ The specification allows a static drop of 2% per rail. In a hierarchy the drops 
 that figure is shared between the block and the levels above it.
 
 ================================ ================ ================
-Figure (run 015, commit 82cb2fd) ``VDD``           ``VSS``
+Figure (run 020, commit dce44ff) ``VDD``           ``VSS``
 ================================ ================ ================
-Block's own worst drop           11.4 mV, 1.63%   6.6 mV, 0.94%
-Left for the levels above        2.6 mV, 0.37%    7.4 mV, 1.06%
+Block's own worst drop           8.4 mV, 1.20%    6.5 mV, 0.94%
+Left for the levels above        5.6 mV, 0.80%    7.5 mV, 1.06%
 ================================ ================ ================
 
-The block's drop was measured by the sign-off command at 0.7 V and 77.0 mW in total, of which 48.1 mW
+The block's drop was measured by the sign-off command at 0.7 V and 70.3 mW in total, of which 48.1 mW
 (about 6.0 mW for each SRAM) is in the SRAMs, and with every M9 pin of the net taken as an ideal source
 along its whole length. The top must therefore hold its own drop to the block's M9 pins within the share
-that is left, which on ``VDD`` is small. Because the SRAM current comes from the typical-only SRAM
+that is left, which is the smaller on ``VDD``. Because the SRAM current comes from the typical-only SRAM
 model, both drops are estimates.
 
 Reading the views
@@ -123,13 +125,13 @@ The models are written for these conditions:
 Clock       Corner  Model tree path (ps),   Midpoint (ps)      Closing transition
                     min to max, rising                         (rising)
 =========== ======= ======================= ================== ====================
-``clk``     SS      267.2 to 338.5          302.9              145.2 ps
-``clk``     FF      161.0 to 220.5          190.7              65.6 ps
-``cfg_clk`` SS      78.2 to 89.9            84.0               65.7 ps
-``cfg_clk`` FF      46.8 to 57.0            51.9               30.5 ps
+``clk``     SS      260.1 to 323.8          292.0              134.7 ps
+``clk``     FF      156.7 to 210.8          183.8              61.4 ps
+``cfg_clk`` SS      75.6 to 88.1            81.9               56.6 ps
+``cfg_clk`` FF      45.0 to 56.4            50.7               26.5 ps
 =========== ======= ======================= ================== ====================
 
-The figures are the models of run 016, without derate. The top's tree must reach the block's ``clk`` pin
+The figures are the models of run 019, without derate. The top's tree must reach the block's ``clk`` pin
 earlier than its own registers by about the block's mean register arrival, for which the midpoint of
 the tree path stands in the trial top below. The SRAM clock pins load the register tree, and their
 capacitance comes from the typical-only SRAM model.
@@ -137,12 +139,12 @@ capacitance comes from the typical-only SRAM model.
 Three clock figures of the block measure different things, and each report says which:
 
 - ``make report-targets`` takes ``report_clock_latency`` with the 5% derate over the register and SRAM
-  clock pins: the earliest early arrival and the latest late arrival (297.7 to 407.9 ps at SS in run 015),
-  so its 110.1 ps spread holds both the spread of the tree and the derate between early and late.
+  clock pins: the earliest early arrival and the latest late arrival (288.5 to 389.7 ps at SS in run 020),
+  so its 101.2 ps spread holds both the spread of the tree and the derate between early and late.
 - ``make clock-report`` takes the late arrival with the 5% derate at every register and SRAM clock pin,
-  clock gates left out (348.9 to 407.9 ps at SS, 58.9 ps apart, in run 015).
-- The sign-off command gives 346.4 ps of mean ``clk`` latency, midway between early and late at each
-  register as ``mean_clock_arrival`` defines it, and 56.3 ps of skew (run 015), which is its own figure.
+  clock gates left out (339.4 to 389.7 ps at SS, 50.2 ps apart, in run 020).
+- The sign-off command gives 334.4 ps of mean ``clk`` latency, midway between early and late at each
+  register as ``mean_clock_arrival`` defines it, and 48.3 ps of skew (run 020), which is its own figure.
 
 All three include the constraints' ``BUFx2`` on the ``clk`` port, which the models leave to the top.
 
@@ -156,12 +158,12 @@ buffer whose ``max_capacitance`` is 92.16 fF, and the model's limit is that less
 block. Outputs that are tied to a constant have no limit.
 
 =================================== ======================== ========================
-Figure (run 016)                    SS                       FF
+Figure (run 019)                    SS                       FF
 =================================== ======================== ========================
-``max_transition``, ``clk``         145.2 ps                 65.6 ps
-``max_transition``, ``cfg_clk``     65.7 ps                  30.5 ps
-``max_transition``, data inputs     11.3 to 26.8 ps          5.3 to 13.7 ps
-``max_capacitance``, outputs        88.7 to 92.0 fF          88.7 to 92.0 fF
+``max_transition``, ``clk``         134.7 ps                 61.4 ps
+``max_transition``, ``cfg_clk``     56.6 ps                  26.5 ps
+``max_transition``, data inputs     11.3 to 22.9 ps          5.3 to 11.4 ps
+``max_capacitance``, outputs        88.2 to 92.0 fF          88.2 to 92.0 fF
 ``area``                            28,291.0 um2             28,291.0 um2
 ``cell_leakage_power``              1.99 mW                  1.10 mW
 =================================== ======================== ========================
@@ -195,31 +197,31 @@ outputs 10 fF (5 fF on the register port in the shift mode). The minimum input a
 with 8 ps of hold uncertainty, 28 ps of setup uncertainty and 5% derate.
 
 The models give the block's side of these budgets, counted from the clock edge at the block's clock pin
-with the insertion included. The worst figures of each port group follow, from the models of run 016 at
+with the insertion included. The worst figures of each port group follow, from the models of run 019 at
 their stated conditions. A negative setup time means that the data may arrive after the clock edge at
 the pin.
 
 =========================================== =========== =========== =========== ===========
 Inputs                                      Setup SS    Hold SS     Setup FF    Hold FF
 =========================================== =========== =========== =========== ===========
-``s_axis_pix_tdata``                        -66.3 ps    196.7 ps    -80.3 ps    149.8 ps
-``s_axis_pix_tuser``                        63.1 ps     193.3 ps    -4.4 ps     147.4 ps
-``s_axis_pix_tvalid``                       -18.1 ps    207.5 ps    -44.5 ps    153.8 ps
-``s_axis_pix_tlast``                        70.8 ps     197.9 ps    -0.9 ps     148.5 ps
-``m_axis_vec_tready``                       111.6 ps    223.9 ps    57.7 ps     157.7 ps
-``cfg_req``, ``cfg_we``, ``cfg_addr``,      482.2 ps    26.3 ps     225.1 ps    30.0 ps
+``s_axis_pix_tdata``                        -11.8 ps    174.5 ps    -56.6 ps    136.3 ps
+``s_axis_pix_tuser``                        109.1 ps    175.7 ps    16.1 ps     138.3 ps
+``s_axis_pix_tvalid``                       75.2 ps     155.9 ps    3.3 ps      129.9 ps
+``s_axis_pix_tlast``                        147.4 ps    167.9 ps    33.6 ps     133.6 ps
+``m_axis_vec_tready``                       181.2 ps    164.5 ps    75.5 ps     133.0 ps
+``cfg_req``, ``cfg_we``, ``cfg_addr``,      418.3 ps    35.0 ps     211.5 ps    34.6 ps
 ``cfg_wdata[15:0]`` (to ``cfg_clk``)
 =========================================== =========== =========== =========== ===========
 
 =========================================== =========== =========== =========== ===========
 Outputs, at 5 fF (stream) or 10 fF (port)   Latest SS   Earliest SS Latest FF   Earliest FF
 =========================================== =========== =========== =========== ===========
-``s_axis_pix_tready``                       583.4 ps    432.0 ps    360.9 ps    255.4 ps
-``m_axis_vec_tvalid``                       593.9 ps    470.3 ps    340.7 ps    278.5 ps
-``m_axis_vec_tdata[54:0]``                  550.2 ps    385.8 ps    304.3 ps    239.3 ps
-``m_axis_vec_tlast``                        566.1 ps    510.9 ps    317.5 ps    297.1 ps
-``cfg_ack`` (from ``cfg_clk``)              303.1 ps    208.5 ps    158.8 ps    118.6 ps
-``cfg_rdata`` (from ``cfg_clk``)            240.4 ps    188.0 ps    131.3 ps    111.0 ps
+``s_axis_pix_tready``                       606.4 ps    409.4 ps    362.5 ps    247.7 ps
+``m_axis_vec_tvalid``                       577.2 ps    419.0 ps    336.9 ps    259.8 ps
+``m_axis_vec_tdata[54:0]``                  516.1 ps    388.3 ps    297.6 ps    245.1 ps
+``m_axis_vec_tlast``                        451.0 ps    405.7 ps    272.1 ps    252.9 ps
+``cfg_ack`` (from ``cfg_clk``)              245.5 ps    203.7 ps    137.0 ps    115.8 ps
+``cfg_rdata`` (from ``cfg_clk``)            245.1 ps    189.5 ps    133.6 ps    110.8 ps
 =========================================== =========== =========== =========== ===========
 
 The latest clock-to-output is the maximum model's and the earliest the minimum model's, both without
@@ -257,7 +259,7 @@ within the same tolerance. A figure outside either bound fails the check, as doe
 side has and the other lacks.
 
 ================================================== =================================== ===================================
-Run 016                                            SS                                  FF
+Run 019                                            SS                                  FF
 ================================================== =================================== ===================================
 Abstract                                           outline as frozen, 248 pins on      same
                                                    their edges and layers, supply on
@@ -265,31 +267,32 @@ Abstract                                           outline as frozen, 248 pins o
 Grid                                               20 M9 pins under a top strap of     same
                                                    their net; 20 via arrays a net
 Routing of the top's 248 signal nets               0 violations, none unrouted         same
-Inputs, top minus block at the models' edges       0.00 ps on every figure             0.00 ps on every figure
-Outputs, top minus block at the models' edges      -1.24 to +1.61 ps (up to 5.23 ps    -1.07 to +1.34 ps
+Inputs, top minus block at the models' edges       0.00 to +0.01 ps                    -0.01 to 0.00 ps
+Outputs, top minus block at the models' edges      -1.91 to +2.41 ps (up to 7.84 ps    -1.84 to +2.03 ps
                                                    allowed)
-Block at the trial's edges minus top, least        -0.01 ps (output setup),            -0.90 ps (output setup,
-                                                   +4.44 ps (input hold),              allowed -4.86 ps), +1.40 ps
-                                                   +14.48 ps (input setup),            (input hold), +5.02 ps (input
-                                                   +14.40 ps (output hold)             setup), +5.27 ps (output hold)
+Block at the trial's edges minus top, least        -0.39 ps (output setup,             -1.30 ps (output setup,
+                                                   allowed -7.45 ps), +4.04 ps         allowed -7.45 ps), +1.64 ps
+                                                   (input hold), +12.90 ps (input      (input hold), +4.55 ps (input
+                                                   setup), +12.97 ps (output hold)     setup), +4.85 ps (output hold)
 Figures within their bounds                        344 of 344                          344 of 344
-The top's own routed wires, largest effect         3.41 ps                             2.30 ps
-Routed top, worst setup / hold slack               +120.62 ps / +43.15 ps              +290.89 ps / +10.94 ps
+The top's own routed wires, largest effect         3.32 ps                             2.20 ps
+Routed top, worst setup / hold slack               +54.90 ps / +38.48 ps               +276.96 ps / +7.65 ps
 Pin limits in the routed top                       0 transition, 0 capacitance         same
                                                    violations
 ================================================== =================================== ===================================
 
-At the models' own edges the inputs match the block to the rounding, and the outputs to within 1.61 ps,
-inside the output wire's allowance. At the trial's edges every input setup and output hold figure is at
-least 14.4 ps more pessimistic than the block's at SS (5.0 ps at FF), the price of bounding every edge
-down to a step, every input hold figure at least 4.4 ps (1.4 ps), and the output setup figures come
-within 0.01 ps of the block at SS and 0.90 ps on the optimistic side at FF, inside the allowance.
+At the models' own edges the inputs match the block to the rounding (0.01 ps), and the outputs to within
+2.41 ps, inside the output wire's allowance. At the trial's edges every input setup and output hold
+figure is at least 12.9 ps more pessimistic than the block's at SS (4.5 ps at FF), the price of bounding
+every edge down to a step, and every input hold figure at least 4.0 ps (1.6 ps). The output setup
+figures come up to 0.39 ps on the optimistic side of the block at SS and 1.30 ps at FF
+(``m_axis_vec_tlast``), inside the allowance.
 
-The check fails when a view is wrong: with the maximum model read as the minimum one
+The check fails when a view is wrong. In run 016, with the maximum model read as the minimum one
 (``FAULT=min_as_max``), all 77 output hold figures at each corner left their bounds, up to
 142.7 ps optimistic at SS and 96.8 ps at FF (``s_axis_pix_tready``), and with an obstruction over the
 pin of ``s_axis_pix_tvalid`` (``FAULT=hidden_pin``) detailed routing stopped with DRT-0073, no access
-point.
+point. These faults were not planted again on the views of release 1.1.
 
 The trial does not stand in for the integration. It has no floorplan around the block, no cells and no
 clock tree of its own, and its grid was checked for connection only, so the top's own drop, the balance
@@ -324,24 +327,30 @@ The block has 16 scan chains. Chain i runs from ``scan_in[i]`` to ``scan_out[i]`
 ``scan_en`` is 1 and both clock pins take one tester clock at 10 ns. ``scan_en`` also drives the test
 enable of every clock gate. The SRAMs and the four reset synchronizer flops are not in the chains.
 
+The chains are stitched after placement. Once the clock tree is built, the ``clk`` flops of all chains
+are ordered again by the clock leaf that drives them (a leaf buffer or a clock gate clone) and cut into
+the stitched lengths, so that neighbours on a chain share a clock edge, and the ports and lengths stay as
+stitched. Chain 15 is ordered in two parts, its ``cfg_clk`` flops ahead of the lockup latch and its
+``clk`` flops behind it, so it changes clock only at the latch. In run 020 the order cut the leaf
+changes along the chains from 12,433 to 1,186.
+
 ========== ==================================================================== ==================
-Chains     Content (stitch stage, run 015, commit 82cb2fd)                      Flops
+Chains     Content (clock tree stage, run 020, commit dce44ff)                  Flops
 ========== ==================================================================== ==================
-0 to 10    ``clk`` flops                                                        802 each
-11 to 14   ``clk`` flops                                                        801 each
-15         65 ``cfg_clk`` flops, a ``DLLx1`` lockup latch, 736 ``clk`` flops    801
+0 to 2     ``clk`` flops                                                        803 each
+3 to 14    ``clk`` flops                                                        802 each
+15         65 ``cfg_clk`` flops, a ``DLLx1`` lockup latch, 737 ``clk`` flops    802
 ========== ==================================================================== ==================
 
 The lockup latch is clocked by ``cfg_clk`` and is transparent while it is low, so the first ``clk`` flop
 behind it takes the bit that the last ``cfg_clk`` flop held before the edge, whatever the skew between
-the two trees. ``SDFH`` flops have only an
-inverted output, so every flop inverts the shifted bit, and a chain with an odd number of flops delivers
-its bits inverted at ``scan_out``.
+the two trees. ``SDFH`` flops have only an inverted output, so every flop inverts the shifted bit, and a
+chain with an odd number of flops (chains 0 to 2) delivers its bits inverted at ``scan_out``.
 
 ``scan_en`` has a budget of 30% of the shift period, 3,000 ps, from the tester side. The shift
 constraints time it as an input with that budget, so its tree to the scan flops and clock gates is
-checked at sign-off, and in run 015 (commit 82cb2fd) the shift mode met setup at SS with 518.1 ps to
-spare. The models are written in the functional mode, where ``scan_en`` is held at 0, so they carry no
+checked at sign-off, and in run 020 (commit dce44ff) the shift mode met setup at SS with
+541.7 ps to spare. The models are written in the functional mode, where ``scan_en`` is held at 0, so they carry no
 arc for it.
 
 Halos and keep-outs

@@ -23,5 +23,9 @@ ECO round, functional mode     setup +28.8 ps before and +30.5 ps after repair, 
 ECO round, shift mode          setup +548.1 ps, hold +5.0 ps
 ============================== =========================================
 
-The final netlist holds 2,000 hold buffers. Run 019 was not signed off in full before the release run
-started; the release run 020 is the same build and its sign-off is the release's.
+The final netlist holds 2,000 hold buffers. Run 019 was not signed off before the release run started.
+Its ``signoff run`` (``-j 4`` at a lower priority, beside the release run) ended at 10:55 and passed 28
+checks. It failed ``rebuilt`` (the LEF passed, the four Liberty models were release 1.0.1's in that
+clone) and ``record`` (the clone held release 1.0's record and the run did not write a new one). Its
+figures: 22.20 mW outside the SRAMs, setup +29.5 ps at SS, hold +5.0 ps at FF, 61,675 standard cells
+with 10,514.5 um2. The release run 020 is the same build, and its sign-off is the release's.

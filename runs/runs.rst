@@ -32,6 +32,10 @@ Run Design                Stage           WNS    TNS  Hold    Overflow DRC    Ce
 015 82cb2fd, release 1.0  sign-off        +15.7  0 ps +4.3    n/a      0      69,688 11,039.9
 016 015's final database  trial top       n/a    n/a  n/a     0        0      n/a    n/a
 017 5f17328, v1.0.1       sign-off        +15.7  0 ps +4.3    n/a      0      69,688 11,039.9
+018 2e51a70, gating       sign-off        +27.2  0 ps +5.3    n/a      0      62,274 10,578.1
+019 257a2e2, pins fixed   ECO round       +30.5  0 ps +5.0    0        0      n/a    n/a
+019 same                  sign-off        +29.5  0 ps +5.0    n/a      0      61,675 10,514.5
+020 dce44ff, v1.1         sign-off        +29.5  0 ps +5.0    n/a      0      61,675 10,514.5
 === ===================== =============== ====== ==== ======= ======== ====== ====== ==========
 
 Up to run 003, overflow is the global placer's share of overflowed tiles; from run 005 on it is the global
@@ -48,7 +52,12 @@ clock tree. Run 015 is the release run of one commit (``runs/015-release.rst``):
 run 014's. Run 016 made the views of release 1.0.1 on run 015's final database and placed them in the
 trial top (``runs/016-views-trial-top.rst``); its overflow and DRC are the trial top's global and
 detailed routing. Run 017 is the release run of release 1.0.1 (``runs/017-release.rst``), whose final
-database is byte for byte run 015's.
+database is byte for byte run 015's. Run 018 built release 1.1's clock gating, chain order and SRAM check derate
+(``runs/018-gating-scan-order.rst``) and failed only ``rebuilt``, because its pins had moved. Run 019
+built the same with the pins of release 1.0.1 and wrote release 1.1's views (``runs/019-views.rst``);
+its ``signoff run``, made afterwards beside the release run, failed only ``rebuilt`` and ``record``,
+because its clone held release 1.0.1's Liberty views and the old record. Run 020 is the release run of
+release 1.1 (``runs/020-release.rst``).
 
 Source sign-off
 ---------------
