@@ -86,7 +86,8 @@ the shift stage buffers its tree. Global routing estimates wires with layer valu
 extraction, and repairs with 20 ps of setup and 10 ps of hold margin. Detailed routing ends with a check
 of the wires as written, and one incremental ECO round on the routed extraction closes the design. The
 records are `runs/012-clock-structure.rst`, `runs/012-parasitics.rst`, `runs/012-eco-router.rst`,
-`runs/013-closure-flow.rst`, `runs/014-signoff.rst`, `runs/015-release.rst` and `runs/017-release.rst`.
+`runs/013-closure-flow.rst`, `runs/014-signoff.rst`, `runs/015-release.rst`, `runs/017-release.rst`,
+`runs/018-gating-scan-order.rst` and `runs/020-release.rst`.
 
 ## Release 1.1 against release 1.0
 
@@ -141,8 +142,8 @@ times derated 10% in both modes), the clock tree stage (chain order by clock lea
 (pins from the table of release 1.0.1's abstract), the own checks (`gate-scramble`, clock gate enables in
 `reset-xcheck`, the floorplan's utilization bound) and the sign-off goal of at most 25.5 mW outside the
 SRAMs. The plan of the gating was reviewed before its RTL (`doc/design_review.rst`, G1 to G18). Releases
-1.0 and 1.0.1 remain buildable from their tags. The commits after dce44ff add only the release's records
-and the documents' account of them.
+1.0 and 1.0.1 stay at their tags, `v1.0` and `v1.0.1`, and were not rebuilt for this release. The commits
+after dce44ff add only the release's records and the documents' account of them.
 
 ## Release 1.0.1
 
