@@ -637,8 +637,9 @@ the tree below it at its duty). Both are estimates; the release run's power repo
 
 The 21 groups hold 2,959 registers behind 39 gates in the RTL and save an estimated 3.2 mW on the register
 figures and 4.6 mW on the measured costs, against the 3.5 mW that brings the block from 29.0 to 25.5 mW.
-The scan chain order below saves hold buffers on top, and the release's power report decides. A group
-whose gate costs more than it saves there is taken out again.
+The scan chain order below saves hold buffers on top. Release 1.1's sign-off power (run 020) is 22.20 mW
+outside the SRAMs, and every unit that received gates draws less than in release 1.0
+(``runs/020-power.rst``); no gate was measured on its own.
 
 Rules for every gate:
 
