@@ -151,3 +151,10 @@ Not checked
 The DRC deck ran on 62 of the die's 308 windows and ASAP7 has no LVS deck, as in earlier releases. The
 power is the command's typical-corner estimate on the bench's workload. The implication of each load
 condition by its gate's enable was read in the RTL, not proved.
+
+CI
+--
+
+``.ci/run`` on a fresh clone of commit 4175f1c (the release's records on top of dce44ff) with an empty
+HOME and eight threads passed in 14 min 7 s, ``gate-scramble`` included. On commit cbaa8b2 it had failed
+the floorplan check's old utilization bound, which dce44ff changed.
