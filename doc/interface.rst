@@ -90,8 +90,12 @@ Address Name             Access Reset  Fields
 0x08    ``FRAME_ROWS``   RW     2      8:0 tile rows in the job, 2 to 256
 0x0C    ``SEARCH_RANGE`` RW     0x222  1:0 level 2, 5:4 level 1, 9:8 level 0, each 0 to 2
 0x10    ``THRESHOLD``    RW     0      15:0 early-exit SAD
-0x14    ``ID``           R             15:0 block code 0x4D45, 23:16 ``LANES`` (6)
+0x14    ``ID``           R             15:0 block code 0x4D45, 23:16 ``LANES`` (6), 31:24 revision (1)
 ======= ================ ====== ====== ===========================================================
+
+The revision is 1 for the block that gives a tie between equal costs to the candidate nearest the
+search's predictor (release 1.2). Releases 1.0 to 1.1 read 0 there and give a tie to the first candidate
+in raster order.
 
 Bits not listed read as zero and are ignored on a write. ``CONTROL`` reads as zero. Writes to ``STATUS``
 and ``ID`` are ignored. Unmapped addresses read zero and ignore writes.

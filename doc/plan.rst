@@ -93,9 +93,19 @@ where A is the alternate pyramid, B the reference pyramid with coordinates clamp
 T(n). The cost fits 16 bits (at most 256 times 255).
 
 A search S(p, r) around a predictor p with range r evaluates the (2r+1) squared candidates p + (dy, dx),
-with dy and dx from -r to r. Its result is the candidate of least cost. Among equal costs the first in
-raster order wins (dy ascending, then dx ascending), which is the order of the pass schedule below. The
-search keeps the cost of every candidate for the fit.
+with dy and dx from -r to r. Its result is the candidate of least cost. Among equal costs the candidate
+nearest the predictor wins, by the distance \|dy\| + \|dx\|, and among equal costs at equal distance the
+first in raster order (dy ascending, then dx ascending), which is the order of the pass schedule below.
+The search keeps the cost of every candidate for the fit.
+
+The distance rule keeps a search at its predictor where the costs give no answer. On a tile without
+texture (a black bar, a clipped highlight, a flat wall) every candidate costs the same, and every search
+then returns its predictor, so the vector is zero. Along a straight edge the costs tie along the edge, and
+the search stays at the predictor's position along it. Releases up to 1.1 gave every tie to the first
+candidate in raster order, the search's top left corner. With ``SEARCH_RANGE`` 0x222 a tile without
+texture then gave v2 = (-2, -2), v1 = (-6, -6) and v0 = (-14, -14), an output of (-56, -56) quarter pels,
+which was also the next tile's left neighbour. The revision field of ``ID`` tells which rule a block
+applies.
 
 Levels
 ~~~~~~
