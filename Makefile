@@ -22,6 +22,7 @@ SHELL := /bin/bash
 OPENROAD := openroad -no_init -no_splash -exit -threads $(NUM_CORES)
 ROUTER := openroad -no_init -no_splash -exit -threads $(ROUTE_CORES)
 
+.PHONY: eco-bench ci-eco-signoff eco-gate-scramble eco-checks eco-cases-on-release eco-views-commit
 .PHONY: all synth synth-units floorplan pdn scan global_place place stitch cts shift_hold groute droute eco final gds ir \
   check-floorplan check-constraints ci-flow early picture bench ci-signoff ci clean scan-shift reset-xcheck \
   report-targets views signoff
@@ -175,32 +176,37 @@ early: $(CHECK_DB)
 # own checks in simulation
 # FAULT plants a fault in the check's own copy to show that it fails: break or reorder for scan-shift,
 # sync_x, short_reset or gate_x for reset-xcheck.
+# CHECKS is the checks' work folder, the ECO's own for its database.
+CHECKS ?= $(BUILD_DIR)/checks
 SCAN_NETLIST ?= $(BUILD_DIR)/final/$(DESIGN).v
 SCAN_CHAINS ?= $(BUILD_DIR)/cts/scan_chains.tsv
 scan-shift: $(SCAN_NETLIST) $(SCAN_CHAINS)
-	NETLIST=$(SCAN_NETLIST) CHAINS=$(SCAN_CHAINS) FAULT=$(FAULT) WORK_DIR=$(BUILD_DIR)/checks/scan_shift \
+	NETLIST=$(SCAN_NETLIST) CHAINS=$(SCAN_CHAINS) FAULT=$(FAULT) WORK_DIR=$(CHECKS)/scan_shift \
 	  tclsh scripts/scan_shift_sim.tcl
 
 # Registers that loaded every cycle before they were gated must be read only after a load: the bench
 # runs again with those registers scrambled whenever their gate held them, and every new gate must hold
 # at least once. FAULT=held_queue scrambles a queue entry too, FAULT=open_gate holds a gate open.
 .PHONY: gate-scramble
+GATE_DESIGN ?= design.json
 gate-scramble:
-	PLATFORM_DIR=$(PLATFORM_DIR) WORK_DIR=$(BUILD_DIR)/checks/gate_scramble FAULT=$(FAULT) JOBS=$(NUM_CORES) \
-	  tclsh scripts/gate_scramble.tcl
+	PLATFORM_DIR=$(PLATFORM_DIR) WORK_DIR=$(CHECKS)/gate_scramble FAULT=$(FAULT) JOBS=$(NUM_CORES) \
+	  DESIGN_FILE=$(GATE_DESIGN) tclsh scripts/gate_scramble.tcl
 
 XCHECK_NETLIST ?= $(BUILD_DIR)/final/$(DESIGN).v
+XCHECK_RTL ?= rtl
 reset-xcheck: $(XCHECK_NETLIST)
-	FAULT=$(FAULT) WORK_DIR=$(BUILD_DIR)/checks/reset_xcheck_rtl tclsh scripts/reset_xcheck.tcl
-	NETLIST=$(XCHECK_NETLIST) FAULT=$(FAULT) WORK_DIR=$(BUILD_DIR)/checks/reset_xcheck tclsh scripts/reset_xcheck.tcl
+	RTL_DIR=$(XCHECK_RTL) FAULT=$(FAULT) WORK_DIR=$(CHECKS)/reset_xcheck_rtl tclsh scripts/reset_xcheck.tcl
+	NETLIST=$(XCHECK_NETLIST) FAULT=$(FAULT) WORK_DIR=$(CHECKS)/reset_xcheck tclsh scripts/reset_xcheck.tcl
 
 # targets that sign-off does not measure
 # FAULT names a fault that report-targets plants in its own session, to show that it fails.
 REPORT_DB ?= $(BUILD_DIR)/final/$(DESIGN).odb
 REPORT_SPEF ?= $(BUILD_DIR)/final/$(DESIGN).spef
-report-targets: $(REPORT_DB)
-	REPORT_DB=$(REPORT_DB) SPEF_FILE=$(REPORT_SPEF) REPORT_FILE=$(BUILD_DIR)/final/targets.rpt FAULT=$(FAULT) \
-	  SDC_FILE=constraints/func.sdc $(OPENROAD) scripts/report_targets.tcl
+REPORT_FILE ?= $(BUILD_DIR)/final/targets.rpt
+report-targets: $(REPORT_DB) $(FLOORPLAN_DB)
+	REPORT_DB=$(REPORT_DB) SPEF_FILE=$(REPORT_SPEF) REPORT_FILE=$(REPORT_FILE) FAULT=$(FAULT) \
+	  FLOORPLAN_DB=$(FLOORPLAN_DB) SDC_FILE=constraints/func.sdc $(OPENROAD) scripts/report_targets.tcl
 
 # hand-off views, one openroad session a corner and a mode
 # The slow session extracts the SPEF and writes the views that have no corner. The fast one reads that
@@ -220,17 +226,20 @@ $(VIEWS)/$(DESIGN)_shift.sdc: $(STAMPS)/views.sha
 	@mkdir -p $(VIEWS)
 	VIEW_CORNER=slow SDC_FILE=constraints/shift.sdc $(OPENROAD) flow/views.tcl 2>&1 | tee $(VIEWS)/views_shift.log
 
-# full sign-off: every stage to the GDS and the views, the command, then the own checks. Every part
-# runs even when an earlier one fails, and the target fails if any did.
-signoff: gds views
+# full sign-off: release 1.1's database and its sign-off, the ECO beside that sign-off, the ECO's sign-off,
+# then the own checks on the ECO's database. Every part runs even when an earlier one fails, and the target
+# fails if any did. The release's sign-off runs on three jobs while the ECO routes on twelve threads.
+RELEASE_SIGNOFF_JOBS ?= 3
+.PHONY: signoff-release
+signoff-release: gds views
+	$(SIGNOFF) -j $(RELEASE_SIGNOFF_JOBS) --out $(BUILD_DIR)/signoff/full $(SIGNOFF_ARGS)
+
+signoff:
 	@status=0; \
-	$(SIGNOFF) -j $(NUM_CORES) --out $(BUILD_DIR)/signoff/full $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) --no-print-directory scan-shift || status=1; \
-	$(MAKE) --no-print-directory reset-xcheck || status=1; \
-	$(MAKE) --no-print-directory gate-scramble || status=1; \
-	$(MAKE) --no-print-directory report-targets || status=1; \
-	$(MAKE) --no-print-directory trial-top || status=1; \
-	$(MAKE) --no-print-directory clock-report || status=1; \
+	$(MAKE) --no-print-directory gds views || status=1; \
+	$(MAKE) --no-print-directory -k -j 2 signoff-release eco-views || status=1; \
+	$(ECO_SIGNOFF) -j $(NUM_CORES) --out $(BUILD_DIR)/signoff/eco $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory eco-checks || status=1; \
 	exit $$status
 
 # layout picture of a stage, the final one unless PICTURE_STAGE names another
@@ -240,26 +249,42 @@ picture: $(BUILD_DIR)/$(PICTURE_STAGE)/$(DESIGN).odb
 	$${PYTHON_EXE:-python3} scripts/layout_picture.py $(BUILD_DIR)/$(PICTURE_STAGE)/picture.csv \
 	  $(BUILD_DIR)/$(PICTURE_STAGE)/picture.png
 
-# sign-off of the sources: bench, coverage and mutants
+# sign-off of the sources: bench, coverage and mutants, of release 1.1 and of the ECO's patched copy
 SIGNOFF := signoff run signoff/$(DESIGN).toml
+ECO_SIGNOFF := signoff run signoff/$(DESIGN)_eco.toml
 bench:
 	$(SIGNOFF) --only lock,design,bench --out $(BUILD_DIR)/signoff/bench
+
+eco-bench: eco-src
+	$(ECO_SIGNOFF) --only lock,design,bench --out $(BUILD_DIR)/signoff/eco_bench
 
 ci-signoff:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out $(BUILD_DIR)/signoff/ci
 
-# continuous integration: sources, the flow through global placement and its constraints
-ci: ci-signoff ci-flow early gate-scramble
+ci-eco-signoff: eco-src
+	$(ECO_SIGNOFF) --only lock,design,bench,coverage,mutants --out $(BUILD_DIR)/signoff/eco_ci
+
+eco-gate-scramble: eco-src
+	$(MAKE) --no-print-directory gate-scramble GATE_DESIGN=eco/design.json CHECKS=$(ECO_DIR)/checks
+
+# The ECO's new bench jobs must fail on release 1.1's RTL and model. FAULT=same_rules builds them on the
+# patched ones, where they pass, to show that the check fails.
+eco-cases-on-release: eco-src
+	WORK_DIR=$(ECO_DIR)/checks/cases_on_release PATCHED_DIR=$(ECO_SRC) FAULT=$(FAULT) tclsh scripts/cases_on_release.tcl
+
+# continuous integration: sources of both, the flow through global placement and its constraints
+ci: ci-signoff ci-eco-signoff ci-flow early gate-scramble eco-gate-scramble eco-cases-on-release
 
 # clock arrival and slew by sink class, SRAM clocks against their bank registers and hold buffers by
 # endpoint class, at each corner in a session of its own; the final stage reads its extracted SPEF
 CLOCK_STAGE ?= final
 CLOCK_SPEF ?= $(if $(filter final,$(CLOCK_STAGE)),$(BUILD_DIR)/final/$(DESIGN).spef)
+CLOCK_DB ?= $(BUILD_DIR)/$(CLOCK_STAGE)/$(DESIGN).odb
 .PHONY: clock-report
-clock-report: $(BUILD_DIR)/$(CLOCK_STAGE)/$(DESIGN).odb
+clock-report: $(CLOCK_DB)
 	for corner in slow fast typical; do \
-	  CLOCK_CORNER=$$corner CLOCK_DB=$< CLOCK_SPEF=$(CLOCK_SPEF) CLOCK_REPORT=$(BUILD_DIR)/$(CLOCK_STAGE)/clock_$$corner.rpt \
-	    $(OPENROAD) scripts/clock_report.tcl > $(BUILD_DIR)/$(CLOCK_STAGE)/clock_$$corner.log 2>&1 || exit 1; \
+	  CLOCK_CORNER=$$corner CLOCK_DB=$< CLOCK_SPEF=$(CLOCK_SPEF) CLOCK_REPORT=$(<D)/clock_$$corner.rpt \
+	    $(OPENROAD) scripts/clock_report.tcl > $(<D)/clock_$$corner.log 2>&1 || exit 1; \
 	done
 
 # worst setup, hold and window_read paths of a full sign-off run, for its record; RUN names the run
@@ -279,13 +304,16 @@ views-commit: views
 # on M9, routes its pins and times it at each corner against the block's own timing of the final
 # database. VIEW_DIR names the views to read, the committed ones unless told. FAULT plants a bad view in
 # the check's own copy: min_as_max or hidden_pin.
+# TRIAL_BUILD is the build folder whose final database the block's own timing reads.
 VIEW_DIR ?= views
-TRIAL := $(BUILD_DIR)/checks/trial_top
+TRIAL ?= $(BUILD_DIR)/checks/trial_top
+TRIAL_SPEF ?= $(VIEWS)/$(DESIGN).spef
+TRIAL_BUILD ?= $(BUILD_DIR)
 TRIAL_INPUTS := scripts/trial_top.tcl scripts/check_lines.tcl tests/cases/trial_top.sdc
-$(TRIAL)/block_%.tsv: $(VIEWS)/$(DESIGN).spef $(VIEW_DIR)/$(DESIGN)_%.lib $(TRIAL_INPUTS) flow/setup.tcl
+$(TRIAL)/block_%.tsv: $(TRIAL_SPEF) $(VIEW_DIR)/$(DESIGN)_%.lib $(TRIAL_INPUTS) flow/setup.tcl
 	@mkdir -p $(@D)
-	TRIAL_STEP=block TRIAL_CORNER=$(if $(filter SS,$*),slow,fast) WORK_DIR=$(@D) VIEW_DIR=$(VIEW_DIR) SPEF_FILE=$< \
-	  $(OPENROAD) scripts/trial_top.tcl 2>&1 | tee $(@D)/block_$*.log
+	BUILD_DIR=$(TRIAL_BUILD) TRIAL_STEP=block TRIAL_CORNER=$(if $(filter SS,$*),slow,fast) WORK_DIR=$(@D) \
+	  VIEW_DIR=$(VIEW_DIR) SPEF_FILE=$< $(OPENROAD) scripts/trial_top.tcl 2>&1 | tee $(@D)/block_$*.log
 trial-top: $(TRIAL)/block_SS.tsv $(TRIAL)/block_FF.tsv
 	@status=0; \
 	TRIAL_STEP=layout WORK_DIR=$(TRIAL) VIEW_DIR=$(VIEW_DIR) FAULT=$(FAULT) $(OPENROAD) scripts/trial_top.tcl \
@@ -301,3 +329,155 @@ trial-top: $(TRIAL)/block_SS.tsv $(TRIAL)/block_FF.tsv
 clean:
 	rm -rf $(STAMPS) $(ORFS_WORK) $(foreach stage,synth floorplan pdn scan global_place place stitch cts shift_hold groute \
 	  droute eco final views,$(BUILD_DIR)/$(stage))
+
+# Release 1.2: the centre tie rule as an ECO on release 1.1's final database
+# The patch in eco/ changes the RTL, the model and the bench; it is applied to a copy, so that rtl/, tb/ and
+# model/ stay release 1.1's and make still rebuilds that database.
+ECO := centre_ties
+ECO_DIR := $(BUILD_DIR)/$(ECO)
+ECO_SRC := $(ECO_DIR)/src
+ECO_PATCH := eco/$(ECO).patch
+ECO_SOURCES := $(RTL) $(wildcard tb/*.sv) $(wildcard model/*.sv)
+$(eval $(call stamp,eco_src,$(ECO_PATCH) $(ECO_SOURCES)))
+$(ECO_SRC)/.patched: $(STAMPS)/eco_src.sha
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r rtl tb model $(ECO_SRC)/
+	patch -p1 --no-backup-if-mismatch -d $(ECO_SRC) < $(ECO_PATCH)
+	touch $@
+
+.PHONY: eco-src eco-synth
+eco-src: $(ECO_SRC)/.patched
+
+# synthesis of the patched RTL, for the proofs and to find the changed logic
+ECO_RTL = $(filter-out %/clock_gate.sv,$(sort $(wildcard $(CURDIR)/$(ECO_SRC)/rtl/*.sv))) $(CURDIR)/flow/clock_gate_icg.v
+eco-synth: $(ECO_DIR)/synth/$(DESIGN).v
+$(ECO_DIR)/synth/$(DESIGN).v: $(ECO_SRC)/.patched $(STAMPS)/synth.sha
+	@mkdir -p $(@D)
+	$(ORFS) FLOW_VARIANT=$(ECO) clean_synth
+	$(ORFS) FLOW_VARIANT=$(ECO) VERILOG_FILES='$(ECO_RTL)' synth
+	cp $(ORFS_WORK)/results/asap7/$(DESIGN)/$(ECO)/1_2_yosys.v $@
+	cp $(ORFS_WORK)/reports/asap7/$(DESIGN)/$(ECO)/synth_stat.txt $(@D)/synth_stat.txt
+
+# The patch: the logic in front of every endpoint that the new RTL changes, from both synthesized netlists.
+# eco/$(ECO).touched names the registers and ports of the always blocks that the patch rewrites; any other
+# endpoint whose simulated function differs is added.
+ECO_START := $(BUILD_DIR)/final/$(DESIGN).odb
+$(BUILD_DIR)/final/$(DESIGN).v: $(BUILD_DIR)/final/$(DESIGN).odb ;
+$(eval $(call stamp,eco_patch,$(BUILD_DIR)/synth/$(DESIGN).v $(ECO_DIR)/synth/$(DESIGN).v $(BUILD_DIR)/final/$(DESIGN).v flow/eco_cones.py eco/$(ECO).touched))
+$(ECO_DIR)/patch/patch.txt: $(STAMPS)/eco_patch.sha
+	@mkdir -p $(@D)
+	PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON_EXE) flow/eco_cones.py $(BUILD_DIR)/synth/$(DESIGN).v $(ECO_DIR)/synth/$(DESIGN).v \
+	  --database $(BUILD_DIR)/final/$(DESIGN).v --prefix $(ECO) --touched "$$(cat eco/$(ECO).touched)" --reuse \
+	  --out $@ --report $(@D)/difference.txt
+
+# new cells placed and repaired, then routed with the ECO round's router session
+$(eval $(call stamp,eco_place,$(ECO_START) $(ECO_DIR)/patch/patch.txt flow/$(ECO).tcl flow/eco_common.tcl flow/setup.tcl $(SDC_FILES),$(STAGE_SETTINGS)))
+$(ECO_DIR)/route/placed.odb: $(STAMPS)/eco_place.sha
+	@mkdir -p $(ECO_DIR)/patch $(@D)
+	BUILD_DIR=$(ECO_DIR) ECO_START=$(ECO_START) ECO_PATCH=$(ECO_DIR)/patch/patch.txt $(OPENROAD) flow/$(ECO).tcl 2>&1 \
+	  | tee $(ECO_DIR)/patch/$(ECO).log
+
+# An untouched pin without access point (DRT-1231) stops the router. Its cell then joins the changed cells,
+# whose wires are taken up, and the route starts again from the placed database, up to four times. The
+# second argument names a file of cells to take up from the start.
+define eco_route_attempts
+	cat $(ECO_DIR)/$(1)/changed_placed.txt $(2) > $(ECO_DIR)/$(1)/changed.txt
+	for attempt in 1 2 3 4; do \
+	  BUILD_DIR=$(ECO_DIR) ECO_STAGE=$(1) ECO_RADIUS=$(ECO_RADIUS) $(ROUTER) flow/eco_reroute.tcl 2>&1 \
+	    | tee $(ECO_DIR)/$(1)/eco_reroute_$$attempt.log && break; \
+	  cells=$$(sed -n 's/^\[ERROR DRT-1231\] Pin \(.*\)\/[^/]* does not have access point$$/\1/p' \
+	    $(ECO_DIR)/$(1)/eco_reroute_$$attempt.log); \
+	  if [ -z "$$cells" ] || [ $$attempt = 4 ]; then exit 1; fi; \
+	  printf '%s\n' $$cells >> $(ECO_DIR)/$(1)/changed.txt; \
+	  echo "eco route: attempt $$attempt stopped on pins without access point, their cells join the changed ones"; \
+	done
+	BUILD_DIR=$(ECO_DIR) ECO_STAGE=$(1) $(OPENROAD) flow/eco_report.tcl 2>&1 | tee $(ECO_DIR)/$(1)/timing_func.rpt
+	BUILD_DIR=$(ECO_DIR) ECO_STAGE=$(1) SDC_FILE=constraints/shift.sdc $(OPENROAD) flow/eco_report.tcl 2>&1 \
+	  | tee $(ECO_DIR)/$(1)/timing_shift.rpt
+endef
+
+# eco/$(ECO).access lists the cells that the first route of run 021 stopped on (DRT-1231), so that their
+# wires are taken up from the start.
+$(eval $(call stamp,eco_route,$(ECO_DIR)/route/placed.odb eco/$(ECO).access flow/eco_reroute.tcl flow/eco_report.tcl flow/eco_common.tcl flow/setup.tcl $(SDC_FILES),$(STAGE_SETTINGS) $(ECO_RADIUS)))
+$(ECO_DIR)/route/$(DESIGN).odb: $(STAMPS)/eco_route.sha
+	$(call eco_route_attempts,route,eco/$(ECO).access)
+$(ECO_DIR)/route/$(DESIGN).spef: $(ECO_DIR)/route/$(DESIGN).odb ;
+
+# The new logic was repaired without parasitics on its own nets, so the functional session of the release's
+# ECO round repairs it again on the routed extraction, and what that changed is routed. The round's shift
+# session is left out: it looks for its scan_en port buffer by a name that insert_buffer numbers, so it
+# would add a second buffer behind the first; the shift mode is timed after the route.
+$(eval $(call stamp,eco_repair,$(addprefix $(ECO_DIR)/route/$(DESIGN).,odb spef) $(ECO_SCRIPTS) flow/setup.tcl $(SDC_FILES),$(STAGE_SETTINGS) $(ECO_RADIUS)))
+$(ECO_DIR)/repair/$(DESIGN).odb: $(STAMPS)/eco_repair.sha
+	@mkdir -p $(@D)
+	BUILD_DIR=$(ECO_DIR) ECO_FROM=route ECO_STAGE=repair $(OPENROAD) flow/eco.tcl 2>&1 | tee $(@D)/eco.log
+	cp $(@D)/repaired.odb $(@D)/placed.odb
+	cp $(@D)/changed.txt $(@D)/changed_placed.txt
+	$(call eco_route_attempts,repair)
+
+# fill and the final database, GDS and views, with the release's scripts working in the ECO's folder
+$(eval $(call stamp,eco_final,$(ECO_DIR)/repair/$(DESIGN).odb flow/final.tcl flow/setup.tcl $(SDC_FILES)))
+$(ECO_DIR)/final/$(DESIGN).odb: $(STAMPS)/eco_final.sha
+	@mkdir -p $(@D)
+	BUILD_DIR=$(ECO_DIR) FINAL_FROM=repair $(OPENROAD) flow/final.tcl 2>&1 | tee $(@D)/final.log
+$(ECO_DIR)/final/$(DESIGN).def $(ECO_DIR)/final/$(DESIGN).v $(ECO_DIR)/final/$(DESIGN).spef: $(ECO_DIR)/final/$(DESIGN).odb ;
+$(eval $(call stamp,eco_gds,$(ECO_DIR)/final/$(DESIGN).def))
+$(ECO_DIR)/final/$(DESIGN).gds: $(STAMPS)/eco_gds.sha
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --output $(@D)/klayout.lyt --lef-files $(KIT_LEFS) --reference-dir $(@D)
+	GDS_ALLOW_EMPTY=fakeram_256x64 klayout -zz -rd design_name=$(DESIGN) -rd in_def=$(@D)/$(DESIGN).def \
+	  -rd in_files="$(KIT_GDS)" -rd seal_file="" -rd layer_map="" -rd out_file=$@ -rd tech_file=$(@D)/klayout.lyt \
+	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(@D)/gds.log
+
+ECO_VIEWS := $(ECO_DIR)/views
+ECO_CORNER_FREE_VIEWS := $(addprefix $(ECO_VIEWS)/$(DESIGN),.spef _func.sdc .v .lef)
+ECO_SLOW_MODELS := $(ECO_VIEWS)/$(DESIGN)_SS.lib $(ECO_VIEWS)/$(DESIGN)_SS_min.lib
+ECO_FAST_MODELS := $(ECO_VIEWS)/$(DESIGN)_FF.lib $(ECO_VIEWS)/$(DESIGN)_FF_min.lib
+$(eval $(call stamp,eco_views,$(ECO_DIR)/final/$(DESIGN).odb flow/views.tcl flow/setup.tcl $(SDC_FILES)))
+$(ECO_CORNER_FREE_VIEWS) $(ECO_SLOW_MODELS) &: $(STAMPS)/eco_views.sha
+	@mkdir -p $(ECO_VIEWS)
+	BUILD_DIR=$(ECO_DIR) VIEW_CORNER=slow SDC_FILE=constraints/func.sdc $(OPENROAD) flow/views.tcl 2>&1 | tee $(ECO_VIEWS)/views_slow.log
+$(ECO_FAST_MODELS) &: $(ECO_VIEWS)/$(DESIGN).spef
+	BUILD_DIR=$(ECO_DIR) VIEW_CORNER=fast SDC_FILE=constraints/func.sdc $(OPENROAD) flow/views.tcl 2>&1 | tee $(ECO_VIEWS)/views_fast.log
+$(ECO_VIEWS)/$(DESIGN)_shift.sdc: $(STAMPS)/eco_views.sha
+	@mkdir -p $(ECO_VIEWS)
+	BUILD_DIR=$(ECO_DIR) VIEW_CORNER=slow SDC_FILE=constraints/shift.sdc $(OPENROAD) flow/views.tcl 2>&1 | tee $(ECO_VIEWS)/views_shift.log
+
+.PHONY: eco-patch eco-place eco-route eco-repair eco-final eco-gds eco-views
+eco-patch: $(ECO_DIR)/patch/patch.txt
+eco-place: $(ECO_DIR)/route/placed.odb
+eco-route: $(ECO_DIR)/route/$(DESIGN).odb
+eco-repair: $(ECO_DIR)/repair/$(DESIGN).odb
+eco-final: $(ECO_DIR)/final/$(DESIGN).odb
+eco-gds: $(ECO_DIR)/final/$(DESIGN).gds
+eco-views: eco-gds $(ECO_CORNER_FREE_VIEWS) $(ECO_SLOW_MODELS) $(ECO_FAST_MODELS) $(ECO_VIEWS)/$(DESIGN)_shift.sdc
+
+# own checks on the ECO's database: scan shift through its netlist with the release's chains, which the
+# ECO leaves as they are, the reset check on the patched RTL and the netlist, the patched bench with held
+# registers scrambled, the targets, the trial top on the committed views and the clock report
+eco-checks: eco-src
+	@status=0; \
+	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(ECO_DIR)/final/$(DESIGN).v CHECKS=$(ECO_DIR)/checks || status=1; \
+	$(MAKE) --no-print-directory reset-xcheck XCHECK_NETLIST=$(ECO_DIR)/final/$(DESIGN).v XCHECK_RTL=$(ECO_SRC)/rtl \
+	  CHECKS=$(ECO_DIR)/checks || status=1; \
+	$(MAKE) --no-print-directory eco-gate-scramble || status=1; \
+	$(MAKE) --no-print-directory eco-cases-on-release || status=1; \
+	$(MAKE) --no-print-directory report-targets REPORT_DB=$(ECO_DIR)/final/$(DESIGN).odb \
+	  REPORT_SPEF=$(ECO_DIR)/final/$(DESIGN).spef REPORT_FILE=$(ECO_DIR)/final/targets.rpt || status=1; \
+	$(MAKE) --no-print-directory trial-top TRIAL=$(ECO_DIR)/checks/trial_top TRIAL_SPEF=$(ECO_VIEWS)/$(DESIGN).spef \
+	  TRIAL_BUILD=$(ECO_DIR) || status=1; \
+	$(MAKE) --no-print-directory clock-report CLOCK_DB=$(ECO_DIR)/final/$(DESIGN).odb \
+	  CLOCK_SPEF=$(ECO_DIR)/final/$(DESIGN).spef || status=1; \
+	exit $$status
+
+# committed views: the ECO's, from the last make eco-views
+eco-views-commit: eco-views
+	cp $(addprefix $(ECO_VIEWS)/,$(COMMITTED_VIEWS)) views/
+
+# The [frozen] exceptions of the ECO's configuration, the release 1.1 cells that the ECO removed. The file
+# is committed and written again only by hand after a change to the ECO.
+.PHONY: eco-except
+eco-except: $(ECO_DIR)/final/$(DESIGN).def $(BUILD_DIR)/final/$(DESIGN).def
+	$(PYTHON_EXE) scripts/frozen_except.py $(BUILD_DIR)/final/$(DESIGN).def $(ECO_DIR)/final/$(DESIGN).def \
+	  --out signoff/$(DESIGN)_eco_removed.toml

@@ -9,13 +9,15 @@ file mkdir $work
 # The bench runs of the design description, each with every held register scrambled and every new gate
 # seen to hold at least once. FAULT=held_queue also scrambles a queue entry, which holds a beat until it
 # is read, and FAULT=open_gate holds one bank's read gate open.
-set text [read_text $root/design.json]
+# DESIGN_FILE names another design description, such as the ECO's patched copy.
+set design_file [expr {[info exists ::env(DESIGN_FILE)] ? $::env(DESIGN_FILE) : "design.json"}]
+set text [read_text $root/$design_file]
 if {![regexp {"bench":\s*\{.*?"plusargs":\s*\[([^\]]*)\]} $text match list]} {
-  error "no bench runs in design.json"
+  error "no bench runs in $design_file"
 }
 set runs [regexp -all -inline {"[^"]+"} $list]
 if {[llength $runs] == 0} {
-  error "no bench runs in design.json"
+  error "no bench runs in $design_file"
 }
 switch -- $fault {
   "" {set groups 15}
@@ -32,17 +34,22 @@ if {[regsub {mem\[addr_in\] <= \(wd_in\) \| \(mem\[addr_in\]\);} $model {mem[add
 }
 write_text $work/fakeram_256x64.v "`timescale 1ns/1ps\n$model"
 
+# design and bench sources in the order of the design description
 set sources [list $work/fakeram_256x64.v]
-foreach file [regexp -all -inline {"rtl/[^"]+"} $text] {
-  lappend sources $root/[string trim $file \"]
+set include_dirs {}
+foreach file [regexp -all -inline {"[^"]+\.sv"} $text] {
+  set path $root/[string trim $file \"]
+  if {[lsearch -exact $sources $path] < 0} {
+    lappend sources $path
+    lappend include_dirs -I[file dirname $path]
+  }
 }
-lappend sources $root/model/dargaville_me_model.sv $root/tb/dargaville_me_stimulus.sv \
-  $root/tb/dargaville_me_tb.sv $root/tests/cases/gate_scramble.sv
+lappend sources $root/tests/cases/gate_scramble.sv
 
 set command [list verilator --timing --timescale 1ps/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
   -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL --x-initial unique --x-assign unique \
-  --cc --main --exe --Mdir $work/obj --top-module gate_scramble -o scramble -I$root/model -I$root/tb \
-  -I$root/rtl {*}$sources]
+  --cc --main --exe --Mdir $work/obj --top-module gate_scramble -o scramble {*}[lsort -unique $include_dirs] \
+  {*}$sources]
 if {[catch {exec {*}$command 2>@1} output]} {
   puts $output
   error "verilator failed"

@@ -122,8 +122,28 @@ set core_area [expr {double([$core dx]) * [$core dy]}]
 set utilization [expr {$area(cell) / ($core_area - $area(macro))}]
 set with_macros [expr {($area(cell) + $area(macro)) / $core_area}]
 set legal [expr {$count(cell) > 0 && ![catch {check_placement} message]}]
-result utilization $legal [format "%.1f%% of the core less macros (%.1f%% of the core with macros, 56%% at the floorplan), placement %s" \
-  [expr {100 * $utilization}] [expr {100 * $with_macros}] [expr {$legal ? "legal" : "not legal"}]]
+
+# The starting utilization is measured on the database that FLOORPLAN_DB names, the netlist with scan
+# flops in the frozen core before placement.
+set floorplan_db [odb::dbDatabase_create]
+odb::read_db $floorplan_db $::env(FLOORPLAN_DB)
+set floorplan_block [[$floorplan_db getChip] getBlock]
+set floorplan_cells 0.0
+set floorplan_macros 0.0
+foreach inst [$floorplan_block getInsts] {
+  set master [$inst getMaster]
+  set size [expr {double([$master getWidth]) * [$master getHeight]}]
+  if {[$master isBlock]} {
+    set floorplan_macros [expr {$floorplan_macros + $size}]
+  } elseif {[$master getType] ni {CORE_SPACER CORE_WELLTAP} && ![string match ENDCAP* [$master getType]]} {
+    set floorplan_cells [expr {$floorplan_cells + $size}]
+  }
+}
+set floorplan_core [$floorplan_block getCoreArea]
+set floorplan_utilization [expr {($floorplan_cells + $floorplan_macros) / (double([$floorplan_core dx]) * [$floorplan_core dy])}]
+result utilization $legal [format "%.1f%% of the core less macros (%.1f%% of the core with macros), placement %s; %.2f%% of the core with macros at the floorplan (%s database)" \
+  [expr {100 * $utilization}] [expr {100 * $with_macros}] [expr {$legal ? "legal" : "not legal"}] \
+  [expr {100 * $floorplan_utilization}] [file tail [file dirname $::env(FLOORPLAN_DB)]]]
 
 # threshold voltage mix
 set share [expr {$count(cell) ? double($count(slvt)) / $count(cell) : 1.0}]

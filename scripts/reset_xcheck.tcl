@@ -8,7 +8,7 @@ set libraries [simulation_models $work]
 
 # design sources, the RTL unless a netlist is given
 if {$netlist eq ""} {
-  set design [lsort [glob $root/rtl/*.sv]]
+  set design [lsort [glob [expr {[info exists ::env(RTL_DIR)] ? [file normalize $::env(RTL_DIR)] : "$root/rtl"}]/*.sv]]
   set sync_output dut.u_reset_sync_clk.stage2_q
 } else {
   if {![file readable $netlist]} {
