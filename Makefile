@@ -228,18 +228,23 @@ $(VIEWS)/$(DESIGN)_shift.sdc: $(STAMPS)/views.sha
 
 # full sign-off: release 1.1's database and its sign-off, the ECO beside that sign-off, the ECO's sign-off,
 # then the own checks on the ECO's database. Every part runs even when an earlier one fails, and the target
-# fails if any did. The release's sign-off runs on three jobs while the ECO routes on twelve threads.
+# fails if any did. The release's sign-off runs on three jobs while the ECO routes on twelve threads, and
+# the ECO's sign-off on ten beside the own checks.
 RELEASE_SIGNOFF_JOBS ?= 3
+ECO_SIGNOFF_JOBS ?= 10
 .PHONY: signoff-release
 signoff-release: gds views
 	$(SIGNOFF) -j $(RELEASE_SIGNOFF_JOBS) --out $(BUILD_DIR)/signoff/full $(SIGNOFF_ARGS)
+
+.PHONY: signoff-eco
+signoff-eco: eco-views eco-src
+	$(ECO_SIGNOFF) -j $(ECO_SIGNOFF_JOBS) --out $(BUILD_DIR)/signoff/eco $(SIGNOFF_ARGS)
 
 signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory gds views || status=1; \
 	$(MAKE) --no-print-directory -k -j 2 signoff-release eco-views || status=1; \
-	$(ECO_SIGNOFF) -j $(NUM_CORES) --out $(BUILD_DIR)/signoff/eco $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) --no-print-directory eco-checks || status=1; \
+	$(MAKE) --no-print-directory -k -j 2 signoff-eco eco-checks || status=1; \
 	exit $$status
 
 # layout picture of a stage, the final one unless PICTURE_STAGE names another
@@ -404,17 +409,14 @@ $(ECO_DIR)/route/$(DESIGN).odb: $(STAMPS)/eco_route.sha
 	$(call eco_route_attempts,route,eco/$(ECO).access)
 $(ECO_DIR)/route/$(DESIGN).spef: $(ECO_DIR)/route/$(DESIGN).odb ;
 
-# The new logic was repaired without parasitics on its own nets, so the functional session of the release's
-# ECO round repairs it again on the routed extraction, and what that changed is routed. The round's shift
-# session is left out: it looks for its scan_en port buffer by a name that insert_buffer numbers, so it
-# would add a second buffer behind the first; the shift mode is timed after the route.
-$(eval $(call stamp,eco_repair,$(addprefix $(ECO_DIR)/route/$(DESIGN).,odb spef) $(ECO_SCRIPTS) flow/setup.tcl $(SDC_FILES),$(STAGE_SETTINGS) $(ECO_RADIUS)))
+# The new logic was repaired without parasitics on its own nets, so it is repaired again on the routed
+# extraction, with the release's ECO procedures, and what that changed is routed.
+$(eval $(call stamp,eco_repair,$(addprefix $(ECO_DIR)/route/$(DESIGN).,odb spef) flow/$(ECO)_repair.tcl flow/eco_common.tcl flow/eco_reroute.tcl flow/eco_report.tcl flow/setup.tcl $(SDC_FILES),$(STAGE_SETTINGS) $(ECO_RADIUS)))
 $(ECO_DIR)/repair/$(DESIGN).odb: $(STAMPS)/eco_repair.sha
 	@mkdir -p $(@D)
-	BUILD_DIR=$(ECO_DIR) ECO_FROM=route ECO_STAGE=repair $(OPENROAD) flow/eco.tcl 2>&1 | tee $(@D)/eco.log
-	cp $(@D)/repaired.odb $(@D)/placed.odb
-	cp $(@D)/changed.txt $(@D)/changed_placed.txt
+	BUILD_DIR=$(ECO_DIR) $(OPENROAD) flow/$(ECO)_repair.tcl 2>&1 | tee $(@D)/repair.log
 	$(call eco_route_attempts,repair)
+$(ECO_DIR)/repair/$(DESIGN).spef: $(ECO_DIR)/repair/$(DESIGN).odb ;
 
 # fill and the final database, GDS and views, with the release's scripts working in the ECO's folder
 $(eval $(call stamp,eco_final,$(ECO_DIR)/repair/$(DESIGN).odb flow/final.tcl flow/setup.tcl $(SDC_FILES)))

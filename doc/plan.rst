@@ -731,3 +731,85 @@ The ECO stage is one round on the routed database and its extracted parasitics: 
 the ``scan_en`` tree and hold in the shift mode, then a detailed route of the nets of every new or
 changed cell and of the signal nets within 0.3 um of them. The final stage fills the rows, and the GDS is
 streamed from its DEF.
+
+Release 1.2 ECO
+---------------
+
+Release 1.2 changes the tie rule of the search (Costs) and adds the revision to ``ID``, as an ECO on
+release 1.1's final database. Release 1.1's RTL, bench, model, constraints and flow scripts stay as they
+are, so that the build still gives release 1.1's database. The change is a patch (``eco/centre_ties.patch``)
+that is applied to a copy of the RTL, the model and the bench.
+
+RTL change
+~~~~~~~~~~
+
+The lane capture and the tree over the lanes compare the distance of two candidates from the predictor
+when their costs are equal. The distance of a lane's candidate comes from its row and column offsets, and
+that of the best so far from ``best_row_q`` and ``best_column_q``, which already hold them, so no
+register is added and the scan chains stay as they are. The candidates of one pass are in raster order
+by lane, and a later pass replaces the best so far only with a strictly lower cost or, at equal cost, a
+strictly smaller distance, so the first candidate in raster order keeps a tie at equal distance.
+
+The revision bit is driven from the read data register. Only ``ID`` has a nonzero lane-count field (bits
+23:16), so the bit is set whenever that field is, and the read data register keeps its 24 bits.
+
+Changed logic
+~~~~~~~~~~~~~
+
+The patched RTL is synthesized with release 1.1's settings, and its netlist is compared with release 1.1's
+endpoint by endpoint: every register's D pin, every clock gate's enables, every SRAM input and every
+output. Synthesis restructures the logic of the whole block when a small part changes, so the comparison is
+by function. The endpoints of the always blocks that the patch rewrites are taken as changed, and any other
+endpoint whose function differs in random simulation is added. Synthesis of the patched RTL also keeps
+another register of five groups of equal registers that it merges (the shared column bit of the even and
+of the odd lanes, and the row of lanes 4 and 5), and each is matched to release 1.1's register of the
+group by its next state.
+
+The changed endpoints are the valid bits of the six lane capture registers, the 46 bits of the tree
+registers, the best cost, row and column, the done cost, row and column, and ``cfg_rdata[24]``, 97 in all.
+For each, the patch copies the logic in front of it from the patched netlist back to the registers, and
+reuses every net whose logic the database already has under the same name. The logic that only the
+changed endpoints read is then removed.
+
+Estimate
+~~~~~~~~
+
+From the synthesized difference (``eco-patch``), before the ECO run:
+
+============================= ========== ======================================================
+Figure                        Estimate   Derivation
+============================= ========== ======================================================
+Cells added                   1,323      cells copied from the patched netlist
+Cells removed                 745        release 1.1 cells read only by the changed endpoints
+Nets routed again             1,854      1,323 new, 205 kept nets that gain a load, 326 that lose one
+============================= ========== ======================================================
+
+The sign-off goals of the ECO allow for what the database adds to synthesis. Release 1.1's final netlist
+holds 9.6% more cells than its synthesized netlist, so up to 10% more cells may be added (at most 1,455)
+and removed (at most 820, at least 670, since the removed logic also carries repair buffers). No cell
+that keeps its master may move, and a resized one only in legalization, so the moves are at most the
+resized cells. Each route also takes up the signal nets of the cells within 0.3 um of a changed one, which
+in development added 1,625 nets to the patch's route and 1,793 to the repair's, so the rerouted nets may
+reach 1,854 + 1,625 + 1,793 = 5,272 with some counted twice, and 10% over that, 5,800.
+
+
+ECO stage
+~~~~~~~~~
+
+``flow/centre_ties.tcl`` applies the patch to release 1.1's final database after its fill is removed:
+the new cells are created and wired, the changed endpoints are moved to them, and every combinational
+cell left without a load is removed, back to the registers. Each new cell starts at the mean position of
+the cells it is wired to and is legalized with every other cell locked. Repair then works on the new
+cells, the cells on their nets and those nets only, with everything else marked dont_touch.
+
+The release's ECO routing session then routes the nets of every new or changed cell and the signal nets
+within 0.3 um of them. An untouched pin without an access point (DRT-1231) stops the router; the cell of
+that pin then joins the changed cells and the route starts again from the placed database.
+``eco/centre_ties.access`` lists the one cell that did so in development, so that its nets are taken up
+from the start. A repair on the routed extraction (``flow/centre_ties_repair.tcl``) follows, routed the
+same way, because the new logic was first repaired without parasitics on its own nets. It aims 80 ps
+over zero: repairs aiming 10 and 40 ps over came out 30 and 43 ps lower once routed, since the buffers and
+clones that repair adds have no parasitics until then. The release's final stage, GDS and view scripts then run in the ECO's own
+build folder. The release's shift session is not run in the ECO: its test for an existing ``scan_en``
+port buffer misses the buffer's numbered name and would add a second one.
+

@@ -10,25 +10,10 @@ gds = "build/final/dargaville_me.gds"
 [[macro]]
 name = "fakeram_256x64"
 
-[[rebuilt]]
-committed = "views/dargaville_me.lef"
-built = "build/views/dargaville_me.lef"
 
-[[rebuilt]]
-committed = "views/dargaville_me_SS.lib"
-built = "build/views/dargaville_me_SS.lib"
 
-[[rebuilt]]
-committed = "views/dargaville_me_SS_min.lib"
-built = "build/views/dargaville_me_SS_min.lib"
 
-[[rebuilt]]
-committed = "views/dargaville_me_FF.lib"
-built = "build/views/dargaville_me_FF.lib"
 
-[[rebuilt]]
-committed = "views/dargaville_me_FF_min.lib"
-built = "build/views/dargaville_me_FF_min.lib"
 
 [[mode]]
 name = "func"

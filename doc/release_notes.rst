@@ -1,0 +1,277 @@
+Dargaville-ME release notes
+===========================
+
+Dargaville-ME is released as one flat ASAP7 block with its hand-off views: GDS, abstract LEF, a maximum
+and a minimum Liberty model at SS and at FF, the final netlist, SPEF and the SDC of both modes. A release
+is one commit whose database ``make signoff`` rebuilds from a clean checkout and signs off. The newest
+release comes first.
+
+Release 1.2
+-----------
+
+Release 1.2 changes the rule by which a search breaks a tie between equal costs (the specification,
+Costs). The candidate nearest the search's predictor wins, by the distance \|dy\| + \|dx\|, and among
+candidates at equal distance the first in raster order. Release 1.1 gave every tie to the first candidate
+in raster order, the search's top left corner. Bits 31:24 of ``ID`` carry the revision, which is 1 from
+this release on (the interface specification, Registers).
+
+================================================ =============================== =================================
+Case                                             Release 1.1                     Release 1.2
+================================================ =============================== =================================
+Tie between equal costs                          first candidate in raster order nearest the predictor, then first
+                                                                                 in raster order
+Tile without texture, ``SEARCH_RANGE`` of 0x222  (-56, -56) quarter pels         (0, 0)
+``ID`` bits 31:24                                0                               1
+================================================ =============================== =================================
+
+.. list-table::
+   :widths: 25 75
+
+   * - Commit
+     - @@COMMIT@@
+   * - Verdict
+     - @@VERDICT release 1.2@@, from ``make signoff`` and from ``signoff run --release`` on
+       ``signoff/dargaville_me_eco.toml``, run @@RUN@@
+   * - Hand-off views
+     - the ECO database's, ``views/dargaville_me.lef`` and the four Liberty models,
+       @@FIG committed views against rebuilt@@
+   * - Record
+     - @@RECORD@@
+
+Implementation
+~~~~~~~~~~~~~~
+
+The change is an ECO on release 1.1's final database. Release 1.1's RTL, testbench, model, constraints
+and flow scripts stay as they are, so make still rebuilds that database. The change to the RTL, the model
+and the bench is the patch ``eco/centre_ties.patch``, which make applies to a copy in
+``build/centre_ties/src``. In the search control, the minimum tracking compare reads the distance of the
+best candidate so far from its row and column registers, so no register is added. The revision is driven
+from the lane-count field of the register port's read data register, which only ``ID`` fills.
+
+The patched RTL is synthesized with release 1.1's settings, and ``flow/eco_cones.py`` compares its
+netlist with release 1.1's synthesized netlist endpoint by endpoint. The endpoints that the patch rewrites
+are listed in ``eco/centre_ties.touched`` (the search control's minimum tracking and capture registers
+and ``cfg_rdata[24]``), and any other endpoint whose simulated function differs is added. The script
+writes the cells in front of each changed endpoint and takes a net from the database by name wherever the
+database already has its function. ``flow/centre_ties.tcl`` applies these cells to release 1.1's final
+database, removes the logic that is left without a load, places the new cells with every other cell
+locked, and repairs only the new cells and their nets. The release's own ECO routing script, final stage,
+GDS and view scripts then run in ``build/centre_ties/``. The route takes up every wire of the design when
+the ECO route stops on a pin without an access point.
+
+The patched bench adds three jobs to its ``edges`` run, with the expected vectors typed in.
+
+====================================== ====================================================
+Job                                    Expected result
+====================================== ====================================================
+Flat frames                            every vector zero
+Horizontal step moved by three rows    vx zero, vy 12 on the step's tile row
+Period-two stripes moved by one column dx -1 and +1 tie at distance 1, and -1 wins as the
+                                       first in raster order
+====================================== ====================================================
+
+The ECO has its own sign-off configuration, ``signoff/dargaville_me_eco.toml``. It includes the same
+locked limits, reads the patched copy, and compares the committed views with the ECO's. Its ``[frozen]``
+table starts from release 1.1's final database, and its goals hold the cells added, removed and moved and
+the nets rerouted to the patch's estimate, beside the power goal of release 1.1. ``make signoff`` builds
+release 1.1's database and signs it off, applies the ECO and signs off the ECO configuration, then runs
+the own checks on the ECO database. CI signs off the sources of both and runs ``gate-scramble`` on both
+benches.
+
+``report-targets`` now measures the starting utilization on the scan stage's database and names that
+database in its line. Release 1.1's line printed the 56% target beside the final utilization.
+
+Release 1.2 against release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+============================================ ============================== ==================================
+Figure                                       Release 1.1 (run 020, dce44ff) Release 1.2 (run @@RUN@@,
+                                                                            @@COMMIT@@)
+============================================ ============================== ==================================
+Cells added, removed and moved by the ECO    n/a                            @@FIG eco cells added removed moved@@
+Nets rerouted by the ECO                     n/a                            @@FIG eco nets rerouted@@
+New bench jobs on release 1.1's RTL          n/a                            @@FIG new cases on release 1.1@@
+Standard cells, cell area                    61,675, 10,514.5 um2           @@FIG cells and area@@
+Setup / hold, func SS                        +29.5 / +19.9 ps               @@FIG setup hold func SS@@
+Setup / hold, func TT                        +193.3 / +12.8 ps              @@FIG setup hold func TT@@
+Setup / hold, func FF                        +269.7 / +5.0 ps               @@FIG setup hold func FF@@
+Setup, shift SS                              +541.7 ps                      @@FIG setup shift SS@@
+Power outside the SRAMs (workload, TT)       22.20 mW                       @@FIG logic power@@
+Wire length                                  547,528 um                     @@FIG wire length@@
+Static IR drop, VDD                          1.20%                          @@FIG IR drop VDD@@
+``bench_tile_cycles``                        275                            @@FIG tile cycles@@
+Abstract LEF                                 release 1.0.1's                @@FIG LEF@@
+============================================ ============================== ==================================
+
+Release 1.1
+-----------
+
+Release 1.1 cuts the power outside the SRAMs from 28.96 to 22.20 mW at the workload with 39 clock gates
+for registers that hold their value. It orders the scan chains by clock leaf, which takes the hold buffers
+from 8,350 to 2,000, and derates the SRAM's setup and hold times by 10%, at the outline, pins, clock and
+function of release 1.0.
+
+.. list-table::
+   :widths: 25 75
+
+   * - Commit
+     - dce44ff, tagged ``v1.1``
+   * - Verdict
+     - SIGNOFF PASS from ``make signoff`` (29 passed) and from ``signoff run --release`` (30 passed),
+       run 020
+   * - Hand-off views
+     - ``views/dargaville_me.lef`` (release 1.0.1's, unchanged), ``views/dargaville_me_SS.lib`` and
+       ``_SS_min.lib``, ``views/dargaville_me_FF.lib`` and ``_FF_min.lib``, equal to the ones run 020
+       rebuilt
+   * - Trial top
+     - ``make trial-top`` on the views of release 1.1, passed in run 020
+   * - Integration notes
+     - updated for release 1.1
+   * - Record
+     - ``runs/020-release.rst``, ``runs/020-power.rst``, ``runs/019-views.rst``,
+       ``runs/018-gating-scan-order.rst``
+
+Run 020 was one ``make signoff SIGNOFF_ARGS="-j 14 --record"`` on a fresh clone of dce44ff with an empty
+``build/``, left untouched from synthesis through the ECO round, the GDS and the views to the full
+``signoff run`` and the own checks (1 h 40 min 36 s, make status 0). The command passed 29 checks, lock
+and rebuilt views included. Frozen, antenna, levels, faults and record were not applicable, because
+nothing is frozen, ASAP7 has no antenna rules, there is one level, no fault is listed, and the run wrote
+the record. The own checks passed: ``scan-shift`` (16 chains in clock-leaf order), ``reset-xcheck`` (RTL
+and final netlist, clock gate enables included), ``gate-scramble``, ``report-targets``, ``trial-top``
+(the committed views in a small top at SS and FF) and ``clock-report``. ``signoff run --release`` on the
+same results then passed 30 checks, the record among them. ``signoff/pending`` was empty. The worst paths
+are in ``runs/020-paths.txt``. Release 1.1's layout picture was drawn by ``make picture`` from run 019's
+final database, which run 020 rebuilt byte for byte.
+
+Release 1.1 changes the RTL (39 clock gates, frozen again at 03ec936), the constraints (the SRAM's check
+times derated 10% in both modes), the clock tree stage (chain order by clock leaf), the placement stage
+(pins from the table of release 1.0.1's abstract), the own checks (``gate-scramble``, clock gate enables
+in ``reset-xcheck``, the floorplan's utilization bound) and the sign-off goal of at most 25.5 mW outside
+the SRAMs. The plan of the gating was reviewed before its RTL (the design review, Clock gating of held
+registers, G1 to G18). Releases 1.0 and 1.0.1 stay at their tags, ``v1.0`` and ``v1.0.1``, and were not
+rebuilt for this release. The commits from dce44ff up to 65c3511 add only the release's records and the
+documents' account of them.
+
+Release 1.1 against release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.0's column is run 017, the release run of 1.0.1 on commit 5f17328, whose database is release
+1.0's byte for byte (run 015, commit 82cb2fd). Release 1.1's column is run 020 on commit dce44ff. The
+power classes come from ``scripts/power_split.py`` on the command's per-instance power report at the
+typical corner and the workload, and the clock tree is traced from the clock ports. Hold buffers and
+their area share are the figures of ``report-targets``, and the scan-input count is the split's endpoint
+class. Timing is the command's, on the extracted parasitics.
+
+======================================== ================================= =================================
+Figure                                   Release 1.0 (run 017, 5f17328)    Release 1.1 (run 020, dce44ff)
+======================================== ================================= =================================
+Power outside the SRAMs (workload, TT)   28.96 mW                          22.20 mW
+of it, registers                         12,832 cells, 12.20 mW            12,840 cells, 7.75 mW
+of it, clock tree                        1,855 cells, 8.41 mW              2,391 cells, 7.71 mW
+of it, logic                             46,451 cells, 7.40 mW             44,168 cells, 6.37 mW
+of it, hold buffers                      8,350 cells, 0.77 mW              2,000 cells, 0.15 mW
+of it, clock gates                       200 cells, 0.18 mW                276 cells, 0.23 mW
+Power in all, of it in the SRAMs         77.0 mW, 48.1 mW                  70.3 mW, 48.1 mW
+Hold buffers, share of cell area         8,350, 5.51% (608.7 um2)          2,000, 1.39% (145.8 um2)
+Hold buffers on scan inputs              7,471                             555
+Standard cells, cell area                69,688, 11,039.9 um2              61,675, 10,514.5 um2
+Setup / hold, func SS                    +15.7 / +16.2 ps                  +29.5 / +19.9 ps
+Setup / hold, func TT                    +228.9 / +11.4 ps                 +193.3 / +12.8 ps
+Setup / hold, func FF                    +282.1 / +4.3 ps                  +269.7 / +5.0 ps
+Setup, shift SS                          +518.1 ps                         +541.7 ps
+Clock latency, skew, slew (TT)           346.4, 56.3, 52.0 ps              334.4, 48.3, 56.7 ps
+Port skew                                33.2 ps                           28.4 ps
+Wire length                              837,877 um                        547,528 um
+Static IR drop, VDD                      1.63%                             1.20%
+======================================== ================================= =================================
+
+The gates took the registers' power from 12.20 to 7.75 mW. The clock tree holds more buffers (2,391 from
+1,855), because every new gate clone gets a small tree of its own, but it draws less, since its branches
+run only while their gate is open. The chain order cut the scan wiring (wire length from 837,877 to
+547,528 um) and the hold buffers on scan inputs from 7,471 to 555. The SRAM check derate added hold
+buffers at the SRAM inputs (121 to 397). ``runs/020-power.rst`` gives the split by unit and what each
+change saved.
+
+Release 1.0.1
+-------------
+
+Release 1.0.1 is kept as history. Release 1.1 replaced its Liberty views and kept its LEF.
+
+.. list-table::
+   :widths: 25 75
+
+   * - Commit
+     - 5f17328, tagged ``v1.0.1``
+   * - Verdict
+     - SIGNOFF PASS from ``make signoff`` (29 passed) and from ``signoff run --release`` (30 passed),
+       run 017
+   * - Hand-off views
+     - ``views/dargaville_me.lef``, ``views/dargaville_me_SS.lib`` and ``_SS_min.lib``,
+       ``views/dargaville_me_FF.lib`` and ``_FF_min.lib``, equal to the ones run 017 rebuilt, with the
+       GDS, netlist, SPEF and the mode SDCs from ``make views``
+   * - Trial top
+     - ``make trial-top``, passed in runs 016 and 017
+   * - Integration notes
+     - the block's figures from run 015, the views' and the trial's from run 016
+   * - Record
+     - ``runs/017-release.rst``, ``runs/016-views-trial-top.rst``
+
+Release 1.0.1 changes the views, their generation and checks, and the documents, and nothing up to the
+final database. The RTL, the constraints and every flow stage are release 1.0's. The commits between
+5f17328 and the work of release 1.1 add only the release's records and corrections to the documents (the
+integration notes' clock table now gives only the models' own figures). The release carried the open
+items of its time, and none of them was a failed check.
+
+Release 1.0
+-----------
+
+Release 1.0 is kept as history. Release 1.0.1 replaced its views.
+
+.. list-table::
+   :widths: 25 75
+
+   * - Commit
+     - 82cb2fd, tagged ``v1.0``
+   * - Verdict
+     - SIGNOFF PASS from ``make signoff`` (29 passed) and from ``signoff run --release`` (30 passed),
+       run 015
+   * - Hand-off views
+     - ``views/dargaville_me.lef``, ``views/dargaville_me_SS.lib``, ``views/dargaville_me_FF.lib``, equal
+       to the ones run 015 rebuilt, with the GDS, netlist, SPEF and the mode SDCs from ``make views``
+   * - Integration notes
+     - figures from run 015
+   * - Record
+     - ``runs/015-release.rst``
+
+The commits between 82cb2fd and release 1.0.1's work added only the release's records, the run names in
+the integration notes and the README's account of them.
+
+RTL freeze and outline
+----------------------
+
+The RTL was first frozen at commit 510d27b, and the outline that 56% starting utilization gave for it is
+fixed with it: die 211.68 x 133.65 um (28,291.0 um2), core 207.36 x 129.33 um (26,817.9 um2). The
+floorplan check in CI fails on any other die. After the freeze an RTL change needs a reason from a report,
+a review finding or a failing test. Release 1.1 changed the clocking for the power report's reason, with
+39 clock gates for registers that hold their value, reviewed before the RTL (the design review, Clock
+gating of held registers, G1 to G18). The RTL is frozen again at commit 03ec936, the last commit that
+changed ``rtl/``. The pins stand where release 1.0.1 put them (``flow/pins.tsv``, from its abstract), so
+the outline, the pins and the abstract are release 1.0.1's. Release 1.2 leaves ``rtl/`` as it is and
+carries its RTL change as the ECO's patch.
+
+Clock structure, scan enable and ECO
+------------------------------------
+
+Every clock gate is cloned once for each group of about 40 of its registers and placed at the group's
+centre before the tree is built. Release 1.1 has 81 gates in the RTL, the 42 of the window file, the tile
+file and the lanes and 39 for held registers in six other units, and 276 after cloning. The tree uses
+``BUFx24``, ``BUFx16f`` and ``BUFx8`` by level, leaf clusters sized from the clock pin load, and a leaf
+buffer of its own for each SRAM. Once the tree is built, the scan chains are ordered by the leaf that
+clocks each flop, so that neighbours on a chain share a clock edge. The shift mode times ``scan_en`` as
+an input with 30% of 10 ns, and the shift stage buffers its tree. Global routing estimates wires with
+layer values fitted to an earlier extraction, and repairs with 20 ps of setup and 10 ps of hold margin.
+Detailed routing ends with a check of the wires as written, and one incremental ECO round on the routed
+extraction closes the design. The records are ``runs/012-clock-structure.rst``,
+``runs/012-parasitics.rst``, ``runs/012-eco-router.rst``, ``runs/013-closure-flow.rst``,
+``runs/014-signoff.rst``, ``runs/015-release.rst``, ``runs/017-release.rst``,
+``runs/018-gating-scan-order.rst`` and ``runs/020-release.rst``.
