@@ -228,10 +228,11 @@ $(VIEWS)/$(DESIGN)_shift.sdc: $(STAMPS)/views.sha
 
 # full sign-off: release 1.1's database and its sign-off, the ECO beside that sign-off, the ECO's sign-off,
 # then the own checks on the ECO's database. Every part runs even when an earlier one fails, and the target
-# fails if any did. The release's sign-off runs on three jobs while the ECO routes on twelve threads, and
-# the ECO's sign-off on ten beside the own checks.
+# fails if any did. The release's sign-off runs on three jobs while the ECO routes on twelve threads. The
+# ECO's sign-off and the own checks run one after the other: the checks call make again, and two makes
+# that rewrite the same content stamps at once made the floorplan stage run again in run 022.
 RELEASE_SIGNOFF_JOBS ?= 3
-ECO_SIGNOFF_JOBS ?= 10
+ECO_SIGNOFF_JOBS ?= 14
 .PHONY: signoff-release
 signoff-release: gds views
 	$(SIGNOFF) -j $(RELEASE_SIGNOFF_JOBS) --out $(BUILD_DIR)/signoff/full $(SIGNOFF_ARGS)
@@ -244,7 +245,8 @@ signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory gds views || status=1; \
 	$(MAKE) --no-print-directory -k -j 2 signoff-release eco-views || status=1; \
-	$(MAKE) --no-print-directory -k -j 2 signoff-eco eco-checks || status=1; \
+	$(MAKE) --no-print-directory signoff-eco || status=1; \
+	$(MAKE) --no-print-directory eco-checks || status=1; \
 	exit $$status
 
 # layout picture of a stage, the final one unless PICTURE_STAGE names another

@@ -28,15 +28,15 @@ Tile without texture, ``SEARCH_RANGE`` of 0x222  (-56, -56) quarter pels        
    :widths: 25 75
 
    * - Commit
-     - @@COMMIT@@
+     - 6073c5f, tagged ``v1.2``
    * - Verdict
-     - @@VERDICT release 1.2@@, from ``make signoff`` and from ``signoff run --release`` on
-       ``signoff/dargaville_me_eco.toml``, run @@RUN@@
+     - not signed off: setup at SS misses by 3.3 ps (``slack`` open); SIGNOFF FAIL from ``signoff run --release`` (30 passed, ``slack`` failing), run 022, from ``make signoff`` and from ``signoff run --release`` on
+       ``signoff/dargaville_me_eco.toml``, run 022
    * - Hand-off views
      - the ECO database's, ``views/dargaville_me.lef`` and the four Liberty models,
-       @@FIG committed views against rebuilt@@
+       equal to the ones run 022 rebuilt
    * - Record
-     - @@RECORD@@
+     - ``runs/022-release.rst``, ``runs/021-eco-development.rst``
 
 Implementation
 ~~~~~~~~~~~~~~
@@ -55,9 +55,12 @@ and ``cfg_rdata[24]``), and any other endpoint whose simulated function differs 
 writes the cells in front of each changed endpoint and takes a net from the database by name wherever the
 database already has its function. ``flow/centre_ties.tcl`` applies these cells to release 1.1's final
 database, removes the logic that is left without a load, places the new cells with every other cell
-locked, and repairs only the new cells and their nets. The release's own ECO routing script, final stage,
-GDS and view scripts then run in ``build/centre_ties/``. The route takes up every wire of the design when
-the ECO route stops on a pin without an access point.
+locked, and repairs only the new cells and their nets. The release's ECO routing script routes them; a
+pin without access point (DRT-1231) adds its cell to those whose wires are taken up, and the route starts
+again. Because the new logic was repaired without parasitics on its nets, ``flow/centre_ties_repair.tcl``
+repairs once more on the routed extraction and the change is routed the same way. The release's final
+stage, GDS and view scripts then run in ``build/centre_ties/``. The estimate, the goals and their margins
+are derived in the specification (Release 1.2 ECO).
 
 The patched bench adds three jobs to its ``edges`` run, with the expected vectors typed in.
 
@@ -71,12 +74,13 @@ Period-two stripes moved by one column dx -1 and +1 tie at distance 1, and -1 wi
 ====================================== ====================================================
 
 The ECO has its own sign-off configuration, ``signoff/dargaville_me_eco.toml``. It includes the same
-locked limits, reads the patched copy, and compares the committed views with the ECO's. Its ``[frozen]``
-table starts from release 1.1's final database, and its goals hold the cells added, removed and moved and
-the nets rerouted to the patch's estimate, beside the power goal of release 1.1. ``make signoff`` builds
-release 1.1's database and signs it off, applies the ECO and signs off the ECO configuration, then runs
-the own checks on the ECO database. CI signs off the sources of both and runs ``gate-scramble`` on both
-benches.
+locked limits and the generated list of removed and moved cells, reads the patched copy, and compares the
+committed views with the ECO's. Its ``[frozen]`` table starts from release 1.1's final database and keeps
+ports, pins, outline, clock tree and placement. Its goals hold the cells added and removed, the moves and
+the rerouted nets to the estimate, beside the power goal of release 1.1. ``make signoff`` builds release
+1.1's database and signs it off beside the ECO's build, then signs off the ECO beside its own checks. CI
+signs off the sources of both, runs ``gate-scramble`` on both benches and shows that the new bench jobs
+fail on release 1.1.
 
 ``report-targets`` now measures the starting utilization on the scan stage's database and names that
 database in its line. Release 1.1's line printed the 56% target beside the final utilization.
@@ -85,22 +89,22 @@ Release 1.2 against release 1.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ============================================ ============================== ==================================
-Figure                                       Release 1.1 (run 020, dce44ff) Release 1.2 (run @@RUN@@,
-                                                                            @@COMMIT@@)
+Figure                                       Release 1.1 (run 020, dce44ff) Release 1.2 (run 022,
+                                                                            6073c5f, tagged ``v1.2``)
 ============================================ ============================== ==================================
-Cells added, removed and moved by the ECO    n/a                            @@FIG eco cells added removed moved@@
-Nets rerouted by the ECO                     n/a                            @@FIG eco nets rerouted@@
-New bench jobs on release 1.1's RTL          n/a                            @@FIG new cases on release 1.1@@
-Standard cells, cell area                    61,675, 10,514.5 um2           @@FIG cells and area@@
-Setup / hold, func SS                        +29.5 / +19.9 ps               @@FIG setup hold func SS@@
-Setup / hold, func TT                        +193.3 / +12.8 ps              @@FIG setup hold func TT@@
-Setup / hold, func FF                        +269.7 / +5.0 ps               @@FIG setup hold func FF@@
-Setup, shift SS                              +541.7 ps                      @@FIG setup shift SS@@
-Power outside the SRAMs (workload, TT)       22.20 mW                       @@FIG logic power@@
-Wire length                                  547,528 um                     @@FIG wire length@@
-Static IR drop, VDD                          1.20%                          @@FIG IR drop VDD@@
-``bench_tile_cycles``                        275                            @@FIG tile cycles@@
-Abstract LEF                                 release 1.0.1's                @@FIG LEF@@
+Cells added, removed and moved by the ECO    n/a                            1,359, 751, 6 (of 30 resized)
+Nets rerouted by the ECO                     n/a                            4,166
+New bench jobs on release 1.1's RTL          n/a                            3 of 3 fail
+Standard cells, cell area                    61,675, 10,514.5 um2           62,283, 10,582.6 um2
+Setup / hold, func SS                        +29.5 / +19.9 ps               -3.3 / +20.5 ps
+Setup / hold, func TT                        +193.3 / +12.8 ps              +194.8 / +12.8 ps
+Setup / hold, func FF                        +269.7 / +5.0 ps               +269.6 / +5.0 ps
+Setup, shift SS                              +541.7 ps                      +535.0 ps
+Power outside the SRAMs (workload, TT)       22.20 mW                       22.27 mW
+Wire length                                  547,528 um                     563,665 um
+Static IR drop, VDD                          1.20%                          1.20%
+``bench_tile_cycles``                        275                            274
+Abstract LEF                                 release 1.0.1's                release 1.0.1's
 ============================================ ============================== ==================================
 
 Release 1.1

@@ -5,38 +5,44 @@ Every figure is at SS, 0.63 V, 100 C with 5% derates and 28 ps of setup uncertai
 placement parasitics unless a record says otherwise. Areas are standard cells without taps and macros.
 The SRAM has a typical-only view, so every figure that includes an SRAM path is an estimate.
 
-=== ===================== =============== ====== ==== ======= ======== ====== ====== ==========
-Run Design                Stage           WNS    TNS  Hold    Overflow DRC    Cells  Area (um2)
-=== ===================== =============== ====== ==== ======= ======== ====== ====== ==========
-001 8 lanes, f261625      synthesis       n/a    n/a  n/a     n/a      n/a    65,279 9,502.8
-001 6 lanes, f261625      synthesis       n/a    n/a  n/a     n/a      n/a    56,129 8,249.5
-002 8 lanes, f261625      placement       met    0 ps not run n/a      n/a    63,496 n/a
-003 6 lanes, b2750f3      placement       +103.5 0 ps not run 0.03%    n/a    54,923 9,280.3
-005 510d27b, flow 42ddabe droute, stopped +5.2   0 ps -4.1    0        57,460 67,621 10,487
-006 510d27b, flow 899d8ee logic checks    n/a    n/a  n/a     n/a      n/a    n/a    n/a
-007 510d27b, flow 899d8ee droute          +5.4   0 ps -13.6   0        47,690 66,072 10,424.4
-008 510d27b, flow f33b033 droute, stopped +5.4   0 ps -4.7    0        34,704 65,199 10,365.5
-009 510d27b, flow c3f1778 global route    +5.0   0 ps -0.1    0        n/a    66,298 10,439.3
-009 same, gates moved     global route    -1.6   -3.2 +4.3    0        n/a    66,251 10,436.9
-010 510d27b, flow 3b1df91 global route    -7.5   -12  +4.5    0        n/a    66,203 10,431.0
-010 same                  sign-off        -27.4  -315 -14.8   n/a      0      66,203 10,431.0
-011 010, ECO fff84eb      first ECO round -13.0  -21  -12.6   0        25,417 n/a    n/a
-011 same                  sign-off        +8.2   0 ps +2.7    n/a      1      n/a    10,487.2
-012 010, flow 3771e32     global route    +16.0  0 ps +8.7    0        n/a    n/a    n/a
-012 011 stitch, bbcf951   clock tree      0.0    0 ps +1.6    n/a      n/a    n/a    n/a
-013 510d27b, flow 66dae2d global route    +22.1  0 ps +7.5    0        n/a    n/a    n/a
-013 same                  detailed route  +15.6  0 ps -0.4    n/a      26,610 n/a    n/a
-013 same                  ECO round       +15.7  0 ps +4.7    0        0      n/a    n/a
-013 same                  sign-off        +15.7  0 ps +4.7    n/a      0      69,687 11,039.8
-014 d86e5db, clean clone  sign-off        +15.7  0 ps +4.3    n/a      0      69,688 11,039.9
-015 82cb2fd, release 1.0  sign-off        +15.7  0 ps +4.3    n/a      0      69,688 11,039.9
-016 015's final database  trial top       n/a    n/a  n/a     0        0      n/a    n/a
-017 5f17328, v1.0.1       sign-off        +15.7  0 ps +4.3    n/a      0      69,688 11,039.9
-018 2e51a70, gating       sign-off        +27.2  0 ps +5.3    n/a      0      62,274 10,578.1
-019 257a2e2, pins fixed   ECO round       +30.5  0 ps +5.0    0        0      n/a    n/a
-019 same                  sign-off        +29.5  0 ps +5.0    n/a      0      61,675 10,514.5
-020 dce44ff, v1.1         sign-off        +29.5  0 ps +5.0    n/a      0      61,675 10,514.5
-=== ===================== =============== ====== ==== ======= ======== ====== ====== ==========
+=== ===================== =============== ====== ======== ======= ======== ====== ====== ==========
+Run Design                Stage           WNS    TNS      Hold    Overflow DRC    Cells  Area (um2)
+=== ===================== =============== ====== ======== ======= ======== ====== ====== ==========
+001 8 lanes, f261625      synthesis       n/a    n/a      n/a     n/a      n/a    65,279 9,502.8
+001 6 lanes, f261625      synthesis       n/a    n/a      n/a     n/a      n/a    56,129 8,249.5
+002 8 lanes, f261625      placement       met    0 ps     not run n/a      n/a    63,496 n/a
+003 6 lanes, b2750f3      placement       +103.5 0 ps     not run 0.03%    n/a    54,923 9,280.3
+005 510d27b, flow 42ddabe droute, stopped +5.2   0 ps     -4.1    0        57,460 67,621 10,487
+006 510d27b, flow 899d8ee logic checks    n/a    n/a      n/a     n/a      n/a    n/a    n/a
+007 510d27b, flow 899d8ee droute          +5.4   0 ps     -13.6   0        47,690 66,072 10,424.4
+008 510d27b, flow f33b033 droute, stopped +5.4   0 ps     -4.7    0        34,704 65,199 10,365.5
+009 510d27b, flow c3f1778 global route    +5.0   0 ps     -0.1    0        n/a    66,298 10,439.3
+009 same, gates moved     global route    -1.6   -3.2     +4.3    0        n/a    66,251 10,436.9
+010 510d27b, flow 3b1df91 global route    -7.5   -12      +4.5    0        n/a    66,203 10,431.0
+010 same                  sign-off        -27.4  -315     -14.8   n/a      0      66,203 10,431.0
+011 010, ECO fff84eb      first ECO round -13.0  -21      -12.6   0        25,417 n/a    n/a
+011 same                  sign-off        +8.2   0 ps     +2.7    n/a      1      n/a    10,487.2
+012 010, flow 3771e32     global route    +16.0  0 ps     +8.7    0        n/a    n/a    n/a
+012 011 stitch, bbcf951   clock tree      0.0    0 ps     +1.6    n/a      n/a    n/a    n/a
+013 510d27b, flow 66dae2d global route    +22.1  0 ps     +7.5    0        n/a    n/a    n/a
+013 same                  detailed route  +15.6  0 ps     -0.4    n/a      26,610 n/a    n/a
+013 same                  ECO round       +15.7  0 ps     +4.7    0        0      n/a    n/a
+013 same                  sign-off        +15.7  0 ps     +4.7    n/a      0      69,687 11,039.8
+014 d86e5db, clean clone  sign-off        +15.7  0 ps     +4.3    n/a      0      69,688 11,039.9
+015 82cb2fd, release 1.0  sign-off        +15.7  0 ps     +4.3    n/a      0      69,688 11,039.9
+016 015's final database  trial top       n/a    n/a      n/a     0        0      n/a    n/a
+017 5f17328, v1.0.1       sign-off        +15.7  0 ps     +4.3    n/a      0      69,688 11,039.9
+018 2e51a70, gating       sign-off        +27.2  0 ps     +5.3    n/a      0      62,274 10,578.1
+019 257a2e2, pins fixed   ECO round       +30.5  0 ps     +5.0    0        0      n/a    n/a
+019 same                  sign-off        +29.5  0 ps     +5.0    n/a      0      61,675 10,514.5
+020 dce44ff, v1.1         sign-off        +29.5  0 ps     +5.0    n/a      0      61,675 10,514.5
+021 020's final, ECO      ECO route       -187.6 -4035 ps +5.0    n/a      0      n/a    n/a
+021 same, aim +10 ps      ECO repair      -20.0  -133 ps  +5.0    n/a      0      n/a    n/a
+021 same, aim +40 ps      ECO repair      -3.3   -6.3 ps  +5.0    n/a      0      n/a    n/a
+021 same, aim +80 ps      ECO repair      -8.4   -28.8 ps +5.0    n/a      0      n/a    n/a
+021 aim +40 ps            sign-off        -3.3   -6.3 ps  +5.0    n/a      0      62,283 10,582.6
+022 6073c5f, v1.2         sign-off        -3.3   -6.3 ps  +5.0    n/a      0      62,283 10,582.6
+=== ===================== =============== ====== ======== ======= ======== ====== ====== ==========
 
 Up to run 003, overflow is the global placer's share of overflowed tiles; from run 005 on it is the global
 router's, and WNS and hold are on global-route parasitics after repair at both corners. The DRC count of a
@@ -57,7 +63,10 @@ database is byte for byte run 015's. Run 018 built release 1.1's clock gating, c
 built the same with the pins of release 1.0.1 and wrote release 1.1's views (``runs/019-views.rst``);
 its ``signoff run``, made afterwards beside the release run, failed only ``rebuilt`` and ``record``,
 because its clone held release 1.0.1's Liberty views and the old record. Run 020 is the release run of
-release 1.1 (``runs/020-release.rst``).
+release 1.1 (``runs/020-release.rst``). Run 021 developed the ECO of release 1.2 on run 020's database
+(``runs/021-eco-development.rst``); its rows give the flow's own timing of the ECO's routed database
+after each repair, and its sign-off row the command's figures. Run 022 is the release run of release 1.2
+(``runs/022-release.rst``), whose ECO database is byte for byte run 021's. TNS is now given in ps.
 
 Source sign-off
 ---------------

@@ -8,52 +8,62 @@ with a register port on its own 100 MHz clock.
 
 ![Routed and filled design: SRAM band in the south, cells coloured by unit](runs/final.png)
 
-The picture is the final database of run @@RUN@@, drawn by `make picture`. Cells that carry a unit's name are
-coloured by unit, and logic that synthesis flattened and the buffers are light grey, as its legend shows.
+The picture is release 1.2's final database, drawn by `make picture PICTURE_STAGE=centre_ties/final` from
+run 021's, whose DEF run 022 rebuilt byte for byte. Cells that carry a unit's name are coloured by unit, and
+logic that synthesis flattened and the buffers are light grey, as its legend shows.
 
 ## Targets
 
-The figures are release 1.2's, from run @@RUN@@ on commit @@COMMIT@@, unless a row names another run.
+The figures are release 1.2's, from run 022 on commit 6073c5f, unless a row names another run.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Bench on the RTL, 12 runs | all pass | @@FIG bench on the RTL@@ | `signoff run`, run @@RUN@@ |
-| Coverage of lines and branches | 90% | @@FIG coverage@@ | same run |
-| Mutants caught | 85% of 30, 70% of 20 in control | @@FIG mutants@@ (survivors below) | same run |
-| Throughput (`bench_tile_cycles`) | 384 cycles a tile, 0.5 Gpx/s | @@FIG tile cycles@@ | same run |
-| Bench on the synthesized and final netlists | all pass | @@FIG bench on the netlists@@ | same run |
-| Final netlist equal to the synthesized one and to the RTL | proved | @@FIG equivalence@@ | same run |
-| Crossings and structure | listed schemes | @@FIG crossings and structure@@ | same run |
-| `clk` setup, extracted, SS / TT / FF | 941 ps, at least +10 ps at SS | @@FIG setup SS TT FF@@ | same run |
-| Hold, func SS / TT / FF | met | @@FIG hold func@@ | same run |
-| Hold, shift SS / TT / FF | met | @@FIG hold shift@@ | same run |
-| SRAM setup and hold times | derated 10%, closed | @@FIG SRAM checks@@ | same run |
-| Shift setup, `scan_en` timed at 30% of 10 ns | met | @@FIG shift setup@@ | same run |
-| Slew, capacitance, fanout; a buffer at each port | Liberty and SDC limits | @@FIG slew capacitance fanout@@ | same run |
-| Clock latency, skew and slew; port registers near the mean | limits of the specification | @@FIG clock latency skew slew@@ | same run |
-| Routing, DRC, LVS | clean | @@FIG routing DRC LVS@@ | same run |
-| Static IR drop | 2% per rail | @@FIG IR drop@@ | same run |
-| Power outside the SRAMs on the workload | at most 25.5 mW (goal) | @@FIG logic power@@ | same run |
-| Committed views against the rebuilt ones | equal | @@FIG committed views@@ | same run |
-| Hold buffers | at most 2.5% of cell area, at most 1,500 on scan inputs | @@FIG hold buffers@@ | `report-targets`, `scripts/power_split.py`, run @@RUN@@ |
-| SLVT share | at most 32% of cells | @@FIG SLVT share@@ | `report-targets`, run @@RUN@@ |
-| `window_read` group | own group, no exception | @@FIG window_read@@ | same report |
-| Utilization | 56% at the floorplan, outline frozen | @@FIG utilization@@ | `check-floorplan`, `report-targets`, run @@RUN@@ |
-| `clk` late arrival with 5% derate at the register and SRAM clock pins | reported | @@FIG clock arrival@@ | `clock-report`, run @@RUN@@ |
-| Outline and pins | 1.6:1 at 56%, frozen die, release 1.0.1's abstract | @@FIG outline and pins@@ | `signoff run` (size, rebuilt), `check-floorplan` |
-| Scan | 16 chains within 2% | @@FIG scan@@ | `scan-shift`, run @@RUN@@ |
-| Control outputs and clock gate enables after reset | never unknown | @@FIG reset-xcheck@@ | `reset-xcheck`, run @@RUN@@ |
-| Held registers read only after a load | bench passes with them scrambled | @@FIG gate-scramble@@ | `gate-scramble`, run @@RUN@@ |
-| Views in a trial top | connect, route and time as the block | @@FIG trial top@@ | `trial-top`, run @@RUN@@ |
-| ECO size: cells added, removed and moved, nets rerouted | within the estimate (goals of the ECO configuration) | @@FIG eco cells and nets@@ | `signoff run` (frozen, goals), run @@RUN@@ |
-| Abstract after the ECO | LEF equal to release 1.0.1's | @@FIG LEF after the ECO@@ | `signoff run` (rebuilt), run @@RUN@@ |
-| New bench jobs of the ECO | fail on release 1.1 | @@FIG new cases on release 1.1@@ | @@SOURCE new cases on release 1.1@@, run @@RUN@@ |
+| Bench on the RTL, 12 runs | all pass | all pass, 16 of 16 items | `signoff run`, run 022 |
+| Coverage of lines and branches | 90% | 98.8% lines, 95.9% branches | same run |
+| Mutants caught | 85% of 30, 70% of 20 in control | 29 of 30, 17 of 20 (survivors below) | same run |
+| Throughput (`bench_tile_cycles`) | 384 cycles a tile, 0.5 Gpx/s | 274 (0.99 Gpx/s) | same run |
+| Bench on the synthesized and final netlists | all pass | all pass, 24 of 24 | same run |
+| Final netlist equal to the synthesized one and to the RTL | proved | proved (equiv: 12,839 registers and 100 outputs; rtl) | same run |
+| Crossings and structure | listed schemes | pass | same run |
+| `clk` setup, extracted, SS / TT / FF | 941 ps, at least +10 ps at SS | **-3.3 ps** (3 endpoints, -6.3 ps in all) / +194.8 ps / +269.6 ps; missed, see the open items | same run |
+| Hold, func SS / TT / FF | met | +20.5 ps / +12.8 ps / +5.0 ps | same run |
+| Hold, shift SS / TT / FF | met | +20.5 ps / +12.8 ps / +5.0 ps | same run |
+| SRAM setup and hold times | derated 10%, closed | release 1.1's constraints, met at SS and FF in both modes | same run |
+| Shift setup, `scan_en` timed at 30% of 10 ns | met | +535.0 ps at SS | same run |
+| Slew, capacitance, fanout; a buffer at each port | Liberty and SDC limits | met | same run |
+| Clock latency, skew and slew; port registers near the mean | limits of the specification | 344.3 ps, 48.2 ps, 56.5 ps at TT (limit 60 ps); port skew 28.5 ps | same run |
+| Routing, DRC, LVS | clean | 0 router violations, 0 DRC markers, LVS passes | same run |
+| Static IR drop | 2% per rail | 1.20% on VDD (8.4 mV), 0.94% on VSS (6.6 mV) | same run |
+| Power outside the SRAMs on the workload | at most 25.5 mW (goal) | 22.27 mW (70.3 mW in all, 48.1 mW in the SRAMs) | same run |
+| Committed views against the rebuilt ones | equal | LEF (release 1.0.1's) and the four Liberty models equal | same run |
+| Hold buffers | at most 2.5% of cell area, at most 1,500 on scan inputs | 1.39% (2,013 buffers, 146.7 um2); 558 on scan inputs | `report-targets`, `clock-report`, run 022 |
+| SLVT share | at most 32% of cells | 9.2% of 62,283 cells | `report-targets`, run 022 |
+| `window_read` group | own group, no exception | +148.2 ps at SS, 768 endpoints, all single-cycle | same report |
+| Utilization | 56% at the floorplan, outline frozen | 55.78% at the floorplan; 60.4% of the core with macros, 49.9% without | `check-floorplan`, `report-targets`, run 022 |
+| `clk` late arrival with 5% derate at the register and SRAM clock pins | reported | 349.8 to 399.9 ps, 50.1 ps apart at SS; 196.4 to 243.6 ps, 47.2 ps apart at FF; 39 pins over 60 ps at SS (up to 67.4 ps), none at TT | `clock-report`, run 022 |
+| Outline and pins | 1.6:1 at 56%, frozen die, release 1.0.1's abstract | die 211.68 x 133.65 um, core 207.36 x 129.33 um; LEF equal to release 1.0.1's | `signoff run` (size, rebuilt), `check-floorplan` |
+| Scan | 16 chains within 2% | 16 chains of 802 to 803 flops, shifted through on the ECO netlist with the release's chain table | `scan-shift`, run 022 |
+| Control outputs and clock gate enables after reset | never unknown | none unknown (patched RTL, 81 gates; ECO netlist, 276 gates) | `reset-xcheck`, run 022 |
+| Held registers read only after a load | bench passes with them scrambled | 12 of 12 runs of the patched bench pass; every gate holds | `gate-scramble`, run 022 |
+| Views in a trial top | connect, route and time as the block | grid reaches all 20 M9 pins; 248 of 250 nets routed, 0 violations; 346 figures a corner within bounds at SS and FF | `trial-top`, run 022 |
+| ECO size: cells added, removed and moved, nets rerouted | within the estimate (goals of the ECO configuration) | 1,359 added (1,323 estimated, at most 1,455), 751 removed (745, 670 to 820), 6 moved of 30 resized, 4,166 nets rerouted (at most 5,800) | `signoff run` (frozen, goals), run 022 |
+| Abstract after the ECO | LEF equal to release 1.0.1's | equal | `signoff run` (rebuilt), run 022 |
+| New bench jobs of the ECO | fail on release 1.1 | 3 of 3 fail | `eco-cases-on-release`, run 022 |
 
 ## Status
 
-Release 1.2 is commit @@COMMIT@@, and it is @@STATUS signed off or not@@. `make signoff` gave
-@@VERDICT make signoff@@ and `signoff run signoff/dargaville_me_eco.toml --release` gave @@VERDICT release@@,
-both in run @@RUN@@ (@@RECORD@@). Release 1.2 gives a tie between equal search costs to the candidate nearest
+Release 1.2 is commit 6073c5f, tagged `v1.2`, and it is **not signed off**: setup at SS misses by 3.3 ps
+on three endpoints (open items). Run 022 was one `make signoff SIGNOFF_ARGS="--record"` on a fresh clone
+of 6073c5f with an empty `build/`. It rebuilt release 1.1's database byte for byte and signed it off
+(SIGNOFF PASS, 28 passed), built the ECO, whose final database equals run 021's, and passed every own
+check on it. It ended with make status 2, because the ECO's sign-off did not start: the own checks'
+recursive makes and the ECO's sign-off rewrote the same content stamps at once, and the floorplan stage
+ran again and failed. The Makefile now runs them one after the other (after the release commit, not run
+again in full). `signoff run signoff/dargaville_me_eco.toml --release` on the same results gave SIGNOFF FAIL
+with 29 passed, failing `slack` (the open row) and `record` (no figures of the ECO's configuration yet).
+`signoff run signoff/dargaville_me_eco.toml --record` on the same results then gave SIGNOFF OPEN (29
+passed, `slack` open) and wrote the ECO's record, and `--release` run again gave SIGNOFF FAIL with 30 passed, failing only `slack`. The record is `runs/022-release.rst`, and the ECO's development `runs/021-eco-development.rst`.
+Release 1.2 gives a tie between equal search costs to the candidate nearest
 the search's predictor and carries revision 1 in bits 31:24 of `ID`. It is an ECO on release 1.1's final
 database, whose RTL, bench, model, constraints and flow scripts are unchanged. The history of releases 1.0,
 1.0.1 and 1.1 is in [doc/release_notes.rst](doc/release_notes.rst).
@@ -107,7 +117,30 @@ database, whose RTL, bench, model, constraints and flow scripts are unchanged. T
   specification states (Resets). A first review fix had asked for asynchronous assertion.
 - The SRAM model has only a typical view and no layout, so every figure with an SRAM path is an estimate, and
   the SRAM cells of the GDS are empty.
-- @@OPEN eco@@
+- **Setup at SS misses by 3.3 ps** on 3 endpoints (-6.3 ps in all), the tree registers behind the lane
+  capture registers: the tie compare adds a distance compare after the cost compare, and the path is 17
+  cells deep, most SLVT at the smallest drive. Three repairs on the routed extraction, aiming 10, 40 and 80
+  ps over zero, came out at -20.0, -3.3 and -8.4 ps once routed, because repair's own estimate leaves its new
+  buffers without parasitics; a second round stopped with RSZ-0074 (`runs/021-eco-development.rst`). The
+  miss stands in `signoff/pending`. The likely fixes are in the RTL: one compare of the joined key {cost,
+  distance}, or the lane's distance registered with its cost, which adds registers to the chains.
+- The target of at least +10 ps of setup at SS is missed with it. TT and FF hold +194.8 and +269.6 ps.
+- The ECO's repair leaves out the release's shift session, whose test for an existing `scan_en` port buffer
+  misses the buffer's numbered name (`scan_en_port_buffer10497`) and would add a second one in any further
+  ECO round. The shift mode is timed at sign-off (setup +535.0 ps, hold +5.0 ps at FF).
+- The ECO's patch is found by function: the rewritten always blocks' endpoints are listed
+  (`eco/centre_ties.touched`), and random simulation adds any other endpoint that differs. A change that
+  random patterns miss outside those blocks would be left out of the patch; the command's equivalence
+  check of the final netlist against the patched synthesized netlist, which passed, covers it.
+- `eco/centre_ties.access` names the one cell whose pin had no access point in the first ECO route of run
+  021; a different placement may stop on other cells, which the route then adds and retries, up to four
+  times.
+- No mutant of the command's draw fell in the changed lines of the search control. The stripes job fails
+  on an RTL that gives a tie at equal distance to the later candidate (it then returns vx +4), which was
+  reasoned from the job, not run as a mutant.
+- Duplicated lines that the repository tool lists: the ECO repair session repeats the repair commands of
+  the release's ECO session with other margins (the release's script stays as it is), the patch script's
+  two net evaluators share their traversal, and the ECO's GDS recipe repeats the release's.
 
 ## Building and testing
 
@@ -117,21 +150,24 @@ Build results go under `build/`, and the ECO's under `build/centre_ties/`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command, which `.ci/run` calls: sign-off of the sources of release 1.1 and of the ECO's patched copy (lock, design, bench, coverage, mutants), the flow through global placement with its constraint and floorplan checks, `signoff run --early`, and `gate-scramble` on both benches |
+| `make ci` | the test command, which `.ci/run` calls: sign-off of the sources of release 1.1 and of the ECO's patched copy (lock, design, bench, coverage, mutants), the flow through global placement with its constraint and floorplan checks, `signoff run --early`, `gate-scramble` on both benches and `eco-cases-on-release` |
 | `make bench` | `signoff run --only lock,design,bench` |
 | `make place` | synthesis, floorplan, power grid, scan swap, global and detailed placement |
 | `make gds` | every stage to the routed, filled database and its GDS (`FINAL_FROM=droute` takes the final stage straight from detailed routing) |
 | `make views` | hand-off views: abstract LEF, a maximum and a minimum Liberty model at SS and at FF, netlist, SPEF, SDC |
-| `make signoff` | release 1.1's GDS, views and full `signoff run`, the ECO to its views beside that run, the full `signoff run` of `signoff/dargaville_me_eco.toml`, then `make eco-checks`, every part running even when an earlier one fails |
+| `make signoff` | release 1.1's GDS, views and full `signoff run`, the ECO to its views beside that run, then the full `signoff run` of `signoff/dargaville_me_eco.toml` and `make eco-checks`, every part running even when an earlier one fails |
 | `make eco-src` | copies `rtl/`, `tb/` and `model/` into `build/centre_ties/src` and applies `eco/centre_ties.patch` |
 | `make eco-synth` | synthesis of the patched RTL with the release's settings |
 | `make eco-patch` | compares both synthesized netlists endpoint by endpoint (`flow/eco_cones.py`) and writes the cells for every changed endpoint |
 | `make eco-place` | applies the patch to release 1.1's final database, removes logic left without a load, places and repairs the new cells with every other cell locked (`flow/centre_ties.tcl`) |
-| `make eco-route` | routes the changed nets with the ECO round's router script (`flow/eco_reroute.tcl`), falling back to a full reroute, and reports timing in both modes |
+| `make eco-route` | routes the changed nets with the ECO round's router script (`flow/eco_reroute.tcl`), adding the cells of any pin without access point and starting again, and reports timing in both modes |
+| `make eco-repair` | repairs the routed ECO database on its extraction (`flow/centre_ties_repair.tcl`) and routes that change the same way |
 | `make eco-final` | fill and the ECO's final database (`make eco-gds` streams its GDS) |
 | `make eco-views` | the ECO's GDS and hand-off views in `build/centre_ties/views` |
 | `make eco-bench` | `signoff run --only lock,design,bench` on the ECO configuration |
-| `make eco-checks` | `scan-shift`, `reset-xcheck`, `gate-scramble`, `report-targets`, `trial-top` and `clock-report` on the ECO's database, patched RTL and patched bench |
+| `make eco-checks` | `scan-shift`, `reset-xcheck`, `gate-scramble`, `eco-cases-on-release`, `report-targets`, `trial-top` and `clock-report` on the ECO's database, patched RTL and patched bench |
+| `make eco-cases-on-release` | builds the patched bench with release 1.1's RTL and model and requires each new job to fail (`FAULT=same_rules` shows the check failing) |
+| `make eco-except` | writes `signoff/dargaville_me_eco_removed.toml`, the cells that the ECO removed or moved, from the start and final DEF |
 | `make eco-views-commit` | copies the ECO's rebuilt LEF and Liberty views into `views/` |
 | `make scan-shift` | shifts a pattern through every chain of the final netlist in Icarus |
 | `make reset-xcheck` | four-state simulation: no control output and no clock gate enable unknown after reset (RTL and final netlist) |
