@@ -30,8 +30,10 @@ Tile without texture, ``SEARCH_RANGE`` of 0x222  (-56, -56) quarter pels        
    * - Commit
      - 6073c5f, tagged ``v1.2``
    * - Verdict
-     - not signed off: setup at SS misses by 3.3 ps (``slack`` open); SIGNOFF FAIL from ``signoff run --release`` (30 passed, ``slack`` failing), run 022, from ``make signoff`` and from ``signoff run --release`` on
-       ``signoff/dargaville_me_eco.toml``, run 022
+     - not signed off, since setup at SS misses by 3.3 ps. ``signoff run --release`` on
+       ``signoff/dargaville_me_eco.toml`` gave SIGNOFF FAIL with 30 passed and ``slack`` failing, and the
+       ECO's sign-off gave SIGNOFF OPEN, both on run 022's results; release 1.1's database in the same
+       ``make signoff`` gave SIGNOFF PASS
    * - Hand-off views
      - the ECO database's, ``views/dargaville_me.lef`` and the four Liberty models,
        equal to the ones run 022 rebuilt
