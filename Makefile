@@ -47,12 +47,14 @@ gds: $(BUILD_DIR)/final/$(DESIGN).gds
 
 # Content stamps
 # A stamp is rewritten only when the hash of its inputs and settings changes, so a stage is redone on a
-# change of content and never on a date alone.
+# change of content and never on a date alone. Each make writes the new hash to a temporary file of its
+# own and renames it into place, so two makes on one build folder never read each other's half-written
+# file (run 022 reran the floorplan when two shared one temporary name).
 define stamp
 $(STAMPS)/$(1).sha: $(2) FORCE
 	@mkdir -p $(STAMPS)
-	@{ sha256sum $(2); echo '$(3)'; } > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
+	@tmp=$$$$(mktemp $$@.XXXXXX) && { sha256sum $(2); echo '$(3)'; } > $$$$tmp && \
+	  if cmp -s $$$$tmp $$@; then rm $$$$tmp; else mv $$$$tmp $$@; echo "$(1): inputs changed"; fi
 endef
 
 .PHONY: FORCE
@@ -280,7 +282,7 @@ eco-cases-on-release: eco-src
 	WORK_DIR=$(ECO_DIR)/checks/cases_on_release PATCHED_DIR=$(ECO_SRC) FAULT=$(FAULT) tclsh scripts/cases_on_release.tcl
 
 # continuous integration: sources of both, the flow through global placement and its constraints
-ci: ci-signoff ci-eco-signoff ci-flow early gate-scramble eco-gate-scramble eco-cases-on-release
+ci: ci-signoff ci-eco-signoff ci-flow early gate-scramble eco-gate-scramble eco-cases-on-release eco-line-mutants
 
 # clock arrival and slew by sink class, SRAM clocks against their bank registers and hold buffers by
 # endpoint class, at each corner in a session of its own; the final stage reads its extracted SPEF
@@ -371,18 +373,23 @@ $(ECO_DIR)/synth/$(DESIGN).v: $(ECO_SRC)/.patched $(STAMPS)/synth.sha
 # endpoint whose simulated function differs is added.
 ECO_START := $(BUILD_DIR)/final/$(DESIGN).odb
 $(BUILD_DIR)/final/$(DESIGN).v: $(BUILD_DIR)/final/$(DESIGN).odb ;
-$(eval $(call stamp,eco_patch,$(BUILD_DIR)/synth/$(DESIGN).v $(ECO_DIR)/synth/$(DESIGN).v $(BUILD_DIR)/final/$(DESIGN).v flow/eco_cones.py eco/$(ECO).touched))
+# eco/$(ECO).registers names the registers that the patch adds.
+$(eval $(call stamp,eco_patch,$(BUILD_DIR)/synth/$(DESIGN).v $(ECO_DIR)/synth/$(DESIGN).v $(BUILD_DIR)/final/$(DESIGN).v flow/eco_cones.py eco/$(ECO).touched eco/$(ECO).registers))
 $(ECO_DIR)/patch/patch.txt: $(STAMPS)/eco_patch.sha
 	@mkdir -p $(@D)
 	PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON_EXE) flow/eco_cones.py $(BUILD_DIR)/synth/$(DESIGN).v $(ECO_DIR)/synth/$(DESIGN).v \
-	  --database $(BUILD_DIR)/final/$(DESIGN).v --prefix $(ECO) --touched "$$(cat eco/$(ECO).touched)" --reuse \
-	  --out $@ --report $(@D)/difference.txt
+	  --database $(BUILD_DIR)/final/$(DESIGN).v --prefix $(ECO) --touched "$$(cat eco/$(ECO).touched)" \
+	  --new-registers "$$(cat eco/$(ECO).registers)" --reuse --out $@ --report $(@D)/difference.txt
 
 # new cells placed and repaired, then routed with the ECO round's router session
-$(eval $(call stamp,eco_place,$(ECO_START) $(ECO_DIR)/patch/patch.txt flow/$(ECO).tcl flow/eco_common.tcl flow/setup.tcl $(SDC_FILES),$(STAGE_SETTINGS)))
-$(ECO_DIR)/route/placed.odb: $(STAMPS)/eco_place.sha
-	@mkdir -p $(ECO_DIR)/patch $(@D)
-	BUILD_DIR=$(ECO_DIR) ECO_START=$(ECO_START) ECO_PATCH=$(ECO_DIR)/patch/patch.txt $(OPENROAD) flow/$(ECO).tcl 2>&1 \
+# The new registers join the release's scan chains (build/cts/scan_chains.tsv), and the ECO's chain table
+# is written beside the patch.
+ECO_CHAINS := $(ECO_DIR)/patch/scan_chains.tsv
+$(eval $(call stamp,eco_place,$(ECO_START) $(ECO_DIR)/patch/patch.txt $(BUILD_DIR)/cts/scan_chains.tsv flow/$(ECO).tcl flow/eco_common.tcl flow/setup.tcl $(SDC_FILES),$(STAGE_SETTINGS)))
+$(ECO_DIR)/route/placed.odb $(ECO_CHAINS) &: $(STAMPS)/eco_place.sha
+	@mkdir -p $(ECO_DIR)/patch $(ECO_DIR)/route
+	BUILD_DIR=$(ECO_DIR) ECO_START=$(ECO_START) ECO_PATCH=$(ECO_DIR)/patch/patch.txt \
+	  RELEASE_CHAINS=$(BUILD_DIR)/cts/scan_chains.tsv ECO_CHAINS=$(ECO_CHAINS) $(OPENROAD) flow/$(ECO).tcl 2>&1 \
 	  | tee $(ECO_DIR)/patch/$(ECO).log
 
 # An untouched pin without access point (DRT-1231) stops the router. Its cell then joins the changed cells,
@@ -411,12 +418,16 @@ $(ECO_DIR)/route/$(DESIGN).odb: $(STAMPS)/eco_route.sha
 	$(call eco_route_attempts,route,eco/$(ECO).access)
 $(ECO_DIR)/route/$(DESIGN).spef: $(ECO_DIR)/route/$(DESIGN).odb ;
 
-# The new logic was repaired without parasitics on its own nets, so it is repaired again on the routed
-# extraction, with the release's ECO procedures, and what that changed is routed.
-$(eval $(call stamp,eco_repair,$(addprefix $(ECO_DIR)/route/$(DESIGN).,odb spef) flow/$(ECO)_repair.tcl flow/eco_common.tcl flow/eco_reroute.tcl flow/eco_report.tcl flow/setup.tcl $(SDC_FILES),$(STAGE_SETTINGS) $(ECO_RADIUS)))
+# A finishing repair on the routed extraction with placement estimates for the nets it changes, then the
+# release's shift session (scan_en tree and hold in the shift mode, which also mends the new registers'
+# chain links), then the route of what the two changed.
+$(eval $(call stamp,eco_repair,$(addprefix $(ECO_DIR)/route/$(DESIGN).,odb spef) flow/$(ECO)_repair.tcl flow/eco_common.tcl flow/eco_shift.tcl flow/eco_reroute.tcl flow/eco_report.tcl flow/setup.tcl $(SDC_FILES),$(STAGE_SETTINGS) $(ECO_RADIUS)))
 $(ECO_DIR)/repair/$(DESIGN).odb: $(STAMPS)/eco_repair.sha
 	@mkdir -p $(@D)
 	BUILD_DIR=$(ECO_DIR) $(OPENROAD) flow/$(ECO)_repair.tcl 2>&1 | tee $(@D)/repair.log
+	BUILD_DIR=$(ECO_DIR) ECO_FROM=route ECO_STAGE=repair ECO_ESTIMATE=1 $(OPENROAD) flow/eco_shift.tcl 2>&1 \
+	  | tee $(@D)/eco_shift.log
+	cp $(@D)/changed.txt $(@D)/changed_placed.txt
 	$(call eco_route_attempts,repair)
 $(ECO_DIR)/repair/$(DESIGN).spef: $(ECO_DIR)/repair/$(DESIGN).odb ;
 
@@ -457,23 +468,61 @@ eco-final: $(ECO_DIR)/final/$(DESIGN).odb
 eco-gds: $(ECO_DIR)/final/$(DESIGN).gds
 eco-views: eco-gds $(ECO_CORNER_FREE_VIEWS) $(ECO_SLOW_MODELS) $(ECO_FAST_MODELS) $(ECO_VIEWS)/$(DESIGN)_shift.sdc
 
-# own checks on the ECO's database: scan shift through its netlist with the release's chains, which the
-# ECO leaves as they are, the reset check on the patched RTL and the netlist, the patched bench with held
-# registers scrambled, the targets, the trial top on the committed views and the clock report
+# own checks on the ECO's database: scan shift through its netlist with the ECO's chain table (the release's
+# with the new registers), the reset check on the patched RTL and the netlist, the patched bench with held
+# registers scrambled, the new bench jobs on release 1.1, the mutants of the changed lines, the shift
+# session's scan_en buffer test on release 1.1's database, the targets, the trial top on the committed views
+# with its planted faults, and the clock report
 eco-checks: eco-src
 	@status=0; \
-	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(ECO_DIR)/final/$(DESIGN).v CHECKS=$(ECO_DIR)/checks || status=1; \
+	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(ECO_DIR)/final/$(DESIGN).v SCAN_CHAINS=$(ECO_CHAINS) \
+	  CHECKS=$(ECO_DIR)/checks || status=1; \
 	$(MAKE) --no-print-directory reset-xcheck XCHECK_NETLIST=$(ECO_DIR)/final/$(DESIGN).v XCHECK_RTL=$(ECO_SRC)/rtl \
 	  CHECKS=$(ECO_DIR)/checks || status=1; \
 	$(MAKE) --no-print-directory eco-gate-scramble || status=1; \
 	$(MAKE) --no-print-directory eco-cases-on-release || status=1; \
+	$(MAKE) --no-print-directory eco-line-mutants || status=1; \
+	$(MAKE) --no-print-directory scan-en-buffer-test || status=1; \
 	$(MAKE) --no-print-directory report-targets REPORT_DB=$(ECO_DIR)/final/$(DESIGN).odb \
 	  REPORT_SPEF=$(ECO_DIR)/final/$(DESIGN).spef REPORT_FILE=$(ECO_DIR)/final/targets.rpt || status=1; \
 	$(MAKE) --no-print-directory trial-top TRIAL=$(ECO_DIR)/checks/trial_top TRIAL_SPEF=$(ECO_VIEWS)/$(DESIGN).spef \
 	  TRIAL_BUILD=$(ECO_DIR) || status=1; \
+	$(MAKE) --no-print-directory eco-trial-faults || status=1; \
 	$(MAKE) --no-print-directory clock-report CLOCK_DB=$(ECO_DIR)/final/$(DESIGN).odb \
 	  CLOCK_SPEF=$(ECO_DIR)/final/$(DESIGN).spef || status=1; \
 	exit $$status
+
+# The shift session's test for the scan_en port buffer, on release 1.1's final database: the earlier test by
+# name adds a second buffer there, the test by connection none. FAULT=by_name applies the earlier test in
+# the second run, which then fails.
+.PHONY: scan-en-buffer-test
+scan-en-buffer-test: $(BUILD_DIR)/final/$(DESIGN).odb
+	CHECK_DB=$< TEST=by_name EXPECT=2 $(OPENROAD) scripts/scan_en_buffer_test.tcl
+	CHECK_DB=$< TEST=$(if $(filter by_name,$(FAULT)),by_name,by_connection) EXPECT=1 $(OPENROAD) \
+	  scripts/scan_en_buffer_test.tcl
+
+# The trial top's planted faults on the ECO's views: each must make trial-top fail.
+.PHONY: eco-trial-faults
+eco-trial-faults:
+	@mkdir -p $(ECO_DIR)/checks
+	@status=0; \
+	for fault in min_as_max hidden_pin; do \
+	  if $(MAKE) --no-print-directory trial-top TRIAL=$(ECO_DIR)/checks/trial_$$fault \
+	       TRIAL_SPEF=$(ECO_VIEWS)/$(DESIGN).spef TRIAL_BUILD=$(ECO_DIR) FAULT=$$fault \
+	       > $(ECO_DIR)/checks/trial_$$fault.log 2>&1; then \
+	    echo "trial faults: FAIL, trial-top passes with $$fault planted"; status=1; \
+	  else \
+	    echo "trial faults: trial-top fails with $$fault planted:"; \
+	    grep -E '^FAIL' $(ECO_DIR)/checks/trial_$$fault.log | head -3; \
+	  fi; \
+	done; \
+	exit $$status
+
+# Mutants of the patch's changed lines, with the patched bench; FAULT=none leaves one line unchanged, so
+# that it survives and the check fails.
+.PHONY: eco-line-mutants
+eco-line-mutants: eco-src
+	WORK_DIR=$(ECO_DIR)/checks/line_mutants PATCHED_DIR=$(ECO_SRC) FAULT=$(FAULT) tclsh scripts/changed_line_mutants.tcl
 
 # committed views: the ECO's, from the last make eco-views
 eco-views-commit: eco-views

@@ -98,9 +98,14 @@ nearest the predictor wins, by the distance \|dy\| + \|dx\|, and among equal cos
 first in raster order (dy ascending, then dx ascending), which is the order of the pass schedule below.
 The search keeps the cost of every candidate for the fit.
 
-The distance rule keeps a search at its predictor where the costs give no answer. On a tile without
-texture (a black bar, a clipped highlight, a flat wall) every candidate costs the same, and every search
-then returns its predictor, so the vector is zero. Along a straight edge the costs tie along the edge, and
+The distance rule keeps a search at its predictor where the costs give no answer. Every candidate of a
+search costs the same only where all that the search reads is flat: the tile, its margin of the search
+range at level 0, and the wider windows of the coarse searches at levels 1 and 2. On such a tile (inside a
+black bar, a clipped highlight or a flat wall larger than those windows) every search returns its
+predictor, so the vector is zero. Where the windows differ from the tile, the coarse searches can move the
+predictor first: in the bench's stripes job every tile ties between one column left and one right (-4
+quarter pels by the raster rule), but the first tile, at the frame's left edge, gives +12, because the
+replicated edge column moves its coarse vectors. Along a straight edge the costs tie along the edge, and
 the search stays at the predictor's position along it. Releases up to 1.1 gave every tie to the first
 candidate in raster order, the search's top left corner. With ``SEARCH_RANGE`` 0x222 a tile without
 texture then gave v2 = (-2, -2), v1 = (-6, -6) and v0 = (-14, -14), an output of (-56, -56) quarter pels,
@@ -444,7 +449,9 @@ across the core width, bit by bit, and those of a lane over about 150 um. A sing
 therefore drove a tree that spanned the core, and one of these leaves broke the clock slew limit after
 routing. Before the tree is built, each gate is cloned once for every group of about 40 of its registers,
 and each copy is placed at the centre of its group. The groups come from a k-means split of the register
-locations. A window-file row gets four copies, a tile-file row four and a lane twelve, 200 gates in all,
+locations. A window-file row gets four copies, a tile-file row three and a lane twelve, so the 20 window-file
+rows, 16 tile-file rows and 6 lanes have 80, 48 and 72 gates, 200 in all (counted in release 1.1's final
+netlist),
 so that every gated tree is local. Enable and test enable are shared by all copies of a gate, and
 equivalence proves the copies as enables.
 
@@ -738,17 +745,34 @@ Release 1.2 ECO
 Release 1.2 changes the tie rule of the search (Costs) and adds the revision to ``ID``, as an ECO on
 release 1.1's final database. Release 1.1's RTL, bench, model, constraints and flow scripts stay as they
 are, so that the build still gives release 1.1's database. The change is a patch (``eco/centre_ties.patch``)
-that is applied to a copy of the RTL, the model and the bench.
+that is applied to a copy of the RTL, the model and the bench. Release 1.2.1 carries the same function as
+release 1.2 with the logic of the compare restructured for timing; this section describes release 1.2.1,
+and the last part says what release 1.2 did and why it changed.
 
 RTL change
 ~~~~~~~~~~
 
-The lane capture and the tree over the lanes compare the distance of two candidates from the predictor
-when their costs are equal. The distance of a lane's candidate comes from its row and column offsets, and
-that of the best so far from ``best_row_q`` and ``best_column_q``, which already hold them, so no
-register is added and the scan chains stay as they are. The candidates of one pass are in raster order
-by lane, and a later pass replaces the best so far only with a strictly lower cost or, at equal cost, a
-strictly smaller distance, so the first candidate in raster order keeps a tie at equal distance.
+A candidate is ranked by the key {cost, distance}: its 16-bit cost above and its distance from the
+predictor, \|dy\| + \|dx\|, in three bits below, compared in one compare. The lane capture compares each
+lane's key with the best so far's, and each node of the tree over the lanes keeps the lesser key, the lower
+lane at equal keys. The candidates of one pass are in raster order by lane, and a later pass replaces the
+best so far only with a strictly lower key, so the first candidate in raster order keeps a tie at equal
+distance.
+
+Every distance comes from registers, and none is computed after a multiplexer:
+
+- A lane's distance depends only on the lane, the pass and the range of the search. It is elaborated from
+  the pass setup into a table, read with the pass tag and the range at capture, so no slot arithmetic runs
+  in the capture cycle.
+- The distance is registered beside the lane's candidate (``capture_distance_q``), and the tree's
+  multiplexers carry it with the cost. The tree registers keep the distance of each node that they hold
+  (``tree_distance_q``).
+- The best so far's distance comes from ``best_row_q`` and ``best_column_q``, which already hold its
+  position.
+
+The ECO therefore adds 24 registers: three bits for each of the six lanes, and three for each of the two
+tree nodes that six lanes use. They are scan flops on the capture and tree clock gates, like the registers
+beside them, and join the scan chains (Scan below).
 
 The revision bit is driven from the read data register. Only ``ID`` has a nonzero lane-count field (bits
 23:16), so the bit is set whenever that field is, and the read data register keeps its 24 bits.
@@ -760,56 +784,108 @@ The patched RTL is synthesized with release 1.1's settings, and its netlist is c
 endpoint by endpoint: every register's D pin, every clock gate's enables, every SRAM input and every
 output. Synthesis restructures the logic of the whole block when a small part changes, so the comparison is
 by function. The endpoints of the always blocks that the patch rewrites are taken as changed, and any other
-endpoint whose function differs in random simulation is added. Synthesis of the patched RTL also keeps
-another register of five groups of equal registers that it merges (the shared column bit of the even and
-of the odd lanes, and the row of lanes 4 and 5), and each is matched to release 1.1's register of the
-group by its next state.
+endpoint whose function differs in random simulation is added. Synthesis of the patched RTL keeps another
+register than release 1.1's in some groups of equal registers that it merges, and each is matched to
+release 1.1's register of its group by its next state: the capture registers' shared column bits, and the
+level-1 vector, which the patched netlist keeps as ``left_l1`` and release 1.1 as ``level1_vector``. The
+level-1 vector holds its value under an enable, so its next state reads its own output, and it is matched
+as a vector, with one name put for the other. The registers that only the patched RTL has
+(``eco/centre_ties.registers``) are created as new flip-flops.
 
 The changed endpoints are the valid bits of the six lane capture registers, the 46 bits of the tree
-registers, the best cost, row and column, the done cost, row and column, and ``cfg_rdata[24]``, 97 in all.
-For each, the patch copies the logic in front of it from the patched netlist back to the registers, and
-reuses every net whose logic the database already has under the same name. The logic that only the
-changed endpoints read is then removed.
+registers, the best cost, row and column, the done cost, row and column, and ``cfg_rdata[24]``, 97 in all,
+and the D pins of the 24 new registers. For each, the patch copies the logic in front of it from the
+patched netlist back to the registers, and reuses every net whose logic the database already has under the
+same name. The logic that only the changed endpoints read is then removed.
+
+Timing of the changed logic
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The patch session reports the worst setup path at SS into each group of changed registers, with the
+release's extraction on the nets it keeps and placement estimates on the new ones, before its repair. The
+worst tree path of release 1.2 was 17 cells from the lane capture registers, with the distance computed
+after the first node's multiplexer, and its capture compare took the distance from the slot arithmetic of
+the pass tag (-187.6 ps once routed, before its repair, in run 021). In release 1.2.1, before repair (run
+023):
+
+========================= ====== =========== ========== =====================================================
+Registers                 Cells  Arrival     Slack      Worst path from
+========================= ====== =========== ========== =====================================================
+Tree (``tree_q``)         19     1,048.5 ps  +166.9 ps  a lane capture register's row bit
+Tree distances            19     1,034.8 ps  +171.2 ps  the same
+Lane capture (valid bits) 20     1,165.5 ps  +26.3 ps   ``job_range_l2``, through the valid of the pass setup
+Lane distances            10     965.8 ps    +220.1 ps  ``job_range_l2``, through the table
+Best so far               15     905.7 ps    +314.1 ps  a tree distance register
+========================= ====== =========== ========== =====================================================
+
+The tree path has 166.9 ps to spare before any repair. The lane capture's worst path is the valid of the
+pass setup, from the range through the slot count, which release 1.1 has too; the distance compare adds one
+term beside the cost compare there.
+
+Scan
+~~~~
+
+Each new register takes the clock leaf net and the scan enable net of the nearest register under the same
+clock gate, and follows that register in its scan chain, so that the two see one clock edge in the shift.
+No chain takes more than twelve new registers. The 18 lane distance registers join chains 12 and 13 beside
+the capture registers and the six tree distance registers chain 4 beside the tree registers, so the chains
+hold 802 to 814 flops, within 2% of one length. The ECO's chain table is the release's with the new
+registers in place, and ``scan-shift`` shifts every chain of the ECO's final netlist in its order.
 
 Estimate
 ~~~~~~~~
 
-From the synthesized difference (``eco-patch``), before the ECO run:
+From the synthesized difference (``eco-patch``) and the patch session, before the ECO's route (run 023):
 
 ============================= ========== ======================================================
 Figure                        Estimate   Derivation
 ============================= ========== ======================================================
-Cells added                   1,323      cells copied from the patched netlist
-Cells removed                 745        release 1.1 cells read only by the changed endpoints
-Nets routed again             1,854      1,323 new, 205 kept nets that gain a load, 326 that lose one
+Cells added                   1,252      cells copied from the patched netlist, 24 of them registers
+Cells removed                 752        release 1.1 cells read only by the changed endpoints
+Nets routed again             1,778      1,252 new, 197 kept nets that gain a load, 329 that lose one
 ============================= ========== ======================================================
 
 The sign-off goals of the ECO allow for what the database adds to synthesis. Release 1.1's final netlist
-holds 9.6% more cells than its synthesized netlist, so up to 10% more cells may be added (at most 1,455)
-and removed (at most 820, at least 670, since the removed logic also carries repair buffers). No cell
-that keeps its master may move, and a resized one only in legalization, so the moves are at most the
-resized cells. Each route also takes up the signal nets of the cells within 0.3 um of a changed one, which
-in development added 1,625 nets to the patch's route and 1,793 to the repair's, so the rerouted nets may
-reach 1,854 + 1,625 + 1,793 = 5,272 with some counted twice, and 10% over that, 5,800.
-
+holds 9.6% more cells than its synthesized netlist, so up to 10% more cells may be added (at most 1,377)
+and removed (from 677 to 827, since the removed logic also carries repair buffers). No cell that keeps its
+master may move, and a resized one only in legalization, so the moves are at most the resized cells. Each
+route also takes up the signal nets of the cells within 0.3 um of a changed one, which in release 1.2's
+development added 1,625 nets to the patch's route and 1,793 to the repair's, so the rerouted nets may reach
+1,778 + 1,625 + 1,793 = 5,196 with some counted twice, and 10% over that, 5,716.
 
 ECO stage
 ~~~~~~~~~
 
 ``flow/centre_ties.tcl`` applies the patch to release 1.1's final database after its fill is removed:
-the new cells are created and wired, the changed endpoints are moved to them, and every combinational
-cell left without a load is removed, back to the registers. Each new cell starts at the mean position of
-the cells it is wired to and is legalized with every other cell locked. Repair then works on the new
-cells, the cells on their nets and those nets only, with everything else marked dont_touch.
+the new cells and registers are created and wired, the changed endpoints are moved to them, and every
+combinational cell left without a load is removed, back to the registers. Each new cell starts at the mean
+position of the cells it is wired to and is legalized with every other cell locked; the new registers are
+then clocked and chained (Scan). Placement estimates go under the release's extraction, so that the new
+nets and those that repair makes have parasitics. Repair then works on the new cells, the cells on their
+nets and those nets only, with everything else marked dont_touch, and without pin swaps or buffer
+removal, which would rewire a cell on a dont_touch net. The session writes how far each new cell sits from
+the loads that it drives.
 
 The release's ECO routing session then routes the nets of every new or changed cell and the signal nets
 within 0.3 um of them. An untouched pin without an access point (DRT-1231) stops the router; the cell of
 that pin then joins the changed cells and the route starts again from the placed database.
-``eco/centre_ties.access`` lists the one cell that did so in development, so that its nets are taken up
-from the start. A repair on the routed extraction (``flow/centre_ties_repair.tcl``) follows, routed the
-same way, because the new logic was first repaired without parasitics on its own nets. It aims 80 ps
-over zero: repairs aiming 10 and 40 ps over came out 30 and 43 ps lower once routed, since the buffers and
-clones that repair adds have no parasitics until then. The release's final stage, GDS and view scripts then run in the ECO's own
-build folder. The release's shift session is not run in the ECO: its test for an existing ``scan_en``
-port buffer misses the buffer's numbered name and would add a second one.
+``eco/centre_ties.access`` lists the one cell that did so in release 1.2's development, so that its nets
+are taken up from the start. A finishing repair on the routed extraction (``flow/centre_ties_repair.tcl``)
+follows, again with placement estimates for the nets it changes, aiming 15 ps over zero, then the
+release's shift session, which repairs the ``scan_en`` tree and hold in the shift mode, and so the new
+registers' chain links. The shift session finds the ``scan_en`` port buffer by its connection, the port
+driving one buffer and nothing else (``make scan-en-buffer-test`` shows on release 1.1's database that the
+earlier test by name adds a second buffer and this one none). What the two sessions changed is routed the
+same way. The release's final stage, GDS and view scripts then run in the ECO's own build folder.
 
+Release 1.2
+~~~~~~~~~~~
+
+Release 1.2 (tag ``v1.2``) computed each node's distance from the row and column that the node before it
+had chosen, so every node added an absolute value, a 3-bit add and a 3-bit compare after its
+multiplexer, and its capture compare took the lane's distance from the pass setup's slot arithmetic. It
+added no register. Its patch session repaired the new logic with no parasitics on the new nets, and its
+repairs on the routed extraction left their own buffers without parasitics, so three aims of 10, 40 and
+80 ps over zero came out at -20.0, -3.3 and -8.4 ps once routed. It was not signed off (setup at SS
+-3.3 ps on 17-cell paths from the lane capture registers to the tree registers) and is superseded by
+release 1.2.1.

@@ -48,13 +48,31 @@ index b4de87f..10dd34e 100644
  
  endmodule
 diff --git a/rtl/search_control.sv b/rtl/search_control.sv
-index d972f5d..c78b006 100644
+index d972f5d..d4273dc 100644
 --- a/rtl/search_control.sv
 +++ b/rtl/search_control.sv
-@@ -181,8 +181,20 @@ module search_control #(
+@@ -79,6 +79,15 @@ module search_control #(
+     logic [2:0]  column;
+   } candidate_t;
+ 
++  // a candidate in the lane tree, with its distance from the search's predictor as the low bits of its key
++  typedef struct packed {
++    logic        valid;
++    logic [15:0] cost;
++    logic [2:0]  distance;
++    logic [2:0]  row;
++    logic [2:0]  column;
++  } ranked_t;
++
+   typedef struct packed {
+     logic        valid;
+     search_t     search;
+@@ -181,8 +190,49 @@ module search_control #(
      candidate.column = column;
    endfunction
  
+-  function automatic candidate_t lesser(input candidate_t first, input candidate_t second);
+-    if (first.valid && (!second.valid || first.cost <= second.cost))
 +  // distance of a candidate from the search's predictor, which sits at row 2 and column 2
 +  function automatic logic [2:0] distance(input logic [2:0] row, input logic [2:0] column);
 +    logic [2:0] rows_away;
@@ -64,38 +82,111 @@ index d972f5d..c78b006 100644
 +    distance = rows_away + columns_away;
 +  endfunction
 +
-+  // least cost, then least distance, then the first argument, which holds the earlier lanes
-   function automatic candidate_t lesser(input candidate_t first, input candidate_t second);
--    if (first.valid && (!second.valid || first.cost <= second.cost))
-+    if (first.valid && (!second.valid || first.cost < second.cost
-+                        || (first.cost == second.cost
-+                            && distance(first.row, first.column) <= distance(second.row, second.column))))
++  // distance of a lane's candidate in a pass; elaborated into a table, see capture_distance
++  function automatic logic [2:0] lane_distance(input logic [2:0] pass, input logic [1:0] range, input int lane);
++    /* verilator lint_off UNUSEDSIGNAL */
++    // the row limits of the setup serve the pass side only
++    pass_setup_t setup;
++    /* verilator lint_on UNUSEDSIGNAL */
++    setup = pass_setup(pass, range);
++    lane_distance = distance(setup.row_offset[3*(lane/2) +: 3], setup.column[3*(lane/2) +: 3] + 3'(lane % 2));
++  endfunction
++
++  // A registered candidate and its registered distance, as the tree compares them. The distance is
++  // registered beside the candidate where the candidate is formed, and the tree's multiplexers carry it
++  // along, so no node computes one.
++  function automatic ranked_t ranked(input candidate_t registered, input logic [2:0] registered_distance);
++    ranked.valid = registered.valid;
++    ranked.cost = registered.cost;
++    ranked.distance = registered_distance;
++    ranked.row = registered.row;
++    ranked.column = registered.column;
++  endfunction
++
++  // the candidate without its distance, which is registered apart (see tree_distance_q)
++  /* verilator lint_off UNUSEDSIGNAL */
++  function automatic candidate_t unranked(input ranked_t node);
++    unranked.valid = node.valid;
++    unranked.cost = node.cost;
++    unranked.row = node.row;
++    unranked.column = node.column;
++  endfunction
++  /* verilator lint_on UNUSEDSIGNAL */
++
++  // least key {cost, distance}, one compare; at equal keys the first argument, which holds the earlier lanes
++  function automatic ranked_t lesser(input ranked_t first, input ranked_t second);
++    if (first.valid && (!second.valid || {first.cost, first.distance} <= {second.cost, second.distance}))
        lesser = first;
      else
        lesser = second;
-@@ -737,7 +749,8 @@ module search_control #(
+@@ -246,6 +296,7 @@ module search_control #(
+   pass_tag_t           capture_tag_q;
+   pass_tag_t           tree_tag_q;
+   candidate_t [3:0]    tree_q;
++  logic [3:0][2:0]     tree_distance_q;
+   logic [15:0]         best_cost_q;
+   logic [2:0]          best_row_q;
+   logic [2:0]          best_column_q;
+@@ -354,11 +405,18 @@ module search_control #(
+   pass_setup_t         capture_setup;
+   /* verilator lint_on UNUSEDSIGNAL */
+   logic [1:0]          capture_range;
++  logic [2:0]          capture_distance [LANES];
++  logic [2:0]          best_distance;
+   candidate_t          capture_q [LANES];
+-  candidate_t [15:0]   leaf;
+-  candidate_t [7:0]    tree_first;
+-  candidate_t [1:0]    tree_third;
+-  candidate_t          winner;
++  logic [2:0]          capture_distance_q [LANES];
++  ranked_t [15:0]      leaf;
++  ranked_t [7:0]       tree_first;
++  ranked_t [3:0]       tree_second;
++  ranked_t [1:0]       tree_third;
++  /* verilator lint_off UNUSEDSIGNAL */
++  // the winner's distance is not kept: the best so far's comes from its row and column
++  ranked_t             winner;
++  /* verilator lint_on UNUSEDSIGNAL */
+   fit_entry_t          fit_entry;
+   logic                capture_clock;
+   logic                tree_clock;
+@@ -737,9 +795,24 @@ module search_control #(
      end
    end
  
 -  // one compare per lane against the best so far; the first pass of a search takes every lane
-+  // one compare per lane against the best so far; the first pass of a search takes every lane, and a
-+  // later lane wins a tie only when it is nearer the predictor
++  // One compare per lane of the key {cost, distance} against the best so far's; the first pass of a search
++  // takes every lane, and a later lane wins a tie of cost only when it is nearer the predictor. The lane's
++  // distance is a table over the pass and the range, elaborated from the pass setup, so it takes no slot
++  // arithmetic, and it is registered beside the lane's candidate. The best so far's distance comes from the
++  // best row and column registers.
    assign capture_range = range_of(level_of(tag_q[6].search));
    assign capture_setup = pass_setup(tag_q[6].pass, capture_range);
++  assign best_distance = distance(best_row_q, best_column_q);
++
++  for (genvar lane = 0; lane < LANES; lane++) begin : g_distance
++    always_comb begin
++      capture_distance[lane] = 3'd0;
++      for (int range = 0; range < 4; range++)
++        for (int pass = 0; pass < 8; pass++)
++          if (capture_range == 2'(range) && tag_q[6].pass == 3'(pass))
++            capture_distance[lane] = lane_distance(3'(pass), 2'(range), lane);
++    end
++  end
  
-@@ -762,14 +775,19 @@ module search_control #(
+   always_ff @(posedge clk) begin
+     if (reset)
+@@ -762,18 +835,21 @@ module search_control #(
        capture_q[lane] <= candidate(tag_q[6].valid
                                     && ((lane % 2 == 1) ? capture_setup.pair_valid[lane/2]
                                                         : capture_setup.port_valid[lane/2])
 -                                   && (tag_q[6].pass == 3'd0 || lane_cost[lane] < best_cost_q),
-+                                   && (tag_q[6].pass == 3'd0 || lane_cost[lane] < best_cost_q
-+                                       || (lane_cost[lane] == best_cost_q
-+                                           && distance(capture_setup.row_offset[3*(lane/2) +: 3],
-+                                                       capture_setup.column[3*(lane/2) +: 3] + 3'(lane % 2))
-+                                              < distance(best_row_q, best_column_q))),
++                                   && (tag_q[6].pass == 3'd0
++                                       || {lane_cost[lane], capture_distance[lane]} < {best_cost_q, best_distance}),
                                     lane_cost[lane],
                                     capture_setup.row_offset[3*(lane/2) +: 3],
                                     capture_setup.column[3*(lane/2) +: 3] + 3'(lane % 2));
++      capture_distance_q[lane] <= capture_distance[lane];
      end
    end
  
@@ -105,6 +196,32 @@ index d972f5d..c78b006 100644
    always_comb begin
      leaf = '0;
      for (int lane = 0; lane < LANES; lane++)
+-      leaf[lane] = capture_q[lane];
++      leaf[lane] = ranked(capture_q[lane], capture_distance_q[lane]);
+   end
+ 
+   for (genvar node = 0; node < 8; node++) begin : g_first
+@@ -795,14 +871,17 @@ module search_control #(
+   );
+ 
+   for (genvar node = 0; node < 4; node++) begin : g_second
++    assign tree_second[node] = lesser(tree_first[2*node], tree_first[2*node+1]);
++
+     always_ff @(posedge tree_clock) begin
+-      tree_q[node] <= lesser(tree_first[2*node], tree_first[2*node+1]);
++      tree_q[node] <= unranked(tree_second[node]);
++      tree_distance_q[node] <= tree_second[node].distance;
+     end
+   end
+ 
+   always_comb begin
+-    tree_third[0] = lesser(tree_q[0], tree_q[1]);
+-    tree_third[1] = lesser(tree_q[2], tree_q[3]);
++    tree_third[0] = lesser(ranked(tree_q[0], tree_distance_q[0]), ranked(tree_q[1], tree_distance_q[1]));
++    tree_third[1] = lesser(ranked(tree_q[2], tree_distance_q[2]), ranked(tree_q[3], tree_distance_q[3]));
+     winner = lesser(tree_third[0], tree_third[1]);
+   end
+ 
 diff --git a/tb/dargaville_me_stimulus.sv b/tb/dargaville_me_stimulus.sv
 index 12952c5..34f64c8 100644
 --- a/tb/dargaville_me_stimulus.sv
@@ -153,7 +270,7 @@ index 12952c5..34f64c8 100644
    class pixel_stream;
      beat_t beats[$];
 diff --git a/tb/dargaville_me_tb.sv b/tb/dargaville_me_tb.sv
-index 3c5a1e9..b9ceac8 100644
+index 3c5a1e9..bdd05fc 100644
 --- a/tb/dargaville_me_tb.sv
 +++ b/tb/dargaville_me_tb.sv
 @@ -19,7 +19,7 @@ module dargaville_me_tb;
@@ -182,7 +299,7 @@ index 3c5a1e9..b9ceac8 100644
        sign_y = j[0] ? -1 : 1;
        sign_x = j[1] ? -1 : 1;
        pixel_gap_percent = 10 * j;
-@@ -650,6 +651,82 @@ module dargaville_me_tb;
+@@ -650,6 +651,99 @@ module dargaville_me_tb;
        r = make_job($sformatf("edges job %0d", j), picture, frame_rows, 10'h222, j == 3 ? 700 : 0);
        run_job(r);
      end
@@ -196,13 +313,16 @@ index 3c5a1e9..b9ceac8 100644
 +      tie_moving_edge();
 +    if (tie_case == 0 || tie_case == 3)
 +      tie_stripes();
++    if (tie_case == 0 || tie_case == 4)
++      tie_flat_frames_range_one();
 +  endtask
 +
-+  function automatic job_record pair_job(string name, plane reference, plane alternate, int frame_rows);
++  function automatic job_record pair_job(string name, plane reference, plane alternate, int frame_rows,
++                                         bit [9:0] search_range = 10'h222);
 +    job_record r;
 +    r = new();
 +    r.name = name;
-+    r.model = new(frame_rows, 10'h222, 0);
++    r.model = new(frame_rows, search_range, 0);
 +    r.stream = new();
 +    r.reference = reference;
 +    r.alternate = alternate;
@@ -228,6 +348,20 @@ index 3c5a1e9..b9ceac8 100644
 +    plane alternate;
 +    flat_pair(2, 173, reference, alternate);
 +    r = pair_job("flat frames", reference, alternate, 2);
++    run_job(r);
++    for (int tile = 0; tile < r.model.tiles(); tile++)
++      expect_tile(r, tile, 0, 0, 0, 0);
++  endtask
++
++  // The same at range 1 on every level. The first pass of a range-1 search holds the predictor in its last
++  // lane, beside a lane at distance 1 in the same node of the tree, and leaves no later pass a candidate
++  // nearer than the one it keeps, so its tree alone decides the vector.
++  task automatic tie_flat_frames_range_one();
++    job_record r;
++    plane reference;
++    plane alternate;
++    flat_pair(2, 91, reference, alternate);
++    r = pair_job("flat frames at range 1", reference, alternate, 2, 10'h111);
 +    run_job(r);
 +    for (int tile = 0; tile < r.model.tiles(); tile++)
 +      expect_tile(r, tile, 0, 0, 0, 0);
@@ -265,7 +399,7 @@ index 3c5a1e9..b9ceac8 100644
    endtask
  
    task automatic test_ranges();
-@@ -1400,6 +1477,7 @@ module dargaville_me_tb;
+@@ -1400,6 +1494,7 @@ module dargaville_me_tb;
      period_ns = 0.941;
      void'($value$plusargs("test=%s", test_name));
      void'($value$plusargs("seed=%d", seed));

@@ -55,9 +55,21 @@ set lines [split [string trim [read $file]] \n]
 close $file
 set added {}
 set loose {}
+set new_flops {}
 foreach line $lines {
   set words [split $line]
   switch [lindex $words 0] {
+    flop {
+      # a new register, with the register of the database whose clock net it shares in the patched netlist
+      lassign $words -> name sibling
+      set reference [$block findInst $sibling]
+      if {$reference eq "NULL"} {
+        error "new register $name: the database has no register $sibling"
+      }
+      set inst [odb::dbInst_create $block [$reference getMaster] $name]
+      lappend added $inst
+      lappend new_flops [list $inst $reference]
+    }
     cell {
       lassign $words -> name master
       lappend added [odb::dbInst_create $block [$db findMaster $master] $name]
@@ -230,10 +242,147 @@ if {[llength $pending] > 0} {
 }
 legalize_new_cells $before
 
+# clock, scan enable and chain of the new registers
+# Each new register is clocked from the leaf net of the nearest register under the same clock gate or port
+# as its sibling, takes that register's scan enable net, and follows it in its scan chain, so that the two
+# see one clock edge in the shift. No chain takes more than twelve new registers, which keeps chains of 802
+# and 803 within 2% of one length; the lengths are checked after. The ECO's chain table is the release's
+# with the new registers in place.
+proc clock_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+proc clock_root {net} {
+  while {1} {
+    set driver [clock_driver $net]
+    if {$driver eq "" || ![regexp {^(BUF|INV|CKINV|HB)} [[[$driver getInst] getMaster] getName]]} {
+      return $net
+    }
+    foreach iterm [[$driver getInst] getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        set net [$iterm getNet]
+        break
+      }
+    }
+  }
+}
+
+proc clock_sinks {root} {
+  set sinks {}
+  set work [list $root]
+  while {[llength $work] > 0} {
+    set net [lindex $work end]
+    set work [lrange $work 0 end-1]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend work [$output getNet]
+          }
+        }
+      } elseif {[regexp {^SDF} $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+        lappend sinks $inst
+      }
+    }
+  }
+  return $sinks
+}
+
+set file [open $::env(RELEASE_CHAINS)]
+set header [gets $file]
+set chains {}
+while {[gets $file line] >= 0} {
+  lassign [split $line \t] chain position name master clock
+  dict lappend chains $chain [list $name $master $clock]
+}
+close $file
+set inserted {}
+set hooked_nets {}
+foreach pair [lsort -index 0 -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $new_flops] {
+  lassign $pair flop sibling
+  set sinks [clock_sinks [clock_root [[$sibling findITerm CLK] getNet]]]
+  lassign [$flop getLocation] fx fy
+  set best ""
+  dict for {chain elements} $chains {
+    if {[dict exists $inserted $chain] && [dict get $inserted $chain] >= 12} {
+      continue
+    }
+    for {set index 0} {$index < [llength $elements] - 1} {incr index} {
+      set name [lindex $elements $index 0]
+      set next [lindex $elements [expr {$index + 1}]]
+      if {[string match *stage1_q* $name] || ![string match SDF* [lindex $next 1]]} {
+        continue
+      }
+      set inst [$block findInst $name]
+      if {[lsearch -exact $sinks $inst] < 0} {
+        continue
+      }
+      lassign [$inst getLocation] x y
+      set distance [expr {abs($x - $fx) + abs($y - $fy)}]
+      if {$best eq "" || $distance < [lindex $best 0]} {
+        set best [list $distance $chain $index $inst [$block findInst [lindex $next 0]] [lindex $elements $index 2]]
+      }
+    }
+  }
+  if {$best eq ""} {
+    error "new register [$flop getName]: no register under its clock to follow in a chain"
+  }
+  lassign $best distance chain index previous next clock
+  [$flop findITerm CLK] connect [[$previous findITerm CLK] getNet]
+  [$flop findITerm SE] connect [[$previous findITerm SE] getNet]
+  set shift_net [[$next findITerm SI] getNet]
+  [$next findITerm SI] disconnect
+  [$flop findITerm SI] connect $shift_net
+  [$next findITerm SI] connect [[$flop findITerm QN] getNet]
+  foreach pin {CLK SE SI} {
+    dict set hooked_nets [[[$flop findITerm $pin] getNet] getName] 1
+  }
+  dict set rerouted [$shift_net getName] 1
+  dict set chains $chain [linsert [dict get $chains $chain] [expr {$index + 1}] \
+    [list [$flop getName] [[$flop getMaster] getName] $clock]]
+  dict incr inserted $chain
+  puts "centre_ties: [$flop getName] in chain $chain after [$previous getName],\
+    [format %.2f [ord::dbu_to_microns $distance]] um away, clock net [[[$flop findITerm CLK] getNet] getName]"
+}
+set file [open $::env(ECO_CHAINS) w]
+puts $file $header
+dict for {chain elements} $chains {
+  set position 0
+  foreach element $elements {
+    puts $file [join [list $chain $position {*}$element] \t]
+    incr position
+  }
+}
+close $file
+set lengths {}
+dict for {chain elements} $chains {
+  lappend lengths [llength $elements]
+}
+set shortest [tcl::mathfunc::min {*}$lengths]
+set longest [tcl::mathfunc::max {*}$lengths]
+puts "centre_ties: [llength $new_flops] new registers in [dict size $inserted] chains, chain lengths $shortest to $longest"
+if {$longest > 1.02 * $shortest} {
+  error "centre_ties: chains of $shortest to $longest flops are not within 2% of one length"
+}
+
 # repair of the new logic
 # The kept nets carry the release's extracted parasitics and the new ones none, hence the margins below.
 # Everything but the new cells, the cells on their nets and those nets is marked dont_touch, so that
-# sizing and buffering stay in the changed cones.
+# sizing and buffering stay in the changed cones. The clock, scan enable and chain nets of the new registers
+# stay untouched; the shift session of the repair stage mends hold on the chain.
+# Placement estimates go first, for every net, and the release's extraction then replaces them on the nets
+# it has, so that the new nets, and those that repair creates, are timed with estimated wires.
+estimate_parasitics -placement
 read_spef -corner slow [file rootname $::env(ECO_START)].spef
 read_spef -corner fast [file rootname $::env(ECO_START)].spef
 set touched_nets {}
@@ -241,7 +390,7 @@ set touched_insts {}
 foreach inst $added {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && ![dict exists $hooked_nets [$net getName]]} {
       dict set touched_nets [$net getName] 1
       foreach other [$net getITerms] {
         dict set touched_insts [[$other getInst] getName] 1
@@ -256,6 +405,67 @@ foreach net [$block getNets] {
   $net setDoNotTouch [expr {![dict exists $touched_nets [$net getName]]}]
 }
 
+# worst setup path at SS into each group of changed registers: cells on the path, data arrival and slack
+proc report_groups {title} {
+  global reports
+  set file [open $reports/paths_[string map {" " _} $title].txt w]
+  foreach {group pattern} {tree {u_search_control.tree_q*} tree_distance {u_search_control.tree_distance_q*}
+                           capture {u_search_control.capture_q*} capture_distance {u_search_control.capture_distance_q*}
+                           best {u_search_control.best_*} done {u_search_control.done_*}} {
+    set pins [get_pins -quiet $pattern/D]
+    if {[llength $pins] == 0} {
+      error "centre_ties: no register pins for $pattern"
+    }
+    set path [lindex [find_timing_paths -to $pins -corner slow -path_delay max -group_path_count 1] 0]
+    # logic cells between the two registers: output pins on the path, less the launching register's
+    set points [get_property $path points]
+    set cells -1
+    foreach point $points {
+      if {[get_property [get_property $point pin] direction] eq "output"} {
+        incr cells
+      }
+    }
+    set line [format "%-17s %3d cells, arrival %7.1f ps, slack %7.1f ps, from %s to %s" $group $cells \
+      [get_property [lindex $points end] arrival] [get_property $path slack] \
+      [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+    puts $file $line
+    puts "centre_ties: $title: $line"
+  }
+  close $file
+}
+
+# how far each new cell sits from the cells that it drives, in um (Manhattan, cell origins)
+proc report_distances {added} {
+  global reports
+  set distances {}
+  foreach inst $added {
+    lassign [$inst getLocation] x y
+    set far 0
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      foreach load [[$iterm getNet] getITerms] {
+        if {[$load isInputSignal]} {
+          lassign [[$load getInst] getLocation] lx ly
+          set far [expr {max($far, abs($lx - $x) + abs($ly - $y))}]
+        }
+      }
+    }
+    lappend distances [ord::dbu_to_microns $far]
+  }
+  set sorted [lsort -real $distances]
+  set count [llength $sorted]
+  set line [format "new cells %d, distance to the farthest load: median %.1f um, 95th percentile %.1f um, largest %.1f um" \
+    $count [lindex $sorted [expr {$count / 2}]] [lindex $sorted [expr {int($count * 0.95)}]] [lindex $sorted end]]
+  set file [open $reports/distances.txt w]
+  puts $file $line
+  close $file
+  puts "centre_ties: $line"
+}
+
+report_distances $added
+report_groups "before repair"
 puts "centre_ties: timing before repair"
 report_worst_slack -max
 report_worst_slack -min
@@ -264,7 +474,8 @@ report_check_types -max_slew -max_capacitance -violators
 
 set before_repair [placement_snapshot]
 repair_design -slew_margin 10
-repair_timing -setup -setup_margin 15 -repair_tns 100
+# Pin swaps and buffer removal rewire the inputs of a cell, which may sit on a dont_touch net (ODB-0372).
+repair_timing -setup -setup_margin 15 -repair_tns 100 -skip_pin_swap -skip_buffer_removal
 repair_timing -hold -hold_margin 10
 legalize_new_cells $before_repair
 foreach inst [$block getInsts] {
@@ -274,6 +485,7 @@ foreach net [$block getNets] {
   $net setDoNotTouch 0
 }
 
+report_groups "after repair"
 puts "centre_ties: timing after repair"
 report_worst_slack -max
 report_worst_slack -min

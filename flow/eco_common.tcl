@@ -236,3 +236,12 @@ proc check_routing {reports} {
       -verbose 1
   }
 }
+
+# Whether the scan_en port has its buffer: the port drives one buffer and nothing else. The test is by that
+# connection and not by name, since insert_buffer numbers the name that it is given.
+proc scan_en_port_buffered {} {
+  set port [[ord::get_db_block] findBTerm scan_en]
+  set port_loads [[$port getNet] getITerms]
+  return [expr {[llength $port_loads] == 1
+                && [regexp {^BUF} [[[[lindex $port_loads 0] getInst] getMaster] getName]]}]
+}

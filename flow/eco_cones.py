@@ -6,7 +6,8 @@ pins, clock gate enables, SRAM inputs and output ports), and writes the cells th
 needs for every endpoint whose logic changed. A cell's function is hashed from its type without drive
 strength or threshold voltage and from its inputs' functions, with buffers transparent, so a net of the
 patched netlist whose function the frozen netlist already has is taken from the database by name and not
-built again.
+built again. Registers that only the patched RTL has are written as new flip-flops, each with a register of
+the database on the same clock net; the patch session takes clock, scan enable and chain from there.
 """
 
 import argparse
@@ -331,6 +332,8 @@ def main():
     parser.add_argument("--report", required=True, help="summary of the difference")
     parser.add_argument("--touched", default="",
                         help="regular expression of the registers and ports whose next state the patch rewrites")
+    parser.add_argument("--new-registers", default="",
+                        help="regular expression of the registers that the patched RTL adds")
     parser.add_argument("--reuse", action="store_true",
                         help="take a net from the database where the frozen netlist has the same logic")
     args = parser.parse_args()
@@ -345,6 +348,12 @@ def main():
     # The pairs are found by random simulation of the next state and kept only where exactly one frozen
     # register of those that the patched netlist lacks matches; the equivalence check proves them later.
     patched_registers = {name for name, (master, _) in patched.cells.items() if SEQUENTIAL.match(master)}
+    new_registers = set()
+    if args.new_registers:
+        new_registers = {name for name in patched_registers - frozen_registers
+                         if re.search(args.new_registers, name)}
+        if not new_registers:
+            sys.exit(f"no register of the patched netlist that the frozen one lacks matches {args.new_registers}")
     functions = liberty_functions({master for netlist in (frozen, patched) for master, _ in netlist.cells.values()})
     frozen_simulation = Simulator(frozen, functions)
     signatures = defaultdict(list)
@@ -354,22 +363,55 @@ def main():
             signatures[(frozen_simulation.of(connections["D"][0]), frozen.resolve(connections["CLK"][0]))].append(name)
     aliases = {}
     patched_simulation = Simulator(patched, functions)
-    for name in sorted(patched_registers - frozen_registers):
+    for name in sorted(patched_registers - frozen_registers - new_registers):
         connections = patched.cells[name][1]
         if "D" not in connections:
             continue
         matches = signatures.get((patched_simulation.of(connections["D"][0]), patched.resolve(connections["CLK"][0])), [])
         if len(matches) == 1:
             aliases[name] = matches[0]
+    # A register that holds its value (an enable) reads its own output, so its next state depends on its
+    # name. Such registers are matched as vectors: a vector of the patched netlist that the frozen one lacks
+    # stands for a frozen vector of the same bits that the patched one lacks, where every bit's next state
+    # is the same with the one name put for the other.
+    def vector_of(name):
+        match = re.match(r"^(.*)\[(\d+)\](\$\w+)$", name)
+        return (match.group(1), int(match.group(2)), match.group(3)) if match else (name, None, "")
+    left_over = sorted(patched_registers - frozen_registers - new_registers - set(aliases))
+    frozen_only = sorted(frozen_registers - patched_registers - set(aliases.values()))
+    patched_vectors = defaultdict(dict)
+    for name in left_over:
+        base, index, _ = vector_of(name)
+        patched_vectors[base][index] = name
+    frozen_vectors = defaultdict(dict)
+    for name in frozen_only:
+        base, index, _ = vector_of(name)
+        frozen_vectors[base][index] = name
+    for base, bits in patched_vectors.items():
+        found = []
+        for other, other_bits in frozen_vectors.items():
+            if set(other_bits) != set(bits):
+                continue
+            trial = dict(aliases)
+            trial.update({bits[index]: other_bits[index] for index in bits})
+            trial_simulation = Simulator(patched, functions, trial)
+            if all("D" in patched.cells[bits[index]][1] and "D" in frozen.cells[other_bits[index]][1]
+                   and trial_simulation.of(patched.cells[bits[index]][1]["D"][0])
+                   == frozen_simulation.of(frozen.cells[other_bits[index]][1]["D"][0]) for index in bits):
+                found.append(other)
+        if len(found) == 1:
+            aliases.update({bits[index]: frozen_vectors[found[0]][index] for index in bits})
     patched_hash = Hasher(patched, aliases)
     patched_simulation = Simulator(patched, functions, aliases)
     unmatched = sorted(name for name, (master, _) in patched.cells.items()
-                       if SEQUENTIAL.match(master) and name not in frozen_registers and name not in aliases)
+                       if SEQUENTIAL.match(master) and name not in frozen_registers and name not in aliases
+                       and name not in new_registers)
     if unmatched:
         sys.exit(f"registers of the patched netlist with no frozen register of the same next state: {unmatched}")
 
     frozen_points = endpoints(frozen)
-    patched_points = {point: net for point, net in endpoints(patched).items() if point[1] not in aliases}
+    patched_points = {point: net for point, net in endpoints(patched).items()
+                      if point[1] not in aliases and point[1] not in new_registers}
     missing = sorted(set(patched_points) - set(frozen_points), key=str)
     if missing:
         sys.exit(f"endpoints of the patched netlist that the frozen one lacks: {missing[:10]}")
@@ -396,6 +438,34 @@ def main():
     new_cells = {}
     new_nets = {}
     lines = []
+    new_flops = {}
+    flop_lines = []
+
+    # A new register is created under its synthesized name, with a register of the database that has the
+    # same clock net in the patched netlist (the longest common name prefix, then the first by name); its
+    # data input is an endpoint like any other.
+    def sibling(name):
+        clock = patched.resolve(patched.cells[name][1]["CLK"][0])
+        same = sorted(other for other in patched_registers & frozen_registers
+                      if "CLK" in patched.cells[other][1] and patched.resolve(patched.cells[other][1]["CLK"][0]) == clock)
+        if not same:
+            sys.exit(f"new register {name}: no register of the database on its clock net {clock}")
+        return max(same, key=lambda other: (len(os.path.commonprefix([name, other])), [-ord(c) for c in other]))
+
+    def new_flop(cell):
+        if cell in new_flops:
+            return
+        master, connections = patched.cells[cell]
+        if set(connections) != {"D", "CLK", "QN"}:
+            sys.exit(f"new register {cell} is a {master} with pins {sorted(connections)}; only D, CLK and QN are handled")
+        name = database_name(cell, {})
+        new_flops[cell] = name
+        output = patched.resolve(connections["QN"][0])
+        if output not in new_nets:
+            new_nets[output] = f"{args.prefix}_net_{len(new_nets)}"
+        flop_lines.append(f"flop {name} {database_name(sibling(cell), {})}")
+        flop_lines.append(f"connect {name} QN new {new_nets[output]}")
+        flop_lines.append(f"connect {name} D {reference(connections['D'][0], True)}")
 
     def reference(net, root):
         net = patched.resolve(net)
@@ -408,6 +478,9 @@ def main():
                 return f"port {net}"
             if kind == "state":
                 cell, pin, index = leaf[1], leaf[2], leaf[3]
+                if cell in new_registers:
+                    new_flop(cell)
+                    return f"new {new_nets[net]}"
                 master = frozen.cells[cell][0]
                 if master.startswith("fakeram"):
                     width = len(frozen.cells[cell][1][pin])
@@ -440,6 +513,8 @@ def main():
             else:
                 lines.append(f"connect {name} {pin_name} {reference(bits[0], False)}")
 
+    for cell in sorted(new_registers):
+        new_flop(cell)
     endpoint_lines = []
     for point in changed:
         kind, name, pin, index = point
@@ -456,7 +531,7 @@ def main():
             endpoint_lines.append(f"endpoint {database_name(name, {})} {pin_text} {source}")
 
     with open(args.out, "w") as file:
-        file.write("\n".join(lines + endpoint_lines) + "\n")
+        file.write("\n".join(flop_lines + lines + endpoint_lines) + "\n")
 
     functions = defaultdict(int)
     for cell in new_cells:
@@ -504,7 +579,7 @@ def main():
         file.write(f"endpoints changed: {len(changed)}\n")
         file.write("registers kept under another name of their merged group: "
                    + ", ".join(f"{name} as {alias}" for name, alias in sorted(aliases.items())) + "\n")
-        file.write(f"cells to add: {len(new_cells)}\n")
+        file.write(f"cells to add: {len(new_cells) + len(new_flops)}, {len(new_flops)} of them new registers\n")
         file.write(f"nets to add: {len(new_nets)}\n")
         file.write(f"connections to nets the database keeps: {reused}\n")
         file.write(f"cells of the frozen netlist that only the changed endpoints read: {len(dead)}\n")
@@ -512,6 +587,8 @@ def main():
                    f"load, {len(losing - kept)} more that lose one)\n")
         file.write("cells to add by function: "
                    + ", ".join(f"{name} {count}" for name, count in sorted(functions.items())) + "\n")
+        for cell in sorted(new_flops):
+            file.write(f"new register {cell}\n")
         for point in changed:
             kind, name, pin, index = point
             file.write(f"changed {kind} {name}{'' if pin is None else '/' + pin}"

@@ -10,6 +10,11 @@ set ::env(SDC_FILE) constraints/shift.sdc
 set from $::env(ECO_FROM)
 set reports $::env(BUILD_DIR)/$::env(ECO_STAGE)
 read_design $reports/repaired.odb {slow fast}
+# With ECO_ESTIMATE set (the release 1.2.1 ECO), placement estimates go under the extracted parasitics, so
+# that the buffers this session adds have parasitics of their own; the release's round runs without.
+if {[info exists ::env(ECO_ESTIMATE)]} {
+  estimate_parasitics -placement
+}
 prepare_repair $from
 
 puts "eco: shift mode before repair"
@@ -23,10 +28,11 @@ global_route -start_incremental
 
 # scan_en port buffer
 # buffer_ports leaves out inputs under case analysis, and the functional constraints hold scan_en, so
-# its port drove the tree directly. It gets a buffer beside the pin here, unless a round before gave it one.
+# its port drove the tree directly. It gets a buffer beside the pin here, unless a round before gave it one:
+# the port then drives one buffer and nothing else. The test is by that connection, since insert_buffer
+# numbers the name that it is given (scan_en_port_buffer10497 in release 1.1); see scan_en_port_buffered.
 set port [[ord::get_db_block] findBTerm scan_en]
-set port_loads [[$port getNet] getITerms]
-if {[llength $port_loads] != 1 || [[[lindex $port_loads 0] getInst] getName] ne "scan_en_port_buffer"} {
+if {![scan_en_port_buffered]} {
   set box [$port getBBox]
   set location [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
     [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]

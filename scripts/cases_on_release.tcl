@@ -38,7 +38,7 @@ if {[catch {exec make -s -C $work/obj -f Vbench.mk -j 4 OPT_FAST=-O1 OPT_GLOBAL=
 }
 
 set missed 0
-foreach {case name} {1 "flat frames" 2 "moving edge" 3 stripes} {
+foreach {case name} {1 "flat frames" 2 "moving edge" 3 stripes 4 "flat frames at range 1"} {
   catch {exec prlimit --stack=1000000000 $work/obj/bench +verilator+seed+1 +test=edges +tie_case=$case \
     +period_ns=0.941 2>@1} output
   set reason [lsearch -inline -glob [split $output \n] "BENCH FAIL*"]
@@ -50,7 +50,7 @@ foreach {case name} {1 "flat frames" 2 "moving edge" 3 stripes} {
   }
 }
 if {$missed > 0} {
-  puts "cases: $missed of 3 new jobs pass where they must fail"
+  puts "cases: $missed of 4 new jobs pass where they must fail"
   exit 1
 }
-puts "cases: 3 of 3 new jobs fail on release 1.1"
+puts "cases: 4 of 4 new jobs fail on release 1.1"

@@ -1,4 +1,4 @@
-# Release 1.2: the centre tie rule as an ECO on release 1.1's final database, with release 1.1's limits
+# Release 1.2.1: the centre tie rule as an ECO on release 1.1's final database, with release 1.1's limits
 include = ["signoff/dargaville_me.limits.toml", "signoff/dargaville_me_eco_removed.toml"]
 design = "eco/design.json"
 patience = 4
@@ -109,24 +109,25 @@ value = "power_mw - macro_power_mw"
 max = 25.5
 
 # The ECO keeps release 1.1's ports, pin shapes, outline, clock tree and every placed cell but those that
-# signoff/dargaville_me_eco_removed.toml lists: the logic that only the changed endpoints read, and the
-# cells that the ECO's repair resized and legalization then moved.
+# signoff/dargaville_me_eco_removed.toml lists: the logic that only the changed endpoints read, the cells
+# that the ECO's repair resized and legalization then moved, and the 24 registers that it adds, which are
+# new sinks of the clock tree.
 [frozen]
 start = "build/final/dargaville_me.odb"
 keep = ["ports", "pins", "outline", "clock_tree", "placement"]
-reason = "release 1.2 is a functional ECO on release 1.1's final database"
+reason = "release 1.2.1 is a functional ECO on release 1.1's final database"
 
 # ECO size against the estimate from the synthesized difference, with the margins that the
 # specification derives (Release 1.2 ECO, Estimate)
 [[goal]]
 figure = "cells_added"
-min = 1323
-max = 1455
+min = 1252
+max = 1377
 
 [[goal]]
 figure = "cells_removed"
-min = 670
-max = 820
+min = 677
+max = 827
 
 # only a resized cell may move, in legalization
 [[goal]]
@@ -136,4 +137,4 @@ min = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 5800
+max = 5716

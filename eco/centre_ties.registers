@@ -1,0 +1,1 @@
+^u_search_control\.(capture|tree)_distance_q

@@ -1,0 +1,99 @@
+source [file dirname [info script]]/simulation.tcl
+
+# Mutants of the lines that the ECO patch changes, run with the patched bench. Each mutant is one textual
+# change of the patched search_control.sv; the bench is built with it and runs its edges job (which holds
+# the tie cases) and one random job. A mutant that passes both survives, and the check fails.
+# FAULT=none puts the unchanged line in place of one mutant, which then survives, so the check fails.
+set work [file normalize $::env(WORK_DIR)]
+set patched [file normalize $::env(PATCHED_DIR)]
+set fault [expr {[info exists ::env(FAULT)] ? $::env(FAULT) : ""}]
+file mkdir $work
+
+set mutants {
+  tree_distance_reversed
+    {{first.cost, first.distance} <= {second.cost, second.distance}}
+    {{first.cost, second.distance} <= {second.cost, first.distance}}
+  capture_distance_reversed
+    {{lane_cost[lane], capture_distance[lane]} < {best_cost_q, best_distance}}
+    {{lane_cost[lane], best_distance} < {best_cost_q, capture_distance[lane]}}
+  lane_distance_bit0_stuck
+    {capture_distance_q[lane] <= capture_distance[lane];}
+    {capture_distance_q[lane] <= {capture_distance[lane][2:1], 1'b0};}
+  tree_distance_bit0_stuck
+    {tree_distance_q[node] <= tree_second[node].distance;}
+    {tree_distance_q[node] <= {tree_second[node].distance[2:1], 1'b0};}
+  best_distance_zero
+    {assign best_distance = distance(best_row_q, best_column_q);}
+    {assign best_distance = 3'd0;}
+}
+if {$fault eq "none"} {
+  lset mutants 2 [lindex $mutants 1]
+} elseif {$fault ne ""} {
+  error "unknown fault $fault"
+}
+
+set model [read_text $platform_verilog/fakeram_256x64.v]
+if {[regsub {mem\[addr_in\] <= \(wd_in\) \| \(mem\[addr_in\]\);} $model {mem[addr_in] <= wd_in;} model] != 1} {
+  error "unexpected form of $platform_verilog/fakeram_256x64.v"
+}
+write_text $work/fakeram_256x64.v "`timescale 1ns/1ps\n$model"
+set original [read_text $patched/rtl/search_control.sv]
+
+set survivors 0
+foreach {name from to} $mutants {
+  set dir $work/$name
+  file delete -force $dir
+  file mkdir $dir/rtl
+  foreach path [glob $patched/rtl/*.sv] {
+    file copy $path $dir/rtl/
+  }
+  set count 0
+  for {set at [string first $from $original]} {$at >= 0} {set at [string first $from $original [expr {$at + 1}]]} {
+    incr count
+  }
+  if {$count != 1} {
+    error "mutants: $name: the line to change occurs $count times in the patched search_control.sv"
+  }
+  set index [string first $from $original]
+  set text [string replace $original $index [expr {$index + [string length $from] - 1}] $to]
+  write_text $dir/rtl/search_control.sv $text
+  set sources [list $work/fakeram_256x64.v {*}[lsort [glob $dir/rtl/*.sv]] $patched/model/dargaville_me_model.sv \
+    $patched/tb/dargaville_me_stimulus.sv $patched/tb/dargaville_me_tb.sv]
+  set command [list verilator --timing --timescale 1ps/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+    -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique --cc --main --exe \
+    --Mdir $dir/obj --prefix Vbench --top-module dargaville_me_tb -o bench -I$dir/rtl -I$patched/model \
+    -I$patched/tb {*}$sources]
+  if {[catch {exec {*}$command 2>@1} output]} {
+    puts $output
+    error "mutants: $name: verilator failed"
+  }
+  if {[catch {exec make -s -C $dir/obj -f Vbench.mk -j 4 OPT_FAST=-O1 OPT_GLOBAL=-O1 2>@1} output]} {
+    puts $output
+    error "mutants: $name: compile failed"
+  }
+  set caught ""
+  foreach job {{+test=edges} {+test=random +seed=1}} {
+    catch {exec prlimit --stack=1000000000 $dir/obj/bench +verilator+seed+1 {*}$job +period_ns=0.941 2>@1} output
+    set reason [lsearch -inline -glob [split $output \n] "BENCH FAIL*"]
+    set passed [lsearch -inline -glob [split $output \n] "BENCH PASS*"]
+    if {$reason ne ""} {
+      set caught "$job: $reason"
+      break
+    }
+    if {$passed eq ""} {
+      set caught "$job: no BENCH PASS line"
+      break
+    }
+  }
+  if {$caught ne ""} {
+    puts "mutants: $name caught by [string range $caught 0 200]"
+  } else {
+    puts "mutants: FAIL $name survives"
+    incr survivors
+  }
+}
+if {$survivors > 0} {
+  puts "mutants: $survivors of [expr {[llength $mutants] / 3}] mutants of the changed lines survive"
+  exit 1
+}
+puts "mutants: [expr {[llength $mutants] / 3}] of [expr {[llength $mutants] / 3}] mutants of the changed lines caught"
