@@ -380,11 +380,15 @@ if {$longest > 1.02 * $shortest} {
 # Everything but the new cells, the cells on their nets and those nets is marked dont_touch, so that
 # sizing and buffering stay in the changed cones. The clock, scan enable and chain nets of the new registers
 # stay untouched; the shift session of the repair stage mends hold on the chain.
-# Placement estimates go first, for every net, and the release's extraction then replaces them on the nets
-# it has, so that the new nets, and those that repair creates, are timed with estimated wires.
+# Every net is timed with placement estimates. The release's extraction is not read: on a kept net that
+# gains loads it describes the old wire without them, and in run 023's first pass, which read it over the
+# estimates, the tree path showed +166.9 ps before repair and came out at -196.9 ps once routed, through a
+# kept inverter whose net now reaches 30 um to six loads. The estimates' wire capacitance is raised to what
+# the route gives: on the 1,228 nets that the new cells drive, run 023's routed extraction held 1.53 times
+# the wire capacitance of their placement estimates (2,738.7 against 1,789.4 fF), and with the platform's
+# figures the tree path read 200 ps early. The resistance stays the platform's.
+set_wire_rc -signal -resistance 3.23151E-02 -capacitance [expr {1.73323E-01 * 1.53}]
 estimate_parasitics -placement
-read_spef -corner slow [file rootname $::env(ECO_START)].spef
-read_spef -corner fast [file rootname $::env(ECO_START)].spef
 set touched_nets {}
 set touched_insts {}
 foreach inst $added {

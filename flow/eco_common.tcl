@@ -245,3 +245,15 @@ proc scan_en_port_buffered {} {
   return [expr {[llength $port_loads] == 1
                 && [regexp {^BUF} [[[[lindex $port_loads 0] getInst] getMaster] getName]]}]
 }
+
+# A buffer beside the scan_en port that takes over the port's loads.
+proc insert_scan_en_port_buffer {} {
+  set port [[ord::get_db_block] findBTerm scan_en]
+  set box [$port getBBox]
+  set location [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+    [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+  insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -net [get_nets [[$port getNet] getName]] \
+    -location $location -buffer_name scan_en_port_buffer -net_name scan_en_buffered
+  return $location
+}
+

@@ -31,14 +31,8 @@ global_route -start_incremental
 # its port drove the tree directly. It gets a buffer beside the pin here, unless a round before gave it one:
 # the port then drives one buffer and nothing else. The test is by that connection, since insert_buffer
 # numbers the name that it is given (scan_en_port_buffer10497 in release 1.1); see scan_en_port_buffered.
-set port [[ord::get_db_block] findBTerm scan_en]
 if {![scan_en_port_buffered]} {
-  set box [$port getBBox]
-  set location [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
-    [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
-  insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -net [get_nets [[$port getNet] getName]] \
-    -location $location -buffer_name scan_en_port_buffer -net_name scan_en_buffered
-  puts "eco: scan_en port buffer at $location"
+  puts "eco: scan_en port buffer at [insert_scan_en_port_buffer]"
 }
 repair_design -slew_margin 10
 split_slew_violations $reports $functional

@@ -32,11 +32,7 @@ if {$fault eq "none"} {
   error "unknown fault $fault"
 }
 
-set model [read_text $platform_verilog/fakeram_256x64.v]
-if {[regsub {mem\[addr_in\] <= \(wd_in\) \| \(mem\[addr_in\]\);} $model {mem[addr_in] <= wd_in;} model] != 1} {
-  error "unexpected form of $platform_verilog/fakeram_256x64.v"
-}
-write_text $work/fakeram_256x64.v "`timescale 1ns/1ps\n$model"
+set sram_model [bench_sram_model $work]
 set original [read_text $patched/rtl/search_control.sv]
 
 set survivors 0
@@ -57,23 +53,10 @@ foreach {name from to} $mutants {
   set index [string first $from $original]
   set text [string replace $original $index [expr {$index + [string length $from] - 1}] $to]
   write_text $dir/rtl/search_control.sv $text
-  set sources [list $work/fakeram_256x64.v {*}[lsort [glob $dir/rtl/*.sv]] $patched/model/dargaville_me_model.sv \
-    $patched/tb/dargaville_me_stimulus.sv $patched/tb/dargaville_me_tb.sv]
-  set command [list verilator --timing --timescale 1ps/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
-    -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique --cc --main --exe \
-    --Mdir $dir/obj --prefix Vbench --top-module dargaville_me_tb -o bench -I$dir/rtl -I$patched/model \
-    -I$patched/tb {*}$sources]
-  if {[catch {exec {*}$command 2>@1} output]} {
-    puts $output
-    error "mutants: $name: verilator failed"
-  }
-  if {[catch {exec make -s -C $dir/obj -f Vbench.mk -j 4 OPT_FAST=-O1 OPT_GLOBAL=-O1 2>@1} output]} {
-    puts $output
-    error "mutants: $name: compile failed"
-  }
+  set bench [build_bench $dir/obj $dir/rtl $patched/model $patched/tb $sram_model]
   set caught ""
   foreach job {{+test=edges} {+test=random +seed=1}} {
-    catch {exec prlimit --stack=1000000000 $dir/obj/bench +verilator+seed+1 {*}$job +period_ns=0.941 2>@1} output
+    catch {exec prlimit --stack=1000000000 $bench +verilator+seed+1 {*}$job +period_ns=0.941 2>@1} output
     set reason [lsearch -inline -glob [split $output \n] "BENCH FAIL*"]
     set passed [lsearch -inline -glob [split $output \n] "BENCH PASS*"]
     if {$reason ne ""} {

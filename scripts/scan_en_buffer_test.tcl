@@ -46,13 +46,8 @@ if {$test ni {by_name by_connection}} {
 }
 set before [buffers_in_series]
 puts "scan_en buffer test: [llength $before] buffers behind the port before ($before)"
-set port [[ord::get_db_block] findBTerm scan_en]
 if {![$test]} {
-  set box [$port getBBox]
-  set location [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
-    [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
-  insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -net [get_nets [[$port getNet] getName]] \
-    -location $location -buffer_name scan_en_port_buffer -net_name scan_en_buffered
+  insert_scan_en_port_buffer
   puts "scan_en buffer test: $test finds no buffer and adds one"
 } else {
   puts "scan_en buffer test: $test finds the buffer"

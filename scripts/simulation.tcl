@@ -82,3 +82,35 @@ proc icarus {work sources defines plusargs pass_line} {
     error "no pass line in the simulation log"
   }
 }
+
+# The kit's SRAM model ORs write data into the old word. The copy written into the work folder writes the
+# word, as the bench's own model does. Returns its path.
+proc bench_sram_model {work} {
+  global platform_verilog
+  set model [read_text $platform_verilog/fakeram_256x64.v]
+  if {[regsub {mem\[addr_in\] <= \(wd_in\) \| \(mem\[addr_in\]\);} $model {mem[addr_in] <= wd_in;} model] != 1} {
+    error "unexpected form of $platform_verilog/fakeram_256x64.v"
+  }
+  write_text $work/fakeram_256x64.v "`timescale 1ns/1ps\n$model"
+  return $work/fakeram_256x64.v
+}
+
+# The bench built by Verilator in the folder obj from an RTL, a model and a bench folder. Returns the
+# executable.
+proc build_bench {obj rtl model tb sram_model} {
+  set sources [list $sram_model {*}[lsort [glob $rtl/*.sv]] $model/dargaville_me_model.sv \
+    $tb/dargaville_me_stimulus.sv $tb/dargaville_me_tb.sv]
+  set command [list verilator --timing --timescale 1ps/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+    -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique --cc --main --exe \
+    --Mdir $obj --prefix Vbench --top-module dargaville_me_tb -o bench -I$rtl -I$model -I$tb {*}$sources]
+  if {[catch {exec {*}$command 2>@1} output]} {
+    puts $output
+    error "verilator failed on $rtl"
+  }
+  if {[catch {exec make -s -C $obj -f Vbench.mk -j 4 OPT_FAST=-O1 OPT_GLOBAL=-O1 2>@1} output]} {
+    puts $output
+    error "compile failed on $rtl"
+  }
+  return $obj/bench
+}
+
