@@ -801,26 +801,25 @@ same name. The logic that only the changed endpoints read is then removed.
 Timing of the changed logic
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The patch session reports the worst setup path at SS into each group of changed registers, with the
-release's extraction on the nets it keeps and placement estimates on the new ones, before its repair. The
-worst tree path of release 1.2 was 17 cells from the lane capture registers, with the distance computed
-after the first node's multiplexer, and its capture compare took the distance from the slot arithmetic of
-the pass tag (-187.6 ps once routed, before its repair, in run 021). In release 1.2.1, before repair (run
-023):
+The patch session reports the worst setup path at SS into each group of changed registers before and after
+its repair, with placement estimates on every net whose wire capacitance is raised to what the route gives
+(ECO stage). The worst tree path of release 1.2 was 17 cells from the lane capture registers once routed,
+with the distance computed after the first node's multiplexer. In release 1.2.1 (run 023):
 
-========================= ====== =========== ========== =====================================================
-Registers                 Cells  Arrival     Slack      Worst path from
-========================= ====== =========== ========== =====================================================
-Tree (``tree_q``)         19     1,048.5 ps  +166.9 ps  a lane capture register's row bit
-Tree distances            19     1,034.8 ps  +171.2 ps  the same
-Lane capture (valid bits) 20     1,165.5 ps  +26.3 ps   ``job_range_l2``, through the valid of the pass setup
-Lane distances            10     965.8 ps    +220.1 ps  ``job_range_l2``, through the table
-Best so far               15     905.7 ps    +314.1 ps  a tree distance register
-========================= ====== =========== ========== =====================================================
+========================= ======================== ======================== ====================================
+Registers                 Before repair            After repair             Worst path from
+========================= ======================== ======================== ====================================
+Tree (``tree_q``)         19 cells, -164.6 ps      19 cells, +15.4 ps       a lane capture register's cost bit
+Tree distances            19 cells, -129.9 ps      17 cells, +40.2 ps       the same, then a lane distance
+Lane capture (valid bits) 18 cells, -281.5 ps      22 cells, -79.5 ps       ``job_range_l2``, through the range
+Lane distances            11 cells, -0.8 ps        15 cells, +164.0 ps      ``job_range_l2``, through the table
+Best so far               13 cells, +117.7 ps      13 cells, +117.7 ps      a tree register
+========================= ======================== ======================== ====================================
 
-The tree path has 166.9 ps to spare before any repair. The lane capture's worst path is the valid of the
-pass setup, from the range through the slot count, which release 1.1 has too; the distance compare adds one
-term beside the cost compare there.
+The lane capture's worst path starts at the job's range in the configuration crossing, whose clock arrives
+about 80 ps after the capture registers', and runs through release 1.1 cells that now also drive the
+distance table. The patch session may not size those (dont_touch), so the finishing repair on the routed
+extraction, which may, closes it. Run 023 records the structures that were tried and their timing.
 
 Scan
 ~~~~
@@ -860,23 +859,28 @@ ECO stage
 the new cells and registers are created and wired, the changed endpoints are moved to them, and every
 combinational cell left without a load is removed, back to the registers. Each new cell starts at the mean
 position of the cells it is wired to and is legalized with every other cell locked; the new registers are
-then clocked and chained (Scan). Placement estimates go under the release's extraction, so that the new
-nets and those that repair makes have parasitics. Repair then works on the new cells, the cells on their
-nets and those nets only, with everything else marked dont_touch, and without pin swaps or buffer
-removal, which would rewire a cell on a dont_touch net. The session writes how far each new cell sits from
-the loads that it drives.
+then clocked and chained (Scan). Every net is then timed with placement estimates whose wire capacitance is
+1.53 times the platform's: on the 1,228 nets that the new cells drive, run 023's routed extraction held
+that much more wire capacitance than their placement estimates, which had put the tree path 200 ps early.
+The release's extraction is not read, since on a kept net that gains loads it describes the old wire.
+Repair then works on the new cells, the cells on their nets and those nets only, with everything else
+marked dont_touch, and without pin swaps or buffer removal, which would rewire a cell on a dont_touch
+net. The session writes how far each new cell sits from the loads that it drives (median 5.2
+um, 95% within 22.0 um, at most 64.6 um in run 023).
 
 The release's ECO routing session then routes the nets of every new or changed cell and the signal nets
 within 0.3 um of them. An untouched pin without an access point (DRT-1231) stops the router; the cell of
 that pin then joins the changed cells and the route starts again from the placed database.
 ``eco/centre_ties.access`` lists the one cell that did so in release 1.2's development, so that its nets
 are taken up from the start. A finishing repair on the routed extraction (``flow/centre_ties_repair.tcl``)
-follows, again with placement estimates for the nets it changes, aiming 15 ps over zero, then the
-release's shift session, which repairs the ``scan_en`` tree and hold in the shift mode, and so the new
-registers' chain links. The shift session finds the ``scan_en`` port buffer by its connection, the port
-driving one buffer and nothing else (``make scan-en-buffer-test`` shows on release 1.1's database that the
-earlier test by name adds a second buffer and this one none). What the two sessions changed is routed the
-same way. The release's final stage, GDS and view scripts then run in the ECO's own build folder.
+follows. It sizes and swaps threshold voltages on every cell, aiming 30 ps over zero, after a fresh global
+route; it does not rebuffer, because rebuffering on the extraction builds its trees from the global routes
+and stopped on a net of the patch (RSZ-0074) or crashed (signal 11) in run 023. Then the release's shift
+session repairs the ``scan_en`` tree and hold in the shift mode, and so the new registers' chain links. It
+finds the ``scan_en`` port buffer by its connection, the port driving one buffer and nothing else (``make
+scan-en-buffer-test`` shows on release 1.1's database that the earlier test by name adds a second buffer
+and this one none). What the two sessions changed is routed the same way. The release's final stage, GDS
+and view scripts then run in the ECO's own build folder.
 
 Release 1.2
 ~~~~~~~~~~~

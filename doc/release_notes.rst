@@ -6,10 +6,77 @@ and a minimum Liberty model at SS and at FF, the final netlist, SPEF and the SDC
 is one commit whose database ``make signoff`` rebuilds from a clean checkout and signs off. The newest
 release comes first.
 
+Release 1.2.1
+-------------
+
+Release 1.2.1 has release 1.2's function, the centre tie rule and revision 1 in ``ID``, with the ECO's logic
+restructured for timing. It is built from this commit's patch on release 1.1's final database and
+supersedes release 1.2 (tag ``v1.2``), which was not signed off.
+
+.. list-table::
+   :widths: 25 75
+
+   * - Commit
+     - not yet tagged: the development run (run 023) closed the ECO, and the release run from a clean
+       checkout, ``signoff run --release`` and the tag ``v1.2.1`` are still to come
+   * - Verdict
+     - not signed off yet. On run 023's development database the ECO's sign-off passed 29 checks and
+       failed only ``slack``, on release 1.2's stale pending row (now removed; ``--only slack`` then
+       passed), and ``record``, whose rows were release 1.2's
+   * - Hand-off views
+     - the ECO database's, ``views/dargaville_me.lef`` (release 1.0.1's) and the four Liberty models,
+       equal to the ones run 023 rebuilt
+   * - Record
+     - ``runs/023-eco-restructure.rst``
+
+Changes against release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The tie compare is one compare of the key {cost, distance}. Every distance comes from registers: the
+  lane's from a table over pass and range, registered beside its candidate, the tree node's from the tree
+  registers, the best so far's from its row and column. The ECO adds 24 registers, which join scan chains
+  4, 12 and 13 (802 to 814 flops a chain).
+- ``flow/eco_cones.py`` creates registers that only the patched netlist has, and matches a merged group
+  that holds its value as a vector. The patch session clocks and chains the new registers and writes the
+  ECO's chain table.
+- The patch session times every net with placement estimates whose wire capacitance is raised to what
+  the ECO's route gave (1.53 times), and the finishing repair on the routed extraction sizes and swaps
+  threshold voltages only. The release's shift session runs in the ECO again: it finds the ``scan_en``
+  port buffer by its connection (``make scan-en-buffer-test``).
+- Content stamps are written through a temporary file of each make, so two makes on one build folder no
+  longer rerun stages (``scripts/two_makes.sh``).
+- The patched bench has a fourth tie job (flat frames at range 1); ``make eco-line-mutants`` runs five
+  mutants of the changed lines, and ``make eco-trial-faults`` the trial top's planted faults on the ECO's
+  views. Both are in ``make eco-checks``.
+- The specification corrects the clock gate count (three copies per tile-file row, 200 in all) and says
+  where a tile without texture gives a zero vector.
+
+Release 1.2.1 against release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+============================================ ================================ ================================
+Figure                                       Release 1.2 (run 022, 6073c5f)   Release 1.2.1 (run 023, 4fde94b)
+============================================ ================================ ================================
+Registers added by the ECO                   0                                24
+Cells added, removed and moved by the ECO    1,359, 751, 6 (of 30 resized)    1,354, 761, 6 (of 29 resized)
+Nets rerouted by the ECO                     4,166                            4,019
+Standard cells, cell area                    62,283, 10,582.6 um2             62,268, 10,580.2 um2
+Setup / hold, func SS                        -3.3 / +20.5 ps                  +21.3 / +19.8 ps
+Setup / hold, func TT                        +194.8 / +12.8 ps                +192.8 / +12.8 ps
+Setup / hold, func FF                        +269.6 / +5.0 ps                 +269.5 / +5.0 ps
+Setup, shift SS                              +535.0 ps                        +532.4 ps
+Power outside the SRAMs (workload, TT)       22.27 mW                         22.26 mW
+Wire length                                  563,665 um                       563,795 um
+Static IR drop, VDD                          1.20%                            1.20%
+Scan chains                                  802 to 803 flops                 802 to 814 flops
+New bench jobs on release 1.1's RTL          3 of 3 fail                      4 of 4 fail
+Abstract LEF                                 release 1.0.1's                  release 1.0.1's
+============================================ ================================ ================================
+
 Release 1.2
 -----------
 
-Release 1.2 changes the rule by which a search breaks a tie between equal costs (the specification,
+Release 1.2 is superseded by release 1.2.1 and was not signed off. It changes the rule by which a search breaks a tie between equal costs (the specification,
 Costs). The candidate nearest the search's predictor wins, by the distance \|dy\| + \|dx\|, and among
 candidates at equal distance the first in raster order. Release 1.1 gave every tie to the first candidate
 in raster order, the search's top left corner. Bits 31:24 of ``ID`` carry the revision, which is 1 from

@@ -42,6 +42,11 @@ Run Design                Stage           WNS    TNS      Hold    Overflow DRC  
 021 same, aim +80 ps      ECO repair      -8.4   -28.8 ps +5.0    n/a      0      n/a    n/a
 021 aim +40 ps            sign-off        -3.3   -6.3 ps  +5.0    n/a      0      62,283 10,582.6
 022 6073c5f, v1.2         sign-off        -3.3   -6.3 ps  +5.0    n/a      0      62,283 10,582.6
+023 020's final, pass A  ECO route       -196.9 -5230 ps +4.4    n/a      0      n/a    n/a
+023 pass B, sizing only   ECO repair      -24.4  -56 ps   +5.0    n/a      0      n/a    n/a
+023 pass C, 4fde94b       ECO route       -91.5  -1411 ps +4.8    n/a      0      n/a    n/a
+023 pass C, 4fde94b       ECO repair      +21.3  0 ps     +5.0    n/a      0      n/a    n/a
+023 pass C, 4fde94b       sign-off        +21.3  0 ps     +5.0    n/a      0      62,268 10,580.2
 === ===================== =============== ====== ======== ======= ======== ====== ====== ==========
 
 Up to run 003, overflow is the global placer's share of overflowed tiles; from run 005 on it is the global

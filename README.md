@@ -8,65 +8,62 @@ with a register port on its own 100 MHz clock.
 
 ![Routed and filled design: SRAM band in the south, cells coloured by unit](runs/final.png)
 
-The picture is release 1.2's final database, drawn by `make picture PICTURE_STAGE=centre_ties/final` from
-run 021's, whose DEF run 022 rebuilt byte for byte. Cells that carry a unit's name are coloured by unit, and
-logic that synthesis flattened and the buffers are light grey, as its legend shows.
+The picture is release 1.2.1's ECO database from run 023, drawn by `make picture
+PICTURE_STAGE=centre_ties/final`. Cells that carry a unit's name are coloured by unit, and logic that synthesis
+flattened and the buffers are light grey, as its legend shows.
 
 ## Targets
 
-The figures are release 1.2's, from run 022 on commit 6073c5f, unless a row names another run.
+The figures are release 1.2.1's ECO database from development run 023 (`runs/023-eco-restructure.rst`),
+built by `make eco-final` and judged by `signoff run signoff/dargaville_me_eco.toml` on the committed
+configuration, unless a row names another run. No release run from a clean checkout has been made of
+release 1.2.1 yet (Status).
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Bench on the RTL, 12 runs | all pass | all pass, 16 of 16 items | `signoff run`, run 022 |
+| Bench on the RTL, 12 runs | all pass | all pass, 16 of 16 items | `signoff run`, run 023 |
 | Coverage of lines and branches | 90% | 98.8% lines, 95.9% branches | same run |
-| Mutants caught | 85% of 30, 70% of 20 in control | 29 of 30, 17 of 20 (survivors below) | same run |
-| Throughput (`bench_tile_cycles`) | 384 cycles a tile, 0.5 Gpx/s | 274 (0.99 Gpx/s) | same run |
+| Mutants caught | 85% of 30, 70% of 20 in control | 96.7% and 85% (29 of 30, 17 of 20; survivors below) | same run |
+| Mutants of the changed lines | every one caught | 5 of 5 | `eco-line-mutants`, run 023 |
+| Throughput (`bench_tile_cycles`) | 384 cycles a tile, 0.5 Gpx/s | 274 (0.99 Gpx/s) | `signoff run`, run 023 |
 | Bench on the synthesized and final netlists | all pass | all pass, 24 of 24 | same run |
-| Final netlist equal to the synthesized one and to the RTL | proved | proved (equiv: 12,839 registers and 100 outputs; rtl) | same run |
+| Final netlist equal to the synthesized one and to the RTL | proved | proved (equiv: 12,863 registers; rtl) | same run |
 | Crossings and structure | listed schemes | pass | same run |
-| `clk` setup, extracted, SS / TT / FF | 941 ps, at least +10 ps at SS | **-3.3 ps** (3 endpoints, -6.3 ps in all) / +194.8 ps / +269.6 ps; missed, see the open items | same run |
-| Hold, func SS / TT / FF | met | +20.5 ps / +12.8 ps / +5.0 ps | same run |
-| Hold, shift SS / TT / FF | met | +20.5 ps / +12.8 ps / +5.0 ps | same run |
+| `clk` setup, extracted, SS / TT / FF | 941 ps, at least +10 ps at SS | +21.3 ps / +192.8 ps / +269.5 ps | same run |
+| Hold, func and shift, SS / TT / FF | met | +19.8 ps / +12.8 ps / +5.0 ps | same run |
+| Shift setup, `scan_en` timed at 30% of 10 ns | met | +532.4 ps at SS | same run |
 | SRAM setup and hold times | derated 10%, closed | release 1.1's constraints, met at SS and FF in both modes | same run |
-| Shift setup, `scan_en` timed at 30% of 10 ns | met | +535.0 ps at SS | same run |
 | Slew, capacitance, fanout; a buffer at each port | Liberty and SDC limits | met | same run |
-| Clock latency, skew and slew; port registers near the mean | limits of the specification | 344.3 ps, 48.2 ps, 56.5 ps at TT (limit 60 ps); port skew 28.5 ps | same run |
+| Clock latency, skew and slew; port registers near the mean | limits of the specification | 344.0 ps, 48.3 ps, 56.4 ps at TT (limit 60 ps); port skew 28.5 ps | same run |
 | Routing, DRC, LVS | clean | 0 router violations, 0 DRC markers, LVS passes | same run |
-| Static IR drop | 2% per rail | 1.20% on VDD (8.4 mV), 0.94% on VSS (6.6 mV) | same run |
-| Power outside the SRAMs on the workload | at most 25.5 mW (goal) | 22.27 mW (70.3 mW in all, 48.1 mW in the SRAMs) | same run |
+| Static IR drop | 2% per rail | 1.20% on VDD (8.4 mV) | same run |
+| Power outside the SRAMs on the workload | at most 25.5 mW (goal) | 22.26 mW (70.32 mW in all, 48.06 mW in the SRAMs) | same run |
 | Committed views against the rebuilt ones | equal | LEF (release 1.0.1's) and the four Liberty models equal | same run |
-| Hold buffers | at most 2.5% of cell area, at most 1,500 on scan inputs | 1.39% (2,013 buffers, 146.7 um2); 558 on scan inputs | `report-targets`, `clock-report`, run 022 |
-| SLVT share | at most 32% of cells | 9.2% of 62,283 cells | `report-targets`, run 022 |
-| `window_read` group | own group, no exception | +148.2 ps at SS, 768 endpoints, all single-cycle | same report |
-| Utilization | 56% at the floorplan, outline frozen | 55.78% at the floorplan; 60.4% of the core with macros, 49.9% without | `check-floorplan`, `report-targets`, run 022 |
-| `clk` late arrival with 5% derate at the register and SRAM clock pins | reported | 349.8 to 399.9 ps, 50.1 ps apart at SS; 196.4 to 243.6 ps, 47.2 ps apart at FF; 39 pins over 60 ps at SS (up to 67.4 ps), none at TT | `clock-report`, run 022 |
-| Outline and pins | 1.6:1 at 56%, frozen die, release 1.0.1's abstract | die 211.68 x 133.65 um, core 207.36 x 129.33 um; LEF equal to release 1.0.1's | `signoff run` (size, rebuilt), `check-floorplan` |
-| Scan | 16 chains within 2% | 16 chains of 802 to 803 flops, shifted through on the ECO netlist with the release's chain table | `scan-shift`, run 022 |
-| Control outputs and clock gate enables after reset | never unknown | none unknown (patched RTL, 81 gates; ECO netlist, 276 gates) | `reset-xcheck`, run 022 |
-| Held registers read only after a load | bench passes with them scrambled | 12 of 12 runs of the patched bench pass; every gate holds | `gate-scramble`, run 022 |
-| Views in a trial top | connect, route and time as the block | grid reaches all 20 M9 pins; 248 of 250 nets routed, 0 violations; 346 figures a corner within bounds at SS and FF | `trial-top`, run 022 |
-| ECO size: cells added, removed and moved, nets rerouted | within the estimate (goals of the ECO configuration) | 1,359 added (1,323 estimated, at most 1,455), 751 removed (745, 670 to 820), 6 moved of 30 resized, 4,166 nets rerouted (at most 5,800) | `signoff run` (frozen, goals), run 022 |
-| Abstract after the ECO | LEF equal to release 1.0.1's | equal | `signoff run` (rebuilt), run 022 |
-| New bench jobs of the ECO | fail on release 1.1 | 3 of 3 fail | `eco-cases-on-release`, run 022 |
+| ECO size: cells added, removed and moved, nets rerouted | within the estimate (goals of the ECO configuration) | 1,354 added (1,252 estimated, at most 1,377), 761 removed (752, 677 to 827), 6 moved of 29 resized, 4,019 nets rerouted (at most 5,716) | same run |
+| Scan | 16 chains within 2% | 16 chains of 802 to 814 flops with the 24 new registers, shifted through on the ECO netlist with the ECO's chain table | `scan-shift`, run 023 |
+| Control outputs and clock gate enables after reset | never unknown | ECO netlist: 276 gates, none unknown; **patched RTL not run** (Icarus cannot elaborate it, open items) | `reset-xcheck`, run 023 |
+| Held registers read only after a load | bench passes with them scrambled | 12 of 12 runs of the patched bench pass | `gate-scramble`, run 023 |
+| New bench jobs of the ECO | fail on release 1.1 | 4 of 4 fail | `eco-cases-on-release`, run 023 |
+| `scan_en` port buffer test | one buffer behind the port | the test by name adds a second, the test by connection none | `scan-en-buffer-test`, run 023 |
+| Views in a trial top, and its planted faults | connect, route and time as the block; each fault fails | @TRIAL@ | `trial-top`, `eco-trial-faults`, run 023 |
+| Outline and pins | 1.6:1 at 56%, frozen die, release 1.0.1's abstract | die 211.68 x 133.65 um, core 207.36 x 129.33 um; LEF equal to release 1.0.1's | `signoff run` (size, rebuilt), run 023 |
 
 ## Status
 
-Release 1.2 is commit 6073c5f, tagged `v1.2`, and it is **not signed off**: setup at SS misses by 3.3 ps
-on three endpoints (open items). Run 022 was one `make signoff SIGNOFF_ARGS="--record"` on a fresh clone
-of 6073c5f with an empty `build/`. It rebuilt release 1.1's database byte for byte and signed it off
-(SIGNOFF PASS, 28 passed), built the ECO, whose final database equals run 021's, and passed every own
-check on it. It ended with make status 2, because the ECO's sign-off did not start: the own checks'
-recursive makes and the ECO's sign-off rewrote the same content stamps at once, and the floorplan stage
-ran again and failed. The Makefile now runs them one after the other (after the release commit, not run
-again in full). `signoff run signoff/dargaville_me_eco.toml --release` on the same results gave SIGNOFF FAIL
-with 29 passed, failing `slack` (the open row) and `record` (no figures of the ECO's configuration yet).
-`signoff run signoff/dargaville_me_eco.toml --record` on the same results then gave SIGNOFF OPEN (29
-passed, `slack` open) and wrote the ECO's record, and `--release` run again gave SIGNOFF FAIL with 30 passed, failing only `slack`. The record is `runs/022-release.rst`, and the ECO's development `runs/021-eco-development.rst`.
-Release 1.2 gives a tie between equal search costs to the candidate nearest
-the search's predictor and carries revision 1 in bits 31:24 of `ID`. It is an ECO on release 1.1's final
-database, whose RTL, bench, model, constraints and flow scripts are unchanged. The history of releases 1.0,
-1.0.1 and 1.1 is in [doc/release_notes.rst](doc/release_notes.rst).
+Release 1.2.1 has release 1.2's function, a tie between equal search costs given to the candidate nearest
+the search's predictor and revision 1 in bits 31:24 of `ID`, with the ECO's logic restructured for timing:
+one compare of the key {cost, distance}, every distance from registers (24 new registers). It is an ECO on
+release 1.1's final database, whose RTL, bench, model, constraints and flow scripts are unchanged.
+
+The figures above are release 1.2.1's development database, run 023, on commit 4fde94b (the patch of 738dbe9; this record and the committed views and exception list came after). Its ECO closes
+setup at SS at +21.3 ps. The sign-off command on that database passed 29 checks; it failed `slack` only on
+the pending row of release 1.2's miss, which nothing failed under and which is now removed (`signoff run
+--only slack` then passed, 36 of 36 items), and `record`, whose rows are release 1.2's figures. **Release 1.2.1
+is not signed off and not tagged**: the release run, one `make signoff SIGNOFF_ARGS=--record` on a clean
+checkout followed by `signoff run signoff/dargaville_me_eco.toml --release`, has not been made, and the
+Makefile's stamp fix has not run in a full `make signoff`. Release 1.2 (commit 6073c5f, tag `v1.2`) is
+superseded and was not signed off (setup at SS -3.3 ps). Release 1.1 (tag `v1.1`) is the last signed-off
+release. The history is in [doc/release_notes.rst](doc/release_notes.rst).
 
 ## Open items
 
@@ -117,17 +114,27 @@ database, whose RTL, bench, model, constraints and flow scripts are unchanged. T
   specification states (Resets). A first review fix had asked for asynchronous assertion.
 - The SRAM model has only a typical view and no layout, so every figure with an SRAM path is an estimate, and
   the SRAM cells of the GDS are empty.
-- **Setup at SS misses by 3.3 ps** on 3 endpoints (-6.3 ps in all), the tree registers behind the lane
-  capture registers: the tie compare adds a distance compare after the cost compare, and the path is 17
-  cells deep, most SLVT at the smallest drive. Three repairs on the routed extraction, aiming 10, 40 and 80
-  ps over zero, came out at -20.0, -3.3 and -8.4 ps once routed, because repair's own estimate leaves its new
-  buffers without parasitics; a second round stopped with RSZ-0074 (`runs/021-eco-development.rst`). The
-  miss stands in `signoff/pending`. The likely fixes are in the RTL: one compare of the joined key {cost,
-  distance}, or the lane's distance registered with its cost, which adds registers to the chains.
-- The target of at least +10 ps of setup at SS is missed with it. TT and FF hold +194.8 and +269.6 ps.
-- The ECO's repair leaves out the release's shift session, whose test for an existing `scan_en` port buffer
-  misses the buffer's numbered name (`scan_en_port_buffer10497`) and would add a second one in any further
-  ECO round. The shift mode is timed at sign-off (setup +535.0 ps, hold +5.0 ps at FF).
+- The ECO adds 24 registers, which synthesis of the patched RTL names and the equivalence check matches by
+  name. They are clocked from the leaf of the nearest register under the same gate, which the clock tree
+  check of `[frozen]` sees as new sinks (listed under its exceptions), and were not balanced by a tree
+  builder.
+- `reset-xcheck` on the patched RTL fails to run: Icarus does not elaborate the part-select with a function
+  argument in `lane_distance` (search_control.sv line 209, "not allowed in a constant expression").
+  Verilator, Yosys with slang and the command's tools read it. The same check on the ECO's final netlist
+  passed (276 clock gates, none unknown). A form with shifts elaborates in Icarus, but it synthesizes to a
+  different netlist, so it waits for the next ECO run.
+- The patch session's placement estimates use a wire capacitance 1.53 times the platform's, measured on
+  run 023's own route. Another patch or placement may need another factor; the session's report of the
+  worst paths before and after repair, against the route's, shows it.
+- The finishing repair on the routed extraction only sizes and swaps threshold voltages: OpenROAD's
+  rebuffering there builds trees from the global routes and stopped on RSZ-0074 (a net of the patch whose
+  global route reached 1 of its 10 pins, also after a fresh global route) or crashed (signal 11), and with
+  `-skip_buffering` a clone or load split stopped the same way (run 023).
+- The lane capture path starts at the job's range in the configuration crossing, whose clock arrives about
+  80 ps after the capture registers', and runs through release 1.1 cells that now also drive the distance
+  table; the finishing repair closes it by sizing. A structure that also moves the first tree node's
+  compare into the capture cycle (three more registers) was tried in run 023 and stopped when the committed
+  one met the target; it is not in the patch.
 - The ECO's patch is found by function: the rewritten always blocks' endpoints are listed
   (`eco/centre_ties.touched`), and random simulation adds any other endpoint that differs. A change that
   random patterns miss outside those blocks would be left out of the patch; the command's equivalence
@@ -135,9 +142,6 @@ database, whose RTL, bench, model, constraints and flow scripts are unchanged. T
 - `eco/centre_ties.access` names the one cell whose pin had no access point in the first ECO route of run
   021; a different placement may stop on other cells, which the route then adds and retries, up to four
   times.
-- No mutant of the command's draw fell in the changed lines of the search control. The stripes job fails
-  on an RTL that gives a tie at equal distance to the later candidate (it then returns vx +4), which was
-  reasoned from the job, not run as a mutant.
 - Duplicated lines that the repository tool lists: the ECO repair session repeats the repair commands of
   the release's ECO session with other margins (the release's script stays as it is), the patch script's
   two net evaluators share their traversal, and the ECO's GDS recipe repeats the release's.
@@ -150,7 +154,7 @@ Build results go under `build/`, and the ECO's under `build/centre_ties/`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command, which `.ci/run` calls: sign-off of the sources of release 1.1 and of the ECO's patched copy (lock, design, bench, coverage, mutants), the flow through global placement with its constraint and floorplan checks, `signoff run --early`, `gate-scramble` on both benches and `eco-cases-on-release` |
+| `make ci` | the test command, which `.ci/run` calls: sign-off of the sources of release 1.1 and of the ECO's patched copy (lock, design, bench, coverage, mutants), the flow through global placement with its constraint and floorplan checks, `signoff run --early`, `gate-scramble` on both benches, `eco-cases-on-release` and `eco-line-mutants` |
 | `make bench` | `signoff run --only lock,design,bench` |
 | `make place` | synthesis, floorplan, power grid, scan swap, global and detailed placement |
 | `make gds` | every stage to the routed, filled database and its GDS (`FINAL_FROM=droute` takes the final stage straight from detailed routing) |
@@ -158,14 +162,19 @@ Build results go under `build/`, and the ECO's under `build/centre_ties/`.
 | `make signoff` | release 1.1's GDS, views and full `signoff run`, the ECO to its views beside that run, then the full `signoff run` of `signoff/dargaville_me_eco.toml` and `make eco-checks`, every part running even when an earlier one fails |
 | `make eco-src` | copies `rtl/`, `tb/` and `model/` into `build/centre_ties/src` and applies `eco/centre_ties.patch` |
 | `make eco-synth` | synthesis of the patched RTL with the release's settings |
-| `make eco-patch` | compares both synthesized netlists endpoint by endpoint (`flow/eco_cones.py`) and writes the cells for every changed endpoint |
-| `make eco-place` | applies the patch to release 1.1's final database, removes logic left without a load, places and repairs the new cells with every other cell locked (`flow/centre_ties.tcl`) |
+| `make eco-patch` | compares both synthesized netlists endpoint by endpoint (`flow/eco_cones.py`) and writes the cells for every changed endpoint and the registers that only the patched RTL has (`eco/centre_ties.registers`) |
+| `make eco-place` | applies the patch to release 1.1's final database, removes logic left without a load, places the new cells with every other cell locked, clocks and chains the new registers (the ECO's chain table in `build/centre_ties/patch/scan_chains.tsv`), and repairs the new cells on calibrated placement estimates (`flow/centre_ties.tcl`) |
 | `make eco-route` | routes the changed nets with the ECO round's router script (`flow/eco_reroute.tcl`), adding the cells of any pin without access point and starting again, and reports timing in both modes |
-| `make eco-repair` | repairs the routed ECO database on its extraction (`flow/centre_ties_repair.tcl`) and routes that change the same way |
+| `make eco-repair` | sizes and swaps threshold voltages on the routed ECO database's extraction (`flow/centre_ties_repair.tcl`), runs the release's shift session, and routes what they changed the same way |
 | `make eco-final` | fill and the ECO's final database (`make eco-gds` streams its GDS) |
 | `make eco-views` | the ECO's GDS and hand-off views in `build/centre_ties/views` |
 | `make eco-bench` | `signoff run --only lock,design,bench` on the ECO configuration |
-| `make eco-checks` | `scan-shift`, `reset-xcheck`, `gate-scramble`, `eco-cases-on-release`, `report-targets`, `trial-top` and `clock-report` on the ECO's database, patched RTL and patched bench |
+| `make eco-checks` | `scan-shift` with the ECO's chain table, `reset-xcheck`, `gate-scramble`, `eco-cases-on-release`, `eco-line-mutants`, `scan-en-buffer-test`, `report-targets`, `trial-top`, `eco-trial-faults` and `clock-report` on the ECO's database, patched RTL and patched bench |
+| `make eco-line-mutants` | five mutants of the patch's changed lines (distance compares reversed, distance bits stuck, best distance zero), each built with the patched bench and required to fail (`FAULT=none` leaves one line unchanged and shows the check failing) |
+| `make scan-en-buffer-test` | on release 1.1's database, the shift session's earlier test for the `scan_en` port buffer (by name) adds a second buffer and the test by connection none (`FAULT=by_name` shows the check failing) |
+| `make eco-trial-faults` | the trial top's planted faults (`min_as_max`, `hidden_pin`) on the ECO's views, each required to make `trial-top` fail |
+| `scripts/two_makes.sh TARGET...` | two makes of the same targets at once on one build folder; fails if either runs a recipe or rewrites a stamp |
+| `scripts/synth_paths.tcl` | worst paths at SS into the search control's changed register groups of a synthesized netlist, without wires (OpenSTA, `NETLIST=...`) |
 | `make eco-cases-on-release` | builds the patched bench with release 1.1's RTL and model and requires each new job to fail (`FAULT=same_rules` shows the check failing) |
 | `make eco-except` | writes `signoff/dargaville_me_eco_removed.toml`, the cells that the ECO removed or moved, from the start and final DEF |
 | `make eco-views-commit` | copies the ECO's rebuilt LEF and Liberty views into `views/` |
@@ -194,7 +203,7 @@ that they fail. The block is one flat level, so its flat timing is the command's
 | `rtl/` | SystemVerilog, one module per file, top `dargaville_me` (release 1.1) |
 | `model/` | untimed reference model, the bench's scoreboard |
 | `tb/` | self-checking testbench `dargaville_me_tb` |
-| `eco/` | release 1.2's patch to the RTL, model and bench, the endpoints it rewrites, and the patched copy's design description |
+| `eco/` | release 1.2.1's patch to the RTL, model and bench, the endpoints it rewrites, the registers it adds, the cells that the first route takes up, and the patched copy's design description |
 | `constraints/` | SDC for the modes `func` and `shift` |
 | `flow/` | ORFS synthesis settings, the project's own OpenROAD stages and the ECO's scripts |
 | `scripts/` | own checks (constraints, floorplan, targets, scan shift, reset, gate scramble, trial top), the power split, the pin table, the layout picture and the worst-path excerpts |
