@@ -2,7 +2,7 @@ Run 023: the centre tie ECO restructured for timing, development
 =================================================================
 
 Run 023 developed release 1.2.1's ECO on a copy of run 021's build folder (release 1.1's final database,
-byte for byte the release's) from 21:25 on 25 December to @END@ UTC on 26 December 2026, stage by stage as
+byte for byte the release's) from 21:25 on 25 December to 02:00 UTC on 26 December 2026, stage by stage as
 the scripts were written, with a second build folder for the third attempt from 00:40. It decided the
 patch's structure, the ECO's repair and its estimate. No release run followed in this session (see the
 end).
@@ -155,8 +155,15 @@ Own checks (``make eco-checks`` on the development database):
   ``window_read`` +148.0 ps.
 - ``trial-top`` on the committed views: 248 of 250 nets routed with no violation, 346 figures a corner
   within bounds at SS and FF, routed top +53.58 / +38.31 ps (setup / hold) at SS and +276.64 / +7.59 ps at
-  FF. @TRIALFAULTS@
-- ``clock-report``: @CLOCK@
+  FF. ``eco-trial-faults``: with ``min_as_max`` planted the trial top failed its timing at SS
+  and FF (``cfg_ack`` hold, top 138.71 against block 104.11 ps at SS), and with ``hidden_pin`` its route
+  stopped (DRT-0073), so both planted faults fail the check as they must.
+- ``clock-report``: at SS the register and SRAM clock pins' late arrival with 5% derate spans 349.4 to
+  399.6 ps (50.2 ps); 35 pins of the ungated tree exceed 60 ps of slew at SS (up to 67.4 ps, the
+  configuration crossing's registers), none at TT (at most 56.4 ps).
+
+``make eco-checks`` ended with status 1, from the ``reset-xcheck`` RTL part alone; every other check in it
+passed.
 
 The make fix
 ------------

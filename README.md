@@ -40,12 +40,17 @@ release 1.2.1 yet (Status).
 | Power outside the SRAMs on the workload | at most 25.5 mW (goal) | 22.26 mW (70.32 mW in all, 48.06 mW in the SRAMs) | same run |
 | Committed views against the rebuilt ones | equal | LEF (release 1.0.1's) and the four Liberty models equal | same run |
 | ECO size: cells added, removed and moved, nets rerouted | within the estimate (goals of the ECO configuration) | 1,354 added (1,252 estimated, at most 1,377), 761 removed (752, 677 to 827), 6 moved of 29 resized, 4,019 nets rerouted (at most 5,716) | same run |
+| Hold buffers | at most 2.5% of cell area, at most 1,500 on scan inputs | 1.38% (1,999 buffers, 145.7 um2); 556 on scan inputs | `report-targets`, `clock-report`, run 023 |
+| SLVT share | at most 32% of cells | 9.3% of 62,268 cells | `report-targets`, run 023 |
+| `window_read` group | own group, no exception | +148.0 ps at SS, 768 endpoints, all single-cycle | same report |
+| Utilization | 56% at the floorplan, outline frozen | 55.78% at the floorplan; 60.4% of the core with macros, 49.9% without | `report-targets`, run 023 |
+| `clk` late arrival with 5% derate at the register and SRAM clock pins | reported | 349.4 to 399.6 ps, 50.2 ps apart at SS; 35 pins over 60 ps at SS (up to 67.4 ps), none at TT | `clock-report`, run 023 |
 | Scan | 16 chains within 2% | 16 chains of 802 to 814 flops with the 24 new registers, shifted through on the ECO netlist with the ECO's chain table | `scan-shift`, run 023 |
 | Control outputs and clock gate enables after reset | never unknown | ECO netlist: 276 gates, none unknown; **patched RTL not run** (Icarus cannot elaborate it, open items) | `reset-xcheck`, run 023 |
 | Held registers read only after a load | bench passes with them scrambled | 12 of 12 runs of the patched bench pass | `gate-scramble`, run 023 |
 | New bench jobs of the ECO | fail on release 1.1 | 4 of 4 fail | `eco-cases-on-release`, run 023 |
 | `scan_en` port buffer test | one buffer behind the port | the test by name adds a second, the test by connection none | `scan-en-buffer-test`, run 023 |
-| Views in a trial top, and its planted faults | connect, route and time as the block; each fault fails | @TRIAL@ | `trial-top`, `eco-trial-faults`, run 023 |
+| Views in a trial top, and its planted faults | connect, route and time as the block; each fault fails | grid reaches all 20 M9 pins; 248 of 250 nets routed, 0 violations; 346 figures a corner within bounds at SS and FF; both planted faults fail it | `trial-top`, `eco-trial-faults`, run 023 |
 | Outline and pins | 1.6:1 at 56%, frozen die, release 1.0.1's abstract | die 211.68 x 133.65 um, core 207.36 x 129.33 um; LEF equal to release 1.0.1's | `signoff run` (size, rebuilt), run 023 |
 
 ## Status
