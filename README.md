@@ -119,6 +119,12 @@ release. The history is in [doc/release_notes.rst](doc/release_notes.rst).
   specification states (Resets). A first review fix had asked for asynchronous assertion.
 - The SRAM model has only a typical view and no layout, so every figure with an SRAM path is an estimate, and
   the SRAM cells of the GDS are empty.
+- The release run of release 1.2.1 has not been made: one `make signoff SIGNOFF_ARGS=--record` on a clean
+  checkout (release 1.1's sign-off, the ECO, the ECO's sign-off and the own checks, with status 0), then
+  `signoff run signoff/dargaville_me_eco.toml --release` and the tag `v1.2.1`. Run 023 built the ECO on a
+  release 1.1 database from before this release's changes to the ECO round's shift session (the
+  `scan_en` buffer test by connection, which takes the same decision there since the port then drives two
+  loads); that the clean build still gives release 1.1's database byte for byte was not run.
 - The ECO adds 24 registers, which synthesis of the patched RTL names and the equivalence check matches by
   name. They are clocked from the leaf of the nearest register under the same gate, which the clock tree
   check of `[frozen]` sees as new sinks (listed under its exceptions), and were not balanced by a tree
