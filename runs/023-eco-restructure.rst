@@ -149,6 +149,7 @@ Own checks (``make eco-checks`` on the development database):
   quarter pels there).
 - ``eco-line-mutants``: 5 of 5 caught. With three jobs, the two stuck distance bits survived; the fourth
   tie job (flat frames at range 1, where the first pass's tree alone decides the vector) catches both.
+  With ``FAULT=none`` (one line left unchanged) the check failed: 1 of 5 mutants survive.
 - ``scan-en-buffer-test``: by name, a second buffer (``scan_en_port_buffer10498`` ahead of
   ``scan_en_port_buffer10497``); by connection, none. With ``FAULT=by_name`` the check fails.
 - ``report-targets``: utilization 49.9% of the core less macros, 9.3% SLVT, 1,999 hold buffers (1.38%),
@@ -179,6 +180,10 @@ clone, which runs the ECO's sign-off and the own checks one after the other, was
 What did not run
 ----------------
 
+- Release 1.1's own ECO round (the ``eco`` stage, whose shift session this release changed) was run again
+  from release 1.1's routed database with this commit's scripts in a second build folder: its database
+  was byte for byte the release's, and its extraction differed only in its date line. The stages after it
+  and a full clean build were not run.
 - The release run: a ``make signoff SIGNOFF_ARGS=--record`` on a clean checkout, ``signoff run
   signoff/dargaville_me_eco.toml --release`` and the tag ``v1.2.1``. It takes about two and a half hours and
   would have ended past this session's limit for landing, so release 1.2.1 is not signed off.

@@ -124,7 +124,8 @@ release. The history is in [doc/release_notes.rst](doc/release_notes.rst).
   `signoff run signoff/dargaville_me_eco.toml --release` and the tag `v1.2.1`. Run 023 built the ECO on a
   release 1.1 database from before this release's changes to the ECO round's shift session (the
   `scan_en` buffer test by connection, which takes the same decision there since the port then drives two
-  loads); that the clean build still gives release 1.1's database byte for byte was not run.
+  loads). Release 1.1's ECO round run again with this commit's scripts gave the same database byte for
+  byte and the same extraction but its date (run 023); the full clean build was not run.
 - The ECO adds 24 registers, which synthesis of the patched RTL names and the equivalence check matches by
   name. They are clocked from the leaf of the nearest register under the same gate, which the clock tree
   check of `[frozen]` sees as new sinks (listed under its exceptions), and were not balanced by a tree
