@@ -58,10 +58,12 @@ release 1.2.1 yet (Status).
 Release 1.2.1 has release 1.2's function, a tie between equal search costs given to the candidate nearest
 the search's predictor and revision 1 in bits 31:24 of `ID`, with the ECO's logic restructured for timing:
 one compare of the key {cost, distance}, every distance from registers (24 new registers). It is an ECO on
-release 1.1's final database, whose RTL, bench, model, constraints and flow scripts are unchanged.
+release 1.1's final database, whose RTL, bench, model and constraints are unchanged; the one change to
+its flow, the shift session's test for the `scan_en` port buffer, rebuilt its ECO round byte for byte.
 
-The figures above are release 1.2.1's development database, run 023, on commit 4fde94b (the patch of 738dbe9; this record and the committed views and exception list came after). Its ECO closes
-setup at SS at +21.3 ps. The sign-off command on that database passed 29 checks; it failed `slack` only on
+The figures above are release 1.2.1's development database, run 023, on commit 4fde94b (the patch of
+738dbe9; the records, committed views and exception list came after). Its ECO closes setup at SS at
++21.3 ps. The sign-off command on that database passed 29 checks; it failed `slack` only on
 the pending row of release 1.2's miss, which nothing failed under and which is now removed (`signoff run
 --only slack` then passed, 36 of 36 items), and `record`, whose rows are release 1.2's figures. **Release 1.2.1
 is not signed off and not tagged**: the release run, one `make signoff SIGNOFF_ARGS=--record` on a clean
