@@ -177,6 +177,14 @@ printed the recipe's lines, as it must. While the ECO's sign-off ran, ``make eco
 the same folder, with its recursive makes (run 022's race); both finished without a stage run again. The full ``make signoff`` of a clean
 clone, which runs the ECO's sign-off and the own checks one after the other, was not run in this session.
 
+CI
+--
+
+``.ci/run`` on a fresh clone of commit 7682f2a, with an empty HOME and four threads, beside run 023's last
+checks: passed in 41 min 32 s (sign-off of both configurations' sources, the flow through global
+placement and its checks, ``gate-scramble`` on both benches, ``eco-cases-on-release`` 4 of 4,
+``eco-line-mutants`` 5 of 5). The commits after it change records and documents only.
+
 What did not run
 ----------------
 
