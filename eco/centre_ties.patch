@@ -48,7 +48,7 @@ index b4de87f..10dd34e 100644
  
  endmodule
 diff --git a/rtl/search_control.sv b/rtl/search_control.sv
-index d972f5d..d4273dc 100644
+index d972f5d..239fef6 100644
 --- a/rtl/search_control.sv
 +++ b/rtl/search_control.sv
 @@ -79,6 +79,15 @@ module search_control #(
@@ -67,7 +67,7 @@ index d972f5d..d4273dc 100644
    typedef struct packed {
      logic        valid;
      search_t     search;
-@@ -181,8 +190,49 @@ module search_control #(
+@@ -181,8 +190,54 @@ module search_control #(
      candidate.column = column;
    endfunction
  
@@ -88,8 +88,13 @@ index d972f5d..d4273dc 100644
 +    // the row limits of the setup serve the pass side only
 +    pass_setup_t setup;
 +    /* verilator lint_on UNUSEDSIGNAL */
++    // The fields are copied out before the indexed select, which Icarus takes only on a plain vector.
++    logic [3*READ_PORTS-1:0] row_offset;
++    logic [3*READ_PORTS-1:0] column;
 +    setup = pass_setup(pass, range);
-+    lane_distance = distance(setup.row_offset[3*(lane/2) +: 3], setup.column[3*(lane/2) +: 3] + 3'(lane % 2));
++    row_offset = setup.row_offset;
++    column = setup.column;
++    lane_distance = distance(row_offset[3*(lane/2) +: 3], column[3*(lane/2) +: 3] + 3'(lane % 2));
 +  endfunction
 +
 +  // A registered candidate and its registered distance, as the tree compares them. The distance is
@@ -119,7 +124,7 @@ index d972f5d..d4273dc 100644
        lesser = first;
      else
        lesser = second;
-@@ -246,6 +296,7 @@ module search_control #(
+@@ -246,6 +301,7 @@ module search_control #(
    pass_tag_t           capture_tag_q;
    pass_tag_t           tree_tag_q;
    candidate_t [3:0]    tree_q;
@@ -127,7 +132,7 @@ index d972f5d..d4273dc 100644
    logic [15:0]         best_cost_q;
    logic [2:0]          best_row_q;
    logic [2:0]          best_column_q;
-@@ -354,11 +405,18 @@ module search_control #(
+@@ -354,11 +410,18 @@ module search_control #(
    pass_setup_t         capture_setup;
    /* verilator lint_on UNUSEDSIGNAL */
    logic [1:0]          capture_range;
@@ -150,7 +155,7 @@ index d972f5d..d4273dc 100644
    fit_entry_t          fit_entry;
    logic                capture_clock;
    logic                tree_clock;
-@@ -737,9 +795,24 @@ module search_control #(
+@@ -737,9 +800,24 @@ module search_control #(
      end
    end
  
@@ -176,7 +181,7 @@ index d972f5d..d4273dc 100644
  
    always_ff @(posedge clk) begin
      if (reset)
-@@ -762,18 +835,21 @@ module search_control #(
+@@ -762,18 +840,21 @@ module search_control #(
        capture_q[lane] <= candidate(tag_q[6].valid
                                     && ((lane % 2 == 1) ? capture_setup.pair_valid[lane/2]
                                                         : capture_setup.port_valid[lane/2])
@@ -201,7 +206,7 @@ index d972f5d..d4273dc 100644
    end
  
    for (genvar node = 0; node < 8; node++) begin : g_first
-@@ -795,14 +871,17 @@ module search_control #(
+@@ -795,14 +876,17 @@ module search_control #(
    );
  
    for (genvar node = 0; node < 4; node++) begin : g_second
