@@ -5,12 +5,13 @@ Dargaville-ME is delivered to the chip as a hard macro, ``dargaville_me``, with 
 211.68 x 133.65 um. The chip reads its abstract LEF and a pair of timing models at each of SS and FF
 from ``views/``, and takes its GDS, netlist, SPEF and the constraints of both modes from ``make eco-views``
 (``build/centre_ties/views``; ``make views`` gives release 1.1's).
-The committed views are release 1.2.1's development database's, from its ECO on release 1.1's final
-database (run 023, see the release notes); release 1.2.1 has not yet had its release run. The ECO keeps
+The committed views are release 1.2.1's (tag ``v1.2.1``), from its ECO on release 1.1's final database:
+development run 023 built them and the release run, run 024, rebuilt them byte for byte and signed them
+off (see the release notes). The ECO keeps
 the outline, the pins, the abstract LEF and the power grid, adds 24 registers to the clock tree's leaves
 and the scan chains, and changes the logic of the search control's minimum tracking and one read data
-bit. Its trial top passed in runs 021 to 023. The figures below are release 1.1's and were not measured
-again on the ECO's models, apart from those that name run 022 or 023.
+bit. Its trial top passed in runs 021 to 024. The figures below are release 1.1's and were not measured
+again on the ECO's models.
 
 The notes describe release 1.1. Its views and the trial top come from run 019 (``make views`` and
 ``make trial-top`` of commit 257a2e2), and the block's own figures from run 020, the release run of

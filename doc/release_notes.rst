@@ -10,24 +10,32 @@ Release 1.2.1
 -------------
 
 Release 1.2.1 has release 1.2's function, the centre tie rule and revision 1 in ``ID``, with the ECO's logic
-restructured for timing. It is built from this commit's patch on release 1.1's final database and
+restructured for timing. It is built from the patch of commit 5403ee7 on release 1.1's final database and
 supersedes release 1.2 (tag ``v1.2``), which was not signed off.
 
 .. list-table::
    :widths: 25 75
 
    * - Commit
-     - not yet tagged: the development run (run 023) closed the ECO, and the release run from a clean
-       checkout, ``signoff run --release`` and the tag ``v1.2.1`` are still to come
+     - 5403ee7, tagged ``v1.2.1``
    * - Verdict
-     - not signed off yet. On run 023's development database the ECO's sign-off passed 29 checks and
-       failed only ``slack``, on release 1.2's stale pending row (now removed; ``--only slack`` then
-       passed), and ``record``, whose rows were release 1.2's
+     - SIGNOFF PASS from ``make signoff`` (release 1.1's configuration 28 passed, the ECO's 30 passed,
+       own checks passed, status 0) and SIGNOFF PASS (31 passed) from ``signoff run --release``, run 024
    * - Hand-off views
      - the ECO database's, ``views/dargaville_me.lef`` (release 1.0.1's) and the four Liberty models,
-       equal to the ones run 023 rebuilt
+       equal to the ones run 024 rebuilt
+   * - Trial top
+     - ``make trial-top`` on the ECO's views, and its two planted faults, run 024
    * - Record
-     - ``runs/023-eco-restructure.rst``
+     - ``runs/024-release.rst``, ``runs/023-eco-restructure.rst``
+
+Run 024 was one ``make signoff SIGNOFF_ARGS=--record`` on a fresh clone of 5403ee7 with an empty
+``build/``, left untouched from synthesis of release 1.1 through its sign-off, the ECO, the ECO's views
+and sign-off to the own checks (2 h 34 min 26 s, make status 0; no stage ran twice). Release 1.1's
+database and views were byte for byte runs 020 and 022's, and the ECO's database, netlist and views byte
+for byte run 023's, so the figures below are run 023's and run 024's alike. ``signoff run
+signoff/dargaville_me_eco.toml --release`` on the same results then gave SIGNOFF PASS (31 passed). The commits
+after 5403ee7 add only the release's records and the documents' account of them.
 
 Changes against release 1.2
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -48,6 +56,9 @@ Changes against release 1.2
 - The patched bench has a fourth tie job (flat frames at range 1); ``make eco-line-mutants`` runs five
   mutants of the changed lines, and ``make eco-trial-faults`` the trial top's planted faults on the ECO's
   views. Both are in ``make eco-checks``.
+- The patched RTL's ``lane_distance`` copies the pass setup's fields into plain vectors before its
+  indexed select, so that Icarus elaborates it and ``reset-xcheck`` runs on the patched RTL; the
+  synthesized netlist is unchanged but for its source attributes.
 - The specification corrects the clock gate count (three copies per tile-file row, 200 in all) and says
   where a tile without texture gives a zero vector.
 
@@ -55,7 +66,7 @@ Release 1.2.1 against release 1.2
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ============================================ ================================ ================================
-Figure                                       Release 1.2 (run 022, 6073c5f)   Release 1.2.1 (run 023, 4fde94b)
+Figure                                       Release 1.2 (run 022, 6073c5f)   Release 1.2.1 (run 024, 5403ee7)
 ============================================ ================================ ================================
 Registers added by the ECO                   0                                24
 Cells added, removed and moved by the ECO    1,359, 751, 6 (of 30 resized)    1,354, 761, 6 (of 29 resized)

@@ -47,6 +47,7 @@ Run Design                Stage           WNS    TNS      Hold    Overflow DRC  
 023 pass C, 4fde94b       ECO route       -91.5  -1411 ps +4.8    n/a      0      n/a    n/a
 023 pass C, 4fde94b       ECO repair      +21.3  0 ps     +5.0    n/a      0      n/a    n/a
 023 pass C, 4fde94b       sign-off        +21.3  0 ps     +5.0    n/a      0      62,268 10,580.2
+024 5403ee7, v1.2.1       sign-off        +21.3  0 ps     +5.0    n/a      0      62,268 10,580.2
 === ===================== =============== ====== ======== ======= ======== ====== ====== ==========
 
 Up to run 003, overflow is the global placer's share of overflowed tiles; from run 005 on it is the global
@@ -71,7 +72,10 @@ because its clone held release 1.0.1's Liberty views and the old record. Run 020
 release 1.1 (``runs/020-release.rst``). Run 021 developed the ECO of release 1.2 on run 020's database
 (``runs/021-eco-development.rst``); its rows give the flow's own timing of the ECO's routed database
 after each repair, and its sign-off row the command's figures. Run 022 is the release run of release 1.2
-(``runs/022-release.rst``), whose ECO database is byte for byte run 021's. TNS is now given in ps.
+(``runs/022-release.rst``), whose ECO database is byte for byte run 021's. TNS is now given in ps. Run 023 developed
+release 1.2.1's restructured ECO (``runs/023-eco-restructure.rst``); its ECO rows are the stage's own
+timing on its extraction. Run 024 is the release run of release 1.2.1 (``runs/024-release.rst``), whose ECO
+database is byte for byte run 023's.
 
 Source sign-off
 ---------------

@@ -16,19 +16,19 @@ dargaville_me,throughput_gpxs,0.989276
 dargaville_me,timed_endpoints,66381
 dargaville_me,wire_length_um,547528
 dargaville_me_eco,bench_tile_cycles,274
-dargaville_me_eco,cell_area_um2,10582.6
+dargaville_me_eco,cell_area_um2,10580.2
 dargaville_me_eco,core_area_um2,26817.9
 dargaville_me_eco,die_area_um2,28291
 dargaville_me_eco,excepted_endpoints,92
 dargaville_me_eco,exceptions,9
-dargaville_me_eco,hold_slack_ns,0.005034
-dargaville_me_eco,logic_power_mw,22.2691
+dargaville_me_eco,hold_slack_ns,0.005037
+dargaville_me_eco,logic_power_mw,22.2599
 dargaville_me_eco,max_delays_ns,0.941
 dargaville_me_eco,period_ns,0.941
-dargaville_me_eco,power_mw,70.3287
-dargaville_me_eco,setup_slack_ns,-0.003299
-dargaville_me_eco,synth_cells,56625
+dargaville_me_eco,power_mw,70.3197
+dargaville_me_eco,setup_slack_ns,0.021333
+dargaville_me_eco,synth_cells,56777
 dargaville_me_eco,throughput_gpxs,0.992887
-dargaville_me_eco,timed_endpoints,66383
-dargaville_me_eco,unresized_moves,24
-dargaville_me_eco,wire_length_um,563665
+dargaville_me_eco,timed_endpoints,66503
+dargaville_me_eco,unresized_moves,23
+dargaville_me_eco,wire_length_um,563795

@@ -8,24 +8,25 @@ with a register port on its own 100 MHz clock.
 
 ![Routed and filled design: SRAM band in the south, cells coloured by unit](runs/final.png)
 
-The picture is release 1.2.1's ECO database from run 023, drawn by `make picture
-PICTURE_STAGE=centre_ties/final`. Cells that carry a unit's name are coloured by unit, and logic that synthesis
-flattened and the buffers are light grey, as its legend shows.
+The picture is release 1.2.1's ECO database, drawn by `make picture PICTURE_STAGE=centre_ties/final`
+from run 023's final database, which the release run (run 024) rebuilt byte for byte. Cells that carry a
+unit's name are coloured by unit, and logic that synthesis flattened and the buffers are light grey, as its
+legend shows.
 
 ## Targets
 
-The figures are release 1.2.1's ECO database from development run 023 (`runs/023-eco-restructure.rst`),
-built by `make eco-final` and judged by `signoff run signoff/dargaville_me_eco.toml` on the committed
-configuration, unless a row names another run. No release run from a clean checkout has been made of
-release 1.2.1 yet (Status).
+The figures are release 1.2.1's, from its release run, run 024 (`runs/024-release.rst`): one `make signoff
+SIGNOFF_ARGS=--record` on a clean clone of commit 5403ee7, judged by `signoff run
+signoff/dargaville_me_eco.toml`, unless a row names another run. Its ECO database is byte for byte the one
+that development run 023 built (`runs/023-eco-restructure.rst`).
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Bench on the RTL, 12 runs | all pass | all pass, 16 of 16 items | `signoff run`, run 023 |
+| Bench on the RTL, 12 runs | all pass | all pass, 16 of 16 items | `signoff run`, run 024 |
 | Coverage of lines and branches | 90% | 98.8% lines, 95.9% branches | same run |
 | Mutants caught | 85% of 30, 70% of 20 in control | 96.7% and 85% (29 of 30, 17 of 20; survivors below) | same run |
-| Mutants of the changed lines | every one caught | 5 of 5 | `eco-line-mutants`, run 023 |
-| Throughput (`bench_tile_cycles`) | 384 cycles a tile, 0.5 Gpx/s | 274 (0.99 Gpx/s) | `signoff run`, run 023 |
+| Mutants of the changed lines | every one caught | 5 of 5 | `eco-line-mutants`, run 024 |
+| Throughput (`bench_tile_cycles`) | 384 cycles a tile, 0.5 Gpx/s | 274 (0.99 Gpx/s) | `signoff run`, run 024 |
 | Bench on the synthesized and final netlists | all pass | all pass, 24 of 24 | same run |
 | Final netlist equal to the synthesized one and to the RTL | proved | proved (equiv: 12,863 registers; rtl) | same run |
 | Crossings and structure | listed schemes | pass | same run |
@@ -40,18 +41,18 @@ release 1.2.1 yet (Status).
 | Power outside the SRAMs on the workload | at most 25.5 mW (goal) | 22.26 mW (70.32 mW in all, 48.06 mW in the SRAMs) | same run |
 | Committed views against the rebuilt ones | equal | LEF (release 1.0.1's) and the four Liberty models equal | same run |
 | ECO size: cells added, removed and moved, nets rerouted | within the estimate (goals of the ECO configuration) | 1,354 added (1,252 estimated, at most 1,377), 761 removed (752, 677 to 827), 6 moved of 29 resized, 4,019 nets rerouted (at most 5,716) | same run |
-| Hold buffers | at most 2.5% of cell area, at most 1,500 on scan inputs | 1.38% (1,999 buffers, 145.7 um2); 556 on scan inputs | `report-targets`, `clock-report`, run 023 |
-| SLVT share | at most 32% of cells | 9.3% of 62,268 cells | `report-targets`, run 023 |
+| Hold buffers | at most 2.5% of cell area, at most 1,500 on scan inputs | 1.38% (1,999 buffers, 145.7 um2); 556 on scan inputs | `report-targets`, `clock-report`, run 024 |
+| SLVT share | at most 32% of cells | 9.3% of 62,268 cells | `report-targets`, run 024 |
 | `window_read` group | own group, no exception | +148.0 ps at SS, 768 endpoints, all single-cycle | same report |
-| Utilization | 56% at the floorplan, outline frozen | 55.78% at the floorplan; 60.4% of the core with macros, 49.9% without | `report-targets`, run 023 |
-| `clk` late arrival with 5% derate at the register and SRAM clock pins | reported | 349.4 to 399.6 ps, 50.2 ps apart at SS; 35 pins over 60 ps at SS (up to 67.4 ps), none at TT | `clock-report`, run 023 |
-| Scan | 16 chains within 2% | 16 chains of 802 to 814 flops with the 24 new registers, shifted through on the ECO netlist with the ECO's chain table | `scan-shift`, run 023 |
-| Control outputs and clock gate enables after reset | never unknown | ECO netlist: 276 gates, none unknown; **patched RTL not run** (Icarus cannot elaborate it, open items) | `reset-xcheck`, run 023 |
-| Held registers read only after a load | bench passes with them scrambled | 12 of 12 runs of the patched bench pass | `gate-scramble`, run 023 |
-| New bench jobs of the ECO | fail on release 1.1 | 4 of 4 fail | `eco-cases-on-release`, run 023 |
-| `scan_en` port buffer test | one buffer behind the port | the test by name adds a second, the test by connection none | `scan-en-buffer-test`, run 023 |
-| Views in a trial top, and its planted faults | connect, route and time as the block; each fault fails | grid reaches all 20 M9 pins; 248 of 250 nets routed, 0 violations; 346 figures a corner within bounds at SS and FF; both planted faults fail it | `trial-top`, `eco-trial-faults`, run 023 |
-| Outline and pins | 1.6:1 at 56%, frozen die, release 1.0.1's abstract | die 211.68 x 133.65 um, core 207.36 x 129.33 um; LEF equal to release 1.0.1's | `signoff run` (size, rebuilt), run 023 |
+| Utilization | 56% at the floorplan, outline frozen | 55.78% at the floorplan; 60.4% of the core with macros, 49.9% without | `report-targets`, run 024 |
+| `clk` late arrival with 5% derate at the register and SRAM clock pins | reported | 349.4 to 399.6 ps, 50.2 ps apart at SS; 35 pins over 60 ps at SS (up to 67.4 ps), none at TT | `clock-report`, run 024 |
+| Scan | 16 chains within 2% | 16 chains of 802 to 814 flops with the 24 new registers, shifted through on the ECO netlist with the ECO's chain table | `scan-shift`, run 024 |
+| Control outputs and clock gate enables after reset | never unknown | none unknown: patched RTL with 81 clock gates, ECO netlist with 276 | `reset-xcheck`, run 024 |
+| Held registers read only after a load | bench passes with them scrambled | 12 of 12 runs of the patched bench pass | `gate-scramble`, run 024 |
+| New bench jobs of the ECO | fail on release 1.1 | 4 of 4 fail | `eco-cases-on-release`, run 024 |
+| `scan_en` port buffer test | one buffer behind the port | the test by name adds a second, the test by connection none | `scan-en-buffer-test`, run 024 |
+| Views in a trial top, and its planted faults | connect, route and time as the block; each fault fails | grid reaches all 20 M9 pins; 248 of 250 nets routed, 0 violations; 346 figures a corner within bounds at SS and FF; both planted faults fail it | `trial-top`, `eco-trial-faults`, run 024 |
+| Outline and pins | 1.6:1 at 56%, frozen die, release 1.0.1's abstract | die 211.68 x 133.65 um, core 207.36 x 129.33 um; LEF equal to release 1.0.1's | `signoff run` (size, rebuilt), run 024 |
 
 ## Status
 
@@ -61,16 +62,16 @@ one compare of the key {cost, distance}, every distance from registers (24 new r
 release 1.1's final database, whose RTL, bench, model and constraints are unchanged; the one change to
 its flow, the shift session's test for the `scan_en` port buffer, rebuilt its ECO round byte for byte.
 
-The figures above are release 1.2.1's development database, run 023, on commit 4fde94b (the patch of
-738dbe9; the records, committed views and exception list came after). Its ECO closes setup at SS at
-+21.3 ps. The sign-off command on that database passed 29 checks; it failed `slack` only on
-the pending row of release 1.2's miss, which nothing failed under and which is now removed (`signoff run
---only slack` then passed, 36 of 36 items), and `record`, whose rows are release 1.2's figures. **Release 1.2.1
-is not signed off and not tagged**: the release run, one `make signoff SIGNOFF_ARGS=--record` on a clean
-checkout followed by `signoff run signoff/dargaville_me_eco.toml --release`, has not been made, and the
-Makefile's stamp fix has not run in a full `make signoff`. Release 1.2 (commit 6073c5f, tag `v1.2`) is
-superseded and was not signed off (setup at SS -3.3 ps). Release 1.1 (tag `v1.1`) is the last signed-off
-release. The history is in [doc/release_notes.rst](doc/release_notes.rst).
+**Release 1.2.1 is signed off** at commit 5403ee7, tagged `v1.2.1`: run 024, one `make signoff
+SIGNOFF_ARGS=--record` on a clean clone of that commit (2 h 34 min, status 0), gave SIGNOFF PASS for
+release 1.1's configuration (28 passed) and for the ECO's (30 passed), and every own check of `make
+eco-checks` passed; `signoff run signoff/dargaville_me_eco.toml --release` on the same results gave
+SIGNOFF PASS (31 passed, the record among them). Its ECO closes setup at SS at +21.3 ps in the functional mode (+532.4 ps in the shift mode). The ECO database, its
+netlist and its views are byte for byte the ones of development run 023, whose record gives the
+restructure's paths before and after. The commits after 5403ee7 add only the release's records and the
+documents' account of them. Release 1.2 (commit 6073c5f, tag `v1.2`) is superseded and was not signed off
+(setup at SS -3.3 ps). Release 1.1 (tag `v1.1`) is the release whose database the ECO starts from. The
+history is in [doc/release_notes.rst](doc/release_notes.rst).
 
 ## Open items
 
@@ -121,22 +122,10 @@ release. The history is in [doc/release_notes.rst](doc/release_notes.rst).
   specification states (Resets). A first review fix had asked for asynchronous assertion.
 - The SRAM model has only a typical view and no layout, so every figure with an SRAM path is an estimate, and
   the SRAM cells of the GDS are empty.
-- The release run of release 1.2.1 has not been made: one `make signoff SIGNOFF_ARGS=--record` on a clean
-  checkout (release 1.1's sign-off, the ECO, the ECO's sign-off and the own checks, with status 0), then
-  `signoff run signoff/dargaville_me_eco.toml --release` and the tag `v1.2.1`. Run 023 built the ECO on a
-  release 1.1 database from before this release's changes to the ECO round's shift session (the
-  `scan_en` buffer test by connection, which takes the same decision there since the port then drives two
-  loads). Release 1.1's ECO round run again with this commit's scripts gave the same database byte for
-  byte and the same extraction but its date (run 023); the full clean build was not run.
 - The ECO adds 24 registers, which synthesis of the patched RTL names and the equivalence check matches by
   name. They are clocked from the leaf of the nearest register under the same gate, which the clock tree
   check of `[frozen]` sees as new sinks (listed under its exceptions), and were not balanced by a tree
   builder.
-- `reset-xcheck` on the patched RTL fails to run: Icarus does not elaborate the part-select with a function
-  argument in `lane_distance` (search_control.sv line 209, "not allowed in a constant expression").
-  Verilator, Yosys with slang and the command's tools read it. The same check on the ECO's final netlist
-  passed (276 clock gates, none unknown). A form with shifts elaborates in Icarus, but it synthesizes to a
-  different netlist, so it waits for the next ECO run.
 - The patch session's placement estimates use a wire capacitance 1.53 times the platform's, measured on
   run 023's own route. Another patch or placement may need another factor; the session's report of the
   worst paths before and after repair, against the route's, shows it.
