@@ -35,7 +35,9 @@ and sign-off to the own checks (2 h 34 min 26 s, make status 0; no stage ran twi
 database and views were byte for byte runs 020 and 022's, and the ECO's database, netlist and views byte
 for byte run 023's, so the figures below are run 023's and run 024's alike. ``signoff run
 signoff/dargaville_me_eco.toml --release`` on the same results then gave SIGNOFF PASS (31 passed). The commits
-after 5403ee7 add only the release's records and the documents' account of them.
+after 5403ee7 add only the release's records and the documents' account of them. At the tag,
+``runs/signoff.csv`` still holds release 1.2's rows for the ECO's configuration; ``make signoff
+SIGNOFF_ARGS=--record`` rewrites them, as in run 024, and commit dda2469 carries the new ones.
 
 Changes against release 1.2
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
