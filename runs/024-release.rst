@@ -136,3 +136,6 @@ CI
 stages: passed in 40 min 51 s (sign-off of both configurations' sources, the flow through global placement
 and its checks, ``gate-scramble`` on both benches, ``eco-cases-on-release`` 4 of 4, ``eco-line-mutants`` 5
 of 5). The clone had no locked limits beside it, so ``lock`` read N/A there.
+
+``.ci/run`` on a fresh clone of commit 5378f09 (this run's records), with an empty HOME and the Makefile's
+thread counts, after the release run: passed in 40 min 5 s. The commits after it change records only.
