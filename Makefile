@@ -22,7 +22,6 @@ SHELL := /bin/bash
 OPENROAD := openroad -no_init -no_splash -exit -threads $(NUM_CORES)
 ROUTER := openroad -no_init -no_splash -exit -threads $(ROUTE_CORES)
 
-.PHONY: eco-bench ci-eco-signoff eco-gate-scramble eco-checks eco-cases-on-release eco-views-commit
 .PHONY: all synth synth-units floorplan pdn scan global_place place stitch cts shift_hold groute droute eco final gds ir \
   check-floorplan check-constraints ci-flow early picture bench ci-signoff ci clean scan-shift reset-xcheck \
   report-targets views signoff
@@ -101,8 +100,8 @@ endef
 $(eval $(call stage,floorplan,synth))
 $(eval $(call stage,pdn,floorplan))
 $(eval $(call stage,scan,pdn))
-$(eval $(call stage,global_place,scan,flow/pins.tsv))
-$(eval $(call stage,place,global_place))
+$(eval $(call stage,global_place,scan,flow/pins.tsv flow/eco_common.tcl))
+$(eval $(call stage,place,global_place,flow/spares.tcl))
 $(eval $(call stage,stitch,place))
 # The chain tables come with their stage's database.
 $(BUILD_DIR)/stitch/scan_chains.tsv: $(BUILD_DIR)/stitch/$(DESIGN).odb ;
@@ -210,6 +209,38 @@ report-targets: $(REPORT_DB) $(FLOORPLAN_DB)
 	REPORT_DB=$(REPORT_DB) SPEF_FILE=$(REPORT_SPEF) REPORT_FILE=$(REPORT_FILE) FAULT=$(FAULT) \
 	  FLOORPLAN_DB=$(FLOORPLAN_DB) SDC_FILE=constraints/func.sdc $(OPENROAD) scripts/report_targets.tcl
 
+# spare cell islands: contents, reach and ties (SPARE_DB names another database)
+SPARE_DB ?= $(BUILD_DIR)/final/$(DESIGN).odb
+.PHONY: spare-report sync-check scan-en-check check-faults
+spare-report: $(SPARE_DB)
+	@mkdir -p $(CHECKS)
+	SPARE_DB=$(SPARE_DB) SPARE_REPORT=$(CHECKS)/spares$(if $(FAULT),_$(FAULT)).rpt FAULT=$(FAULT) \
+	  $(OPENROAD) scripts/spare_report.tcl
+
+# no cell but flops on a synchronizer's first-stage output, and one buffer behind the scan_en port
+sync-check: $(REPORT_DB)
+	CHECK_DB=$(REPORT_DB) FAULT=$(FAULT) $(OPENROAD) scripts/sync_first_stage_check.tcl
+scan-en-check: $(REPORT_DB)
+	CHECK_DB=$(REPORT_DB) FAULT=$(FAULT) $(OPENROAD) scripts/scan_en_port_check.tcl
+
+# The planted faults of the layout checks above, each of which must make its check fail on its own
+# rule: the check ends with an error and prints a FAIL line, and the fault was one that it knows.
+CHECK_FAULTS := spare-report:far spare-report:no_spares spare-report:loose_input spare-report:driven_output \
+  spare-report:touchable spare-report:clock sync-check:planted_buffer scan-en-check:second_buffer
+check-faults:
+	@mkdir -p $(CHECKS)
+	@status=0; \
+	for entry in $(CHECK_FAULTS); do \
+	  target=$${entry%%:*}; fault=$${entry#*:}; log=$(CHECKS)/fault_$$fault.log; \
+	  if $(MAKE) --no-print-directory $$target FAULT=$$fault > $$log 2>&1 || ! grep -q FAIL $$log \
+	     || grep -q 'unknown fault' $$log; then \
+	    echo "check faults: FAIL, $$target does not fail on its rule with $$fault planted"; status=1; \
+	  else \
+	    echo "check faults: $$target fails with $$fault planted: $$(grep -m1 FAIL $$log)"; \
+	  fi; \
+	done; \
+	exit $$status
+
 # hand-off views, one openroad session a corner and a mode
 # The slow session extracts the SPEF and writes the views that have no corner. The fast one reads that
 # SPEF, and the shift session writes only its constraints.
@@ -228,27 +259,29 @@ $(VIEWS)/$(DESIGN)_shift.sdc: $(STAMPS)/views.sha
 	@mkdir -p $(VIEWS)
 	VIEW_CORNER=slow SDC_FILE=constraints/shift.sdc $(OPENROAD) flow/views.tcl 2>&1 | tee $(VIEWS)/views_shift.log
 
-# full sign-off: release 1.1's database and its sign-off, the ECO beside that sign-off, the ECO's sign-off,
-# then the own checks on the ECO's database. Every part runs even when an earlier one fails, and the target
-# fails if any did. The release's sign-off runs on three jobs while the ECO routes on twelve threads. The
-# ECO's sign-off and the own checks run one after the other: the checks call make again, and two makes
-# that rewrite the same content stamps at once made the floorplan stage run again in run 022.
-RELEASE_SIGNOFF_JOBS ?= 3
-ECO_SIGNOFF_JOBS ?= 14
-.PHONY: signoff-release
-signoff-release: gds views
-	$(SIGNOFF) -j $(RELEASE_SIGNOFF_JOBS) --out $(BUILD_DIR)/signoff/full $(SIGNOFF_ARGS)
-
-.PHONY: signoff-eco
-signoff-eco: eco-views eco-src
-	$(ECO_SIGNOFF) -j $(ECO_SIGNOFF_JOBS) --out $(BUILD_DIR)/signoff/eco $(SIGNOFF_ARGS)
+# full sign-off: the GDS and views, the command's full run, then the own checks. Every part runs even when
+# an earlier one fails, and the target fails if any did. The checks call make again, so they run after the
+# sign-off run and not beside it: two makes that rewrite the same content stamps at once made the floorplan
+# stage run again in run 022.
+SIGNOFF_JOBS ?= 14
+.PHONY: signoff-run checks
+signoff-run: gds views
+	$(SIGNOFF) -j $(SIGNOFF_JOBS) --out $(BUILD_DIR)/signoff/full $(SIGNOFF_ARGS)
 
 signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory gds views || status=1; \
-	$(MAKE) --no-print-directory -k -j 2 signoff-release eco-views || status=1; \
-	$(MAKE) --no-print-directory signoff-eco || status=1; \
-	$(MAKE) --no-print-directory eco-checks || status=1; \
+	$(MAKE) --no-print-directory signoff-run || status=1; \
+	$(MAKE) --no-print-directory checks || status=1; \
+	exit $$status
+
+# own checks on the final database, the RTL and the bench, each part running even when one fails
+checks:
+	@status=0; \
+	for target in scan-shift reset-xcheck gate-scramble line-mutants report-targets clock-report spare-report \
+	  sync-check scan-en-check check-faults trial-top trial-faults; do \
+	  $(MAKE) --no-print-directory $$target || { echo "checks: $$target FAILED"; status=1; }; \
+	done; \
 	exit $$status
 
 # layout picture of a stage, the final one unless PICTURE_STAGE names another
@@ -258,31 +291,16 @@ picture: $(BUILD_DIR)/$(PICTURE_STAGE)/$(DESIGN).odb
 	$${PYTHON_EXE:-python3} scripts/layout_picture.py $(BUILD_DIR)/$(PICTURE_STAGE)/picture.csv \
 	  $(BUILD_DIR)/$(PICTURE_STAGE)/picture.png
 
-# sign-off of the sources: bench, coverage and mutants, of release 1.1 and of the ECO's patched copy
+# sign-off of the sources: bench, coverage and mutants
 SIGNOFF := signoff run signoff/$(DESIGN).toml
-ECO_SIGNOFF := signoff run signoff/$(DESIGN)_eco.toml
 bench:
 	$(SIGNOFF) --only lock,design,bench --out $(BUILD_DIR)/signoff/bench
-
-eco-bench: eco-src
-	$(ECO_SIGNOFF) --only lock,design,bench --out $(BUILD_DIR)/signoff/eco_bench
 
 ci-signoff:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out $(BUILD_DIR)/signoff/ci
 
-ci-eco-signoff: eco-src
-	$(ECO_SIGNOFF) --only lock,design,bench,coverage,mutants --out $(BUILD_DIR)/signoff/eco_ci
-
-eco-gate-scramble: eco-src
-	$(MAKE) --no-print-directory gate-scramble GATE_DESIGN=eco/design.json CHECKS=$(ECO_DIR)/checks
-
-# The ECO's new bench jobs must fail on release 1.1's RTL and model. FAULT=same_rules builds them on the
-# patched ones, where they pass, to show that the check fails.
-eco-cases-on-release: eco-src
-	WORK_DIR=$(ECO_DIR)/checks/cases_on_release PATCHED_DIR=$(ECO_SRC) FAULT=$(FAULT) tclsh scripts/cases_on_release.tcl
-
-# continuous integration: sources of both, the flow through global placement and its constraints
-ci: ci-signoff ci-eco-signoff ci-flow early gate-scramble eco-gate-scramble eco-cases-on-release eco-line-mutants
+# continuous integration: the sources, the flow through global placement and its constraints
+ci: ci-signoff ci-flow early gate-scramble line-mutants
 
 # clock arrival and slew by sink class, SRAM clocks against their bank registers and hold buffers by
 # endpoint class, at each corner in a session of its own; the final stage reads its extracted SPEF
@@ -291,10 +309,13 @@ CLOCK_SPEF ?= $(if $(filter final,$(CLOCK_STAGE)),$(BUILD_DIR)/final/$(DESIGN).s
 CLOCK_DB ?= $(BUILD_DIR)/$(CLOCK_STAGE)/$(DESIGN).odb
 .PHONY: clock-report
 clock-report: $(CLOCK_DB)
+	@status=0; \
 	for corner in slow fast typical; do \
 	  CLOCK_CORNER=$$corner CLOCK_DB=$< CLOCK_SPEF=$(CLOCK_SPEF) CLOCK_REPORT=$(<D)/clock_$$corner.rpt \
-	    $(OPENROAD) scripts/clock_report.tcl > $(<D)/clock_$$corner.log 2>&1 || exit 1; \
-	done
+	    $(OPENROAD) scripts/clock_report.tcl > $(<D)/clock_$$corner.log 2>&1 || status=1; \
+	  grep -E '^(clock pins over|clock report FAIL)' $(<D)/clock_$$corner.log; \
+	done; \
+	exit $$status
 
 # worst setup, hold and window_read paths of a full sign-off run, for its record; RUN names the run
 .PHONY: path-excerpts
@@ -311,8 +332,8 @@ views-commit: views
 
 # Trial top: the committed views in a small top that places the block as a fixed macro, joins its grid
 # on M9, routes its pins and times it at each corner against the block's own timing of the final
-# database. VIEW_DIR names the views to read, the committed ones unless told. FAULT plants a bad view in
-# the check's own copy: min_as_max or hidden_pin.
+# database, and holds the clock pins apart. VIEW_DIR names the views to read, the committed ones unless
+# told. FAULT plants a bad view in the check's own copy: min_as_max, hidden_pin or clock_neighbours.
 # TRIAL_BUILD is the build folder whose final database the block's own timing reads.
 VIEW_DIR ?= views
 TRIAL ?= $(BUILD_DIR)/checks/trial_top
@@ -335,202 +356,30 @@ trial-top: $(TRIAL)/block_SS.tsv $(TRIAL)/block_FF.tsv
 	done; \
 	exit $$status
 
-clean:
-	rm -rf $(STAMPS) $(ORFS_WORK) $(foreach stage,synth floorplan pdn scan global_place place stitch cts shift_hold groute \
-	  droute eco final views,$(BUILD_DIR)/$(stage))
-
-# Release 1.2: the centre tie rule as an ECO on release 1.1's final database
-# The patch in eco/ changes the RTL, the model and the bench; it is applied to a copy, so that rtl/, tb/ and
-# model/ stay release 1.1's and make still rebuilds that database.
-ECO := centre_ties
-ECO_DIR := $(BUILD_DIR)/$(ECO)
-ECO_SRC := $(ECO_DIR)/src
-ECO_PATCH := eco/$(ECO).patch
-ECO_SOURCES := $(RTL) $(wildcard tb/*.sv) $(wildcard model/*.sv)
-$(eval $(call stamp,eco_src,$(ECO_PATCH) $(ECO_SOURCES)))
-$(ECO_SRC)/.patched: $(STAMPS)/eco_src.sha
-	rm -rf $(ECO_SRC)
-	mkdir -p $(ECO_SRC)
-	cp -r rtl tb model $(ECO_SRC)/
-	patch -p1 --no-backup-if-mismatch -d $(ECO_SRC) < $(ECO_PATCH)
-	touch $@
-
-.PHONY: eco-src eco-synth
-eco-src: $(ECO_SRC)/.patched
-
-# synthesis of the patched RTL, for the proofs and to find the changed logic
-ECO_RTL = $(filter-out %/clock_gate.sv,$(sort $(wildcard $(CURDIR)/$(ECO_SRC)/rtl/*.sv))) $(CURDIR)/flow/clock_gate_icg.v
-eco-synth: $(ECO_DIR)/synth/$(DESIGN).v
-$(ECO_DIR)/synth/$(DESIGN).v: $(ECO_SRC)/.patched $(STAMPS)/synth.sha
-	@mkdir -p $(@D)
-	$(ORFS) FLOW_VARIANT=$(ECO) clean_synth
-	$(ORFS) FLOW_VARIANT=$(ECO) VERILOG_FILES='$(ECO_RTL)' synth
-	cp $(ORFS_WORK)/results/asap7/$(DESIGN)/$(ECO)/1_2_yosys.v $@
-	cp $(ORFS_WORK)/reports/asap7/$(DESIGN)/$(ECO)/synth_stat.txt $(@D)/synth_stat.txt
-
-# The patch: the logic in front of every endpoint that the new RTL changes, from both synthesized netlists.
-# eco/$(ECO).touched names the registers and ports of the always blocks that the patch rewrites; any other
-# endpoint whose simulated function differs is added.
-ECO_START := $(BUILD_DIR)/final/$(DESIGN).odb
-$(BUILD_DIR)/final/$(DESIGN).v: $(BUILD_DIR)/final/$(DESIGN).odb ;
-# eco/$(ECO).registers names the registers that the patch adds.
-$(eval $(call stamp,eco_patch,$(BUILD_DIR)/synth/$(DESIGN).v $(ECO_DIR)/synth/$(DESIGN).v $(BUILD_DIR)/final/$(DESIGN).v flow/eco_cones.py eco/$(ECO).touched eco/$(ECO).registers))
-$(ECO_DIR)/patch/patch.txt: $(STAMPS)/eco_patch.sha
-	@mkdir -p $(@D)
-	PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON_EXE) flow/eco_cones.py $(BUILD_DIR)/synth/$(DESIGN).v $(ECO_DIR)/synth/$(DESIGN).v \
-	  --database $(BUILD_DIR)/final/$(DESIGN).v --prefix $(ECO) --touched "$$(cat eco/$(ECO).touched)" \
-	  --new-registers "$$(cat eco/$(ECO).registers)" --reuse --out $@ --report $(@D)/difference.txt
-
-# new cells placed and repaired, then routed with the ECO round's router session
-# The new registers join the release's scan chains (build/cts/scan_chains.tsv), and the ECO's chain table
-# is written beside the patch.
-ECO_CHAINS := $(ECO_DIR)/patch/scan_chains.tsv
-$(eval $(call stamp,eco_place,$(ECO_START) $(ECO_DIR)/patch/patch.txt $(BUILD_DIR)/cts/scan_chains.tsv flow/$(ECO).tcl flow/eco_common.tcl flow/setup.tcl $(SDC_FILES),$(STAGE_SETTINGS)))
-$(ECO_DIR)/route/placed.odb $(ECO_CHAINS) &: $(STAMPS)/eco_place.sha
-	@mkdir -p $(ECO_DIR)/patch $(ECO_DIR)/route
-	BUILD_DIR=$(ECO_DIR) ECO_START=$(ECO_START) ECO_PATCH=$(ECO_DIR)/patch/patch.txt \
-	  RELEASE_CHAINS=$(BUILD_DIR)/cts/scan_chains.tsv ECO_CHAINS=$(ECO_CHAINS) $(OPENROAD) flow/$(ECO).tcl 2>&1 \
-	  | tee $(ECO_DIR)/patch/$(ECO).log
-
-# An untouched pin without access point (DRT-1231) stops the router. Its cell then joins the changed cells,
-# whose wires are taken up, and the route starts again from the placed database, up to four times. The
-# second argument names a file of cells to take up from the start.
-define eco_route_attempts
-	cat $(ECO_DIR)/$(1)/changed_placed.txt $(2) > $(ECO_DIR)/$(1)/changed.txt
-	for attempt in 1 2 3 4; do \
-	  BUILD_DIR=$(ECO_DIR) ECO_STAGE=$(1) ECO_RADIUS=$(ECO_RADIUS) $(ROUTER) flow/eco_reroute.tcl 2>&1 \
-	    | tee $(ECO_DIR)/$(1)/eco_reroute_$$attempt.log && break; \
-	  cells=$$(sed -n 's/^\[ERROR DRT-1231\] Pin \(.*\)\/[^/]* does not have access point$$/\1/p' \
-	    $(ECO_DIR)/$(1)/eco_reroute_$$attempt.log); \
-	  if [ -z "$$cells" ] || [ $$attempt = 4 ]; then exit 1; fi; \
-	  printf '%s\n' $$cells >> $(ECO_DIR)/$(1)/changed.txt; \
-	  echo "eco route: attempt $$attempt stopped on pins without access point, their cells join the changed ones"; \
-	done
-	BUILD_DIR=$(ECO_DIR) ECO_STAGE=$(1) $(OPENROAD) flow/eco_report.tcl 2>&1 | tee $(ECO_DIR)/$(1)/timing_func.rpt
-	BUILD_DIR=$(ECO_DIR) ECO_STAGE=$(1) SDC_FILE=constraints/shift.sdc $(OPENROAD) flow/eco_report.tcl 2>&1 \
-	  | tee $(ECO_DIR)/$(1)/timing_shift.rpt
-endef
-
-# eco/$(ECO).access lists the cells that the first route of run 021 stopped on (DRT-1231), so that their
-# wires are taken up from the start.
-$(eval $(call stamp,eco_route,$(ECO_DIR)/route/placed.odb eco/$(ECO).access flow/eco_reroute.tcl flow/eco_report.tcl flow/eco_common.tcl flow/setup.tcl $(SDC_FILES),$(STAGE_SETTINGS) $(ECO_RADIUS)))
-$(ECO_DIR)/route/$(DESIGN).odb: $(STAMPS)/eco_route.sha
-	$(call eco_route_attempts,route,eco/$(ECO).access)
-$(ECO_DIR)/route/$(DESIGN).spef: $(ECO_DIR)/route/$(DESIGN).odb ;
-
-# A finishing repair on the routed extraction with placement estimates for the nets it changes, then the
-# release's shift session (scan_en tree and hold in the shift mode, which also mends the new registers'
-# chain links), then the route of what the two changed.
-$(eval $(call stamp,eco_repair,$(addprefix $(ECO_DIR)/route/$(DESIGN).,odb spef) flow/$(ECO)_repair.tcl flow/eco_common.tcl flow/eco_shift.tcl flow/eco_reroute.tcl flow/eco_report.tcl flow/setup.tcl $(SDC_FILES),$(STAGE_SETTINGS) $(ECO_RADIUS)))
-$(ECO_DIR)/repair/$(DESIGN).odb: $(STAMPS)/eco_repair.sha
-	@mkdir -p $(@D)
-	BUILD_DIR=$(ECO_DIR) $(OPENROAD) flow/$(ECO)_repair.tcl 2>&1 | tee $(@D)/repair.log
-	BUILD_DIR=$(ECO_DIR) ECO_FROM=route ECO_STAGE=repair ECO_ESTIMATE=1 $(OPENROAD) flow/eco_shift.tcl 2>&1 \
-	  | tee $(@D)/eco_shift.log
-	cp $(@D)/changed.txt $(@D)/changed_placed.txt
-	$(call eco_route_attempts,repair)
-$(ECO_DIR)/repair/$(DESIGN).spef: $(ECO_DIR)/repair/$(DESIGN).odb ;
-
-# fill and the final database, GDS and views, with the release's scripts working in the ECO's folder
-$(eval $(call stamp,eco_final,$(ECO_DIR)/repair/$(DESIGN).odb flow/final.tcl flow/setup.tcl $(SDC_FILES)))
-$(ECO_DIR)/final/$(DESIGN).odb: $(STAMPS)/eco_final.sha
-	@mkdir -p $(@D)
-	BUILD_DIR=$(ECO_DIR) FINAL_FROM=repair $(OPENROAD) flow/final.tcl 2>&1 | tee $(@D)/final.log
-$(ECO_DIR)/final/$(DESIGN).def $(ECO_DIR)/final/$(DESIGN).v $(ECO_DIR)/final/$(DESIGN).spef: $(ECO_DIR)/final/$(DESIGN).odb ;
-$(eval $(call stamp,eco_gds,$(ECO_DIR)/final/$(DESIGN).def))
-$(ECO_DIR)/final/$(DESIGN).gds: $(STAMPS)/eco_gds.sha
-	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
-	  --output $(@D)/klayout.lyt --lef-files $(KIT_LEFS) --reference-dir $(@D)
-	GDS_ALLOW_EMPTY=fakeram_256x64 klayout -zz -rd design_name=$(DESIGN) -rd in_def=$(@D)/$(DESIGN).def \
-	  -rd in_files="$(KIT_GDS)" -rd seal_file="" -rd layer_map="" -rd out_file=$@ -rd tech_file=$(@D)/klayout.lyt \
-	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(@D)/gds.log
-
-ECO_VIEWS := $(ECO_DIR)/views
-ECO_CORNER_FREE_VIEWS := $(addprefix $(ECO_VIEWS)/$(DESIGN),.spef _func.sdc .v .lef)
-ECO_SLOW_MODELS := $(ECO_VIEWS)/$(DESIGN)_SS.lib $(ECO_VIEWS)/$(DESIGN)_SS_min.lib
-ECO_FAST_MODELS := $(ECO_VIEWS)/$(DESIGN)_FF.lib $(ECO_VIEWS)/$(DESIGN)_FF_min.lib
-$(eval $(call stamp,eco_views,$(ECO_DIR)/final/$(DESIGN).odb flow/views.tcl flow/setup.tcl $(SDC_FILES)))
-$(ECO_CORNER_FREE_VIEWS) $(ECO_SLOW_MODELS) &: $(STAMPS)/eco_views.sha
-	@mkdir -p $(ECO_VIEWS)
-	BUILD_DIR=$(ECO_DIR) VIEW_CORNER=slow SDC_FILE=constraints/func.sdc $(OPENROAD) flow/views.tcl 2>&1 | tee $(ECO_VIEWS)/views_slow.log
-$(ECO_FAST_MODELS) &: $(ECO_VIEWS)/$(DESIGN).spef
-	BUILD_DIR=$(ECO_DIR) VIEW_CORNER=fast SDC_FILE=constraints/func.sdc $(OPENROAD) flow/views.tcl 2>&1 | tee $(ECO_VIEWS)/views_fast.log
-$(ECO_VIEWS)/$(DESIGN)_shift.sdc: $(STAMPS)/eco_views.sha
-	@mkdir -p $(ECO_VIEWS)
-	BUILD_DIR=$(ECO_DIR) VIEW_CORNER=slow SDC_FILE=constraints/shift.sdc $(OPENROAD) flow/views.tcl 2>&1 | tee $(ECO_VIEWS)/views_shift.log
-
-.PHONY: eco-patch eco-place eco-route eco-repair eco-final eco-gds eco-views
-eco-patch: $(ECO_DIR)/patch/patch.txt
-eco-place: $(ECO_DIR)/route/placed.odb
-eco-route: $(ECO_DIR)/route/$(DESIGN).odb
-eco-repair: $(ECO_DIR)/repair/$(DESIGN).odb
-eco-final: $(ECO_DIR)/final/$(DESIGN).odb
-eco-gds: $(ECO_DIR)/final/$(DESIGN).gds
-eco-views: eco-gds $(ECO_CORNER_FREE_VIEWS) $(ECO_SLOW_MODELS) $(ECO_FAST_MODELS) $(ECO_VIEWS)/$(DESIGN)_shift.sdc
-
-# own checks on the ECO's database: scan shift through its netlist with the ECO's chain table (the release's
-# with the new registers), the reset check on the patched RTL and the netlist, the patched bench with held
-# registers scrambled, the new bench jobs on release 1.1, the mutants of the changed lines, the shift
-# session's scan_en buffer test on release 1.1's database, the targets, the trial top on the committed views
-# with its planted faults, and the clock report
-eco-checks: eco-src
+# The trial top's planted faults, each of which must fail its own item.
+.PHONY: trial-faults line-mutants
+TRIAL_FAULTS := min_as_max:timing hidden_pin:route clock_neighbours:clock_spacing
+trial-faults:
+	@mkdir -p $(CHECKS)
 	@status=0; \
-	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(ECO_DIR)/final/$(DESIGN).v SCAN_CHAINS=$(ECO_CHAINS) \
-	  CHECKS=$(ECO_DIR)/checks || status=1; \
-	$(MAKE) --no-print-directory reset-xcheck XCHECK_NETLIST=$(ECO_DIR)/final/$(DESIGN).v XCHECK_RTL=$(ECO_SRC)/rtl \
-	  CHECKS=$(ECO_DIR)/checks || status=1; \
-	$(MAKE) --no-print-directory eco-gate-scramble || status=1; \
-	$(MAKE) --no-print-directory eco-cases-on-release || status=1; \
-	$(MAKE) --no-print-directory eco-line-mutants || status=1; \
-	$(MAKE) --no-print-directory scan-en-buffer-test || status=1; \
-	$(MAKE) --no-print-directory report-targets REPORT_DB=$(ECO_DIR)/final/$(DESIGN).odb \
-	  REPORT_SPEF=$(ECO_DIR)/final/$(DESIGN).spef REPORT_FILE=$(ECO_DIR)/final/targets.rpt || status=1; \
-	$(MAKE) --no-print-directory trial-top TRIAL=$(ECO_DIR)/checks/trial_top TRIAL_SPEF=$(ECO_VIEWS)/$(DESIGN).spef \
-	  TRIAL_BUILD=$(ECO_DIR) || status=1; \
-	$(MAKE) --no-print-directory eco-trial-faults || status=1; \
-	$(MAKE) --no-print-directory clock-report CLOCK_DB=$(ECO_DIR)/final/$(DESIGN).odb \
-	  CLOCK_SPEF=$(ECO_DIR)/final/$(DESIGN).spef || status=1; \
-	exit $$status
-
-# The shift session's test for the scan_en port buffer, on release 1.1's final database: the earlier test by
-# name adds a second buffer there, the test by connection none. FAULT=by_name applies the earlier test in
-# the second run, which then fails.
-.PHONY: scan-en-buffer-test
-scan-en-buffer-test: $(BUILD_DIR)/final/$(DESIGN).odb
-	CHECK_DB=$< TEST=by_name EXPECT=2 $(OPENROAD) scripts/scan_en_buffer_test.tcl
-	CHECK_DB=$< TEST=$(if $(filter by_name,$(FAULT)),by_name,by_connection) EXPECT=1 $(OPENROAD) \
-	  scripts/scan_en_buffer_test.tcl
-
-# The trial top's planted faults on the ECO's views: each must make trial-top fail.
-.PHONY: eco-trial-faults
-eco-trial-faults:
-	@mkdir -p $(ECO_DIR)/checks
-	@status=0; \
-	for fault in min_as_max hidden_pin; do \
-	  if $(MAKE) --no-print-directory trial-top TRIAL=$(ECO_DIR)/checks/trial_$$fault \
-	       TRIAL_SPEF=$(ECO_VIEWS)/$(DESIGN).spef TRIAL_BUILD=$(ECO_DIR) FAULT=$$fault \
-	       > $(ECO_DIR)/checks/trial_$$fault.log 2>&1; then \
+	for planted in $(TRIAL_FAULTS); do \
+	  fault=$${planted%%:*}; item=$${planted#*:}; \
+	  if $(MAKE) --no-print-directory trial-top TRIAL=$(CHECKS)/trial_$$fault FAULT=$$fault \
+	       > $(CHECKS)/trial_$$fault.log 2>&1; then \
 	    echo "trial faults: FAIL, trial-top passes with $$fault planted"; status=1; \
+	  elif grep -qE "^FAIL $$item " $(CHECKS)/trial_$$fault.log; then \
+	    echo "trial faults: trial-top fails with $$fault planted:"; grep -E '^FAIL' $(CHECKS)/trial_$$fault.log | head -3; \
 	  else \
-	    echo "trial faults: trial-top fails with $$fault planted:"; \
-	    grep -E '^FAIL' $(ECO_DIR)/checks/trial_$$fault.log | head -3; \
+	    echo "trial faults: FAIL, $$fault planted but $$item did not fail"; status=1; \
 	  fi; \
 	done; \
 	exit $$status
 
-# Mutants of the patch's changed lines, with the patched bench; FAULT=none leaves one line unchanged, so
-# that it survives and the check fails.
-.PHONY: eco-line-mutants
-eco-line-mutants: eco-src
-	WORK_DIR=$(ECO_DIR)/checks/line_mutants PATCHED_DIR=$(ECO_SRC) FAULT=$(FAULT) tclsh scripts/changed_line_mutants.tcl
+# Mutants of the centre tie lines, each of which the bench must catch. FAULT=none leaves one line
+# unchanged, so that it survives and the check fails.
+line-mutants:
+	WORK_DIR=$(CHECKS)/line_mutants FAULT=$(FAULT) tclsh scripts/changed_line_mutants.tcl
 
-# committed views: the ECO's, from the last make eco-views
-eco-views-commit: eco-views
-	cp $(addprefix $(ECO_VIEWS)/,$(COMMITTED_VIEWS)) views/
-
-# The [frozen] exceptions of the ECO's configuration, the release 1.1 cells that the ECO removed. The file
-# is committed and written again only by hand after a change to the ECO.
-.PHONY: eco-except
-eco-except: $(ECO_DIR)/final/$(DESIGN).def $(BUILD_DIR)/final/$(DESIGN).def
-	$(PYTHON_EXE) scripts/frozen_except.py $(BUILD_DIR)/final/$(DESIGN).def $(ECO_DIR)/final/$(DESIGN).def \
-	  --out signoff/$(DESIGN)_eco_removed.toml
+clean:
+	rm -rf $(STAMPS) $(ORFS_WORK) $(foreach stage,synth floorplan pdn scan global_place place stitch cts shift_hold groute \
+	  droute eco final views,$(BUILD_DIR)/$(stage))

@@ -27,7 +27,12 @@ set_timing_derate -early 1.10 -cell_check [get_lib_cells */fakeram_256x64]
 set_timing_derate -late 1.10 -cell_check [get_lib_cells */fakeram_256x64]
 
 # drivers and loads
+# Every input is driven by a BUFx2 through the top's own wire, 7 fF to each data, scan and reset pin and
+# 3 fF to each clock pin, which sets the transition budgets: at least 40 ps on both edges at SS at every
+# data pin. The clock pins have less, because their edge adds to every register's latency.
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 7 [all_inputs -no_clocks]
+set_load 3 [get_ports {clk cfg_clk}]
 set_load 5 [get_ports {s_axis_pix_tready m_axis_vec_tvalid m_axis_vec_tdata m_axis_vec_tlast}]
 set_load 10 [get_ports {cfg_ack cfg_rdata scan_out}]
 

@@ -185,8 +185,66 @@ foreach bank [sram_banks] {
   puts "cts: [$bank getName] clocked beside [$leaf_buffer getName], [ord::dbu_to_microns $best_gap] um away"
 }
 
+# leaf slew at SS
+# Sparse ungated registers make wide leaf clusters (37 um and 32 registers in release 1.1), whose routed slew
+# reached 67.7 ps at SS against a 58.7 ps estimate here. A leaf buffer whose estimate at SS exceeds 48 ps is
+# upsized until it is under, which leaves room for that 15% under the 60 ps limit.
+estimate_parasitics -placement
+set leaf_sizes {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set leaf_nets {}
+foreach inst [$block getInsts] {
+  if {[regexp {^(SDFH|DFFH|ICG)} [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
+    dict set leaf_nets [[$inst findITerm CLK] getNet] 1
+  }
+}
+set upsized 0
+foreach pass {1 2 3} {
+  foreach net [dict keys $leaf_nets] {
+    set driver ""
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} {
+        set driver [$term getInst]
+      }
+    }
+    set size [lsearch -exact $leaf_sizes [[$driver getMaster] getName]]
+    if {$size < 0 || $size == [llength $leaf_sizes] - 1} continue
+    set worst 0
+    set pins [get_pins -of_objects [get_nets [$net getName]] -filter "direction == input"]
+    foreach pin $pins {
+      set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    }
+    if {$worst > 48.0} {
+      puts "cts: [$driver getName] [lindex $leaf_sizes $size] to [lindex $leaf_sizes $size+1], [llength $pins] pins at [format %.1f $worst] ps"
+      $driver swapMaster [[ord::get_db] findMaster [lindex $leaf_sizes $size+1]]
+      incr upsized
+    }
+  }
+}
+puts "cts: $upsized leaf buffers upsized"
+
 source [file dirname [info script]]/scan_order.tcl
 order_scan_chains $::env(BUILD_DIR)/stitch/scan_chains.tsv $::env(BUILD_DIR)/cts/scan_chains.tsv
+
+# synchronizer first stages
+# A first stage may resolve late from a metastable capture, so the path to the second stage stays as
+# synthesis left it: the first stage's QN net and, behind the inverter that makes its Q, that inverter's
+# output net. Repair may neither buffer them nor split their loads. The chains are in their last order
+# here, and the mark is kept by every later stage.
+set first_stage_nets 0
+foreach inst [$block getInsts] {
+  if {![string match *.stage1_q* [$inst getName]]} continue
+  set net [[$inst findITerm QN] getNet]
+  $net setDoNotTouch 1
+  incr first_stage_nets
+  foreach term [$net getITerms] {
+    set load [$term getInst]
+    if {[$term isInputSignal] && [string match INV* [[$load getMaster] getName]]} {
+      [[$load findITerm Y] getNet] setDoNotTouch 1
+      incr first_stage_nets
+    }
+  }
+}
+puts "cts: $first_stage_nets synchronizer first-stage nets marked dont_touch"
 
 # The constraints are read again with the tree built, so that the port budgets count from the mean
 # arrival at the registers.

@@ -1,4 +1,4 @@
-# Procedures shared by the sessions of an ECO round and by detailed routing.
+# Procedures shared by the sessions of an ECO round, by detailed routing and by global placement.
 
 # Routing layers, the global-route stage's layer adjustments (groute.tcl) and the extracted parasitics of
 # the routed stage, as both repair sessions of a round take them.

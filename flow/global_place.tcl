@@ -1,4 +1,5 @@
 source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/eco_common.tcl
 read_design [stage_db scan]
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
@@ -23,6 +24,13 @@ close $pin_table
 set ports [llength [get_ports *]]
 if {$placed != $ports - 2} {
   error "placed $placed pins from flow/pins.tsv for $ports ports less the two supplies"
+}
+
+# scan_en port buffer
+# buffer_ports leaves out inputs under case analysis, and the functional constraints hold scan_en. The
+# port gets its buffer here, found by its connection, so that no later stage adds a second one.
+if {![scan_en_port_buffered]} {
+  puts "global_place: scan_en port buffer at [insert_scan_en_port_buffer] um"
 }
 
 global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY)

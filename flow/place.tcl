@@ -1,4 +1,5 @@
 source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/spares.tcl
 read_design [stage_db global_place]
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
@@ -7,6 +8,9 @@ repair_tie_fanout -separation 5 [get_lib_pins */TIELOx1_ASAP7_75t_L/L]
 repair_tie_fanout -separation 5 [get_lib_pins */TIEHIx1_ASAP7_75t_L/H]
 estimate_parasitics -placement
 repair_design
+
+# spare cell islands, fixed before legalization so that the logic makes room around them
+place_spare_islands
 
 # legal placement
 detailed_placement

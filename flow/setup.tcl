@@ -44,6 +44,9 @@ proc read_design {odb {corners slow}} {
     read_liberty {*}$scope $platform/lib/NLDM/fakeram_256x64.lib
   }
   read_db $odb
+  # Spare cells have their supplies joined before they are marked dont_touch, and every later global
+  # connection skips them with this warning.
+  suppress_message ODB 383
   read_sdc $::env(SDC_FILE)
   source $platform/setRC.tcl
 

@@ -34,6 +34,7 @@ module register_port #(
   localparam logic [7:0] THRESHOLD_ADDRESS = 8'h10;
   localparam logic [7:0] ID_ADDRESS = 8'h14;
   localparam logic [23:0] ID_VALUE = {8'(LANES), 16'h4D45};
+  localparam logic [7:0] REVISION = 8'd1;
 
   logic        ack_q;
   logic [23:0] rdata_q;
@@ -146,6 +147,8 @@ module register_port #(
       rdata_q <= read_value;
   end
 
-  assign cfg_rdata = {8'd0, rdata_q};
+  // The revision goes out whenever the read data holds a lane count, which only ID has, so the read
+  // data register keeps its 24 bits.
+  assign cfg_rdata = {(rdata_q[23:16] != 8'd0) ? REVISION : 8'd0, rdata_q};
 
 endmodule

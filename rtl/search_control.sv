@@ -79,6 +79,15 @@ module search_control #(
     logic [2:0]  column;
   } candidate_t;
 
+  // a candidate in the lane tree, with its distance from the search's predictor as the low bits of its key
+  typedef struct packed {
+    logic        valid;
+    logic [15:0] cost;
+    logic [2:0]  distance;
+    logic [2:0]  row;
+    logic [2:0]  column;
+  } ranked_t;
+
   typedef struct packed {
     logic        valid;
     search_t     search;
@@ -181,8 +190,54 @@ module search_control #(
     candidate.column = column;
   endfunction
 
-  function automatic candidate_t lesser(input candidate_t first, input candidate_t second);
-    if (first.valid && (!second.valid || first.cost <= second.cost))
+  // distance of a candidate from the search's predictor, which sits at row 2 and column 2
+  function automatic logic [2:0] distance(input logic [2:0] row, input logic [2:0] column);
+    logic [2:0] rows_away;
+    logic [2:0] columns_away;
+    rows_away = (row > 3'd2) ? row - 3'd2 : 3'd2 - row;
+    columns_away = (column > 3'd2) ? column - 3'd2 : 3'd2 - column;
+    distance = rows_away + columns_away;
+  endfunction
+
+  // distance of a lane's candidate in a pass; elaborated into a table, see capture_distance
+  function automatic logic [2:0] lane_distance(input logic [2:0] pass, input logic [1:0] range, input int lane);
+    /* verilator lint_off UNUSEDSIGNAL */
+    // the row limits of the setup serve the pass side only
+    pass_setup_t setup;
+    /* verilator lint_on UNUSEDSIGNAL */
+    // The fields are copied out before the indexed select, which Icarus takes only on a plain vector.
+    logic [3*READ_PORTS-1:0] row_offset;
+    logic [3*READ_PORTS-1:0] column;
+    setup = pass_setup(pass, range);
+    row_offset = setup.row_offset;
+    column = setup.column;
+    lane_distance = distance(row_offset[3*(lane/2) +: 3], column[3*(lane/2) +: 3] + 3'(lane % 2));
+  endfunction
+
+  // A registered candidate and its registered distance, as the tree compares them. The distance is
+  // registered beside the candidate where the candidate is formed, and the tree's multiplexers carry it
+  // along, so no node computes one.
+  function automatic ranked_t ranked(input candidate_t registered, input logic [2:0] registered_distance);
+    ranked.valid = registered.valid;
+    ranked.cost = registered.cost;
+    ranked.distance = registered_distance;
+    ranked.row = registered.row;
+    ranked.column = registered.column;
+  endfunction
+
+  // the candidate without its distance, which is registered apart (see tree_distance_q)
+  /* verilator lint_off UNUSEDSIGNAL */
+  function automatic candidate_t unranked(input ranked_t node);
+    unranked.valid = node.valid;
+    unranked.cost = node.cost;
+    unranked.row = node.row;
+    unranked.column = node.column;
+  endfunction
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  // least key {cost, distance}, one compare; at equal keys the first argument, which holds the earlier lanes
+  function automatic ranked_t lesser(input ranked_t first, input ranked_t second);
+    if (first.valid && (!second.valid || {first.cost, first.distance} <= {second.cost, second.distance}))
       lesser = first;
     else
       lesser = second;
@@ -246,6 +301,7 @@ module search_control #(
   pass_tag_t           capture_tag_q;
   pass_tag_t           tree_tag_q;
   candidate_t [3:0]    tree_q;
+  logic [3:0][2:0]     tree_distance_q;
   logic [15:0]         best_cost_q;
   logic [2:0]          best_row_q;
   logic [2:0]          best_column_q;
@@ -354,11 +410,18 @@ module search_control #(
   pass_setup_t         capture_setup;
   /* verilator lint_on UNUSEDSIGNAL */
   logic [1:0]          capture_range;
+  logic [2:0]          capture_distance [LANES];
+  logic [2:0]          best_distance;
   candidate_t          capture_q [LANES];
-  candidate_t [15:0]   leaf;
-  candidate_t [7:0]    tree_first;
-  candidate_t [1:0]    tree_third;
-  candidate_t          winner;
+  logic [2:0]          capture_distance_q [LANES];
+  ranked_t [15:0]      leaf;
+  ranked_t [7:0]       tree_first;
+  ranked_t [3:0]       tree_second;
+  ranked_t [1:0]       tree_third;
+  /* verilator lint_off UNUSEDSIGNAL */
+  // the winner's distance is not kept: the best so far's comes from its row and column
+  ranked_t             winner;
+  /* verilator lint_on UNUSEDSIGNAL */
   fit_entry_t          fit_entry;
   logic                capture_clock;
   logic                tree_clock;
@@ -737,9 +800,24 @@ module search_control #(
     end
   end
 
-  // one compare per lane against the best so far; the first pass of a search takes every lane
+  // One compare per lane of the key {cost, distance} against the best so far's; the first pass of a search
+  // takes every lane, and a later lane wins a tie of cost only when it is nearer the predictor. The lane's
+  // distance is a table over the pass and the range, elaborated from the pass setup, so it takes no slot
+  // arithmetic, and it is registered beside the lane's candidate. The best so far's distance comes from the
+  // best row and column registers.
   assign capture_range = range_of(level_of(tag_q[6].search));
   assign capture_setup = pass_setup(tag_q[6].pass, capture_range);
+  assign best_distance = distance(best_row_q, best_column_q);
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_distance
+    always_comb begin
+      capture_distance[lane] = 3'd0;
+      for (int range = 0; range < 4; range++)
+        for (int pass = 0; pass < 8; pass++)
+          if (capture_range == 2'(range) && tag_q[6].pass == 3'(pass))
+            capture_distance[lane] = lane_distance(3'(pass), 2'(range), lane);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (reset)
@@ -762,18 +840,21 @@ module search_control #(
       capture_q[lane] <= candidate(tag_q[6].valid
                                    && ((lane % 2 == 1) ? capture_setup.pair_valid[lane/2]
                                                        : capture_setup.port_valid[lane/2])
-                                   && (tag_q[6].pass == 3'd0 || lane_cost[lane] < best_cost_q),
+                                   && (tag_q[6].pass == 3'd0
+                                       || {lane_cost[lane], capture_distance[lane]} < {best_cost_q, best_distance}),
                                    lane_cost[lane],
                                    capture_setup.row_offset[3*(lane/2) +: 3],
                                    capture_setup.column[3*(lane/2) +: 3] + 3'(lane % 2));
+      capture_distance_q[lane] <= capture_distance[lane];
     end
   end
 
-  // tree over the lanes, ties to the lower lane, which is the earlier candidate in raster order
+  // tree over the lanes; at equal cost and distance the lower lane wins, which is the earlier candidate in
+  // raster order
   always_comb begin
     leaf = '0;
     for (int lane = 0; lane < LANES; lane++)
-      leaf[lane] = capture_q[lane];
+      leaf[lane] = ranked(capture_q[lane], capture_distance_q[lane]);
   end
 
   for (genvar node = 0; node < 8; node++) begin : g_first
@@ -795,14 +876,17 @@ module search_control #(
   );
 
   for (genvar node = 0; node < 4; node++) begin : g_second
+    assign tree_second[node] = lesser(tree_first[2*node], tree_first[2*node+1]);
+
     always_ff @(posedge tree_clock) begin
-      tree_q[node] <= lesser(tree_first[2*node], tree_first[2*node+1]);
+      tree_q[node] <= unranked(tree_second[node]);
+      tree_distance_q[node] <= tree_second[node].distance;
     end
   end
 
   always_comb begin
-    tree_third[0] = lesser(tree_q[0], tree_q[1]);
-    tree_third[1] = lesser(tree_q[2], tree_q[3]);
+    tree_third[0] = lesser(ranked(tree_q[0], tree_distance_q[0]), ranked(tree_q[1], tree_distance_q[1]));
+    tree_third[1] = lesser(ranked(tree_q[2], tree_distance_q[2]), ranked(tree_q[3], tree_distance_q[3]));
     winner = lesser(tree_third[0], tree_third[1]);
   end
 

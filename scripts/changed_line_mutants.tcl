@@ -1,13 +1,21 @@
 source [file dirname [info script]]/simulation.tcl
 
-# Mutants of the lines that the ECO patch changes, run with the patched bench. Each mutant is one textual
-# change of the patched search_control.sv; the bench is built with it and runs its edges job (which holds
-# the tie cases) and one random job. A mutant that passes both survives, and the check fails.
-# FAULT=none puts the unchanged line in place of one mutant, which then survives, so the check fails.
+# Mutants of the centre tie lines of the search control. Each mutant is one textual change of
+# search_control.sv in a copy of the repository's rtl/, and the bench is built with it and runs its edges
+# job (which holds the tie cases) and one random job. A mutant that passes both survives, and the check
+# fails. FAULT=none puts the unchanged line in place of one mutant, which then survives.
 set work [file normalize $::env(WORK_DIR)]
-set patched [file normalize $::env(PATCHED_DIR)]
 set fault [expr {[info exists ::env(FAULT)] ? $::env(FAULT) : ""}]
 file mkdir $work
+
+# sources copied once, so that the mutants and the bench see one state of the checkout
+set repository [file normalize [file dirname [info script]]/..]
+set sources $work/src
+file delete -force $sources
+file mkdir $sources
+foreach folder {rtl tb model} {
+  file copy $repository/$folder $sources/$folder
+}
 
 set mutants {
   tree_distance_reversed
@@ -33,14 +41,14 @@ if {$fault eq "none"} {
 }
 
 set sram_model [bench_sram_model $work]
-set original [read_text $patched/rtl/search_control.sv]
+set original [read_text $sources/rtl/search_control.sv]
 
 set survivors 0
 foreach {name from to} $mutants {
   set dir $work/$name
   file delete -force $dir
   file mkdir $dir/rtl
-  foreach path [glob $patched/rtl/*.sv] {
+  foreach path [glob $sources/rtl/*.sv] {
     file copy $path $dir/rtl/
   }
   set count 0
@@ -48,12 +56,12 @@ foreach {name from to} $mutants {
     incr count
   }
   if {$count != 1} {
-    error "mutants: $name: the line to change occurs $count times in the patched search_control.sv"
+    error "mutants: $name: the line to change occurs $count times in rtl/search_control.sv"
   }
   set index [string first $from $original]
   set text [string replace $original $index [expr {$index + [string length $from] - 1}] $to]
   write_text $dir/rtl/search_control.sv $text
-  set bench [build_bench $dir/obj $dir/rtl $patched/model $patched/tb $sram_model]
+  set bench [build_bench $dir/obj $dir/rtl $sources/model $sources/tb $sram_model]
   set caught ""
   foreach job {{+test=edges} {+test=random +seed=1}} {
     catch {exec prlimit --stack=1000000000 $bench +verilator+seed+1 {*}$job +period_ns=0.941 2>@1} output
@@ -76,7 +84,7 @@ foreach {name from to} $mutants {
   }
 }
 if {$survivors > 0} {
-  puts "mutants: $survivors of [expr {[llength $mutants] / 3}] mutants of the changed lines survive"
+  puts "mutants: $survivors of [expr {[llength $mutants] / 3}] mutants of the centre tie lines survive"
   exit 1
 }
-puts "mutants: [expr {[llength $mutants] / 3}] of [expr {[llength $mutants] / 3}] mutants of the changed lines caught"
+puts "mutants: [expr {[llength $mutants] / 3}] of [expr {[llength $mutants] / 3}] mutants of the centre tie lines caught"

@@ -320,6 +320,9 @@ set open_enable {}
 set sources {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
+  if {[string match spare_* [$inst getName]]} {
+    continue
+  }
   if {[string match SDFH* $master]} {
     incr scan_flops
     set net [[$inst findITerm SE] getNet]

@@ -54,6 +54,10 @@ proc pin_figure {pin property} {
 set classes {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  # spare registers have their clock tied
+  if {[string match spare_* [$inst getName]]} {
+    continue
+  }
   if {[$master getName] eq "fakeram_256x64"} {
     set term [$inst findITerm clk]
     set class sram
@@ -95,7 +99,7 @@ set everything [lsort -real $everything]
 puts $report [format "registers and SRAMs, late arrival with 5%% derate, clock gates left out: %.1f to %.1f ps, %.1f ps apart" \
   [lindex $everything 0] [lindex $everything end] [expr {[lindex $everything end] - [lindex $everything 0]}]]
 
-# clock slew against the typical corner's limit
+# clock slew against the specification's 60 ps, which holds at SS and TT
 set over {}
 foreach class [dict keys $classes] {
   foreach row [dict get $classes $class] {
@@ -234,3 +238,6 @@ foreach class [lsort [dict keys $hold]] {
 }
 close $report
 puts [exec cat $::env(CLOCK_REPORT)]
+if {[llength $over] && $corner ne "fast"} {
+  error "clock report FAIL: [llength $over] clock pins over 60 ps of slew at the $corner corner"
+}

@@ -106,6 +106,34 @@ def excerpt_rows(path, report):
     return kept
 
 
+def clock_pin_time(section, instance):
+    for line, fields in section:
+        pin = fields.get("pin") or ""
+        if pin.startswith(instance + "/"):
+            return float(re.findall(NUMBER, re.split(r" [\^v] ", line)[0])[-1])
+    return None
+
+
+# Launch and capture clock arrival of each listed setup path at SS, with the capture edge's period taken
+# off, so that a positive difference is skew that works against setup.
+def skew_rows(paths, report):
+    rows = []
+    for path in paths:
+        labels = [fields.get("label") for _, fields in path["rows"]]
+        arrival = labels.index("data arrival time")
+        launch = clock_pin_time(path["rows"][:arrival + 1], path["Startpoint"].split()[0])
+        capture_rows = path["rows"][arrival + 1:]
+        capture = clock_pin_time(capture_rows, path["Endpoint"].split()[0])
+        edges = [float(re.findall(NUMBER, line)[-1]) for line, fields in capture_rows
+                 if (fields.get("label") or "").startswith("clock ")]
+        if launch is None or capture is None or not edges:
+            raise ReportError(f"{report}:{path['line']}: no clock pin time at start or end")
+        capture -= edges[0]
+        rows.append((path["slack"], path["Path Group"], path["Startpoint"].split()[0],
+                     path["Endpoint"].split()[0], launch, capture))
+    return rows
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--run", required=True)
@@ -133,6 +161,18 @@ def main():
                      f"run {arguments.run}, {folder / name}, line {worst['line']}, "
                      f"path group {worst['Path Group']}, worst of {len(paths)} paths listed", ""]
             text += worst["lines"] + excerpt_rows(worst, folder / name)
+        name = "timing/func/SS/setup.rpt"
+        listed = [path for path in reports[name] if path["Path Group"] in ("clk", "window_read")]
+        text += ["", "", "Clock skew on the worst setup paths, func mode, SS corner",
+                 f"run {arguments.run}, {folder / name}, the {len(listed)} paths listed in groups clk and "
+                 "window_read; launch and capture are the clock arrivals at the start and end register, the "
+                 "capture edge's period taken off; a positive skew works against setup, and one over 0.050 ns "
+                 "is marked", "",
+                 f"{'slack':>8} {'launch':>8} {'capture':>8} {'skew':>8}  group        startpoint -> endpoint"]
+        for slack, group, start, end, launch, capture in sorted(skew_rows(listed, folder / name)):
+            mark = "  over 0.050" if launch - capture > 0.050 else ""
+            text.append(f"{slack:8.4f} {launch:8.4f} {capture:8.4f} {launch - capture:8.4f}  {group:<12} "
+                        f"{start} -> {end}{mark}")
     except ReportError as error:
         print(f"path-excerpts: {error}", file=sys.stderr)
         return 1

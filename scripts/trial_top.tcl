@@ -204,6 +204,15 @@ switch -- $fault {
     set lef [planted_copy $lef {(PIN s_axis_pix_tvalid\n(?:[^\n]*\n){3}\s*LAYER M4 ;\n\s*RECT\s+([-0-9. ]+) ;)(.*?\n  OBS\n)} \
       "\\1\\3    LAYER M4 ;\n      RECT  \\2 ;\n"]
   }
+  clock_neighbours {
+    # cfg_clk on the M5 track east of clk, 0.096 um pitch
+    if {![regexp {PIN clk\n(?:[^\n]*\n){3}\s*LAYER M5 ;\n\s*RECT\s+([-0-9.]+) ([-0-9.]+) ([-0-9.]+) ([-0-9.]+) ;} \
+        [fileutil::cat $lef] -> x0 y0 x1 y1]} {
+      error "fault: no M5 shape of clk in $lef"
+    }
+    set lef [planted_copy $lef {(PIN cfg_clk\n(?:[^\n]*\n){3}\s*LAYER M5 ;\n\s*RECT\s+)[-0-9. ]+ ;} \
+      [format {\1%.3f %s %.3f %s ;} [expr {$x0 + 0.096}] $y0 [expr {$x1 + 0.096}] $y1]]
+  }
   default {
     error "unknown fault $fault"
   }
@@ -222,6 +231,7 @@ if {$step eq "layout"} {
   set misplaced {}
   set supply_layers {}
   set signal_count 0
+  set shapes {}
   set band_top [expr {2.16 + 42.0 + $::env(MACRO_HALO)}]
   foreach mterm [$master getMTerms] {
     set name [$mterm getName]
@@ -229,6 +239,8 @@ if {$step eq "layout"} {
     foreach mpin [$mterm getMPins] {
       foreach box [$mpin getGeometry] {
         set layer [[$box getTechLayer] getName]
+        lappend shapes [list $name $layer [[$box getTechLayer] getRoutingLevel] \
+          [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
         lassign [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]] \
           [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMax]]] x0 y0 x1 y1
         if {$supply} {
@@ -261,6 +273,59 @@ if {$step eq "layout"} {
     "$signal_count signal pins, [llength $misplaced] off their edge or layer[expr {[llength $misplaced] ? ": [lrange $misplaced 0 4]" : ""}]"
   set supply_on_top [lsort [dict keys $supply_layers]]
   result supply_layers [expr {$supply_on_top eq {M8 M9}}] "VDD and VSS on [join $supply_on_top {, }], signals on neither"
+
+  # clock pin spacing
+  # The two asynchronous clocks enter at least 10 um apart, and no other pin comes within 2 um of either
+  # on its layer or the routing layers above and below.
+  proc gap {first second} {
+    lassign [lrange $first 3 end] x0 y0 x1 y1
+    lassign [lrange $second 3 end] u0 v0 u1 v1
+    return [expr {hypot(max(0, $u0 - $x1, $x0 - $u1), max(0, $v0 - $y1, $y0 - $v1))}]
+  }
+  set clock_shapes {}
+  foreach shape $shapes {
+    if {[lindex $shape 0] in {clk cfg_clk}} {
+      dict lappend clock_shapes [lindex $shape 0] $shape
+    }
+  }
+  if {![dict exists $clock_shapes clk] || ![dict exists $clock_shapes cfg_clk]} {
+    set found [lsort [dict keys $clock_shapes]]
+    result clock_spacing 0 "clock pins in the abstract: [expr {[llength $found] ? $found : "none"}], not clk and cfg_clk"
+    result clock_neighbours 0 "not checked without both clock pins"
+  } else {
+    set gaps {}
+    foreach first [dict get $clock_shapes clk] {
+      foreach second [dict get $clock_shapes cfg_clk] {
+        lappend gaps [gap $first $second]
+      }
+    }
+    set tech [[ord::get_db] getTech]
+    set separation [expr {[lindex [lsort -real $gaps] 0] / [$tech getDbUnitsPerMicron]}]
+    result clock_spacing [expr {$separation >= 10}] [format "clk and cfg_clk %.3f um apart, at least 10 um" $separation]
+
+    set crowding {}
+    set layers {}
+    foreach clock_shape [concat {*}[dict values $clock_shapes]] {
+      set clock [lindex $clock_shape 0]
+      set level [lindex $clock_shape 2]
+      foreach neighbour [list [expr {$level - 1}] $level [expr {$level + 1}]] {
+        set layer [$tech findRoutingLayer $neighbour]
+        if {$layer ne "NULL"} {
+          dict set layers [$layer getName] 1
+        }
+      }
+      foreach shape $shapes {
+        if {[lindex $shape 0] eq $clock || [lindex $shape 2] == 0 || abs([lindex $shape 2] - $level) > 1} continue
+        set distance [expr {[gap $clock_shape $shape] / [$tech getDbUnitsPerMicron]}]
+        if {$distance <= 2} {
+          lappend crowding [format "%s %.3f um from %s on %s" [lindex $shape 0] $distance $clock [lindex $shape 1]]
+        }
+      }
+    }
+    set listed [expr {[llength $crowding] ? ": [lrange $crowding 0 4]" : ""}]
+    result clock_neighbours [expr {![llength $crowding]}] \
+      "[llength $crowding] pin shapes within 2 um of clk or cfg_clk on [join [lsort [dict keys $layers]] {, }]$listed"
+  }
 
   # top netlist: every signal pin of the block on a port of the same name
   set widths {}

@@ -10,10 +10,25 @@ gds = "build/final/dargaville_me.gds"
 [[macro]]
 name = "fakeram_256x64"
 
+[[rebuilt]]
+committed = "views/dargaville_me.lef"
+built = "build/views/dargaville_me.lef"
 
+[[rebuilt]]
+committed = "views/dargaville_me_SS.lib"
+built = "build/views/dargaville_me_SS.lib"
 
+[[rebuilt]]
+committed = "views/dargaville_me_SS_min.lib"
+built = "build/views/dargaville_me_SS_min.lib"
 
+[[rebuilt]]
+committed = "views/dargaville_me_FF.lib"
+built = "build/views/dargaville_me_FF.lib"
 
+[[rebuilt]]
+committed = "views/dargaville_me_FF_min.lib"
+built = "build/views/dargaville_me_FF_min.lib"
 
 [[mode]]
 name = "func"
@@ -68,9 +83,9 @@ reason = "lockup latch of scan chain 15 between the cfg_clk and the clk flops"
 [[allow]]
 what = "constant_output"
 names = ["cfg_rdata[16]", "cfg_rdata[19]", "cfg_rdata[20]", "cfg_rdata[21]", "cfg_rdata[22]", "cfg_rdata[23]",
-  "cfg_rdata[24]", "cfg_rdata[25]", "cfg_rdata[26]", "cfg_rdata[27]", "cfg_rdata[28]", "cfg_rdata[29]",
+  "cfg_rdata[25]", "cfg_rdata[26]", "cfg_rdata[27]", "cfg_rdata[28]", "cfg_rdata[29]",
   "cfg_rdata[30]", "cfg_rdata[31]"]
-reason = "read data bits that no register defines, or that the ID register holds at zero for six lanes"
+reason = "read data bits that no register defines, or that the ID register holds at zero for six lanes and revision 1"
 
 [[allow]]
 what = "constant_output"

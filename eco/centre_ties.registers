@@ -1,1 +1,0 @@
-^u_search_control\.(capture|tree)_distance_q

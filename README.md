@@ -56,6 +56,11 @@ that development run 023 built (`runs/023-eco-restructure.rst`).
 
 ## Status
 
+The main line now holds release 1.3 in development: release 1.2.1's centre tie rule merged into `rtl/`,
+`tb/` and `model/`, spare cell islands, the clock pins apart and input transition budgets, built in full
+from synthesis. It is not signed off yet, and the figures above and the text below are release 1.2.1's, whose
+ECO configuration, patch and Makefile recipes are at its tag `v1.2.1`.
+
 Release 1.2.1 has release 1.2's function, a tie between equal search costs given to the candidate nearest
 the search's predictor and revision 1 in bits 31:24 of `ID`, with the ECO's logic restructured for timing:
 one compare of the key {cost, distance}, every distance from registers (24 new registers). It is an ECO on
@@ -153,34 +158,25 @@ history is in [doc/release_notes.rst](doc/release_notes.rst).
 
 The project needs the tools of the `chip` machine image: `signoff` (the project's sign-off command), OpenROAD
 with OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys, Verilator, Icarus and KLayout, and the ASAP7 platform.
-Build results go under `build/`, and the ECO's under `build/centre_ties/`.
+Build results go under `build/`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command, which `.ci/run` calls: sign-off of the sources of release 1.1 and of the ECO's patched copy (lock, design, bench, coverage, mutants), the flow through global placement with its constraint and floorplan checks, `signoff run --early`, `gate-scramble` on both benches, `eco-cases-on-release` and `eco-line-mutants` |
+| `make ci` | the test command, which `.ci/run` calls: sign-off of the sources (lock, design, bench, coverage, mutants), the flow through global placement with its constraint and floorplan checks, `signoff run --early`, `gate-scramble` and `line-mutants` |
 | `make bench` | `signoff run --only lock,design,bench` |
 | `make place` | synthesis, floorplan, power grid, scan swap, global and detailed placement |
 | `make gds` | every stage to the routed, filled database and its GDS (`FINAL_FROM=droute` takes the final stage straight from detailed routing) |
 | `make views` | hand-off views: abstract LEF, a maximum and a minimum Liberty model at SS and at FF, netlist, SPEF, SDC |
-| `make signoff` | release 1.1's GDS, views and full `signoff run`, the ECO to its views beside that run, then the full `signoff run` of `signoff/dargaville_me_eco.toml` and `make eco-checks`, every part running even when an earlier one fails |
-| `make eco-src` | copies `rtl/`, `tb/` and `model/` into `build/centre_ties/src` and applies `eco/centre_ties.patch` |
-| `make eco-synth` | synthesis of the patched RTL with the release's settings |
-| `make eco-patch` | compares both synthesized netlists endpoint by endpoint (`flow/eco_cones.py`) and writes the cells for every changed endpoint and the registers that only the patched RTL has (`eco/centre_ties.registers`) |
-| `make eco-place` | applies the patch to release 1.1's final database, removes logic left without a load, places the new cells with every other cell locked, clocks and chains the new registers (the ECO's chain table in `build/centre_ties/patch/scan_chains.tsv`), and repairs the new cells on calibrated placement estimates (`flow/centre_ties.tcl`) |
-| `make eco-route` | routes the changed nets with the ECO round's router script (`flow/eco_reroute.tcl`), adding the cells of any pin without access point and starting again, and reports timing in both modes |
-| `make eco-repair` | sizes and swaps threshold voltages on the routed ECO database's extraction (`flow/centre_ties_repair.tcl`), runs the release's shift session, and routes what they changed the same way |
-| `make eco-final` | fill and the ECO's final database (`make eco-gds` streams its GDS) |
-| `make eco-views` | the ECO's GDS and hand-off views in `build/centre_ties/views` |
-| `make eco-bench` | `signoff run --only lock,design,bench` on the ECO configuration |
-| `make eco-checks` | `scan-shift` with the ECO's chain table, `reset-xcheck`, `gate-scramble`, `eco-cases-on-release`, `eco-line-mutants`, `scan-en-buffer-test`, `report-targets`, `trial-top`, `eco-trial-faults` and `clock-report` on the ECO's database, patched RTL and patched bench |
-| `make eco-line-mutants` | five mutants of the patch's changed lines (distance compares reversed, distance bits stuck, best distance zero), each built with the patched bench and required to fail (`FAULT=none` leaves one line unchanged and shows the check failing) |
-| `make scan-en-buffer-test` | on release 1.1's database, the shift session's earlier test for the `scan_en` port buffer (by name) adds a second buffer and the test by connection none (`FAULT=by_name` shows the check failing) |
-| `make eco-trial-faults` | the trial top's planted faults (`min_as_max`, `hidden_pin`) on the ECO's views, each required to make `trial-top` fail |
+| `make signoff` | the GDS, the views and the full `signoff run`, then `make checks`, every part running even when an earlier one fails |
+| `make checks` | the own checks on the final database, the RTL and the bench: `scan-shift`, `reset-xcheck`, `gate-scramble`, `line-mutants`, `report-targets`, `clock-report`, `spare-report`, `sync-check`, `scan-en-check`, `check-faults`, `trial-top` and `trial-faults` |
+| `make spare-report` | the spare cell islands of a database (`SPARE_DB`, the final one unless told): each island, the largest distance from any point of the logic to its nearest island, the cells by function and area, the ties, and both cell counts |
+| `make sync-check` | no cell but synthesis's inverter and flops on a synchronizer's first-stage output |
+| `make scan-en-check` | one buffer behind the `scan_en` port, and no second in series |
+| `make check-faults` | the planted faults of the three checks above, each of which must make its check fail on its own rule |
+| `make line-mutants` | five mutants of the centre tie lines (distance compares reversed, distance bits stuck, best distance zero), each of which the bench must catch (`FAULT=none` leaves one line unchanged and shows the check failing) |
+| `make trial-faults` | the trial top's planted faults (`min_as_max`, `hidden_pin`, `clock_neighbours`), each of which must fail its own item |
 | `scripts/two_makes.sh TARGET...` | two makes of the same targets at once on one build folder; fails if either runs a recipe or rewrites a stamp |
-| `scripts/synth_paths.tcl` | worst paths at SS into the search control's changed register groups of a synthesized netlist, without wires (OpenSTA, `NETLIST=...`) |
-| `make eco-cases-on-release` | builds the patched bench with release 1.1's RTL and model and requires each new job to fail (`FAULT=same_rules` shows the check failing) |
-| `make eco-except` | writes `signoff/dargaville_me_eco_removed.toml`, the cells that the ECO removed or moved, from the start and final DEF |
-| `make eco-views-commit` | copies the ECO's rebuilt LEF and Liberty views into `views/` |
+| `scripts/synth_paths.tcl` | worst paths at SS into the search control's register groups of a synthesized netlist, without wires (OpenSTA, `NETLIST=...`) |
 | `make scan-shift` | shifts a pattern through every chain of the final netlist in Icarus |
 | `make reset-xcheck` | four-state simulation: no control output and no clock gate enable unknown after reset (RTL and final netlist) |
 | `make gate-scramble` | the twelve bench runs with the registers that used to load every cycle scrambled while their gate holds, and every new gate seen to hold |
@@ -191,7 +187,7 @@ Build results go under `build/`, and the ECO's under `build/centre_ties/`.
 | `make trial-top` | places the committed views in a small top, joins its M8/M9 grid to the block's M9 pins, routes the signal pins and times the top at SS and FF against the block's own timing; also holds the abstract's size, pins and supply layers to the floorplan |
 | `make clock-report` | clock arrival and slew by sink class, SRAM clocks against their bank registers, hold buffers by endpoint class, at SS, FF and TT |
 | `scripts/power_split.py` | the command's power report by class, by unit and hold buffers by endpoint class (`--instances`, `--netlist`, `--out`) |
-| `make path-excerpts RUN=N` | the worst setup, hold and `window_read` paths of `build/signoff/full` into `runs/N-paths.txt` |
+| `make path-excerpts RUN=N` | the worst setup, hold and `window_read` paths of `build/signoff/full` into `runs/N-paths.txt`, with the clock skew of every listed setup path at SS |
 
 The stages are synth, floorplan, pdn, scan, global_place, place, stitch, cts, shift_hold, groute, droute, eco
 and final, each with its database under `build/STAGE/`, redone when the content of its inputs changes. Every
@@ -206,7 +202,6 @@ that they fail. The block is one flat level, so its flat timing is the command's
 | `rtl/` | SystemVerilog, one module per file, top `dargaville_me` (release 1.1) |
 | `model/` | untimed reference model, the bench's scoreboard |
 | `tb/` | self-checking testbench `dargaville_me_tb` |
-| `eco/` | release 1.2.1's patch to the RTL, model and bench, the endpoints it rewrites, the registers it adds, the cells that the first route takes up, and the patched copy's design description |
 | `constraints/` | SDC for the modes `func` and `shift` |
 | `flow/` | ORFS synthesis settings, the project's own OpenROAD stages and the ECO's scripts |
 | `scripts/` | own checks (constraints, floorplan, targets, scan shift, reset, gate scramble, trial top), the power split, the pin table, the layout picture and the worst-path excerpts |
