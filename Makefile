@@ -259,11 +259,11 @@ $(VIEWS)/$(DESIGN)_shift.sdc: $(STAMPS)/views.sha
 	@mkdir -p $(VIEWS)
 	VIEW_CORNER=slow SDC_FILE=constraints/shift.sdc $(OPENROAD) flow/views.tcl 2>&1 | tee $(VIEWS)/views_shift.log
 
-# full sign-off: the GDS and views, the command's full run, then the own checks. Every part runs even when
-# an earlier one fails, and the target fails if any did. The checks call make again, so they run after the
-# sign-off run and not beside it: two makes that rewrite the same content stamps at once made the floorplan
-# stage run again in run 022.
-SIGNOFF_JOBS ?= 14
+# full sign-off: the GDS and views, then the command's full run beside the own checks. Every part runs even
+# when an earlier one fails, and the target fails if any did. The checks call make again on the same build
+# folder, which is safe since each make writes its stamps through a file of its own
+# (scripts/two_makes.sh).
+SIGNOFF_JOBS ?= 8
 .PHONY: signoff-run checks
 signoff-run: gds views
 	$(SIGNOFF) -j $(SIGNOFF_JOBS) --out $(BUILD_DIR)/signoff/full $(SIGNOFF_ARGS)
@@ -271,8 +271,7 @@ signoff-run: gds views
 signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory gds views || status=1; \
-	$(MAKE) --no-print-directory signoff-run || status=1; \
-	$(MAKE) --no-print-directory checks || status=1; \
+	$(MAKE) --no-print-directory -k -j 2 signoff-run checks || status=1; \
 	exit $$status
 
 # own checks on the final database, the RTL and the bench, each part running even when one fails

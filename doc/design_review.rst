@@ -189,9 +189,8 @@ scrambled after each edge its gate held back.
      - Shift-mode hold repair may buffer the scan input of a synchronizer's second stage, which adds a
        load on the first stage's output.
      - minor
-     - Not changed in this release. The first stage stays directly ahead of its second stage, so no
-       chain ends on it.
-     - Listed open
+     - Not changed in release 1.1. Release 1.3 keeps every buffer off the first stage's nets (finding S6).
+     - ``sync-check`` from release 1.3
    * - G15
      - A check derate that reuses the delays' early 0.90 makes hold times smaller.
      - moderate
@@ -214,3 +213,83 @@ scrambled after each edge its gate held back.
      - The leaf rule is unchanged (nearest register clocked through buffers alone). The SRAM's 10%
        derate covers delays and checks.
      - ``clock-report`` (SRAM clocks against their bank registers)
+
+Release 1.3
+-----------
+
+The additions of release 1.3 (spare cells, clock pins, input budgets, the ``scan_en`` port buffer, the
+synchronizer rule and clock slew at SS) were reviewed against the requirements and the specification
+alone, with the reviewer recomputing reach, transitions and hold from the kit's Liberty. Cases S1 to S9
+are its findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 8 32 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - S1
+     - An island is 4.9 um wide, not 3.6, so at the west end of the odd lattice rows a point lies 20.4 um
+       from the nearest island centre.
+     - minor
+     - Distance is measured to an island's bounding box, which is within 18 um there. The specification
+       gives the width and says so.
+     - ``spare-report`` (worst distance)
+   * - S2
+     - A spare register's clock pin on a tie cell may read as an unclocked register to the constraint
+       check.
+     - serious
+     - Not changed: the clock pin stays tied, as the fix procedure needs. The command's ``constrained``
+       check passed on the final database with the 78 tied spare registers.
+     - ``signoff run`` (constrained)
+   * - S3
+     - A fix that uses a spare register adds a flop that the scan chains do not reach.
+     - serious
+     - Not changed: the spares stay out of the chains, and a metal fix cannot restitch them. The
+       specification and the integration notes say that such a fix lists its register for scan.
+     - Listed open
+   * - S4
+     - The views' ``max_transition`` of a data pin is the smaller edge (44 ps at SS), while the driver of
+       the constraints makes 58 ps rising into its 7 fF, so a top with that driver and wire breaks the
+       limit.
+     - serious
+     - The budget is the view's ``max_transition``, on both edges. The specification and the integration
+       notes say that a ``BUFx2`` has about 5 fF of wire within it.
+     - Views of the release run
+   * - S5
+     - The ``clk`` pin net runs about 42 um to the tree's root, so the root's input sees about 100 ps at
+       SS, more than a data pin.
+     - minor
+     - Not changed. The clock pins' budget is their own transition, given per corner in the integration
+       notes; the clock slew limit holds at every register, gate and SRAM clock pin.
+     - ``clock-report``; the integration notes
+   * - S6
+     - With no hold buffer allowed between a synchronizer's stages, any leaf skew over about 17 ps at FF
+       breaks hold, and the first tree of release 1.3 put one pair 47 ps apart.
+     - serious
+     - The clock tree stage moves each second stage onto its first stage's leaf, and ``sync-check``
+       requires both on one clock net.
+     - ``sync-check``; hold at FF in both modes in ``signoff run``
+   * - S7
+     - The kit's flops have QN only, so an inverter stands between the stages, and a rule of flops only
+       fails a correct database.
+     - minor
+     - Both nets are marked dont_touch, and the check allows that one inverter.
+     - ``sync-check``, which fails on release 1.1 (three hold buffers) and on a planted buffer
+   * - S8
+     - A full leaf cluster on a ``BUFx8`` makes about 53 ps at SS from the driver alone, so the 48 ps trigger
+       catches every full leaf, and each upsizing moves that leaf's latency.
+     - minor
+     - Kept: the stage upsized 8 leaves, and the tree's skew and the port skew stay within the
+       specification's limits.
+     - ``clock-report``; ``signoff run`` (clocks)
+   * - S9
+     - A gate clone that drives clock pins directly gets no upsizing.
+     - minor
+     - Every gate clone drives its own buffered tree, so no gate drives register pins directly; the clock
+       report gives the gated registers' slew.
+     - ``clock-report``
+

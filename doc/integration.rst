@@ -3,9 +3,11 @@ Dargaville-ME integration notes
 
 Dargaville-ME is delivered to the chip as a hard macro, ``dargaville_me``, with an outline of
 211.68 x 133.65 um. The chip reads its abstract LEF and a pair of timing models at each of SS and FF
-from ``views/``, and takes its GDS, netlist, SPEF and the constraints of both modes from ``make eco-views``
-(``build/centre_ties/views``; ``make views`` gives release 1.1's).
-The committed views are release 1.2.1's (tag ``v1.2.1``), from its ECO on release 1.1's final database:
+from ``views/``, and takes its GDS, netlist, SPEF and the constraints of both modes from ``make views``
+(``build/views``). Release 1.3, in development on the main line, is not signed off yet, so the committed
+views are still release 1.2.1's (tag ``v1.2.1``), from its ECO on release 1.1's final database, and
+``make views`` on the main line gives release 1.3's. The section Release 1.3 below gives what changes at
+the boundary with release 1.3. For release 1.2.1's views:
 development run 023 built them and the release run, run 024, rebuilt them byte for byte and signed them
 off (see the release notes). The ECO keeps
 the outline, the pins, the abstract LEF and the power grid, adds 24 registers to the clock tree's leaves
@@ -24,6 +26,243 @@ with a typical view only and no layout, and is therefore an estimate. This cover
 timing of every register that an SRAM clocks or feeds. The constraints derate the SRAM's delays by 10%
 and, from release 1.1 on, take its setup and hold times 10% larger as well. None of the port paths in the
 tables below passes through an SRAM.
+
+Release 1.3
+-----------
+
+Release 1.3 is a new implementation, from synthesis to routing, of release 1.2.1's function at the same
+outline and clock, with the tie rule of the search in the RTL. At the boundary it differs from release
+1.2.1 in three ways: the two clock pins stand apart, every input has a transition budget over which the
+views are characterised, and the block holds spare cells for the top's own ECOs. Every other signal pin
+stays where release 1.0.1 put it. The figures of this section come from development run 025.
+
+Clock pins
+~~~~~~~~~~
+
+``clk`` enters on M5 at x 105.804 um on the north edge, above the root of its tree, and ``cfg_clk`` on
+M5 at x 187.98 um, above the root of its tree beside the register port (pin centres). The two clocks
+are asynchronous and enter 82.2 um apart. The nearest other pin is ``cfg_wdata[15]`` at x 195.744 um,
+7.8 um from ``cfg_clk``, and no other pin lies within 2 um of either clock pin on M4, M5 or M6. Up to
+release 1.2.1 both clocks entered on neighbouring M5 tracks at x 140.94 and 141.04 um, 0.096 um apart.
+``make trial-top`` holds an abstract to this separation and fails on one with the clocks on neighbouring
+tracks.
+
+Input transition budgets
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The block's constraints drive every input with ``BUFx2_ASAP7_75t_R``, the driver that the specification
+names, through the top's own wire, which they model as a load on the input: 7 fF on each data, scan and
+reset input and 3 fF on each clock pin. The transition that this gives at a pin is the pin's budget, and
+at SS every data pin has at least 40 ps on both edges. Each input's ``max_transition`` in the Liberty
+models is its budget at that corner, the smaller of its two edges (the rising edge on a clock pin), or
+the Liberty limit of its loads where that is lower. The models hold for any edge from a step up to the
+budget, so a top must drive each pin within its budget at both corners, on both edges. A ``BUFx2``
+that drives a data pin rises slower than it falls, so it has about 5 fF of wire within the budget, not
+the 7 fF of the model. The ``clk`` pin's own wire to the root of its tree inside the block, about 46 um,
+is most of its load, so its budget is the largest. The figures are the ``max_transition`` of the Liberty
+models that development run 025 (pass A) wrote; the unread ``cfg_wdata[31:16]`` have none.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Inputs
+     - SS
+     - FF
+   * - Data (pixel stream, ``m_axis_vec_tready``, register port)
+     - 47.1 to 59.9 ps
+     - 23.1 to 29.5 ps
+   * - Scan (``scan_en``, ``scan_in``)
+     - 47.0 to 48.9 ps
+     - 23.1 to 24.0 ps
+   * - Reset (``rst_n``, ``cfg_rst_n``)
+     - 47.2 and 52.3 ps
+     - 23.2 and 25.7 ps
+   * - Clock (``clk``, ``cfg_clk``)
+     - 102.6 ps (``clk``), 52.3 ps (``cfg_clk``)
+     - 47.3 ps (``clk``), 23.8 ps (``cfg_clk``)
+
+Up to release 1.2.1 the constraints put the driver at the pin with no wire, which gave the data inputs of
+release 1.1 only 11.3 to 22.9 ps at SS and 5.3 to 11.4 ps at FF (run 019).
+
+Spare cells
+~~~~~~~~~~~
+
+The block holds 39 islands of spare cells over its standard-cell rows for the top's own functional ECOs
+on the block's database. Every point of the rows lies within 20 um (Manhattan) of an island's nearest
+edge, the specification's limit. The islands are placed with fixed placement before the logic is
+legalized, and no repair of the block changes them. ``make spare-report`` lists them, with the largest
+distance from any point of the logic to its nearest island (17.68 um on the final database of
+development run 025, pass A).
+
+Each island fills two rows over about 4.9 um with 21 LVT cells (``_ASAP7_75t_L``). Its instances are
+named ``spare_<n>_<role>_<k>``, with n the island index from 0, the role below and k the copy from 0,
+and its tie cells ``spare_<n>_tie_low`` and ``spare_<n>_tie_high`` (for example ``spare_12_ao22_0``).
+
+======== ============= ======
+Role     Cell          Copies
+======== ============= ======
+dff      ``DFFHQNx1``  2
+inv      ``INVx1``     2
+buf      ``BUFx2``     1
+nand2    ``NAND2x1``   1
+nand3    ``NAND3x1``   1
+and2     ``AND2x2``    1
+nor2     ``NOR2x1``    1
+or2      ``OR2x2``     1
+aoi21    ``AOI21x1``   1
+oai21    ``OAI21x1``   1
+aoi22    ``AOI22x1``   1
+ao21     ``AO21x1``    1
+oa21     ``OA21x2``    1
+ao22     ``AO22x1``    1
+xor2     ``XOR2x1``    1
+xnor2    ``XNOR2x1``   1
+maj      ``MAJx2``     1
+tie_low  ``TIELOx1``   1
+tie_high ``TIEHIx1``   1
+======== ============= ======
+
+The kit has no multiplexer cell. An ``AO22`` with an inverter makes a 2:1 multiplexer.
+
+The tie cells of island n drive the nets ``spare_<n>_low`` and ``spare_<n>_high``. The inputs of the
+inverters and the buffer are on the high net, and every other input, the registers' D and CLK included,
+is on the low net. Every output is open. All spares but the registers, and both tie nets, are marked
+dont_touch in the block's database, so that no repair of the block changes them.
+
+A spare register is a plain ``DFFHQNx1`` (inverted output QN) with no scan twin, and it is no sink of
+the block's clock tree while its clock is tied. To clock one, a fix takes its CLK pin off the low tie net
+and joins it to the leaf clock net of the nearest register in the same clock domain and under the same
+clock gate, and drives its D from the fix's logic. The tree is not rebuilt, so the fix times the register
+at that leaf's arrival. The register stays outside the scan chains, and the fix must state so.
+
+The islands stand at the same places in every build, since the placement stage puts them on a fixed
+lattice before the logic is legalized. Their centres on the final database of run 025 (pass A):
+
+.. list-table:: Island centres
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Index
+     - Centre x (um)
+     - Centre y (um)
+   * - 0
+     - 4.70
+     - 46.44
+   * - 1
+     - 40.55
+     - 46.44
+   * - 2
+     - 74.57
+     - 46.44
+   * - 3
+     - 112.59
+     - 46.44
+   * - 4
+     - 148.55
+     - 46.44
+   * - 5
+     - 184.57
+     - 46.44
+   * - 6
+     - 206.98
+     - 46.44
+   * - 7
+     - 22.57
+     - 64.26
+   * - 8
+     - 58.59
+     - 64.26
+   * - 9
+     - 94.55
+     - 64.26
+   * - 10
+     - 130.57
+     - 64.26
+   * - 11
+     - 166.59
+     - 64.26
+   * - 12
+     - 204.28
+     - 64.26
+   * - 13
+     - 4.70
+     - 82.35
+   * - 14
+     - 40.55
+     - 82.35
+   * - 15
+     - 74.57
+     - 82.35
+   * - 16
+     - 112.59
+     - 82.35
+   * - 17
+     - 148.55
+     - 82.35
+   * - 18
+     - 184.57
+     - 82.35
+   * - 19
+     - 206.98
+     - 82.35
+   * - 20
+     - 22.57
+     - 100.44
+   * - 21
+     - 58.59
+     - 100.44
+   * - 22
+     - 94.55
+     - 100.44
+   * - 23
+     - 130.57
+     - 100.44
+   * - 24
+     - 166.59
+     - 100.44
+   * - 25
+     - 204.28
+     - 100.44
+   * - 26
+     - 4.70
+     - 118.26
+   * - 27
+     - 40.55
+     - 118.26
+   * - 28
+     - 74.57
+     - 118.26
+   * - 29
+     - 112.59
+     - 118.26
+   * - 30
+     - 148.55
+     - 118.26
+   * - 31
+     - 184.57
+     - 118.26
+   * - 32
+     - 206.98
+     - 118.26
+   * - 33
+     - 22.57
+     - 131.22
+   * - 34
+     - 58.59
+     - 131.22
+   * - 35
+     - 94.55
+     - 131.22
+   * - 36
+     - 130.57
+     - 131.22
+   * - 37
+     - 166.59
+     - 131.22
+   * - 38
+     - 204.28
+     - 131.22
 
 Pins
 ----

@@ -206,6 +206,38 @@ reference pyramid at the predictor's offset and held in the top left corner of t
 p reads row t + dy + 2 of the window at tile row t and 17 pixels from column dx + 2. Lanes mask the
 columns beyond the tile width.
 
+Minimum tracking
+~~~~~~~~~~~~~~~~
+
+A candidate is ranked by the key {cost, distance}, its 16-bit cost above and its distance from the
+predictor, \|dy\| + \|dx\|, in three bits below, and the whole key is compared at once. The lane capture
+compares each lane's key with the key of the best candidate so far, and each node of the tree over the
+lanes keeps the lesser key, the lower lane at equal keys. The candidates of one pass are in raster order by
+lane, and a later pass replaces the best so far only with a strictly lower key, so the first candidate in
+raster order keeps a tie at equal distance, as Costs requires.
+
+Every distance comes from registers, and none is computed after a multiplexer:
+
+- A lane's distance depends only on the lane, the pass and the range of the search. It is elaborated from
+  the pass setup into a table, which is read with the pass tag and the range at capture, so no slot
+  arithmetic runs in the capture cycle.
+- The distance is registered beside the lane's candidate (``capture_distance_q``), and the tree's
+  multiplexers carry it with the cost. The tree registers keep the distance of each node that they hold
+  (``tree_distance_q``).
+- The distance of the best so far comes from ``best_row_q`` and ``best_column_q``, which already hold its
+  position.
+
+At six lanes the distances take 24 registers, three bits for each lane and three for each of the two tree
+nodes that six lanes use. They are scan flops on the capture and tree clock gates, like the registers
+beside them.
+
+The revision in bits 31:24 of ``ID`` is 1. It is driven from the register port's read data register.
+Only ``ID`` has a nonzero lane-count field (bits 23:16), so the revision is set whenever that field is,
+and the read data register keeps its 24 bits.
+
+Releases 1.2 and 1.2.1 carried this rule as an ECO (Release 1.2 ECO). From release 1.3 on it is part of
+the RTL of ``search_control`` and ``register_port``.
+
 Pyramid store
 ~~~~~~~~~~~~~
 
@@ -318,27 +350,59 @@ occurs meanwhile stays pending and is sent after the handshake completes. The st
 ``cfg_clk`` from these events only, so a clear can never be undone by an old level, and an event is never
 lost to a short pulse.
 
+Synchronizer first stages
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A synchronizer's first stage may resolve late after a metastable capture, so the path to the second
+stage stays as synthesis leaves it. The kit's flops have an inverted output only, so the first stage's
+output net drives one inverter, whose output drives the second stage's D pin, and, where the stages are
+scan flops, the scan input of the next flop in the chain, which is the same second stage (Test). Once the
+scan chains have their final order in the clock tree stage, both nets of each of the ten synchronizers
+(eight in the configuration crossing and two reset synchronizers), 20 nets in all, are marked dont_touch,
+so no later repair buffers them or splits their loads.
+
+No hold buffer can then mend the path between the stages, so the clock tree stage moves each second stage
+onto its first stage's leaf net. On one leaf the path keeps about 17 ps of hold slack at FF on the scan
+input (32 ps from clock to output, less 7.6 ps of hold time and 8 ps of uncertainty) and about 25 ps on
+the data input through the inverter. ``make sync-check`` requires on the final database that both stages
+share one clock net and that only the inverter and flops load these nets, and it fails on a planted
+buffer.
+
 Test
 ----
 
-The block has full scan in 16 chains over every flop but the four reset synchronizer flops. Chains 0 to 14
-hold ``clk`` flops. Chain 15 holds the ``cfg_clk`` flops followed by ``clk`` flops behind one lockup latch.
-All chains are within 2% of one length. In the shift mode both clocks run at 10 ns from one tester clock,
-timed as synchronous, and ``scan_en`` is timed as an input with 30% of the period (3 ns), like the other
-scan ports, so that its tree to every SE pin and clock gate test enable is held to that budget. The tester
-holds ``scan_en`` at 1 while it shifts. Every clock gate takes ``scan_en`` on its test enable. The SRAMs are
-not in the chains. Scan ports stand in the RTL with the outputs tied low, and the chains are stitched after
-placement.
+The block has full scan in 16 chains over every flop but the four reset synchronizer flops and the spare
+registers (Spare cells). Chains 0 to 14 hold ``clk`` flops. Chain 15 holds the ``cfg_clk`` flops followed
+by ``clk`` flops behind one lockup latch. All chains are within 2% of one length. In the shift mode both
+clocks run at 10 ns from one tester clock, timed as synchronous, and ``scan_en`` is timed as an input
+with 30% of the period (3 ns), like the other scan ports, so that its tree to every SE pin and clock gate
+test enable is held to that budget. The tester holds ``scan_en`` at 1 while it shifts. Every clock gate
+takes ``scan_en`` on its test enable. The SRAMs are not in the chains. Scan ports stand in the RTL with
+the outputs tied low, and the chains are stitched after placement.
 
-The stitching stage orders the ``clk`` flops along a serpentine of 32 horizontal bands, south to north, and
-cuts the order into runs, so that each chain stays within a band or two. With 12,835 scan flops the chains
-hold 802 or 803 flops. Chain 15 starts with the 65 ``cfg_clk`` flops, then a ``DLLx1`` lockup latch
-clocked by ``cfg_clk`` and transparent while it is low, then 737 ``clk`` flops. A synchronizer's first
-stage is always placed directly ahead of its second stage, so its output feeds that flop alone and no
-chain ends on it. Once the clock tree is built, the chains are ordered again by clock leaf, as the Scan
-chain order section below describes, with the same lengths. ``SDFH`` flops have only an inverted output,
-so every stage inverts the shifted bit. Each scan port has its
-own buffer beside its pin.
+The stitching stage orders the ``clk`` flops along a serpentine of 32 horizontal bands, south to north,
+and cuts the order into runs, so that each chain stays within a band or two. With
+12,859 scan flops the chains hold 803 or 804
+flops. Chain 15 starts with the 65 ``cfg_clk`` flops, then a ``DLLx1`` lockup latch clocked by
+``cfg_clk`` and transparent while it is low, then 738 ``clk``
+flops. A synchronizer's first stage is always placed directly ahead of its second stage, so its output
+feeds that flop alone and no chain ends on it. Once the clock tree is built, the chains are ordered again
+by clock leaf, as the Scan chain order section below describes, with the same lengths. ``SDFH`` flops
+have only an inverted output, so every stage inverts the shifted bit. Each scan port has its own buffer
+beside its pin.
+
+Scan enable port buffer
+~~~~~~~~~~~~~~~~~~~~~~~
+
+OpenROAD's ``buffer_ports`` leaves out inputs that the constraints hold by case analysis, and the
+functional constraints hold ``scan_en`` at 0. The global placement stage therefore inserts the ``scan_en``
+port buffer itself before global placement, so that the placer puts it beside the pin. The buffer is
+found by its connection, not by its name. The port counts as buffered when it drives one buffer and
+nothing else, and the stage then adds none. The shift session of the ECO round applies the same test and
+adds no second buffer. Up to release 1.2.1 that session inserted the buffer. The port's own net is then
+marked dont_touch, because shift-mode hold repair otherwise puts the delay that every scan enable pin
+needs between the port and its buffer, as it did in development run 025, and the delay goes behind the
+buffer instead. ``make scan-en-check`` checks the connection on the final database.
 
 Timing
 ------
@@ -360,6 +424,59 @@ Ports              input register and output flop at the pin edge
 ================== ===============================================================================
 
 The window read paths form the path group ``window_read``.
+
+Minimum tracking paths
+~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 computed each tree node's distance from the row and column that the node before it had
+chosen, so every node added an absolute value, a 3-bit add and a 3-bit compare after its multiplexer, and
+its capture compare took the lane's distance from the slot arithmetic of the pass setup. Its worst tree
+path was 17 cells from the lane capture registers once routed, and it missed setup at SS by 3.3 ps. With
+the distances from registers (Minimum tracking), the development of release 1.2.1 (run 023) gave the
+following worst setup paths at SS into each group, before and after the repair of the new logic on
+placement estimates whose wire capacitance was raised to what the route gave.
+
+========================= ======================== ======================== ====================================
+Registers                 Before repair            After repair             Worst path from
+========================= ======================== ======================== ====================================
+Tree (``tree_q``)         19 cells, -164.6 ps      19 cells, +15.4 ps       a lane capture register's cost bit
+Tree distances            19 cells, -129.9 ps      17 cells, +40.2 ps       the same, then a lane distance
+Lane capture (valid bits) 18 cells, -281.5 ps      22 cells, -79.5 ps       ``job_range_l2``, through the range
+Lane distances            11 cells, -0.8 ps        15 cells, +164.0 ps      ``job_range_l2``, through the table
+Best so far               13 cells, +117.7 ps      13 cells, +117.7 ps      a tree register
+========================= ======================== ======================== ====================================
+
+The lane capture's worst path starts at the job's range in the configuration crossing, whose clock
+arrives about 80 ps after the clock of the capture registers, and runs through cells that also drive the
+distance table. In release 1.2.1 those cells were outside the repair of the new logic, and the finishing
+repair on the routed extraction closed the path by sizing them. In release 1.3 this logic is synthesized,
+placed and repaired with the rest of the block. On the final database of development run 025 (pass A)
+and its extraction, the worst setup slack at SS into the groups of the table was +43.1 ps (tree), +71.6
+ps (tree distances), +61.0 ps (lane capture), +292.1 ps (lane distances) and +164.2 ps (best so far)
+(``scripts/group_paths.tcl``).
+
+Input transition budgets
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each input is driven in the constraints by ``BUFx2_ASAP7_75t_R`` through the top's own wire, which is
+modelled as a load on the input: 7 fF on every data, scan and reset input and 3 fF on each clock pin. The
+clock pins get a smaller load because their edge adds to the latency of every register. The transition that
+this gives at a pin is the pin's budget at each corner, and at SS every data pin has at least 40 ps on
+both edges. The Dargaville-ME integration notes list the budgets by class of input and corner (Input
+transition budgets).
+
+The timing views are characterised over these budgets. Each input pin's ``max_transition`` in the
+Liberty models is its budget at that corner, the smaller of its two edges (the rising edge on a clock
+pin), or the Liberty limit of its loads where that is lower. The models hold for any edge from a step up
+to the budget. Setup checks and the earliest clock-to-output are timed with the data at its budget and the
+clocks at a step, and hold checks and the latest clock-to-output with the clocks at their budget and the
+data at a step. A top must drive each pin within its budget on both edges. The driver's rising edge is
+the slower one (at SS about 58 ps into the 7 fF and a pin, against 44 ps falling), so a top that drives
+a data pin from a ``BUFx2`` has about 5 fF of wire within the budget, not the 7 fF of the model. A clock
+pin's own wire to its tree's root inside the block (about 42 um on ``clk``) is most of its load, so its
+budget is larger than a data pin's. Up to release 1.2.1 the driver stood at the
+pin with no wire, which gave the data inputs of release 1.1 only 11.3 to 22.9 ps at SS (run 019) and left
+a top no room for its own wire.
 
 Threshold voltages
 ~~~~~~~~~~~~~~~~~~
@@ -406,7 +523,8 @@ flops and the eight macros. The SRAM band along the south edge holds eight faker
 abutting, banks 0 to 7 west to east. A channel is (core width - 133.76 um) / 4 wide, at least 8 um, and holds
 no rows. The column rotator, window file, tile file and lanes sit above the band in that order, the builder
 and the pixel port registers to the west, the search control, fit and vector port to the east, and the
-register port and crossing at the north centre. Macros have a 2 um halo to rows.
+register port and crossing along the north edge, the register port beside its pins east of the centre.
+Macros have a 2 um halo to rows.
 
 ========= ===============================
 Edge      Pins
@@ -417,13 +535,38 @@ North     register port, clocks, resets, scan
 South     none
 ========= ===============================
 
+Pins
+~~~~
+
+Every pin but the two clocks stays where release 1.0.1's abstract put it, and the Dargaville-ME
+integration notes list them (Pins). The pin table that the global placement stage reads
+(``flow/pins.tsv``) is generated by ``scripts/pin_table.py`` from release 1.0.1's abstract with
+``--move clk=105.804 --move cfg_clk=187.98``.
+
+Each clock enters on M5 at the north edge, above the root of its tree. The tree builder places the
+``clk`` root near the centre of the sinks, at about x 104 um and y 91 um in release 1.1, so ``clk`` is at
+x = 105.804 um. The root of the ``cfg_clk`` tree stands beside the register port at about x 188 um, so
+``cfg_clk`` is at x = 187.98 um. The wire from the ``clk`` pin to the first buffer and its delay at SS
+were, on the final database of development run 025 (pass A): the pin's net reaches a delay buffer of the
+tree 11.4 um away and the tree's root buffer 46 um away (Manhattan), 12.9 fF with the pins and the 3 fF of
+the constraints, and the clock arrives at their inputs 46.2 and 49.4 ps after the source edge at SS,
+the ``BUFx2`` of the constraints included, with a rising transition of 103 ps.
+
+The two clocks are asynchronous, so their pins must be at least 10 um apart, and no other pin may lie
+within 2 um of a clock pin on M4, M5 or M6. The clock pins are 82.2 um apart. The nearest other pin is
+``cfg_wdata[15]`` at x = 195.744 um, 7.8 um from ``cfg_clk``. ``make trial-top`` holds the abstract to
+this rule. Up to release 1.2.1 both clocks entered on neighbouring M5 tracks, at x 140.94 and 141.04 um
+(0.096 um apart), with no shield between them.
+
 Outline and RTL freeze
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The RTL was first frozen at commit 510d27b. Release 1.1 changed the clocking after that freeze, for
-the power report's reason (clock gating of held registers, below), and the RTL is frozen again at commit
-03ec936, the last commit that changed ``rtl/``. The outline that 56% starting
-utilization gives for it is fixed with it:
+The RTL was first frozen at commit 510d27b. Release 1.1 changed the clocking after that freeze, for the
+power report's reason (clock gating of held registers, below), and froze it again at commit 03ec936.
+Release 1.3 brings the tie rule that releases 1.2 and 1.2.1 carried as an ECO into the RTL (Minimum
+tracking), and its RTL is frozen at commit
+07138cf. The outline that 56%
+starting utilization gave for release 1.1's RTL stays fixed:
 
 ============ ==================== ===========
 Box          Width x height (um)  Area (um2)
@@ -441,8 +584,9 @@ Power and clock
 
 The rails are on M1 and M2, with straps on M5 and M6 and a mesh on M8 and M9 that forms the block's supply
 pins. Signals route on M1 to M7. A macro grid of M5 straps reaches each SRAM's M4 supply pins. Static IR
-drop is at most 2% per rail with 3 mW per SRAM. The ``clk`` tree enters at the north centre, is estimated
-with the wire resistance of M5, and takes the SRAM clock pins on the register tree.
+drop is at most 2% per rail with 3 mW per SRAM. The ``clk`` tree enters at the north centre from the pin
+above its root (Pins), is estimated with the wire resistance of M5, and takes the SRAM clock pins on the
+register tree.
 
 The registers behind one clock gate are not placed together. Those of a window-file or tile-file row lie
 across the core width, bit by bit, and those of a lane over about 150 um. A single gate per row or lane
@@ -470,6 +614,17 @@ clocked through buffers alone, never through a clock gate. An SRAM clock pin tak
 on one shared leaf net made 95 ps of slew. The constraints are read again
 once the tree is built, so that the port budgets count from the mean clock arrival at the registers, and
 timing is then repaired at the slow and the fast corner.
+
+Clock slew at SS
+~~~~~~~~~~~~~~~~
+
+The clock slew limit of 60 ps holds at SS as well as at TT from release 1.3 on. Where ungated registers
+are sparse, their leaf clusters are wide: in release 1.1 a cluster of 32 registers over 37 um reached
+67.7 ps at SS once routed, against 58.7 ps estimated in the clock tree stage, about 15% more. Once the
+tree is built, the clock tree stage therefore estimates the slew at SS at the clock pins of every leaf
+net, and each leaf buffer whose estimate exceeds 48 ps is upsized one step (``BUFx8``, ``BUFx12f``,
+``BUFx16f``, ``BUFx24``), in up to three passes. The 48 ps leave room for that 15% under the limit.
+``make clock-report`` fails if any clock pin exceeds 60 ps at SS or at TT.
 
 Clock gating of held registers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -712,13 +867,93 @@ The SRAM model has a typical view only. The constraints derate its delays by 10%
 and from 1.1 on its setup and hold check times as well, in both modes: a setup or hold time of the SRAM is
 taken 10% larger at every corner.
 
+Spare cells
+-----------
+
+The block carries spare cells, so that a later functional fix can be made on the final database with
+cells that are already placed, by changing wires and not the placement of the logic. They stand in
+islands over the standard-cell rows, and every point of the rows must lie within 20 um (Manhattan) of an
+island.
+
+Islands
+~~~~~~~
+
+The 39 islands stand on a diamond lattice. Its rows are 18 um apart, the islands of a row 36 um apart,
+and alternate rows shifted by 18 um, and a point that falls outside the rows is moved onto their edge.
+Every point of the rows is then within 18 um of a lattice point, and the other 2 um of the limit allow
+for the snap of an island to the rows, the sites and the tap cells. An island fills two rows over about
+4.9 um and holds 21 cells, all LVT. Distance is measured to the nearest edge of an island's bounding box.
+An island on the row edge has its centre half an island inside it, so at the west end of the odd lattice
+rows a point can lie just over 20 um from the nearest island centre, while the island's edge is within
+18 um.
+
+The islands are created in the placement stage, after electrical repair and before legalization, with
+fixed placement, so that the logic is legalized around them. The Dargaville-ME integration notes give
+their names and locations (Spare cells).
+
+Contents
+~~~~~~~~
+
+The contents follow the cells by function of release 1.2.1's patch, 1,252 cells. The kit (ASAP7 7.5-track)
+has no multiplexer cell, and an ``AO22`` with an inverter makes a 2:1 multiplexer.
+
+========================= ================================== ============ ========================
+Function                  Cells of an island                 Count        Cells of release 1.2.1's
+                                                                          patch
+========================= ================================== ============ ========================
+AND-OR and OR-AND         ``AO21x1``, ``OA21x2``, ``AO22x1`` 3            410
+NAND and AND              ``NAND2x1``, ``NAND3x1``,          3            220
+                          ``AND2x2``
+Buffers and inverters     ``BUFx2``, two ``INVx1``           3            208
+NOR and OR                ``NOR2x1``, ``OR2x2``              2            115
+AOI and OAI               ``AOI21x1``, ``OAI21x1``,          3            112
+                          ``AOI22x1``
+XOR and XNOR              ``XOR2x1``, ``XNOR2x1``            2            89
+Majority                  ``MAJx2``                          1            74
+Registers                 two ``DFFHQNx1``                   2            24
+Ties                      ``TIELOx1``, ``TIEHIx1``           2
+All                                                          21           1,252
+========================= ================================== ============ ========================
+
+Each island has a low and a high tie net, driven by its own tie cells. The inputs of the inverters and
+the buffer are on the high tie net, and every other input, the registers' D and CLK included, is on the
+low tie net, so that each tie cell has loads that a fix can take over. The outputs are left open. Every
+spare but the registers, and both tie nets, are marked dont_touch, so no repair changes them. A register
+marked so would stop the clock tree builder, and the spare registers are no sinks of the tree, because
+their clock is tied. They are plain ``DFFHQNx1`` flops with no scan twin and stay outside the scan chains.
+
+A fix that uses a spare register takes its CLK pin off the low tie net and joins it to the leaf clock net
+of the nearest register in the same clock domain and under the same clock gate, as release 1.2.1 clocked
+its 24 new registers, and drives its D from the fix's logic. The tree is not rebuilt, so the fix times the
+register at that leaf's arrival. The register stays outside the scan chains, and the fix must state so.
+
+Area and cell count
+~~~~~~~~~~~~~~~~~~~
+
+The 819 spare cells take 98.37 um2, 0.94% of the 10,410.6 um2 of standard cells without them, on the
+final database of development run 025 (pass A). The spares are left out of the cell count that the size
+estimate of 52,000 placed cells is judged against. That database has 60,781 standard cells without them
+and 61,600 with them, fill, decap, tap and endcap cells left out of both.
+
+``make spare-report`` lists the islands, the largest distance from any point of the logic to its nearest
+island and the spare cells by function, checks the ties, the open outputs and the dont_touch marks, and
+fails on a database without spares.
+
 Implementation flow
 -------------------
 
 Synthesis runs in OpenROAD-flow-scripts. Every later stage is a Tcl script of the project for OpenROAD
 that reads the database of the stage before it and writes its own: floorplan, power grid, scan swap,
-global placement, placement, scan stitching, clock tree (with the chain order by clock leaf), shift,
-global route, detailed route, ECO and final. Timing is repaired at the slow and the fast corner together in every stage from the clock tree on.
+global placement, placement, scan stitching, clock tree, shift, global route, detailed route, ECO and
+final. Timing is repaired at the slow and the fast corner together in every stage from the clock tree on.
+
+The global placement stage places the pins from the pin table (Pins) and inserts the ``scan_en`` port
+buffer before global placement (Scan enable port buffer). The placement stage repairs tie fanout and
+electrical rules, creates the spare islands with fixed placement (Spare cells), and then legalizes the
+logic around them. The clock tree stage clones the clock gates, builds the tree, gives each SRAM its own
+leaf, upsizes the leaf buffers against the slew at SS (Clock slew at SS), orders the chains by clock leaf
+and marks the synchronizers' first-stage nets dont_touch (Synchronizer first stages). It then reads the
+constraints again and repairs timing.
 
 The functional constraints hold ``scan_en`` at 0, so the shift stage reads the shift constraints,
 buffers the ``scan_en`` tree against its budget and mends hold between ``clk`` and ``cfg_clk``, which one
@@ -736,160 +971,21 @@ fails if any remain after three checks.
 
 The ECO stage is one round on the routed database and its extracted parasitics: functional repair, then
 the ``scan_en`` tree and hold in the shift mode, then a detailed route of the nets of every new or
-changed cell and of the signal nets within 0.3 um of them. The final stage fills the rows, and the GDS is
-streamed from its DEF.
+changed cell and of the signal nets within 0.3 um of them. The shift session finds the ``scan_en`` port
+buffer by its connection and adds none. The final stage fills the rows, and the GDS is streamed from its
+DEF.
 
 Release 1.2 ECO
 ---------------
 
-Release 1.2 changes the tie rule of the search (Costs) and adds the revision to ``ID``, as an ECO on
-release 1.1's final database. Release 1.1's RTL, bench, model, constraints and flow scripts stay as they
-are, so that the build still gives release 1.1's database. The change is a patch (``eco/centre_ties.patch``)
-that is applied to a copy of the RTL, the model and the bench. Release 1.2.1 carries the same function as
-release 1.2 with the logic of the compare restructured for timing; this section describes release 1.2.1,
-and the last part says what release 1.2 did and why it changed.
-
-RTL change
-~~~~~~~~~~
-
-A candidate is ranked by the key {cost, distance}: its 16-bit cost above and its distance from the
-predictor, \|dy\| + \|dx\|, in three bits below, compared in one compare. The lane capture compares each
-lane's key with the best so far's, and each node of the tree over the lanes keeps the lesser key, the lower
-lane at equal keys. The candidates of one pass are in raster order by lane, and a later pass replaces the
-best so far only with a strictly lower key, so the first candidate in raster order keeps a tie at equal
-distance.
-
-Every distance comes from registers, and none is computed after a multiplexer:
-
-- A lane's distance depends only on the lane, the pass and the range of the search. It is elaborated from
-  the pass setup into a table, read with the pass tag and the range at capture, so no slot arithmetic runs
-  in the capture cycle.
-- The distance is registered beside the lane's candidate (``capture_distance_q``), and the tree's
-  multiplexers carry it with the cost. The tree registers keep the distance of each node that they hold
-  (``tree_distance_q``).
-- The best so far's distance comes from ``best_row_q`` and ``best_column_q``, which already hold its
-  position.
-
-The ECO therefore adds 24 registers: three bits for each of the six lanes, and three for each of the two
-tree nodes that six lanes use. They are scan flops on the capture and tree clock gates, like the registers
-beside them, and join the scan chains (Scan below).
-
-The revision bit is driven from the read data register. Only ``ID`` has a nonzero lane-count field (bits
-23:16), so the bit is set whenever that field is, and the read data register keeps its 24 bits.
-
-Changed logic
-~~~~~~~~~~~~~
-
-The patched RTL is synthesized with release 1.1's settings, and its netlist is compared with release 1.1's
-endpoint by endpoint: every register's D pin, every clock gate's enables, every SRAM input and every
-output. Synthesis restructures the logic of the whole block when a small part changes, so the comparison is
-by function. The endpoints of the always blocks that the patch rewrites are taken as changed, and any other
-endpoint whose function differs in random simulation is added. Synthesis of the patched RTL keeps another
-register than release 1.1's in some groups of equal registers that it merges, and each is matched to
-release 1.1's register of its group by its next state: the capture registers' shared column bits, and the
-level-1 vector, which the patched netlist keeps as ``left_l1`` and release 1.1 as ``level1_vector``. The
-level-1 vector holds its value under an enable, so its next state reads its own output, and it is matched
-as a vector, with one name put for the other. The registers that only the patched RTL has
-(``eco/centre_ties.registers``) are created as new flip-flops.
-
-The changed endpoints are the valid bits of the six lane capture registers, the 46 bits of the tree
-registers, the best cost, row and column, the done cost, row and column, and ``cfg_rdata[24]``, 97 in all,
-and the D pins of the 24 new registers. For each, the patch copies the logic in front of it from the
-patched netlist back to the registers, and reuses every net whose logic the database already has under the
-same name. The logic that only the changed endpoints read is then removed.
-
-Timing of the changed logic
-~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-The patch session reports the worst setup path at SS into each group of changed registers before and after
-its repair, with placement estimates on every net whose wire capacitance is raised to what the route gives
-(ECO stage). The worst tree path of release 1.2 was 17 cells from the lane capture registers once routed,
-with the distance computed after the first node's multiplexer. In release 1.2.1 (run 023):
-
-========================= ======================== ======================== ====================================
-Registers                 Before repair            After repair             Worst path from
-========================= ======================== ======================== ====================================
-Tree (``tree_q``)         19 cells, -164.6 ps      19 cells, +15.4 ps       a lane capture register's cost bit
-Tree distances            19 cells, -129.9 ps      17 cells, +40.2 ps       the same, then a lane distance
-Lane capture (valid bits) 18 cells, -281.5 ps      22 cells, -79.5 ps       ``job_range_l2``, through the range
-Lane distances            11 cells, -0.8 ps        15 cells, +164.0 ps      ``job_range_l2``, through the table
-Best so far               13 cells, +117.7 ps      13 cells, +117.7 ps      a tree register
-========================= ======================== ======================== ====================================
-
-The lane capture's worst path starts at the job's range in the configuration crossing, whose clock arrives
-about 80 ps after the capture registers', and runs through release 1.1 cells that now also drive the
-distance table. The patch session may not size those (dont_touch), so the finishing repair on the routed
-extraction, which may, closes it. Run 023 records the structures that were tried and their timing.
-
-Scan
-~~~~
-
-Each new register takes the clock leaf net and the scan enable net of the nearest register under the same
-clock gate, and follows that register in its scan chain, so that the two see one clock edge in the shift.
-No chain takes more than twelve new registers. The 18 lane distance registers join chains 12 and 13 beside
-the capture registers and the six tree distance registers chain 4 beside the tree registers, so the chains
-hold 802 to 814 flops, within 2% of one length. The ECO's chain table is the release's with the new
-registers in place, and ``scan-shift`` shifts every chain of the ECO's final netlist in its order.
-
-Estimate
-~~~~~~~~
-
-From the synthesized difference (``eco-patch``) and the patch session, before the ECO's route (run 023):
-
-============================= ========== ======================================================
-Figure                        Estimate   Derivation
-============================= ========== ======================================================
-Cells added                   1,252      cells copied from the patched netlist, 24 of them registers
-Cells removed                 752        release 1.1 cells read only by the changed endpoints
-Nets routed again             1,778      1,252 new, 197 kept nets that gain a load, 329 that lose one
-============================= ========== ======================================================
-
-The sign-off goals of the ECO allow for what the database adds to synthesis. Release 1.1's final netlist
-holds 9.6% more cells than its synthesized netlist, so up to 10% more cells may be added (at most 1,377)
-and removed (from 677 to 827, since the removed logic also carries repair buffers). No cell that keeps its
-master may move, and a resized one only in legalization, so the moves are at most the resized cells. Each
-route also takes up the signal nets of the cells within 0.3 um of a changed one, which in release 1.2's
-development added 1,625 nets to the patch's route and 1,793 to the repair's, so the rerouted nets may reach
-1,778 + 1,625 + 1,793 = 5,196 with some counted twice, and 10% over that, 5,716.
-
-ECO stage
-~~~~~~~~~
-
-``flow/centre_ties.tcl`` applies the patch to release 1.1's final database after its fill is removed:
-the new cells and registers are created and wired, the changed endpoints are moved to them, and every
-combinational cell left without a load is removed, back to the registers. Each new cell starts at the mean
-position of the cells it is wired to and is legalized with every other cell locked; the new registers are
-then clocked and chained (Scan). Every net is then timed with placement estimates whose wire capacitance is
-1.53 times the platform's: on the 1,228 nets that the new cells drive, run 023's routed extraction held
-that much more wire capacitance than their placement estimates, which had put the tree path 200 ps early.
-The release's extraction is not read, since on a kept net that gains loads it describes the old wire.
-Repair then works on the new cells, the cells on their nets and those nets only, with everything else
-marked dont_touch, and without pin swaps or buffer removal, which would rewire a cell on a dont_touch
-net. The session writes how far each new cell sits from the loads that it drives (median 5.2
-um, 95% within 22.0 um, at most 64.6 um in run 023).
-
-The release's ECO routing session then routes the nets of every new or changed cell and the signal nets
-within 0.3 um of them. An untouched pin without an access point (DRT-1231) stops the router; the cell of
-that pin then joins the changed cells and the route starts again from the placed database.
-``eco/centre_ties.access`` lists the one cell that did so in release 1.2's development, so that its nets
-are taken up from the start. A finishing repair on the routed extraction (``flow/centre_ties_repair.tcl``)
-follows. It sizes and swaps threshold voltages on every cell, aiming 30 ps over zero, after a fresh global
-route; it does not rebuffer, because rebuffering on the extraction builds its trees from the global routes
-and stopped on a net of the patch (RSZ-0074) or crashed (signal 11) in run 023. Then the release's shift
-session repairs the ``scan_en`` tree and hold in the shift mode, and so the new registers' chain links. It
-finds the ``scan_en`` port buffer by its connection, the port driving one buffer and nothing else (``make
-scan-en-buffer-test`` shows on release 1.1's database that the earlier test by name adds a second buffer
-and this one none). What the two sessions changed is routed the same way. The release's final stage, GDS
-and view scripts then run in the ECO's own build folder.
-
-Release 1.2
-~~~~~~~~~~~
-
-Release 1.2 (tag ``v1.2``) computed each node's distance from the row and column that the node before it
-had chosen, so every node added an absolute value, a 3-bit add and a 3-bit compare after its
-multiplexer, and its capture compare took the lane's distance from the pass setup's slot arithmetic. It
-added no register. Its patch session repaired the new logic with no parasitics on the new nets, and its
-repairs on the routed extraction left their own buffers without parasitics, so three aims of 10, 40 and
-80 ps over zero came out at -20.0, -3.3 and -8.4 ps once routed. It was not signed off (setup at SS
--3.3 ps on 17-cell paths from the lane capture registers to the tree registers) and is superseded by
-release 1.2.1.
+Releases 1.2 and 1.2.1 delivered the tie rule of Costs as an ECO on release 1.1's final database. The
+rule was a patch to a copy of the RTL, the model and the bench, a script applied the changed logic to
+that database, and the ECO had a sign-off configuration of its own. Their records are the Dargaville-ME
+release notes and runs 021 to 024, and the specification at tag ``v1.2.1``, where the ECO still builds,
+derives its estimate and goals. Release 1.3 builds the rule from its RTL and applies no patch. The
+scripts of that ECO are kept for a later functional ECO but are not run on release 1.3:
+``flow/eco_cones.py`` finds the patch from two synthesized netlists endpoint by endpoint,
+``flow/centre_ties.tcl`` applies such a patch to a final database, places it and clocks and chains its
+new registers, ``flow/centre_ties_repair.tcl`` finishes the repair on the routed extraction, and
+``scripts/frozen_except.py`` lists the cells that an ECO removed or moved. The ECO stage of the normal
+flow (Implementation flow) is a different round and runs in every build.

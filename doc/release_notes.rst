@@ -6,6 +6,40 @@ and a minimum Liberty model at SS and at FF, the final netlist, SPEF and the SDC
 is one commit whose database ``make signoff`` rebuilds from a clean checkout and signs off. The newest
 release comes first.
 
+Release 1.3, in development
+---------------------------
+
+Release 1.3 is a new base for the same outline, clock and function as release 1.2.1. The centre tie rule
+and revision 1 in ``ID`` are in the RTL, the model and the bench, and the block is implemented in full
+from synthesis of the merged RTL. It is not released: development run 025 (``runs/025-release-1.3.rst``)
+signed off all but the clock slew of one register and the committed views, and the flow that fixes that
+register and the ``scan_en`` port buffer stops in detailed routing on one line end beside a ``VSS`` via.
+No commit is tagged, and release 1.2.1 stays the signed-off release.
+
+Changes against release 1.2.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The ``rtl/`` part of release 1.2.1's patch is merged into ``rtl/``, and its ``tb/`` and ``model/``
+  parts are applied unchanged. The function and ``ID`` are release 1.2.1's. This is an RTL change after
+  the freeze, for the released function; the outline stays frozen.
+- 39 islands of 21 spare cells stand on a lattice over the rows, each with two registers, inverters, a
+  buffer, NAND, AND, NOR, OR, AOI, OAI, AO, OA, XOR, XNOR and majority gates and its own tie cells, about
+  1% of the cell area (``make spare-report``).
+- ``clk`` stands at x 105.804 um above its tree's root and ``cfg_clk`` at 187.98 um beside the register
+  port, 82 um apart, with no other pin within 2 um. The trial top holds the rule and fails on a view
+  with the clocks on neighbouring tracks.
+- Every input is closed at a transition budget: a ``BUFx2`` through 7 fF at each data, scan and reset pin
+  (at least 40 ps at SS) and through 3 fF at each clock pin. The views are characterised up to the
+  budgets.
+- The ``scan_en`` port buffer is inserted before global placement and the port's net is kept as it is,
+  so no later stage adds a second buffer (``make scan-en-check``).
+- The synchronizers' first-stage nets are dont_touch from the clock tree stage on, and each second
+  stage shares its first stage's leaf (``make sync-check``).
+- The clock tree stage moves registers off upper-level tree nets and upsizes leaf buffers over 48 ps of
+  estimated slew at SS; ``make clock-report`` fails over 60 ps at SS or TT.
+- ``make signoff`` builds and signs off release 1.3 alone. Release 1.2.1's ECO, its configuration and its
+  checks left the default build and stay at tag ``v1.2.1``.
+
 Release 1.2.1
 -------------
 

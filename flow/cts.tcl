@@ -185,6 +185,57 @@ foreach bank [sram_banks] {
   puts "cts: [$bank getName] clocked beside [$leaf_buffer getName], [ord::dbu_to_microns $best_gap] um away"
 }
 
+# registers on an upper-level net
+# The tree builder can leave a register on a net of its upper levels, whose wire spans half the core: in
+# the first run of release 1.3 a register 80 um from its BUFx16f saw 77 ps of slew at TT. Each such
+# register joins the nearest leaf buffer's net below that net, one buffer later, as its neighbours are.
+set lifted 0
+foreach inst [$block getInsts] {
+  if {![regexp {^(SDFH|DFFH)} [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} continue
+  set term [$inst findITerm CLK]
+  set net [$term getNet]
+  if {$net eq "NULL"} continue
+  lassign [$inst getLocation] x y
+  set best ""
+  foreach load [$net getITerms] {
+    set leaf [$load getInst]
+    if {![$load isInputSignal] || ![string match clkbuf_leaf_* [$leaf getName]]} continue
+    set gap [distance $leaf $x $y]
+    if {$best eq "" || $gap < $best_gap} {
+      set best $leaf
+      set best_gap $gap
+    }
+  }
+  if {$best eq ""} continue
+  $term disconnect
+  $term connect [[$best findITerm Y] getNet]
+  incr lifted
+  puts "cts: [$inst getName] moved from [$net getName] to [$best getName], [ord::dbu_to_microns $best_gap] um away"
+}
+puts "cts: $lifted registers moved off upper-level nets"
+
+# synchronizer stages on one leaf
+# The second stage of each synchronizer joins the first stage's leaf, so that the path between them,
+# which may take no hold buffer (below), sees no skew. The first tree of release 1.3 clocked one pair
+# from leaves 47 ps apart at FF and missed shift-mode hold by 6 ps on the scan path between them.
+set joined 0
+foreach inst [$block getInsts] {
+  if {![string match *.stage1_q* [$inst getName]]} continue
+  set leaf [[$inst findITerm CLK] getNet]
+  foreach name [lsort -unique [list [string map {.stage1_q .sync_out} [$inst getName]] \
+                                     [string map {.stage1_q .stage2_q} [$inst getName]]]] {
+    set second [$block findInst $name]
+    if {$second eq "NULL"} continue
+    set term [$second findITerm CLK]
+    if {[$term getNet] ne $leaf} {
+      $term disconnect
+      $term connect $leaf
+      incr joined
+    }
+  }
+}
+puts "cts: $joined synchronizer second stages moved onto their first stage's leaf"
+
 # leaf slew at SS
 # Sparse ungated registers make wide leaf clusters (37 um and 32 registers in release 1.1), whose routed slew
 # reached 67.7 ps at SS against a 58.7 ps estimate here. A leaf buffer whose estimate at SS exceeds 48 ps is

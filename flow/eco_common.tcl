@@ -229,6 +229,10 @@ proc check_routing {reports} {
     if {$count == 0} {
       return
     }
+    # the database as the first check found it, for a look at the markers
+    if {$pass == 1} {
+      write_db $reports/route_check.odb
+    }
     if {$pass == 3} {
       error "$stage: $count violations left by routing ($report)"
     }

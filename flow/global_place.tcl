@@ -28,10 +28,13 @@ if {$placed != $ports - 2} {
 
 # scan_en port buffer
 # buffer_ports leaves out inputs under case analysis, and the functional constraints hold scan_en. The
-# port gets its buffer here, found by its connection, so that no later stage adds a second one.
+# port gets its buffer here, found by its connection, so that no later stage adds a second one. Shift-mode
+# hold repair put its delay between the port and this buffer in the first run of release 1.3, so the
+# port's net is kept as it is, and the delay goes behind the buffer.
 if {![scan_en_port_buffered]} {
   puts "global_place: scan_en port buffer at [insert_scan_en_port_buffer] um"
 }
+[[[ord::get_db_block] findBTerm scan_en] getNet] setDoNotTouch 1
 
 global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
 estimate_parasitics -placement

@@ -48,6 +48,12 @@ Run Design                Stage           WNS    TNS      Hold    Overflow DRC  
 023 pass C, 4fde94b       ECO repair      +21.3  0 ps     +5.0    n/a      0      n/a    n/a
 023 pass C, 4fde94b       sign-off        +21.3  0 ps     +5.0    n/a      0      62,268 10,580.2
 024 5403ee7, v1.2.1       sign-off        +21.3  0 ps     +5.0    n/a      0      62,268 10,580.2
+025 A, 07138cf            placement       -26.3  -288 ps  n/a     n/a      n/a    56,132 n/a
+025 A, 07138cf            global route    0.0    0 ps     +10.0   0        n/a    n/a    n/a
+025 A, 07138cf            ECO round       +32.8  0 ps     +5.1    0        0      n/a    n/a
+025 A, 07138cf            sign-off        +32.8  0 ps     +3.8    n/a      0      61,600 10,509.0
+025 B, fixes of A         global route    0.0    0 ps     +10.0   0        n/a    n/a    n/a
+025 B, fixes of A         droute, stopped n/a    n/a      n/a     n/a      2      n/a    n/a
 === ===================== =============== ====== ======== ======= ======== ====== ====== ==========
 
 Up to run 003, overflow is the global placer's share of overflowed tiles; from run 005 on it is the global
@@ -75,7 +81,10 @@ after each repair, and its sign-off row the command's figures. Run 022 is the re
 (``runs/022-release.rst``), whose ECO database is byte for byte run 021's. TNS is now given in ps. Run 023 developed
 release 1.2.1's restructured ECO (``runs/023-eco-restructure.rst``); its ECO rows are the stage's own
 timing on its extraction. Run 024 is the release run of release 1.2.1 (``runs/024-release.rst``), whose ECO
-database is byte for byte run 023's.
+database is byte for byte run 023's. Run 025 developed release 1.3 from synthesis of the merged RTL in two
+passes (``runs/025-release-1.3.rst``); its placement row has the spares in its cell count, and its
+sign-off row gives the command's figures; pass B stopped at the route check of detailed routing, whose
+two markers are its DRC figure.
 
 Source sign-off
 ---------------

@@ -44,6 +44,8 @@ switch -- $fault {
     if {$stage eq "" || [set net [output_net $stage]] eq "NULL"} {
       error "no first-stage output net to plant the buffer on"
     }
+    # the flow marks these nets dont_touch, which insert_buffer refuses
+    $net setDoNotTouch 0
     insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [get_nets [$net getName]] \
       -buffer_name planted_sync_buffer -net_name planted_sync_net
     set buffer [[lindex [loads [output_net $stage]] 0] getInst]
@@ -71,6 +73,17 @@ foreach stage $stages {
     continue
   }
   set second_stages [list [string map {.stage1_q .stage2_q} $name] [string map {.stage1_q .sync_out} $name]]
+
+  # both stages on one clock net, since the path between them may take no hold buffer
+  set leaf [[$stage findITerm CLK] getNet]
+  foreach second $second_stages {
+    set inst [$block findInst $second]
+    if {$inst eq "NULL"} continue
+    set other [[$inst findITerm CLK] getNet]
+    if {$other ne $leaf} {
+      lappend failures "$second is clocked from [expr {$other eq "NULL" ? "nothing" : [$other getName]}], not from its first stage's [$leaf getName]"
+    }
+  }
   set loads [loads $net]
   puts "$name ([[$stage getMaster] getName]) drives [$net getName], [llength $loads] load[expr {[llength $loads] == 1 ? "" : "s"}][expr {[llength [$net getBTerms]] ? " and a port" : ""}]"
 
@@ -141,4 +154,4 @@ if {[llength $failures]} {
   set cells [join [lmap {master number} [lsort -stride 2 $offenders] {list $number $master}] {, }]
   error "sync first stage FAIL: [llength $failures] faults on the outputs of [llength $stages] first-stage registers[expr {[llength $offenders] ? ", loads that are not flops: $cells" : ""}]"
 }
-puts "sync first stage PASS: [llength $stages] first-stage registers, each driving only its second stage, through synthesis's inverter or directly, and its scan successor"
+puts "sync first stage PASS: [llength $stages] first-stage registers, each on its second stage's clock net and driving only that stage, through synthesis's inverter or directly, and its scan successor"
