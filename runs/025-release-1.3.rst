@@ -126,9 +126,24 @@ pass, 346 markers stood on the route that the router had ended at 0 (218 line-en
 spacings, 45 corner spacings, 30 end-of-line spacings and 6 minimum widths). Whether those are real was
 not checked; pass A's sign-off passed its routing and DRC checks on a route that the check pass had found
 clean. That checker was not kept. The committed flow keeps the stage's check pass unchanged, so ``make gds`` stops in detailed
-routing on this commit. What puts the line end there was not found: the database with the markers was
-not written before the stage stopped. The stage now writes it when its first check fails
-(``build/droute/route_check.odb``).
+routing on this commit. The stage now writes its database when its first check fails (``build/droute/route_check.odb``), and
+one more run of the stage from pass B's global route wrote it. Its DEF shows what puts the line end there:
+
+::
+
+   - net4491 ...
+     NEW M4 ( 166905 129516 ) ( 168669 * )
+     NEW M4 ( 168669 129516 ) ( 169929 * )
+     NEW M3 ( 169929 129516 ) ( * 129519 )
+     NEW M2 ( 169929 129519 ) ( 170001 * )
+     NEW M3 ( 170001 129519 ) ( * 129564 )
+     NEW M4 ( 170001 129564 ) ( 172485 * )
+
+``net4491`` runs along M4 at y 129.516 um and steps past the ``VSS`` strap through M3 and M2, where the
+strap's via stack lands on M4 above the rail at y 129.6 um (x 169.80 to 169.92 um). The step leaves the
+M4 line end at x 169.929 um inside the end-of-line keep-out of that landing. The router's own passes did
+not count it, and each second pass that was tried left the same marker. Keeping signal M4 clear beside the strap's via landings, or a placement that does not send this net
+along that track, are the fixes left to try.
 
 Not run
 -------

@@ -69,9 +69,10 @@ level-3 net, 77.4 ps of slew at TT) and `rebuilt` (the views are still release 1
 `scan-en-check` failed (shift-mode hold repair put a buffer between the `scan_en` port and its buffer).
 The clock tree and global placement stages now fix both. Pass B built the fixed flow from global
 placement; its clock tree moved the register onto a leaf, but its detailed route stopped at the stage's
-route check on one line end beside a `VSS` via on M4 (two markers at 169.91, 129.58 um) that a full
-routing pass, a fresh route of its neighbourhood with the next seed and a blockage of the spot all left in
-place (`runs/025-release-1.3.rst`). `make gds` on this commit therefore stops in detailed routing. The
+route check on one line end beside a `VSS` via on M4 (two markers at 169.91, 129.58 um): `net4491` steps
+past a `VSS` strap through M3 and M2 and leaves its M4 end inside the keep-out of the strap's via landing,
+and a full routing pass, a fresh route of its neighbourhood with the next seed and a blockage of the spot
+all left it in place (`runs/025-release-1.3.rst`). `make gds` on this commit therefore stops in detailed routing. The
 next step is the cause of that line end, then the release run: one `make signoff` on a clean clone and
 `signoff run --release`, and the tag `v1.3`.
 
