@@ -152,3 +152,9 @@ Pass B has no final database, so neither the sign-off nor any own check ran on r
 On pass A's final database ``scan-shift``, ``reset-xcheck``, ``gate-scramble``, ``report-targets``,
 ``clock-report``, ``check-faults``, ``trial-top`` and ``trial-faults`` were stopped or not started when
 its two faults were found; ``spare-report``, ``sync-check`` and ``scan-en-check`` ran.
+
+``.ci/run`` on a fresh clone of commit ed4bc20 with an empty HOME and four threads passed in 33 min: the
+source sign-off (bench 16 of 16 items, coverage, mutants), the flow through global placement with its
+floorplan and constraint checks, ``signoff run --early`` (sdc 23 of 23 items with the new driver and
+loads), ``gate-scramble`` (12 of 12 runs) and ``line-mutants`` (5 of 5 caught).
+
