@@ -94,8 +94,13 @@ define stage
 $(eval $(call stamp,$(1),$(BUILD_DIR)/$(2)/$(DESIGN).odb flow/$(1).tcl flow/setup.tcl $(3) $(SDC_FILES),$(STAGE_SETTINGS)))
 $(BUILD_DIR)/$(1)/$(DESIGN).odb: $(STAMPS)/$(1).sha
 	@mkdir -p $$(@D)
-	$(if $(filter droute,$(1)),$(ROUTER),$(OPENROAD)) flow/$(1).tcl 2>&1 | tee $$(@D)/$(1).log
+	$(OPENROAD) flow/$(1).tcl 2>&1 | tee $$(@D)/$(1).log
 endef
+
+# Route check of a routed stage in a session of its own, and at most three repairs, each in a session
+# of its own and followed by the check (flow/route_check.sh). The check writes the stage's database only
+# when it finds no violation.
+ROUTE_CHECK_SCRIPTS := flow/route_check.sh flow/route_check.tcl flow/route_repair.tcl
 
 $(eval $(call stage,floorplan,synth))
 $(eval $(call stage,pdn,floorplan))
@@ -109,7 +114,13 @@ $(BUILD_DIR)/cts/scan_chains.tsv: $(BUILD_DIR)/cts/$(DESIGN).odb ;
 $(eval $(call stage,cts,stitch,flow/scan_order.tcl $(BUILD_DIR)/stitch/scan_chains.tsv))
 $(eval $(call stage,shift_hold,cts))
 $(eval $(call stage,groute,shift_hold))
-$(eval $(call stage,droute,groute,flow/eco_common.tcl))
+$(eval $(call stamp,droute,$(BUILD_DIR)/groute/$(DESIGN).odb flow/droute.tcl flow/setup.tcl flow/eco_common.tcl \
+  $(ROUTE_CHECK_SCRIPTS) $(SDC_FILES),$(STAGE_SETTINGS)))
+$(BUILD_DIR)/droute/$(DESIGN).odb: $(STAMPS)/droute.sha
+	@mkdir -p $(@D)
+	rm -f $@
+	$(ROUTER) flow/droute.tcl 2>&1 | tee $(@D)/droute.log
+	flow/route_check.sh droute $(ROUTER)
 # An ECO round starts from the routed database and parasitics of the stage before it and runs in five
 # sessions: functional repair (eco.tcl), the scan_en tree and hold in the shift mode (eco_shift.tcl),
 # detailed routing of the changed cells' nets and their neighbours' (eco_reroute.tcl), and a timing
@@ -117,17 +128,20 @@ $(eval $(call stage,droute,groute,flow/eco_common.tcl))
 # round before it.
 # An untouched pin without access point (DRT-1231) stops the router; the route then starts again from
 # the placed database with every wire taken up.
-ECO_SCRIPTS := flow/eco.tcl flow/eco_shift.tcl flow/eco_common.tcl flow/eco_reroute.tcl flow/eco_report.tcl
+ECO_SCRIPTS := flow/eco.tcl flow/eco_shift.tcl flow/eco_common.tcl flow/eco_reroute.tcl flow/eco_report.tcl \
+  $(ROUTE_CHECK_SCRIPTS)
 ECO_RADIUS ?= 0.3
 define eco_round
 $(BUILD_DIR)/$(2)/$(DESIGN).spef: $(BUILD_DIR)/$(2)/$(DESIGN).odb ;
 $(eval $(call stamp,$(1),$(addprefix $(BUILD_DIR)/$(2)/$(DESIGN).,odb spef) $(ECO_SCRIPTS) flow/setup.tcl $(SDC_FILES),$(STAGE_SETTINGS) $(ECO_RADIUS)))
 $(BUILD_DIR)/$(1)/$(DESIGN).odb: $(STAMPS)/$(1).sha
 	@mkdir -p $$(@D)
+	rm -f $$@
 	ECO_FROM=$(2) ECO_STAGE=$(1) $(OPENROAD) flow/eco.tcl 2>&1 | tee $$(@D)/eco.log
 	ECO_FROM=$(2) ECO_STAGE=$(1) $(OPENROAD) flow/eco_shift.tcl 2>&1 | tee $$(@D)/eco_shift.log
 	ECO_STAGE=$(1) ECO_RADIUS=$(ECO_RADIUS) $(ROUTER) flow/eco_reroute.tcl 2>&1 | tee $$(@D)/eco_reroute.log || \
 	  ECO_STAGE=$(1) ECO_RADIUS=-1 $(ROUTER) flow/eco_reroute.tcl 2>&1 | tee $$(@D)/eco_reroute_all.log
+	flow/route_check.sh $(1) $(ROUTER)
 	ECO_STAGE=$(1) $(OPENROAD) flow/eco_report.tcl 2>&1 | tee $$(@D)/timing_func.rpt
 	ECO_STAGE=$(1) SDC_FILE=constraints/shift.sdc $(OPENROAD) flow/eco_report.tcl 2>&1 | tee $$(@D)/timing_shift.rpt
 endef
@@ -374,7 +388,8 @@ trial-faults:
 	done; \
 	exit $$status
 
-# Mutants of the centre tie lines, each of which the bench must catch. FAULT=none leaves one line
+# Mutants of the lines merged in release 1.3 (the centre tie lines and the ID revision), each of which
+# the bench must catch, after the bench has passed on the unchanged RTL. FAULT=none leaves one line
 # unchanged, so that it survives and the check fails.
 line-mutants:
 	WORK_DIR=$(CHECKS)/line_mutants FAULT=$(FAULT) tclsh scripts/changed_line_mutants.tcl

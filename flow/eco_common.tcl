@@ -196,49 +196,15 @@ proc nets_to_reroute {changed radius} {
 }
 
 # Detailed routing, antenna repair and a second routing pass over the diodes, as the detailed-routing
-# stage and every ECO round run them.
+# stage and every ECO round run them. The routed design goes to routed.odb, where the route check
+# (route_check.tcl, in a session of its own) takes it.
 proc route_design {reports} {
   set options {-or_seed 1 -droute_end_iter 64 -drc_report_iter_step 1 -verbose 1}
   detailed_route -output_drc $reports/route_drc.rpt {*}$options
   if {[repair_antennas]} {
     detailed_route -output_drc $reports/route_drc.rpt {*}$options
   }
-  check_routing $reports
-  check_antennas -report_file $reports/antennas.rpt
-  if {![design_is_routed]} {
-    error "[file tail $reports]: the design has unrouted nets"
-  }
-}
-
-# The router's count covers its own passes, and a patch that its last pass adds is not checked again. In
-# run 011 a corner-spacing patch on net5857 ended 6 nm from a VDD via pad on M4, and the ECO's router
-# reported no violation. The routed design is therefore checked by a routing pass that stops after its
-# first iterations, which judge every wire as it stands and leave routed nets alone. Where that finds
-# violations, a full pass routes again from the wires as they are, and the check is repeated. Taking the
-# named nets up does not help: net5857 routed afresh came back with the same patch and kept it for sixty
-# iterations.
-proc check_routing {reports} {
-  set stage [file tail $reports]
-  for {set pass 1} {1} {incr pass} {
-    set report $reports/route_check_$pass.rpt
-    detailed_route -output_drc $report -or_seed 1 -droute_end_iter 1 -verbose 1
-    set file [open $report]
-    set count [regexp -all -line {^violation type:} [read $file]]
-    close $file
-    puts "$stage: route check $pass, $count violations"
-    if {$count == 0} {
-      return
-    }
-    # the database as the first check found it, for a look at the markers
-    if {$pass == 1} {
-      write_db $reports/route_check.odb
-    }
-    if {$pass == 3} {
-      error "$stage: $count violations left by routing ($report)"
-    }
-    detailed_route -output_drc $reports/route_drc.rpt -or_seed 1 -droute_end_iter 64 -drc_report_iter_step 1 \
-      -verbose 1
-  }
+  write_db $reports/routed.odb
 }
 
 # Whether the scan_en port has its buffer: the port drives one buffer and nothing else. The test is by that

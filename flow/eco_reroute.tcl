@@ -22,12 +22,5 @@ foreach net [nets_to_reroute $changed $::env(ECO_RADIUS)] {
 }
 puts "eco: radius $::env(ECO_RADIUS) um, [llength $changed] changed instances, wires of $taken nets taken up"
 
+# The route check and its repairs follow in sessions of their own (route_check.tcl, route_repair.tcl).
 route_design $reports
-report_design_area
-global_connect
-write_db [stage_db $stage]
-
-# Parasitics come last, because extraction drops the router's patches from the session's database.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $reports/dargaville_me.spef

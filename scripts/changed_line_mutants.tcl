@@ -1,9 +1,12 @@
 source [file dirname [info script]]/simulation.tcl
 
-# Mutants of the centre tie lines of the search control. Each mutant is one textual change of
-# search_control.sv in a copy of the repository's rtl/, and the bench is built with it and runs its edges
-# job (which holds the tie cases) and one random job. A mutant that passes both survives, and the check
-# fails. FAULT=none puts the unchanged line in place of one mutant, which then survives.
+# Mutants of the lines that release 1.3 merged into the RTL: the centre tie lines of the search control
+# and the revision in the register port's ID. Each mutant is one textual change of one file in a copy of
+# the repository's rtl/, and the bench is built with it and runs the jobs that reach the line: the edges
+# job (which holds the tie cases) and one random job for the tie lines, the register job for the
+# revision. A mutant that passes its jobs survives, and the check fails. The unchanged RTL runs every one
+# of those jobs first and must pass them, so that a bench that fails on its own catches nothing here.
+# FAULT=none puts the unchanged line in place of one mutant, which then survives.
 set work [file normalize $::env(WORK_DIR)]
 set fault [expr {[info exists ::env(FAULT)] ? $::env(FAULT) : ""}]
 file mkdir $work
@@ -17,65 +20,89 @@ foreach folder {rtl tb model} {
   file copy $repository/$folder $sources/$folder
 }
 
+set jobs {
+  tie {{+test=edges} {+test=random +seed=1}}
+  register {{+test=registers}}
+}
+
+# name, file, jobs, line, mutant
 set mutants {
-  tree_distance_reversed
+  tree_distance_reversed search_control.sv tie
     {{first.cost, first.distance} <= {second.cost, second.distance}}
     {{first.cost, second.distance} <= {second.cost, first.distance}}
-  capture_distance_reversed
+  capture_distance_reversed search_control.sv tie
     {{lane_cost[lane], capture_distance[lane]} < {best_cost_q, best_distance}}
     {{lane_cost[lane], best_distance} < {best_cost_q, capture_distance[lane]}}
-  lane_distance_bit0_stuck
+  lane_distance_bit0_stuck search_control.sv tie
     {capture_distance_q[lane] <= capture_distance[lane];}
     {capture_distance_q[lane] <= {capture_distance[lane][2:1], 1'b0};}
-  tree_distance_bit0_stuck
+  tree_distance_bit0_stuck search_control.sv tie
     {tree_distance_q[node] <= tree_second[node].distance;}
     {tree_distance_q[node] <= {tree_second[node].distance[2:1], 1'b0};}
-  best_distance_zero
+  best_distance_zero search_control.sv tie
     {assign best_distance = distance(best_row_q, best_column_q);}
     {assign best_distance = 3'd0;}
+  revision_zero register_port.sv register
+    {localparam logic [7:0] REVISION = 8'd1;}
+    {localparam logic [7:0] REVISION = 8'd0;}
 }
+set fields 5
 if {$fault eq "none"} {
-  lset mutants 2 [lindex $mutants 1]
+  lset mutants 4 [lindex $mutants 3]
 } elseif {$fault ne ""} {
   error "unknown fault $fault"
 }
 
 set sram_model [bench_sram_model $work]
-set original [read_text $sources/rtl/search_control.sv]
+
+# The first failing job of a bench, or "" when it passes them all.
+proc first_failure {bench job_list} {
+  foreach job $job_list {
+    catch {exec prlimit --stack=1000000000 $bench +verilator+seed+1 {*}$job +period_ns=0.941 2>@1} output
+    set reason [lsearch -inline -glob [split $output \n] "BENCH FAIL*"]
+    set passed [lsearch -inline -glob [split $output \n] "BENCH PASS*"]
+    if {$reason ne ""} {
+      return "$job: $reason"
+    }
+    if {$passed eq ""} {
+      return "$job: no BENCH PASS line"
+    }
+  }
+  return ""
+}
+
+# the unchanged RTL, with every job that a mutant runs
+file delete -force $work/unchanged
+file mkdir $work/unchanged
+set bench [build_bench $work/unchanged/obj $sources/rtl $sources/model $sources/tb $sram_model]
+set failure [first_failure $bench [concat {*}[dict values $jobs]]]
+if {$failure ne ""} {
+  puts "mutants: FAIL the bench fails on the unchanged RTL, [string range $failure 0 200]"
+  exit 1
+}
+puts "mutants: the unchanged RTL passes [llength [concat {*}[dict values $jobs]]] jobs"
 
 set survivors 0
-foreach {name from to} $mutants {
+foreach {name file job_set from to} $mutants {
   set dir $work/$name
   file delete -force $dir
   file mkdir $dir/rtl
   foreach path [glob $sources/rtl/*.sv] {
     file copy $path $dir/rtl/
   }
+  set original [read_text $sources/rtl/$file]
   set count 0
   for {set at [string first $from $original]} {$at >= 0} {set at [string first $from $original [expr {$at + 1}]]} {
     incr count
   }
   if {$count != 1} {
-    error "mutants: $name: the line to change occurs $count times in rtl/search_control.sv"
+    error "mutants: $name: the line to change occurs $count times in rtl/$file"
   }
   set index [string first $from $original]
   set text [string replace $original $index [expr {$index + [string length $from] - 1}] $to]
-  write_text $dir/rtl/search_control.sv $text
+  write_text $dir/rtl/$file $text
   set bench [build_bench $dir/obj $dir/rtl $sources/model $sources/tb $sram_model]
-  set caught ""
-  foreach job {{+test=edges} {+test=random +seed=1}} {
-    catch {exec prlimit --stack=1000000000 $bench +verilator+seed+1 {*}$job +period_ns=0.941 2>@1} output
-    set reason [lsearch -inline -glob [split $output \n] "BENCH FAIL*"]
-    set passed [lsearch -inline -glob [split $output \n] "BENCH PASS*"]
-    if {$reason ne ""} {
-      set caught "$job: $reason"
-      break
-    }
-    if {$passed eq ""} {
-      set caught "$job: no BENCH PASS line"
-      break
-    }
-  }
+  set caught [first_failure $bench [dict get $jobs $job_set]]
   if {$caught ne ""} {
     puts "mutants: $name caught by [string range $caught 0 200]"
   } else {
@@ -83,8 +110,9 @@ foreach {name from to} $mutants {
     incr survivors
   }
 }
+set total [expr {[llength $mutants] / $fields}]
 if {$survivors > 0} {
-  puts "mutants: $survivors of [expr {[llength $mutants] / 3}] mutants of the centre tie lines survive"
+  puts "mutants: $survivors of $total mutants of the merged lines survive"
   exit 1
 }
-puts "mutants: [expr {[llength $mutants] / 3}] of [expr {[llength $mutants] / 3}] mutants of the centre tie lines caught"
+puts "mutants: $total of $total mutants of the merged lines caught"

@@ -99,10 +99,12 @@ routed database. The history is in [doc/release_notes.rst](doc/release_notes.rst
   list. The kit has no multiplexer cell; AO22 with an inverter stands in for one. The spare report measures
   the distance to an island's bounding box; at the west end of the odd lattice rows an island centre lies
   just over 20 um from the row edge.
-- The route check that ends detailed routing stops release 1.3's flow on one M4 line end beside a `VSS`
-  via (run 025, pass B), as it found a missed M4 spacing on run 011's database without clearing it
-  (`runs/012-eco-router.rst`). The router's own checker, tried in its place, reported 346 markers on a
-  route that had ended clean, so it was not kept.
+- The route check that ends detailed routing and each ECO round runs in an OpenROAD session of its own,
+  and so does each of its at most three repairs, which block each marker's spot 0.2 um around on its layer
+  and route the named nets again (`flow/route_check.sh`). The router keeps its own copy of the design
+  between commands of one session: in run 025 the repairs tried in the check's session did not see the
+  wires taken up or the blockage, and left the same marker. The router's own checker, tried in place of
+  the check pass, reported 346 markers on a route that had ended clean, so it was not kept.
 - An ECO route stopped with DRT-1231 on run 011's design, where the round changed 496 cells. The rounds
   since changed 9 to 29 cells and routed without it. The fallback is a full reroute.
 - Each gated register's load condition implies its gate's enable by construction (the same expression, or the
@@ -121,8 +123,6 @@ routed database. The history is in [doc/release_notes.rst](doc/release_notes.rst
   `valid_q` (their inputs clear them within the minimum reset length, and they are unread until the next job
   rewrites what they enable), and the load enable of `search_control.predictor_l1b` (its source is constant
   past its only read).
-- `line-mutants` does not first run the bench on the unchanged RTL (the command's bench check does), and it
-  has no mutant of the revision field in the register port.
 - The reset synchronizers assert synchronously, two or three clock edges after the pin falls, as the
   specification states (Resets). A first review fix had asked for asynchronous assertion.
 - The SRAM model has only a typical view and no layout, so every figure with an SRAM path is an estimate, and
@@ -154,7 +154,7 @@ Build results go under `build/`.
 | `make sync-check` | no cell but synthesis's inverter and flops on a synchronizer's first-stage output |
 | `make scan-en-check` | one buffer behind the `scan_en` port, and no second in series |
 | `make check-faults` | the planted faults of the three checks above, each of which must make its check fail on its own rule |
-| `make line-mutants` | five mutants of the centre tie lines (distance compares reversed, distance bits stuck, best distance zero), each of which the bench must catch (`FAULT=none` leaves one line unchanged and shows the check failing) |
+| `make line-mutants` | six mutants of the merged lines (centre tie distance compares reversed, distance bits stuck, best distance zero; the `ID` revision at 0), each of which the bench must catch once it has passed on the unchanged RTL (`FAULT=none` leaves one line unchanged and shows the check failing) |
 | `make trial-faults` | the trial top's planted faults (`min_as_max`, `hidden_pin`, `clock_neighbours`), each of which must fail its own item |
 | `scripts/two_makes.sh TARGET...` | two makes of the same targets at once on one build folder; fails if either runs a recipe or rewrites a stamp |
 | `scripts/synth_paths.tcl` | worst paths at SS into the search control's register groups of a synthesized netlist, without wires (OpenSTA, `NETLIST=...`) |
