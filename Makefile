@@ -127,7 +127,7 @@ $(BUILD_DIR)/droute/$(DESIGN).odb: $(STAMPS)/droute.sha
 # report of each mode on the new parasitics. A further round is one more eco_round line, reading the
 # round before it.
 # An untouched pin without access point (DRT-1231) stops the router; the route then starts again from
-# the placed database with every wire taken up.
+# the placed database with that pin's net taken up too, and with every wire taken up if it stops again.
 ECO_SCRIPTS := flow/eco.tcl flow/eco_shift.tcl flow/eco_common.tcl flow/eco_reroute.tcl flow/eco_report.tcl \
   $(ROUTE_CHECK_SCRIPTS)
 ECO_RADIUS ?= 0.3
@@ -140,6 +140,8 @@ $(BUILD_DIR)/$(1)/$(DESIGN).odb: $(STAMPS)/$(1).sha
 	ECO_FROM=$(2) ECO_STAGE=$(1) $(OPENROAD) flow/eco.tcl 2>&1 | tee $$(@D)/eco.log
 	ECO_FROM=$(2) ECO_STAGE=$(1) $(OPENROAD) flow/eco_shift.tcl 2>&1 | tee $$(@D)/eco_shift.log
 	ECO_STAGE=$(1) ECO_RADIUS=$(ECO_RADIUS) $(ROUTER) flow/eco_reroute.tcl 2>&1 | tee $$(@D)/eco_reroute.log || \
+	  ECO_STAGE=$(1) ECO_RADIUS=$(ECO_RADIUS) ECO_ACCESS_LOG=$$(@D)/eco_reroute.log $(ROUTER) flow/eco_reroute.tcl 2>&1 \
+	    | tee $$(@D)/eco_reroute_access.log || \
 	  ECO_STAGE=$(1) ECO_RADIUS=-1 $(ROUTER) flow/eco_reroute.tcl 2>&1 | tee $$(@D)/eco_reroute_all.log
 	flow/route_check.sh $(1) $(ROUTER)
 	ECO_STAGE=$(1) $(OPENROAD) flow/eco_report.tcl 2>&1 | tee $$(@D)/timing_func.rpt
@@ -289,10 +291,17 @@ signoff:
 	exit $$status
 
 # own checks on the final database, the RTL and the bench, each part running even when one fails
+# The simulations and the OpenROAD checks run side by side. The OpenROAD checks stay in one sequence,
+# because each session writes its mended Liberty copies into the one build folder.
+SIMULATION_CHECKS := scan-shift reset-xcheck gate-scramble line-mutants
+LAYOUT_CHECKS := report-targets clock-report spare-report sync-check scan-en-check check-faults trial-top trial-faults
+.PHONY: checks simulation-checks layout-checks
 checks:
+	$(MAKE) --no-print-directory -k -j 2 simulation-checks layout-checks
+
+simulation-checks layout-checks:
 	@status=0; \
-	for target in scan-shift reset-xcheck gate-scramble line-mutants report-targets clock-report spare-report \
-	  sync-check scan-en-check check-faults trial-top trial-faults; do \
+	for target in $(if $(filter simulation-checks,$@),$(SIMULATION_CHECKS),$(LAYOUT_CHECKS)); do \
 	  $(MAKE) --no-print-directory $$target || { echo "checks: $$target FAILED"; status=1; }; \
 	done; \
 	exit $$status

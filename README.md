@@ -149,7 +149,7 @@ Build results go under `build/`.
 | `make gds` | every stage to the routed, filled database and its GDS (`FINAL_FROM=droute` takes the final stage straight from detailed routing) |
 | `make views` | hand-off views: abstract LEF, a maximum and a minimum Liberty model at SS and at FF, netlist, SPEF, SDC |
 | `make signoff` | the GDS and the views, then the full `signoff run` beside `make checks`, every part running even when an earlier one fails |
-| `make checks` | the own checks on the final database, the RTL and the bench: `scan-shift`, `reset-xcheck`, `gate-scramble`, `line-mutants`, `report-targets`, `clock-report`, `spare-report`, `sync-check`, `scan-en-check`, `check-faults`, `trial-top` and `trial-faults` |
+| `make checks` | the own checks on the final database, the RTL and the bench, the simulations (`scan-shift`, `reset-xcheck`, `gate-scramble`, `line-mutants`) beside the OpenROAD checks (`report-targets`, `clock-report`, `spare-report`, `sync-check`, `scan-en-check`, `check-faults`, `trial-top` and `trial-faults`) |
 | `make spare-report` | the spare cell islands of a database (`SPARE_DB`, the final one unless told): each island, the largest distance from any point of the logic to its nearest island, the cells by function and area, the ties, and both cell counts |
 | `make sync-check` | no cell but synthesis's inverter and flops on a synchronizer's first-stage output |
 | `make scan-en-check` | one buffer behind the `scan_en` port, and no second in series |
