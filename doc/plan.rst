@@ -450,9 +450,9 @@ The lane capture's worst path starts at the job's range in the configuration cro
 arrives about 80 ps after the clock of the capture registers, and runs through cells that also drive the
 distance table. In release 1.2.1 those cells were outside the repair of the new logic, and the finishing
 repair on the routed extraction closed the path by sizing them. In release 1.3 this logic is synthesized,
-placed and repaired with the rest of the block. On the final database of development run 025 (pass A)
-and its extraction, the worst setup slack at SS into the groups of the table was +43.1 ps (tree), +71.6
-ps (tree distances), +61.0 ps (lane capture), +292.1 ps (lane distances) and +164.2 ps (best so far)
+placed and repaired with the rest of the block. On the final database of development run 026 and its
+extraction, the worst setup slack at SS into the groups of the table was +48.5 ps (tree), +77.4 ps
+(tree distances), +64.5 ps (lane capture), +285.8 ps (lane distances) and +158.4 ps (best so far)
 (``scripts/group_paths.tcl``).
 
 Input transition budgets
@@ -547,10 +547,11 @@ Each clock enters on M5 at the north edge, above the root of its tree. The tree 
 ``clk`` root near the centre of the sinks, at about x 104 um and y 91 um in release 1.1, so ``clk`` is at
 x = 105.804 um. The root of the ``cfg_clk`` tree stands beside the register port at about x 188 um, so
 ``cfg_clk`` is at x = 187.98 um. The wire from the ``clk`` pin to the first buffer and its delay at SS
-were, on the final database of development run 025 (pass A): the pin's net reaches a delay buffer of the
-tree 11.4 um away and the tree's root buffer 46 um away (Manhattan), 12.9 fF with the pins and the 3 fF of
-the constraints, and the clock arrives at their inputs 46.2 and 49.4 ps after the source edge at SS,
-the ``BUFx2`` of the constraints included, with a rising transition of 103 ps.
+were, on the final database of development run 026: the pin's net reaches a delay buffer of the register
+tree 11.8 um away and the root buffer of the other tree 44.9 um away (Manhattan), 12.6 fF with the pins,
+its wire and the 3 fF of the constraints. At SS the clock reaches the delay buffer's input 45.4 ps after
+the source edge on the late path and the root buffer's input 40.0 ps after it on the early path, the
+``BUFx2`` of the constraints included, with a rising transition of 92 to 101 ps.
 
 The two clocks are asynchronous, so their pins must be at least 10 um apart, and no other pin may lie
 within 2 um of a clock pin on M4, M5 or M6. The clock pins are 82.2 um apart. The nearest other pin is
@@ -930,10 +931,10 @@ register at that leaf's arrival. The register stays outside the scan chains, and
 Area and cell count
 ~~~~~~~~~~~~~~~~~~~
 
-The 819 spare cells take 98.37 um2, 0.94% of the 10,410.6 um2 of standard cells without them, on the
-final database of development run 025 (pass A). The spares are left out of the cell count that the size
-estimate of 52,000 placed cells is judged against. That database has 60,781 standard cells without them
-and 61,600 with them, fill, decap, tap and endcap cells left out of both.
+The 819 spare cells take 98.37 um2, 0.94% of the 10,415.0 um2 of standard cells without them, on the
+final database of development run 026. The spares are left out of the cell count that the size estimate
+of 52,000 placed cells is judged against. That database has 60,842 standard cells without them and
+61,661 with them, fill, decap, tap and endcap cells left out of both.
 
 ``make spare-report`` lists the islands, the largest distance from any point of the logic to its nearest
 island and the spare cells by function, checks the ties, the open outputs and the dont_touch marks, and

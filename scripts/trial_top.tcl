@@ -97,9 +97,12 @@ if {$step eq "block"} {
   set cfg_insertion [model_insertion $liberty_max cfg_clk]
   read_spef $::env(SPEF_FILE)
 
-  # Closing transition of every input: the functional constraints' driving cell on the port. SDC has no
-  # command that removes a driving cell, so set_drive_cell_cmd is given none once they are measured.
+  # Closing transition of every input: the functional constraints' driving cell on the port, through their
+  # 7 fF at each data pin and 3 fF at each clock pin, as the views were characterised. SDC has no command
+  # that removes a driving cell, so set_drive_cell_cmd is given none once they are measured.
   set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+  set_load 7 [all_inputs -no_clocks]
+  set_load 3 [get_ports {clk cfg_clk}]
   set closing {}
   foreach port [all_inputs] {
     dict set closing [get_full_name $port] [list [get_property $port slew_max_rise] [get_property $port slew_max_fall]]
@@ -107,6 +110,7 @@ if {$step eq "block"} {
   foreach port [all_inputs] {
     sta::set_drive_cell_cmd NULL NULL $port NULL 0 0 NULL rise_fall all
   }
+  set_load 0 [all_inputs]
 
   # Every input of the trial arrives 10% under the max_transition of its pin in the maximum model, which
   # leaves room for the top's own wire to the pin, and an unread input, which has none, at its closing
