@@ -78,9 +78,18 @@ proc first_pin {inst direction} {
 }
 
 # Faults for showing that the report fails: each is planted in this session only. The database refuses
-# to remove a dont_touch instance or change its connections (ODB-0362, ODB-0370), so the flag is lifted
-# for the change.
+# to remove a dont_touch instance or change its connections, or to change a dont_touch net's
+# (ODB-0362, ODB-0370, ODB-0372, ODB-0373), so the flag is lifted for the change.
 set fault [expr {[info exists ::env(FAULT)] ? $::env(FAULT) : ""}]
+set lifted {}
+if {$fault ne ""} {
+  foreach net [$block getNets] {
+    if {[regexp {^spare_\d+_(low|high)$} [$net getName]] && [$net isDoNotTouch]} {
+      $net setDoNotTouch 0
+      lappend lifted [$net getName]
+    }
+  }
+}
 switch -- $fault {
   "" {}
   far {
@@ -147,6 +156,12 @@ switch -- $fault {
   }
   default {
     error "unknown fault $fault"
+  }
+}
+foreach name $lifted {
+  set net [$block findNet $name]
+  if {$net ne "NULL"} {
+    $net setDoNotTouch 1
   }
 }
 
