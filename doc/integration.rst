@@ -2,24 +2,19 @@ Dargaville-ME integration notes
 ===============================
 
 Dargaville-ME is delivered to the chip as a hard macro, ``dargaville_me``, with an outline of
-211.68 x 133.65 um. The chip reads its abstract LEF and a pair of timing models at each of SS and FF
-from ``views/``, and takes its GDS, netlist, SPEF and the constraints of both modes from ``make views``
-(``build/views``). Release 1.3, in development on the main line, is not signed off yet, so the committed
-views are still release 1.2.1's (tag ``v1.2.1``), from its ECO on release 1.1's final database, and
-``make views`` on the main line gives release 1.3's. The section Release 1.3 below gives what changes at
-the boundary with release 1.3. For release 1.2.1's views:
-development run 023 built them and the release run, run 024, rebuilt them byte for byte and signed them
-off (see the release notes). The ECO keeps
-the outline, the pins, the abstract LEF and the power grid, adds 24 registers to the clock tree's leaves
-and the scan chains, and changes the logic of the search control's minimum tracking and one read data
-bit. Its trial top passed in runs 021 to 024. The figures below are release 1.1's and were not measured
-again on the ECO's models.
+211.68 x 133.65 um. The chip reads its abstract LEF and a pair of timing models at each of SS and FF from
+``views/``, and takes its GDS, netlist, SPEF and the constraints of both modes from ``make views``
+(``build/views``). The committed views are release 1.3's, from run 026, and the release run (run 027)
+rebuilt them byte for byte. Release 1.3 is not signed off yet: run 027's sign-off failed one item, the
+``clk`` port skew at FF (47.2 ps against 47.05 ps), so release 1.2.1 (tag ``v1.2.1``) stays the signed-off
+release and its views are at that tag.
 
-The notes describe release 1.1. Its views and the trial top come from run 019 (``make views`` and
-``make trial-top`` of commit 257a2e2), and the block's own figures from run 020, the release run of
-release 1.1 (commit dce44ff), which rebuilt run 019's final database and views byte for byte and
-repeated its sign-off figures. Release 1.1 has a new netlist and new Liberty models, but its outline,
-pins and abstract LEF are release 1.0.1's byte for byte. Each table names its run.
+Release 1.3 is a new implementation, from synthesis to routing, of release 1.2.1's function at the same
+outline and clock. The tie rule of the search, which releases 1.2 and 1.2.1 added as an ECO on release
+1.1's database, is part of the RTL. At the boundary release 1.3 differs from release 1.2.1 in three ways.
+The two clock pins stand apart (Pins), every input has a transition budget over which the views are
+characterised (Input transition budgets), and the block holds spare cells for the top's own ECOs (Spare
+cells). The figures below are release 1.3's, from that run, unless they name another run.
 
 Every figure that includes an SRAM path or the SRAM supply current rests on ``fakeram_256x64``, a model
 with a typical view only and no layout, and is therefore an estimate. This covers the static drop and the
@@ -27,28 +22,38 @@ timing of every register that an SRAM clocks or feeds. The constraints derate th
 and, from release 1.1 on, take its setup and hold times 10% larger as well. None of the port paths in the
 tables below passes through an SRAM.
 
-Release 1.3
------------
+Pins
+----
 
-Release 1.3 is a new implementation, from synthesis to routing, of release 1.2.1's function at the same
-outline and clock, with the tie rule of the search in the RTL. At the boundary it differs from release
-1.2.1 in three ways: the two clock pins stand apart, every input has a transition budget over which the
-views are characterised, and the block holds spare cells for the top's own ECOs. Every other signal pin
-stays where release 1.0.1 put it. The figures of this section come from development run 025.
+The signal pins are those of release 1.0.1's abstract (run 016) except the two clock pins, which release
+1.3 moves. All signal pins are 24 nm wide and 84 nm deep, and none lies on the south edge. The pixel and
+vector pins sit above the SRAM band, which ends 46.16 um above the south edge. The clock positions are
+pin centres.
 
-Clock pins
-~~~~~~~~~~
+======== ====== ============================================================== ============================
+Edge     Layer  Pins                                                           Span along the edge (um)
+======== ====== ============================================================== ============================
+West     M4     ``s_axis_pix_tvalid``, ``_tdata[63:0]``, ``_tuser[1:0]``,      y 68.06 to 78.07
+                ``_tlast``, ``_tready`` (69 pins)
+East     M4     ``m_axis_vec_tvalid``, ``_tdata[63:0]``, ``_tlast``,           y 79.39 to 131.16
+                ``_tready`` (67 pins)
+North    M5     ``clk``, above the root of its tree                            x 105.804
+North    M5     ``cfg_clk``, above the root of its tree beside the register    x 187.98
+                port
+North    M5     ``rst_n``, ``cfg_rst_n``, ``cfg_req``, ``cfg_we``,             x 157.34 to 210.84
+                ``cfg_addr[7:0]``, ``cfg_wdata[31:0]``, ``cfg_ack``,
+                ``cfg_rdata[31:0]``, ``scan_en`` (x 208.81),
+                ``scan_in[15:0]``, ``scan_out[15:0]``
+South           none
+======== ====== ============================================================== ============================
 
-``clk`` enters on M5 at x 105.804 um on the north edge, above the root of its tree, and ``cfg_clk`` on
-M5 at x 187.98 um, above the root of its tree beside the register port (pin centres). The two clocks
-are asynchronous and enter 82.2 um apart. The nearest other pin is ``cfg_wdata[15]`` at x 195.744 um,
-7.8 um from ``cfg_clk``, and no other pin lies within 2 um of either clock pin on M4, M5 or M6. Up to
-release 1.2.1 both clocks entered on neighbouring M5 tracks at x 140.94 and 141.04 um, 0.096 um apart.
-``make trial-top`` holds an abstract to this separation and fails on one with the clocks on neighbouring
-tracks.
+The two clocks are asynchronous and enter 82.2 um apart. The nearest other pin is ``cfg_wdata[15]`` at
+x 195.756 um, 7.8 um from ``cfg_clk``, and no other pin lies within 2 um of either clock pin on M4, M5 or
+M6. Up to release 1.2.1 both clocks entered on neighbouring M5 tracks at x 140.94 and 141.04 um, 0.096 um
+apart. The trial top holds the abstract to this separation (Trial top).
 
 Input transition budgets
-~~~~~~~~~~~~~~~~~~~~~~~~
+------------------------
 
 The block's constraints drive every input with ``BUFx2_ASAP7_75t_R``, the driver that the specification
 names, through the top's own wire, which they model as a load on the input: 7 fF on each data, scan and
@@ -56,11 +61,7 @@ reset input and 3 fF on each clock pin. The transition that this gives at a pin 
 at SS every data pin has at least 40 ps on both edges. Each input's ``max_transition`` in the Liberty
 models is its budget at that corner, the smaller of its two edges (the rising edge on a clock pin), or
 the Liberty limit of its loads where that is lower. The models hold for any edge from a step up to the
-budget, so a top must drive each pin within its budget at both corners, on both edges. A ``BUFx2``
-that drives a data pin rises slower than it falls, so it has about 5 fF of wire within the budget, not
-the 7 fF of the model. The ``clk`` pin's own wire to the root of its tree inside the block, about 46 um,
-is most of its load, so its budget is the largest. The figures are the ``max_transition`` of the Liberty
-models that development run 025 (pass A) wrote; the unread ``cfg_wdata[31:16]`` have none.
+budget, so a top must drive each pin within its budget at both corners.
 
 .. list-table::
    :header-rows: 1
@@ -70,30 +71,476 @@ models that development run 025 (pass A) wrote; the unread ``cfg_wdata[31:16]`` 
      - SS
      - FF
    * - Data (pixel stream, ``m_axis_vec_tready``, register port)
-     - 47.1 to 59.9 ps
-     - 23.1 to 29.5 ps
+     - 47.1 to 59.5 ps
+     - 23.1 to 29.3 ps
    * - Scan (``scan_en``, ``scan_in``)
-     - 47.0 to 48.9 ps
-     - 23.1 to 24.0 ps
+     - 47.0 to 56.7 ps
+     - 23.1 to 28.9 ps
    * - Reset (``rst_n``, ``cfg_rst_n``)
-     - 47.2 and 52.3 ps
-     - 23.2 and 25.7 ps
+     - 55.1 ps (``rst_n``), 47.3 ps (``cfg_rst_n``)
+     - 27.1 ps (``rst_n``), 23.3 ps (``cfg_rst_n``)
    * - Clock (``clk``, ``cfg_clk``)
-     - 102.6 ps (``clk``), 52.3 ps (``cfg_clk``)
-     - 47.3 ps (``clk``), 23.8 ps (``cfg_clk``)
+     - 100.5 ps (``clk``), 50.0 ps (``cfg_clk``)
+     - 46.4 ps (``clk``), 23.0 ps (``cfg_clk``)
 
 Up to release 1.2.1 the constraints put the driver at the pin with no wire, which gave the data inputs of
 release 1.1 only 11.3 to 22.9 ps at SS and 5.3 to 11.4 ps at FF (run 019).
 
+Supply pins
+-----------
+
+``VDD`` and ``VSS`` are the block's mesh on M8 and M9, and no signal pin uses either layer. In the LEF of
+run 016 every strap is 1.6 um wide, and each net repeats every 21.6 um. Release 1.3 builds its grid with
+the same power grid stage at the same outline.
+
+======= ========================= ================================================ ====================
+Net     Layer and direction       Centre lines (um, from the block origin)          Extent (um)
+======= ========================= ================================================ ====================
+``VDD`` M9, vertical, 10 straps   x = 8.16 + 21.6 k, k = 0 to 9                    y 2.151 to 131.499
+``VSS`` M9, vertical, 10 straps   x = 6.16 + 21.6 k, k = 0 to 9                    y 2.151 to 131.499
+``VDD`` M8, horizontal, 6 straps  y = 8.16 + 21.6 k, k = 0 to 5                    x 2.16 to 209.52
+``VSS`` M8, horizontal, 6 straps  y = 6.16 + 21.6 k, k = 0 to 5                    x 2.16 to 209.52
+======= ========================= ================================================ ====================
+
+A top meets the block on M9. The block is placed so that the top's M9 straps of each net fall on the
+block's M9 pins (the same 21.6 um pitch and 1.6 um width), and the top's straps run over the pins, so
+that the block's mesh continues its own. The abstract leaves M9 open along each pin from the south edge
+to the north edge. The top's M8 straps stop at the block's edge, because the block owns M8 inside its
+outline. The trial top below builds this connection and checks that every M9 pin lies under a top strap
+of its net. It checks the geometry only, not the top's own drop.
+
+Static drop
+-----------
+
+The specification allows a static drop of 2% per rail. In a hierarchy the drops of the levels add, so
+that figure is shared between the block and the levels above it.
+
+================================ ================ ================
+Figure (run 027, commit 46b3a9f) ``VDD``           ``VSS``
+================================ ================ ================
+Block's own worst drop           11.7 mV, 1.67%   6.6 mV, 0.94%
+Left for the levels above        2.3 mV, 0.33%    7.4 mV, 1.06%
+================================ ================ ================
+
+The block's drop was measured by the sign-off command at 0.7 V and 70.4 mW in total, of which 48.1 mW
+(about 6.0 mW for each SRAM) is in the SRAMs, and with every M9 pin of the net taken as an ideal source
+along its whole length. The worst ``VDD`` point lies on the first row above the SRAM band (y 46.17 um),
+where release 1.2.1 had its worst point too (8.4 mV). The top must therefore hold its own drop to the
+block's M9 pins within the share that is left, which is the smaller on ``VDD``. Because the SRAM current
+comes from the typical-only SRAM model, both drops are estimates.
+
+Reading the views
+-----------------
+
+Each corner has a maximum and a minimum model of the same cell, which OpenSTA and OpenROAD read as a
+pair. The maximum model times setup and the minimum model hold:
+
+.. code-block:: tcl
+
+   read_lef $PLATFORM_DIR/lef/asap7_tech_1x_201209.lef
+   read_lef views/dargaville_me.lef
+   define_corners ss ff
+   read_liberty -corner ss -max views/dargaville_me_SS.lib
+   read_liberty -corner ss -min views/dargaville_me_SS_min.lib
+   read_liberty -corner ff -max views/dargaville_me_FF.lib
+   read_liberty -corner ff -min views/dargaville_me_FF_min.lib
+
+With one corner loaded, ``-corner`` is left out. The two models of a corner differ only in their
+clock-to-output tables. The models carry the block's clock insertion in every arc, so the top propagates
+its clocks. With ideal clocks OpenSTA takes the models' clock tree path off the block's arcs, as if the
+top's tree had already balanced it.
+
+The models are written for these conditions:
+
+- The clock-to-output tables carry no derate, so the top applies its own 5% OCV derate to them. The setup
+  and hold constraints already carry the block's 5% derate, so the top derates no check of the block (no
+  ``set_timing_derate -cell_check`` on it). Clock uncertainty is the top's.
+- Each input's ``max_transition`` is its transition budget (Input transition budgets), so the top's
+  design-rule checks hold every pin to the edges that the models cover. The driving cell's own delay is
+  the top's to time.
+- Within the budgets the pair of models bounds the block for every edge. A faster edge moves registers or
+  data earlier, so the hold constraints and the latest clock-to-output are timed with the clocks at their
+  budget and the data inputs at a step, and the setup constraints and the earliest clock-to-output the
+  other way round.
+- A driver in the top sees each block pin as one lumped capacitance, the ``capacitance`` of the pin,
+  where the block's own timing sees part of it behind the wire from the pin to its first cell. The clock
+  pins have the longest such wires, from the north edge to the first buffers inside. In the development
+  of run 016, a ``BUFx2`` driving the ``clk`` pin through the lumped load put the block's registers about
+  10 ps later at SS than the block's own timing did, so the top should drive each clock pin from a buffer
+  next to it. In release 1.3 the ``clk`` pin stands above the root of its tree. Its net runs 11.1 um on
+  M5 to the first buffer, a delay buffer of the tree, and on to the root buffer, 45.6 um from the pin in
+  all. With the pin at its budget, the wire delays to the two buffers at SS are 1.7 ps and 3.8 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 40 36
+
+   * - Clock
+     - Corner
+     - Model tree path (ps), min to max, rising
+     - Midpoint (ps)
+   * - ``clk``
+     - SS
+     - 242.1 to 351.5
+     - 296.8
+   * - ``clk``
+     - FF
+     - 145.1 to 235.6
+     - 190.4
+   * - ``cfg_clk``
+     - SS
+     - 68.3 to 73.5
+     - 70.9
+   * - ``cfg_clk``
+     - FF
+     - 40.1 to 44.3
+     - 42.2
+
+The figures are the models' own, without derate, and each clock's transition is its budget (Input
+transition budgets). The top's tree must reach the block's ``clk`` pin earlier than its own registers by
+about the block's mean register arrival, for which the midpoint of the tree path stands in the trial top
+below. The SRAM clock pins load the register tree, and their capacitance comes from the typical-only SRAM
+model.
+
+Three clock figures of the block measure different things, and each report says which:
+
+- ``make report-targets`` takes ``report_clock_latency`` with the 5% derate over the register and SRAM
+  clock pins: the earliest early arrival and the latest late arrival (264.5 to 412.0 ps at SS), so its
+  spread of 147.5 ps holds both the spread of the tree and the derate between early and late.
+- ``make clock-report`` takes the late arrival with the 5% derate at every register and SRAM clock pin,
+  clock gates and spare registers left out (305.8 to 412.0 ps at SS, 106.2 ps apart).
+- The sign-off command gives the mean ``clk`` latency, midway between early and late at each register as
+  ``mean_clock_arrival`` defines it (310.6 ps at SS in run 027), and a skew of its own (98.3 ps).
+
+All three include the constraints' ``BUFx2`` on the ``clk`` port, which the models leave to the top.
+
+Pin limits, area and leakage
+----------------------------
+
+The constraints set no transition or capacitance limit of their own. An input's ``max_transition`` is
+its transition budget (Input transition budgets) where that is below the 320 ps that its port buffer
+allows, which it is on every input that has a load. ``cfg_wdata[31:16]`` is not read and has no limit.
+Every output is driven by a buffer whose ``max_capacitance`` is 92.16 fF, and the model's limit is that
+less the net inside the block. Outputs that are tied to a constant have no limit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Figure
+     - SS
+     - FF
+   * - ``max_capacitance``, outputs
+     - 89.47 to 91.97 fF
+     - 89.47 to 91.97 fF
+   * - ``area``
+     - 28,291.0 um2
+     - 28,291.0 um2
+   * - ``cell_leakage_power``
+     - 1.93 mW
+     - 1.09 mW
+
+The area is the die, the block's footprint. The leakage is the whole block's at the corner, spares
+included, with the typical-only SRAM model read at both, so the SRAM part is an estimate.
+
+Port timing
+-----------
+
+The block was closed against the following budgets, all counted from the mean clock arrival at the
+block's registers. The constraints are ``constraints/func.sdc`` and ``constraints/shift.sdc``, and
+``make views`` writes them with every value resolved as ``dargaville_me_func.sdc`` and
+``dargaville_me_shift.sdc``.
+
+========================================== ============= ========================= =========================
+Ports                                      Clock         Functional mode           Shift mode (10 ns)
+========================================== ============= ========================= =========================
+pixel stream inputs, ``s_axis_pix_tready`` ``clk``       420 ps outside            3,000 ps outside
+vector stream, ``m_axis_vec_tready``       ``clk``       375 ps outside            3,000 ps outside
+register port                              ``cfg_clk``   5,000 ps outside          3,000 ps outside
+``scan_in``, ``scan_out``                  ``clk``       282.3 ps (30% of 941)     3,000 ps (30%)
+``scan_en``                                ``clk``       held at 0                 3,000 ps (30%), below
+``rst_n``, ``cfg_rst_n``                   own clock     at most 941 ps, no hold   at most 941 ps, no hold
+========================================== ============= ========================= =========================
+
+Every input is driven by ``BUFx2_ASAP7_75t_R`` through 7 fF of wire, or 3 fF on a clock pin (Input
+transition budgets). Stream outputs see 5 fF, and the register port and scan outputs 10 fF (5 fF on the
+register port in the shift mode). The minimum input and output delays are 0,
+with 8 ps of hold uncertainty, 28 ps of setup uncertainty and 5% derate.
+
+The models give the block's side of these budgets, counted from the clock edge at the block's clock pin
+with the insertion included. The worst figures of each port group follow, from the models at their
+stated conditions. A negative setup time means that the data may arrive after the clock edge at
+the pin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 16 16 16 16
+
+   * - Inputs
+     - Setup SS
+     - Hold SS
+     - Setup FF
+     - Hold FF
+   * - ``s_axis_pix_tdata``
+     - -36.1 ps
+     - 212.8 ps
+     - -66.9 ps
+     - 156.5 ps
+   * - ``s_axis_pix_tuser``
+     - 88.8 ps
+     - 204.4 ps
+     - 6.1 ps
+     - 155.3 ps
+   * - ``s_axis_pix_tvalid``
+     - -6.4 ps
+     - 201.6 ps
+     - -40.5 ps
+     - 153.0 ps
+   * - ``s_axis_pix_tlast``
+     - 87.6 ps
+     - 210.0 ps
+     - 6.8 ps
+     - 155.3 ps
+   * - ``m_axis_vec_tready``
+     - 138.3 ps
+     - 194.3 ps
+     - 52.0 ps
+     - 141.8 ps
+   * - ``cfg_req``, ``cfg_we``, ``cfg_addr``, ``cfg_wdata[15:0]`` (to ``cfg_clk``)
+     - 452.3 ps
+     - 31.9 ps
+     - 226.1 ps
+     - 25.7 ps
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 16 16 16 16
+
+   * - Outputs, at 5 fF (stream) or 10 fF (port)
+     - Latest SS
+     - Earliest SS
+     - Latest FF
+     - Earliest FF
+   * - ``s_axis_pix_tready``
+     - 538.3 ps
+     - 401.7 ps
+     - 322.9 ps
+     - 243.9 ps
+   * - ``m_axis_vec_tvalid``
+     - 532.1 ps
+     - 423.4 ps
+     - 309.7 ps
+     - 254.0 ps
+   * - ``m_axis_vec_tdata[54:0]``
+     - 491.3 ps
+     - 365.0 ps
+     - 279.2 ps
+     - 226.7 ps
+   * - ``m_axis_vec_tlast``
+     - 457.7 ps
+     - 414.4 ps
+     - 269.0 ps
+     - 250.0 ps
+   * - ``cfg_ack`` (from ``cfg_clk``)
+     - 278.3 ps
+     - 202.9 ps
+     - 142.9 ps
+     - 110.1 ps
+   * - ``cfg_rdata`` (from ``cfg_clk``)
+     - 262.9 ps
+     - 175.7 ps
+     - 134.5 ps
+     - 99.4 ps
+
+The latest clock-to-output is the maximum model's and the earliest the minimum model's, both without
+derate. ``cfg_wdata[31:16]``, the constant bits of ``cfg_rdata`` (16, 19 to 23 and 25 to 31) and
+``m_axis_vec_tdata[63:55]`` have no arc. ``cfg_rdata[24]`` carries the revision and has an arc.
+
+Trial top
+---------
+
+``make trial-top`` builds the smallest top that uses the block as the integration's first placement
+would, from the committed LEF and Liberty pairs alone. The top's die is 216.48 x 145.746 um with the
+block placed as a fixed macro 2.4 um from the west and east edges and 6.048 um from the south and north
+edges, on the M4 and M5 track grids. Each of the block's 248 signal pins has a top port of the same name
+on the die edge facing it, on the same layer and track. The top's grid has M9 straps of both nets over
+the block's M9 pins from die edge to die edge, and two M8 straps of each net in the south and north
+margins, joined to the M9 straps by via arrays. The top's signal nets are routed on M2 to M7 and
+extracted.
+
+The top is then timed at SS and at FF, one corner a session, with the port budgets of the functional
+constraints moved to its ports (``tests/cases/trial_top.sdc``): the same clocks, uncertainty, derates,
+case analysis, loads and exceptions, with the budgets counted from the clock edge at the clock port plus
+the models' mean insertion, midway along their clock tree path. Every input arrives with an edge 10%
+under the ``max_transition`` of its pin and no driver, which leaves room for the top's own wire to the
+pin, and an unread input at its budget. The block's own flat timing is taken under the same file, with
+the final database and its SPEF, once at the trial's edges and once at the models' own edges, and the
+worst setup and hold slack of each of the 173 ports with a clocked budget is compared, 346 figures a
+corner.
+
+The trial also holds the abstract's clock pins to the specification's separation. ``clk`` and
+``cfg_clk`` must be at least 10 um apart, and no other pin may lie within 2 um of either on its layer or
+the routing layers above and below.
+
+The allowed differences are derived, not fitted. The models' arcs do not change with the edge at a pin,
+so the top without its own wires must give the block's slack at the models' edges. Only the outputs
+differ by construction: the models add the outside load through the driver's table, where the block
+sees it behind the wire from the driver to the pin, so a figure may differ by that wire's resistance at
+the M2 rate (46.2 ohm/um, the highest of the signal layers) times the load. 0.1 ps covers rounding and
+table interpolation. Against the block at the trial's own edges the top may only be more pessimistic,
+within the same tolerance. A figure outside either bound fails the check, as does any figure that one
+side has and the other lacks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Trial top
+     - SS
+     - FF
+   * - Abstract
+     - outline as frozen, 248 pins on their edges and layers, supply on M8 and M9
+     - same
+   * - Clock pins
+     - 82.15 um apart, no other pin within 2 um on M4 to M6
+     - same
+   * - Grid
+     - 20 M9 pins under a top strap of their net, 20 via arrays a net
+     - same
+   * - Routing of the top's 248 signal nets
+     - 0 violations, none unrouted
+     - same
+   * - Inputs, top minus block at the models' edges
+     - -0.01 to +0.01 ps
+     - 0.00 ps
+   * - Outputs, top minus block at the models' edges
+     - -1.23 to +1.64 ps (up to 7.40 ps allowed)
+     - -1.21 to +1.39 ps
+   * - Block at the trial's edges minus top, least
+     - -0.51 ps (output setup, allowed -7.40 ps), +11.67 ps (input hold), +12.41 ps (output hold),
+       +12.93 ps (input setup)
+     - -0.97 ps (output setup, allowed -7.40 ps), +4.60 ps (input hold), +4.82 ps (input setup),
+       +4.87 ps (output hold)
+   * - Figures within their bounds
+     - 346 of 346
+     - 346 of 346
+   * - The top's own routed wires, largest effect
+     - 3.37 ps
+     - 2.17 ps
+   * - Routed top, worst setup / hold slack
+     - +103.59 ps / +31.12 ps
+     - +296.36 ps / +8.60 ps
+   * - Pin limits in the routed top
+     - 0 transition, 0 capacitance violations
+     - same
+
+At the models' own edges the inputs match the block to the rounding (0.01 ps), and the outputs to within
+1.64 ps, inside the output wire's allowance. At the trial's edges every input setup and output hold
+figure is at least 12.4 ps more pessimistic than the block's at SS (4.8 ps at FF), the price of bounding
+every edge down to a step, and every input hold figure at least 11.7 ps (4.6 ps). The output setup
+figures come up to 0.51 ps on the optimistic side of the block at SS and 0.97 ps at FF, both on
+``cfg_rdata[24]``, inside the allowance.
+
+The check fails when a view is wrong. In run 016, with the maximum model read as the minimum one
+(``FAULT=min_as_max``), all 77 output hold figures at each corner left their bounds, up to 142.7 ps
+optimistic at SS and 96.8 ps at FF (``s_axis_pix_tready``), and with an obstruction over the pin of
+``s_axis_pix_tvalid`` (``FAULT=hidden_pin``) detailed routing stopped with DRT-0073, no access point. Run
+024 planted both again on release 1.2.1's views, and each made the check fail. A third fault moves
+``cfg_clk`` onto the M5 track beside ``clk`` (``FAULT=clock_neighbours``), which the clock pin separation
+must fail. On release 1.3's views each fault made the check fail on its own item. With ``min_as_max`` all
+78 output hold figures at each corner left their bounds, up to 124.0 ps optimistic at SS and 71.9 ps at
+FF (``s_axis_pix_tready``). With ``hidden_pin`` detailed routing stopped with DRT-0073, and with
+``clock_neighbours`` the clock pins stood 0.072 um apart and failed both the separation and the neighbour
+item.
+
+The trial does not stand in for the integration. It has no floorplan around the block, no cells and no
+clock tree of its own, and its grid was checked for connection only, so the top's own drop, the balance
+of its tree against the block and its drivers' placement are still the integration's. Neither a DRC nor an LVS
+run was made on the top, and the block's GDS was not merged into it.
+
+Resets
+------
+
+Both reset pins are active low and enter a two-flop synchronizer on their own clock, with synchronous
+assertion and release, so a reset takes effect two or three edges of its clock after the pin falls. Both
+clocks must run during every reset.
+
+============= ======== ===================================================================
+Reset         Minimum  Use
+============= ======== ===================================================================
+Both          50 ns    At power-up and after scan shift. Release in either order.
+``rst_n``     50 ns    Aborts the job on ``clk``. The registers keep their values.
+``cfg_rst_n`` 40 ns    Restores the register defaults and clears the status bits.
+============= ======== ===================================================================
+
+The ``rst_n`` minimum covers three ``clk`` periods to enter reset and four ``cfg_clk`` periods for
+engine-in-reset to reach the register port (42.8 ns). The ``cfg_rst_n`` minimum is four ``cfg_clk``
+periods. After both resets, a start should be written only once the ``STATUS`` engine-in-reset bit reads
+0, or it is refused. The Dargaville-ME interface specification gives the effect of each reset at the
+ports.
+
+Scan
+----
+
+The block has 16 scan chains. Chain i runs from ``scan_in[i]`` to ``scan_out[i]``. In the shift mode
+``scan_en`` is 1 and both clock pins take one tester clock at 10 ns. ``scan_en`` also drives the test
+enable of every clock gate. The SRAMs, the four reset synchronizer flops and the spare registers (Spare
+cells) are not in the chains.
+
+The chains are stitched after placement. Once the clock tree is built, the ``clk`` flops of all chains
+are ordered again by the clock leaf that drives them (a leaf buffer or a clock gate clone) and cut into
+the stitched lengths, so that neighbours on a chain share a clock edge, and the ports and lengths stay as
+stitched. Chain 15 is ordered in two parts, its ``cfg_clk`` flops ahead of the lockup latch and its
+``clk`` flops behind it, so it changes clock only at the latch. The order cuts the leaf changes along the
+chains from 12,455 to 1,177.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 50 25
+
+   * - Chains
+     - Content (clock tree stage)
+     - Flops
+   * - 0 to 10
+     - ``clk`` flops
+     - 804 each
+   * - 11 to 14
+     - ``clk`` flops
+     - 803 each
+   * - 15
+     - 65 ``cfg_clk`` flops, a ``DLLx1`` lockup latch, 738 ``clk`` flops
+     - 803
+
+The lockup latch is clocked by ``cfg_clk`` and is transparent while it is low, so the first ``clk`` flop
+behind it takes the bit that the last ``cfg_clk`` flop held before the edge, whatever the skew between
+the two trees. ``SDFH`` flops have only an inverted output, so every flop inverts the shifted bit, and a
+chain with an odd number of flops (chains 11 to 15) delivers its bits inverted at ``scan_out``.
+
+``scan_en`` has a budget of 30% of the shift period, 3,000 ps, from the tester side. The shift
+constraints time it as an input with that budget, so its tree to the scan flops and clock gates is
+checked at sign-off, where run 027 gave the shift mode +518.7 ps of setup slack at SS. The port drives
+one buffer beside the pin and nothing else. The models are written in
+the functional mode, where ``scan_en`` is held at 0, so they carry no arc for it.
+
+Halos and keep-outs
+-------------------
+
+The abstract obstructs M1 to M9 over the whole outline, less an opening around each pin at the spacing
+that the layer asks next to wide metal: 72 nm around each signal pin on M4 and M5 and out to its edge,
+and 1 um along each supply strap on M8 and M9 to both edges, where the block has no other metal on those
+layers. The top therefore places no cell and routes no wire inside the outline, and meets the block
+only at its pins. Inside, the core is inset 2.16 um from the die on every side. The eight SRAMs stand
+along the south core edge with a 2 um halo to the rows, and the band up to 46.16 um above the south die
+edge, with the four channels between the SRAM pairs, holds no rows (``flow/floorplan.tcl``).
+
 Spare cells
-~~~~~~~~~~~
+-----------
 
 The block holds 39 islands of spare cells over its standard-cell rows for the top's own functional ECOs
 on the block's database. Every point of the rows lies within 20 um (Manhattan) of an island's nearest
 edge, the specification's limit. The islands are placed with fixed placement before the logic is
 legalized, and no repair of the block changes them. ``make spare-report`` lists them, with the largest
-distance from any point of the logic to its nearest island (17.68 um on the final database of
-development run 025, pass A).
+distance from any point of the logic to its nearest island (17.68 um on the final database).
 
 Each island fills two rows over about 4.9 um with 21 LVT cells (``_ASAP7_75t_L``). Its instances are
 named ``spare_<n>_<role>_<k>``, with n the island index from 0, the role below and k the copy from 0,
@@ -135,9 +582,6 @@ the block's clock tree while its clock is tied. To clock one, a fix takes its CL
 and joins it to the leaf clock net of the nearest register in the same clock domain and under the same
 clock gate, and drives its D from the fix's logic. The tree is not rebuilt, so the fix times the register
 at that leaf's arrival. The register stays outside the scan chains, and the fix must state so.
-
-The islands stand at the same places in every build, since the placement stage puts them on a fixed
-lattice before the logic is legalized. Their centres on the final database of run 025 (pass A):
 
 .. list-table:: Island centres
    :header-rows: 1
@@ -263,351 +707,3 @@ lattice before the logic is legalized. Their centres on the final database of ru
    * - 38
      - 204.28
      - 131.22
-
-Pins
-----
-
-The pins below are those of the abstract LEF of run 016, which release 1.1's abstract equals. All signal
-pins are 24 nm wide and 84 nm deep, and none lies on the south edge. The pixel and vector pins sit above
-the SRAM band, which ends 46.16 um above the south edge.
-
-======== ====== ============================================================== ============================
-Edge     Layer  Pins                                                           Span along the edge (um)
-======== ====== ============================================================== ============================
-West     M4     ``s_axis_pix_tvalid``, ``_tdata[63:0]``, ``_tuser[1:0]``,      y 68.06 to 78.07
-                ``_tlast``, ``_tready`` (69 pins)
-East     M4     ``m_axis_vec_tvalid``, ``_tdata[63:0]``, ``_tlast``,           y 79.39 to 131.16
-                ``_tready`` (67 pins)
-North    M5     ``clk`` (x 140.94), ``cfg_clk`` (x 141.04)                     middle third of the edge
-North    M5     ``rst_n``, ``cfg_rst_n``, ``cfg_req``, ``cfg_we``,             x 157.34 to 210.84
-                ``cfg_addr[7:0]``, ``cfg_wdata[31:0]``, ``cfg_ack``,
-                ``cfg_rdata[31:0]``, ``scan_en`` (x 208.81),
-                ``scan_in[15:0]``, ``scan_out[15:0]``
-South           none
-======== ====== ============================================================== ============================
-
-Supply pins
------------
-
-``VDD`` and ``VSS`` are the block's mesh on M8 and M9, and no signal pin uses either layer. In the LEF of
-run 016, which release 1.1's abstract equals, every strap is 1.6 um wide, and each net repeats every
-21.6 um.
-
-======= ========================= ================================================ ====================
-Net     Layer and direction       Centre lines (um, from the block origin)          Extent (um)
-======= ========================= ================================================ ====================
-``VDD`` M9, vertical, 10 straps   x = 8.16 + 21.6 k, k = 0 to 9                    y 2.151 to 131.499
-``VSS`` M9, vertical, 10 straps   x = 6.16 + 21.6 k, k = 0 to 9                    y 2.151 to 131.499
-``VDD`` M8, horizontal, 6 straps  y = 8.16 + 21.6 k, k = 0 to 5                    x 2.16 to 209.52
-``VSS`` M8, horizontal, 6 straps  y = 6.16 + 21.6 k, k = 0 to 5                    x 2.16 to 209.52
-======= ========================= ================================================ ====================
-
-A top meets the block on M9. The block is placed so that the top's M9 straps of each net fall on the
-block's M9 pins (the same 21.6 um pitch and 1.6 um width), and the top's straps run over the pins, so
-that the block's mesh continues its own. The abstract leaves M9 open along each pin from the south edge
-to the north edge. The top's M8 straps stop at the block's edge, because the block owns M8 inside its
-outline. The trial top below built this connection and found every M9 pin under a top strap of its net;
-it checked the geometry only, not the top's own drop.
-
-Static drop
------------
-
-The specification allows a static drop of 2% per rail. In a hierarchy the drops of the levels add, so
-that figure is shared between the block and the levels above it.
-
-================================ ================ ================
-Figure (run 020, commit dce44ff) ``VDD``           ``VSS``
-================================ ================ ================
-Block's own worst drop           8.4 mV, 1.20%    6.5 mV, 0.94%
-Left for the levels above        5.6 mV, 0.80%    7.5 mV, 1.06%
-================================ ================ ================
-
-The block's drop was measured by the sign-off command at 0.7 V and 70.3 mW in total, of which 48.1 mW
-(about 6.0 mW for each SRAM) is in the SRAMs, and with every M9 pin of the net taken as an ideal source
-along its whole length. The top must therefore hold its own drop to the block's M9 pins within the share
-that is left, which is the smaller on ``VDD``. Because the SRAM current comes from the typical-only SRAM
-model, both drops are estimates.
-
-Reading the views
------------------
-
-Each corner has a maximum and a minimum model of the same cell, which OpenSTA and OpenROAD read as a
-pair. The maximum model times setup and the minimum model hold:
-
-.. code-block:: tcl
-
-   read_lef $PLATFORM_DIR/lef/asap7_tech_1x_201209.lef
-   read_lef views/dargaville_me.lef
-   define_corners ss ff
-   read_liberty -corner ss -max views/dargaville_me_SS.lib
-   read_liberty -corner ss -min views/dargaville_me_SS_min.lib
-   read_liberty -corner ff -max views/dargaville_me_FF.lib
-   read_liberty -corner ff -min views/dargaville_me_FF_min.lib
-
-With one corner loaded, ``-corner`` is left out. The two models of a corner differ only in their
-clock-to-output tables. The models carry the block's clock insertion in every arc, so the top propagates
-its clocks. With ideal clocks OpenSTA takes the models' clock tree path off the block's arcs, as if the
-top's tree had already balanced it.
-
-The models are written for these conditions:
-
-- The clock-to-output tables carry no derate, so the top applies its own 5% OCV derate to them. The
-  setup and hold constraints already carry the block's 5% derate, so the top derates no check of the
-  block (no ``set_timing_derate -cell_check`` on it). Clock uncertainty is the top's.
-- Each input's closing transition is the one that ``BUFx2_ASAP7_75t_R``, the driving cell of the
-  block's constraints, gives it at sign-off. Its ``max_transition`` is that transition, or the Liberty
-  limit of its loads where that is lower, so the top's design-rule checks hold every pin to the edge the
-  block was closed with. The driving cell's own delay is the top's to time.
-- Within the limits the pair of models bounds the block for every edge: a faster edge moves registers
-  or data earlier, so the hold constraints and the latest clock-to-output are timed with the clocks at
-  their closing transition and the data inputs at a step, and the setup constraints and the earliest
-  clock-to-output the other way round.
-- A driver in the top sees each block pin as one lumped capacitance, the ``capacitance`` of the pin,
-  where the block's own timing sees part of it behind the wire from the pin to its first cell. The clock
-  pins have the longest such wires, from the north edge to the first buffers inside. In the development
-  of run 016, a ``BUFx2`` driving the ``clk`` pin through the lumped load put the block's registers about
-  10 ps later at SS than the block's own timing did, so the top should drive each clock pin from a
-  buffer next to it.
-
-=========== ======= ======================= ================== ====================
-Clock       Corner  Model tree path (ps),   Midpoint (ps)      Closing transition
-                    min to max, rising                         (rising)
-=========== ======= ======================= ================== ====================
-``clk``     SS      260.1 to 323.8          292.0              134.7 ps
-``clk``     FF      156.7 to 210.8          183.8              61.4 ps
-``cfg_clk`` SS      75.6 to 88.1            81.9               56.6 ps
-``cfg_clk`` FF      45.0 to 56.4            50.7               26.5 ps
-=========== ======= ======================= ================== ====================
-
-The figures are the models of run 019, without derate. The top's tree must reach the block's ``clk`` pin
-earlier than its own registers by about the block's mean register arrival, for which the midpoint of
-the tree path stands in the trial top below. The SRAM clock pins load the register tree, and their
-capacitance comes from the typical-only SRAM model.
-
-Three clock figures of the block measure different things, and each report says which:
-
-- ``make report-targets`` takes ``report_clock_latency`` with the 5% derate over the register and SRAM
-  clock pins: the earliest early arrival and the latest late arrival (288.5 to 389.7 ps at SS in run 020),
-  so its 101.2 ps spread holds both the spread of the tree and the derate between early and late.
-- ``make clock-report`` takes the late arrival with the 5% derate at every register and SRAM clock pin,
-  clock gates left out (339.4 to 389.7 ps at SS, 50.2 ps apart, in run 020).
-- The sign-off command gives 334.4 ps of mean ``clk`` latency, midway between early and late at each
-  register as ``mean_clock_arrival`` defines it, and 48.3 ps of skew (run 020), which is its own figure.
-
-All three include the constraints' ``BUFx2`` on the ``clk`` port, which the models leave to the top.
-
-Pin limits, area and leakage
-----------------------------
-
-The constraints set no transition or capacitance limit of their own. An input's ``max_transition`` is
-its closing transition where that is below the 320 ps that its port buffer allows, which it is on every
-input that has a load. ``cfg_wdata[31:16]`` is not read and has no limit. Every output is driven by a
-buffer whose ``max_capacitance`` is 92.16 fF, and the model's limit is that less the net inside the
-block. Outputs that are tied to a constant have no limit.
-
-=================================== ======================== ========================
-Figure (run 019)                    SS                       FF
-=================================== ======================== ========================
-``max_transition``, ``clk``         134.7 ps                 61.4 ps
-``max_transition``, ``cfg_clk``     56.6 ps                  26.5 ps
-``max_transition``, data inputs     11.3 to 22.9 ps          5.3 to 11.4 ps
-``max_capacitance``, outputs        88.2 to 92.0 fF          88.2 to 92.0 fF
-``area``                            28,291.0 um2             28,291.0 um2
-``cell_leakage_power``              1.99 mW                  1.10 mW
-=================================== ======================== ========================
-
-The data inputs' limits are tight because ``BUFx2`` drives them from next to the pin in the block's
-constraints, so a top must drive each input from a buffer close to it. The area is the die, the block's
-footprint. The leakage is the whole block's at the corner, with the typical-only SRAM model read at both,
-so the SRAM part is an estimate.
-
-Port timing
------------
-
-The block was closed against the following budgets, all counted from the mean clock arrival at the
-block's registers. The constraints are ``constraints/func.sdc`` and ``constraints/shift.sdc``, and
-``make views`` writes them with every value resolved as ``dargaville_me_func.sdc`` and
-``dargaville_me_shift.sdc``.
-
-========================================== ============= ========================= =========================
-Ports                                      Clock         Functional mode           Shift mode (10 ns)
-========================================== ============= ========================= =========================
-pixel stream inputs, ``s_axis_pix_tready`` ``clk``       420 ps outside            3,000 ps outside
-vector stream, ``m_axis_vec_tready``       ``clk``       375 ps outside            3,000 ps outside
-register port                              ``cfg_clk``   5,000 ps outside          3,000 ps outside
-``scan_in``, ``scan_out``                  ``clk``       282.3 ps (30% of 941)     3,000 ps (30%)
-``scan_en``                                ``clk``       held at 0                 3,000 ps (30%), below
-``rst_n``, ``cfg_rst_n``                   own clock     at most 941 ps, no hold   at most 941 ps, no hold
-========================================== ============= ========================= =========================
-
-Every input is driven by ``BUFx2_ASAP7_75t_R``. Stream outputs see 5 fF, and the register port and scan
-outputs 10 fF (5 fF on the register port in the shift mode). The minimum input and output delays are 0,
-with 8 ps of hold uncertainty, 28 ps of setup uncertainty and 5% derate.
-
-The models give the block's side of these budgets, counted from the clock edge at the block's clock pin
-with the insertion included. The worst figures of each port group follow, from the models of run 019 at
-their stated conditions. A negative setup time means that the data may arrive after the clock edge at
-the pin.
-
-=========================================== =========== =========== =========== ===========
-Inputs                                      Setup SS    Hold SS     Setup FF    Hold FF
-=========================================== =========== =========== =========== ===========
-``s_axis_pix_tdata``                        -11.8 ps    174.5 ps    -56.6 ps    136.3 ps
-``s_axis_pix_tuser``                        109.1 ps    175.7 ps    16.1 ps     138.3 ps
-``s_axis_pix_tvalid``                       75.2 ps     155.9 ps    3.3 ps      129.9 ps
-``s_axis_pix_tlast``                        147.4 ps    167.9 ps    33.6 ps     133.6 ps
-``m_axis_vec_tready``                       181.2 ps    164.5 ps    75.5 ps     133.0 ps
-``cfg_req``, ``cfg_we``, ``cfg_addr``,      418.3 ps    35.0 ps     211.5 ps    34.6 ps
-``cfg_wdata[15:0]`` (to ``cfg_clk``)
-=========================================== =========== =========== =========== ===========
-
-=========================================== =========== =========== =========== ===========
-Outputs, at 5 fF (stream) or 10 fF (port)   Latest SS   Earliest SS Latest FF   Earliest FF
-=========================================== =========== =========== =========== ===========
-``s_axis_pix_tready``                       606.4 ps    409.4 ps    362.5 ps    247.7 ps
-``m_axis_vec_tvalid``                       577.2 ps    419.0 ps    336.9 ps    259.8 ps
-``m_axis_vec_tdata[54:0]``                  516.1 ps    388.3 ps    297.6 ps    245.1 ps
-``m_axis_vec_tlast``                        451.0 ps    405.7 ps    272.1 ps    252.9 ps
-``cfg_ack`` (from ``cfg_clk``)              245.5 ps    203.7 ps    137.0 ps    115.8 ps
-``cfg_rdata`` (from ``cfg_clk``)            245.1 ps    189.5 ps    133.6 ps    110.8 ps
-=========================================== =========== =========== =========== ===========
-
-The latest clock-to-output is the maximum model's and the earliest the minimum model's, both without
-derate. ``cfg_wdata[31:16]``, the constant bits of ``cfg_rdata`` (16 and 31 to 19) and
-``m_axis_vec_tdata[63:55]`` have no arc.
-
-Trial top
----------
-
-``make trial-top`` builds the smallest top that uses the block as the integration's first placement
-would, from the committed LEF and Liberty pairs alone. The top's die is 216.48 x 145.746 um with the
-block placed as a fixed macro 2.4 um from the west and east edges and 6.048 um from the south and north
-edges, on the M4 and M5 track grids. Each of the block's 248 signal pins has a top port of the same name
-on the die edge facing it, on the same layer and track. The top's grid has M9 straps of both nets over
-the block's M9 pins from die edge to die edge, and two M8 straps of each net in the south and north
-margins, joined to the M9 straps by via arrays. The top's signal nets are routed on M2 to M7 and
-extracted.
-
-The top is then timed at SS and at FF, one corner a session, with the port budgets of the functional
-constraints moved to its ports (``tests/cases/trial_top.sdc``): the same clocks, uncertainty, derates,
-case analysis, loads and exceptions, with the budgets counted from the clock edge at the clock port plus
-the models' mean insertion, midway along their clock tree path. Every input arrives with an edge 10%
-under the ``max_transition`` of its pin and no driver, which leaves room for the top's own wire to the
-pin, and an unread input at its closing transition. The block's own flat timing is taken under the same file, with the final database and its SPEF,
-once at the trial's edges and once at the models' own edges, and the worst setup and hold slack of each
-of the 172 ports with a clocked budget is compared, 344 figures a corner.
-
-The allowed differences are derived, not fitted. The models' arcs do not change with the edge at a pin,
-so the top without its own wires must give the block's slack at the models' edges. Only the outputs
-differ by construction: the models add the outside load through the driver's table, where the block
-sees it behind the wire from the driver to the pin, so a figure may differ by that wire's resistance at
-the M2 rate (46.2 ohm/um, the highest of the signal layers) times the load. 0.1 ps covers rounding and
-table interpolation. Against the block at the trial's own edges the top may only be more pessimistic,
-within the same tolerance. A figure outside either bound fails the check, as does any figure that one
-side has and the other lacks.
-
-================================================== =================================== ===================================
-Run 019                                            SS                                  FF
-================================================== =================================== ===================================
-Abstract                                           outline as frozen, 248 pins on      same
-                                                   their edges and layers, supply on
-                                                   M8 and M9
-Grid                                               20 M9 pins under a top strap of     same
-                                                   their net; 20 via arrays a net
-Routing of the top's 248 signal nets               0 violations, none unrouted         same
-Inputs, top minus block at the models' edges       0.00 to +0.01 ps                    -0.01 to 0.00 ps
-Outputs, top minus block at the models' edges      -1.91 to +2.41 ps (up to 7.84 ps    -1.84 to +2.03 ps
-                                                   allowed)
-Block at the trial's edges minus top, least        -0.39 ps (output setup,             -1.30 ps (output setup,
-                                                   allowed -7.45 ps), +4.04 ps         allowed -7.45 ps), +1.64 ps
-                                                   (input hold), +12.90 ps (input      (input hold), +4.55 ps (input
-                                                   setup), +12.97 ps (output hold)     setup), +4.85 ps (output hold)
-Figures within their bounds                        344 of 344                          344 of 344
-The top's own routed wires, largest effect         3.32 ps                             2.20 ps
-Routed top, worst setup / hold slack               +54.90 ps / +38.48 ps               +276.96 ps / +7.65 ps
-Pin limits in the routed top                       0 transition, 0 capacitance         same
-                                                   violations
-================================================== =================================== ===================================
-
-At the models' own edges the inputs match the block to the rounding (0.01 ps), and the outputs to within
-2.41 ps, inside the output wire's allowance. At the trial's edges every input setup and output hold
-figure is at least 12.9 ps more pessimistic than the block's at SS (4.5 ps at FF), the price of bounding
-every edge down to a step, and every input hold figure at least 4.0 ps (1.6 ps). The output setup
-figures come up to 0.39 ps on the optimistic side of the block at SS and 1.30 ps at FF
-(``m_axis_vec_tlast``), inside the allowance.
-
-The check fails when a view is wrong. In run 016, with the maximum model read as the minimum one
-(``FAULT=min_as_max``), all 77 output hold figures at each corner left their bounds, up to
-142.7 ps optimistic at SS and 96.8 ps at FF (``s_axis_pix_tready``), and with an obstruction over the
-pin of ``s_axis_pix_tvalid`` (``FAULT=hidden_pin``) detailed routing stopped with DRT-0073, no access
-point. These faults were not planted again on the views of release 1.1.
-
-The trial does not stand in for the integration. It has no floorplan around the block, no cells and no
-clock tree of its own, and its grid was checked for connection only, so the top's own drop, the balance
-of its tree against the block and its drivers' placement are still the integration's. Neither a DRC nor an LVS
-run was made on the top, and the block's GDS was not merged into it.
-
-Resets
-------
-
-Both reset pins are active low and enter a two-flop synchronizer on their own clock, with synchronous
-assertion and release, so a reset takes effect two or three edges of its clock after the pin falls. Both
-clocks must run during every reset.
-
-============= ======== ===================================================================
-Reset         Minimum  Use
-============= ======== ===================================================================
-Both          50 ns    At power-up and after scan shift. Release in either order.
-``rst_n``     50 ns    Aborts the job on ``clk``. The registers keep their values.
-``cfg_rst_n`` 40 ns    Restores the register defaults and clears the status bits.
-============= ======== ===================================================================
-
-The ``rst_n`` minimum covers three ``clk`` periods to enter reset and four ``cfg_clk`` periods for
-engine-in-reset to reach the register port (42.8 ns). The ``cfg_rst_n`` minimum is four ``cfg_clk``
-periods. After both resets, a start should be written only once the ``STATUS`` engine-in-reset bit reads
-0, or it is refused. The Dargaville-ME interface specification gives the effect of each reset at the
-ports.
-
-Scan
-----
-
-The block has 16 scan chains. Chain i runs from ``scan_in[i]`` to ``scan_out[i]``. In the shift mode
-``scan_en`` is 1 and both clock pins take one tester clock at 10 ns. ``scan_en`` also drives the test
-enable of every clock gate. The SRAMs and the four reset synchronizer flops are not in the chains.
-
-The chains are stitched after placement. Once the clock tree is built, the ``clk`` flops of all chains
-are ordered again by the clock leaf that drives them (a leaf buffer or a clock gate clone) and cut into
-the stitched lengths, so that neighbours on a chain share a clock edge, and the ports and lengths stay as
-stitched. Chain 15 is ordered in two parts, its ``cfg_clk`` flops ahead of the lockup latch and its
-``clk`` flops behind it, so it changes clock only at the latch. In run 020 the order cut the leaf
-changes along the chains from 12,433 to 1,186.
-
-========== ==================================================================== ==================
-Chains     Content (clock tree stage, run 020, commit dce44ff)                  Flops
-========== ==================================================================== ==================
-0 to 2     ``clk`` flops                                                        803 each
-3 to 14    ``clk`` flops                                                        802 each
-15         65 ``cfg_clk`` flops, a ``DLLx1`` lockup latch, 737 ``clk`` flops    802
-========== ==================================================================== ==================
-
-The lockup latch is clocked by ``cfg_clk`` and is transparent while it is low, so the first ``clk`` flop
-behind it takes the bit that the last ``cfg_clk`` flop held before the edge, whatever the skew between
-the two trees. ``SDFH`` flops have only an inverted output, so every flop inverts the shifted bit, and a
-chain with an odd number of flops (chains 0 to 2) delivers its bits inverted at ``scan_out``.
-
-``scan_en`` has a budget of 30% of the shift period, 3,000 ps, from the tester side. The shift
-constraints time it as an input with that budget, so its tree to the scan flops and clock gates is
-checked at sign-off, and in run 020 (commit dce44ff) the shift mode met setup at SS with
-541.7 ps to spare. The models are written in the functional mode, where ``scan_en`` is held at 0, so they carry no
-arc for it.
-
-Halos and keep-outs
--------------------
-
-The abstract obstructs M1 to M9 over the whole outline, less an opening around each pin at the spacing
-that the layer asks next to wide metal: 72 nm around each signal pin on M4 and M5 and out to its edge,
-and 1 um along each supply strap on M8 and M9 to both edges, where the block has no other metal on those
-layers. The top therefore places no cell and routes no wire inside the outline, and meets the block
-only at its pins. Inside, the core is inset 2.16 um from the die on every side. The eight SRAMs stand
-along the south core edge with a 2 um halo to the rows, and the band up to 46.16 um above the south die
-edge, with the four channels between the SRAM pairs, holds no rows (``flow/floorplan.tcl``).

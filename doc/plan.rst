@@ -547,11 +547,12 @@ Each clock enters on M5 at the north edge, above the root of its tree. The tree 
 ``clk`` root near the centre of the sinks, at about x 104 um and y 91 um in release 1.1, so ``clk`` is at
 x = 105.804 um. The root of the ``cfg_clk`` tree stands beside the register port at about x 188 um, so
 ``cfg_clk`` is at x = 187.98 um. The wire from the ``clk`` pin to the first buffer and its delay at SS
-were, on the final database of development run 026: the pin's net reaches a delay buffer of the register
-tree 11.8 um away and the root buffer of the other tree 44.9 um away (Manhattan), 12.6 fF with the pins,
-its wire and the 3 fF of the constraints. At SS the clock reaches the delay buffer's input 45.4 ps after
-the source edge on the late path and the root buffer's input 40.0 ps after it on the early path, the
-``BUFx2`` of the constraints included, with a rising transition of 92 to 101 ps.
+were, on the final database of development run 026: the pin's net runs 11.1 um to a delay buffer of the
+register tree and 45.6 um in all to the root buffer of the other tree, 12.6 fF with the pins, its wire and
+the 3 fF of the constraints, and its wire delays to the two buffers are 1.7 and 3.8 ps at SS. The clock
+reaches the delay buffer's input 45.4 ps after the source edge on the late path and the root buffer's
+input 40.0 ps after it on the early path, the ``BUFx2`` of the constraints included, with a rising
+transition of 92 to 101 ps.
 
 The two clocks are asynchronous, so their pins must be at least 10 um apart, and no other pin may lie
 within 2 um of a clock pin on M4, M5 or M6. The clock pins are 82.2 um apart. The nearest other pin is

@@ -6,15 +6,16 @@ and a minimum Liberty model at SS and at FF, the final netlist, SPEF and the SDC
 is one commit whose database ``make signoff`` rebuilds from a clean checkout and signs off. The newest
 release comes first.
 
-Release 1.3, in development
----------------------------
+Release 1.3, not yet released
+-----------------------------
 
 Release 1.3 is a new base for the same outline, clock and function as release 1.2.1. The centre tie rule
 and revision 1 in ``ID`` are in the RTL, the model and the bench, and the block is implemented in full
-from synthesis of the merged RTL. It is not released: development run 025 (``runs/025-release-1.3.rst``)
-signed off all but the clock slew of one register and the committed views, and the flow that fixes that
-register and the ``scan_en`` port buffer stops in detailed routing on one line end beside a ``VSS`` via.
-No commit is tagged, and release 1.2.1 stays the signed-off release.
+from synthesis of the merged RTL. Its release run, run 027 (``runs/027-release.rst``), built commit
+46b3a9f from a clean clone with one ``make signoff``. Every own check passed, and the sign-off passed 28
+checks and failed ``clocks`` on one item, the ``clk`` port skew at FF (47.2 ps against 47.05 ps). No
+commit is tagged, and release 1.2.1 stays the signed-off release. Run 026
+(``runs/026-release-1.3-flow.rst``) and run 025 (``runs/025-release-1.3.rst``) record its development.
 
 Changes against release 1.2.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -37,6 +38,13 @@ Changes against release 1.2.1
   stage shares its first stage's leaf (``make sync-check``).
 - The clock tree stage moves registers off upper-level tree nets and upsizes leaf buffers over 48 ps of
   estimated slew at SS; ``make clock-report`` fails over 60 ps at SS or TT.
+- The route check that ends detailed routing and each ECO round runs in a session of its own, and so
+  do its repairs, which block each marker's spot and route the named nets again.
+- The ECO round repairs setup by sizing alone, to a margin of 25 ps, and routes again with the net of a
+  pin without access point taken up before it falls back to a full reroute.
+- The trial top times the block at closing transitions through the constraints' input loads, as the
+  views are characterised, and ``line-mutants`` also mutates the ``ID`` revision, after the bench has
+  passed on the unchanged RTL.
 - ``make signoff`` builds and signs off release 1.3 alone. Release 1.2.1's ECO, its configuration and its
   checks left the default build and stay at tag ``v1.2.1``.
 

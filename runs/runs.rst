@@ -42,7 +42,7 @@ Run Design                Stage           WNS    TNS      Hold    Overflow DRC  
 021 same, aim +80 ps      ECO repair      -8.4   -28.8 ps +5.0    n/a      0      n/a    n/a
 021 aim +40 ps            sign-off        -3.3   -6.3 ps  +5.0    n/a      0      62,283 10,582.6
 022 6073c5f, v1.2         sign-off        -3.3   -6.3 ps  +5.0    n/a      0      62,283 10,582.6
-023 020's final, pass A  ECO route       -196.9 -5230 ps +4.4    n/a      0      n/a    n/a
+023 020's final, pass A   ECO route       -196.9 -5230 ps +4.4    n/a      0      n/a    n/a
 023 pass B, sizing only   ECO repair      -24.4  -56 ps   +5.0    n/a      0      n/a    n/a
 023 pass C, 4fde94b       ECO route       -91.5  -1411 ps +4.8    n/a      0      n/a    n/a
 023 pass C, 4fde94b       ECO repair      +21.3  0 ps     +5.0    n/a      0      n/a    n/a
@@ -54,6 +54,11 @@ Run Design                Stage           WNS    TNS      Hold    Overflow DRC  
 025 A, 07138cf            sign-off        +32.8  0 ps     +3.8    n/a      0      61,600 10,509.0
 025 B, fixes of A         global route    0.0    0 ps     +10.0   0        n/a    n/a    n/a
 025 B, fixes of A         droute, stopped n/a    n/a      n/a     n/a      2      n/a    n/a
+026 B's route, 0798b20    droute, checked n/a    n/a      n/a     n/a      0      n/a    n/a
+026 margin 10, full route ECO round       +3.9   0 ps     +4.4    0        0      n/a    n/a
+026 margin 25, buffering  ECO round       -0.02  -0.02 ps +4.5    0        0      n/a    n/a
+026 sizing alone, ce09227 ECO round       +24.5  0 ps     +4.5    0        0      n/a    n/a
+027 46b3a9f, clean clone  sign-off        +24.5  0 ps     +2.1    n/a      0      61,661 10,513.4
 === ===================== =============== ====== ======== ======= ======== ====== ====== ==========
 
 Up to run 003, overflow is the global placer's share of overflowed tiles; from run 005 on it is the global
@@ -84,7 +89,10 @@ timing on its extraction. Run 024 is the release run of release 1.2.1 (``runs/02
 database is byte for byte run 023's. Run 025 developed release 1.3 from synthesis of the merged RTL in two
 passes (``runs/025-release-1.3.rst``); its placement row has the spares in its cell count, and its
 sign-off row gives the command's figures; pass B stopped at the route check of detailed routing, whose
-two markers are its DRC figure.
+two markers are its DRC figure. Run 026 took pass B's global route through the route check in sessions
+of its own and three versions of the ECO round (``runs/026-release-1.3-flow.rst``); its ECO rows are the
+stage's own timing on the routed extraction. Run 027 is the release run of release 1.3
+(``runs/027-release.rst``); its sign-off failed the ``clk`` port skew at FF by 0.18 ps.
 
 Source sign-off
 ---------------

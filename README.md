@@ -8,49 +8,53 @@ with a register port on its own 100 MHz clock.
 
 ![Routed and filled design: SRAM band in the south, cells coloured by unit](runs/final.png)
 
-The picture is release 1.3's final database from development run 025 (pass A), drawn by the commands of
-`make picture` (`scripts/layout_dump.tcl`, `scripts/layout_picture.py`). Cells that carry a unit's name
-are coloured by unit, and logic that synthesis flattened, the buffers and the spare cells are light grey,
-as its legend shows.
+The picture is release 1.3's final database from run 026, drawn by the commands of `make picture`
+(`scripts/layout_dump.tcl`, `scripts/layout_picture.py`). Cells that carry a unit's name are coloured by
+unit, and logic that synthesis flattened, the buffers and the spare cells are light grey, as its legend
+shows.
 
 ## Targets
 
-Release 1.3 is in development and is not signed off. The figures are those of development run 025
-(`runs/025-release-1.3.rst`), pass A: the flow of commit 07138cf from synthesis to one `signoff run
-signoff/dargaville_me.toml` and some of the own checks. Its database has two faults whose fixes the
-flow now carries, and the run that would build and check the fixed flow stopped in detailed routing
-(Status).
+Release 1.3 is not signed off. Its release run, run 027 (`runs/027-release.rst`), built commit 46b3a9f
+from a clean clone with one `make signoff`: SIGNOFF FAIL with 28 checks passed and one failed, `clocks`,
+on one item (the `clk` port skew at FF, 47.2 ps against 47.05 ps), so make ended with status 2, and
+`signoff run --release` was not run. Every own check passed. The figures below are run 027's; its
+databases and views equal run 026's byte for byte.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Bench on the RTL, 12 runs | all pass | all pass, 16 of 16 items | `signoff run --only lock,design,bench,coverage,mutants` on 07138cf's sources |
+| Bench on the RTL, 12 runs | all pass | all pass, 16 of 16 items | `signoff run`, run 027 |
 | Coverage of lines and branches | 90% | 98.8% lines, 95.9% branches | same run |
-| Mutants caught | 85% of 30, 70% of 20 in control | 96.7% and 85% (29 of 30, 17 of 20; survivors below) | same run |
+| Mutants caught | 85% of 30, 70% of 20 in control | 96.7% and 85% (29 of 30, 17 of 20) (survivors below) | same run |
 | Throughput (`bench_tile_cycles`) | 384 cycles a tile, 0.5 Gpx/s | 274 (0.99 Gpx/s) | same run |
-| Bench on the synthesized and final netlists | all pass | all pass, 24 of 24 | `signoff run`, run 025 pass A |
+| Bench on the synthesized and final netlists | all pass | all pass, 24 of 24 | same run |
 | Final netlist equal to the synthesized one and to the RTL | proved | proved (equiv: 12,863 registers); rtl with 4 of 40,749 compare points on random cycles | same run |
 | Crossings and structure | listed schemes | pass | same run |
-| `clk` setup, extracted, SS / TT / FF | 941 ps, at least +10 ps at SS | +32.8 ps / +222.1 ps / +294.5 ps | same run |
-| Hold, func and shift, SS / TT / FF | met | +13.7 ps / +11.1 ps / +3.8 ps | same run |
-| Shift setup, `scan_en` timed at 30% of 10 ns | met | +515.6 ps at SS | same run |
+| `clk` setup, extracted, SS / TT / FF | 941 ps, at least +10 ps at SS | +24.5 ps / +225.1 ps / +299.9 ps | same run |
+| Hold, func and shift, SS / TT / FF | met | +14.3 ps / +5.1 ps / +2.1 ps | same run |
+| Shift setup, `scan_en` timed at 30% of 10 ns | met | +518.7 ps at SS | same run |
 | Slew, capacitance, fanout; a buffer at each port | Liberty and SDC limits | met | same run |
-| Clock latency, skew and slew at TT | limits of the specification | **missed**: one clock pin at 77.4 ps of slew (limit 60 ps); latency 314.7 ps, port skew 66.6 ps | same run |
+| Clock latency, skew and slew at TT | limits of the specification | **missed**: `clk` port skew at FF 47.2 ps (limit 47.05 ps, 5% of the period), one of 208 port registers; 46.0 and 46.6 ps at SS and TT; slew 43.0 ps, latency 310.6 ps | same run |
 | Routing, DRC, LVS | clean | 0 router violations, 0 DRC markers, LVS passes | same run |
-| Static IR drop | 2% per rail | 1.74% (12.2 mV) | same run |
+| Static IR drop | 2% per rail | 1.67% on `VDD` (11.7 mV), 0.94% on `VSS` (6.6 mV) | same run |
 | Power outside the SRAMs on the workload | at most 25.5 mW (goal) | 22.38 mW (70.43 mW in all, 48.05 mW in the SRAMs) | same run |
-| Committed views against the rebuilt ones | equal | **not equal**: the committed views are still release 1.2.1's | same run |
-| Input transition budgets | at least 40 ps at SS at every data pin | 47.1 to 59.9 ps at SS (23.1 to 29.5 ps at FF) | views of run 025 pass A |
-| Clock pins | `clk` and `cfg_clk` at least 10 um apart, no other pin within 2 um on M4 to M6 | 82.2 um apart; the nearest other pin 7.8 um from `cfg_clk` | pin table; `trial-top`'s rule, not yet run on release 1.3's views |
-| Spare cell islands | an island within 20 um of any point of the logic; a register and each gate function in every island; about 1% of the cell area | 39 islands of 21 cells; worst distance 17.68 um; 98.37 um2, 0.94% | `spare-report`, run 025 pass A |
-| `scan_en` port buffer | one, from the placement stage | **missed** in pass A: a hold buffer stood between the port and its buffer | `scan-en-check`, run 025 pass A |
-| Synchronizer first stages | no buffer on their output | pass, ten synchronizers, both stages on one clock net | `sync-check`, run 025 pass A |
-| Cells | the size estimate | 60,781 standard cells without the spares, 61,600 with them; 56,777 synthesized | `spare-report`, `signoff run` (size), run 025 pass A |
-| Outline | 1.6:1 at 56%, frozen die | die 211.68 x 133.65 um, core 207.36 x 129.33 um; 55.95% at the floorplan, 60.3% at the end | same run |
+| Committed views against the rebuilt ones | equal | equal, 5 of 5 (the views of run 026) | same run |
+| Clock slew at every clock pin, SS and TT | 60 ps | 0 pins over 60 ps at SS, FF and TT | `clock-report`, run 027 |
+| Input transition budgets | at least 40 ps at SS at every data pin | 47.1 to 59.5 ps at SS (23.1 to 29.3 ps at FF) | views of run 026, equal in run 027 |
+| Clock pins | `clk` and `cfg_clk` at least 10 um apart, no other pin within 2 um on M4 to M6 | 82.2 um apart; no other pin within 2 um; the nearest is 7.8 um from `cfg_clk` | `trial-top`, run 027 |
+| Trial top on the views | its own timing equal to the block's, grid and route clean, three planted faults fail | pass: grid reaches all 20 M9 pins, 248 of 250 nets routed with 0 violations, 346 figures a corner within 0.01 ps of the block at SS and FF; each planted fault fails its item | `trial-top`, `trial-faults`, run 027 |
+| Spare cell islands | an island within 20 um of any point of the logic; a register and each gate function in every island; about 1% of the cell area | 39 islands of 21 cells; worst distance 17.68 um; 98.37 um2, 0.94% | `spare-report`, run 027 |
+| `scan_en` port buffer | one, from the placement stage | one, `scan_en_port_buffer176`, 2.7 um from the pin | `scan-en-check`, run 027 |
+| Synchronizer first stages | no buffer on their output | pass, ten synchronizers, both stages on one clock net | `sync-check`, run 027 |
+| Scan chains | 16 within 2% | 16 chains of 803 and 804 flops, shifted through with 0 errors | `scan-shift`, run 027 |
+| Hold buffers, SLVT | at most 2.5% of cell area, at most 32% of cells | hold buffers 1.55% of the cell area (2,241); SLVT 8.8% of cells | `report-targets`, run 027 |
+| Cells | the size estimate | 60,842 standard cells without the spares, 61,661 with them; 56,777 synthesized | `spare-report`, `signoff run` (size), run 027 |
+| Outline | 1.6:1 at 56%, frozen die | die 211.68 x 133.65 um, core 207.36 x 129.33 um; 55.95% at the floorplan, 60.4% at the end | same run |
 
-The own checks `scan-shift`, `reset-xcheck`, `gate-scramble`, `line-mutants`, `report-targets`,
-`clock-report`, `check-faults`, `trial-top` and `trial-faults` did not run on release 1.3's database.
-`line-mutants` ran on the working tree of 07138cf's sources (5 of 5 caught, and `FAULT=none` fails), and
-the CI runs it and `gate-scramble` on every landing.
+The own checks ran inside the same `make signoff` on run 027's database and passed: `scan-shift`,
+`reset-xcheck`, `gate-scramble` (12 of 12 runs), `line-mutants` (6 of 6 caught), `report-targets`,
+`clock-report`, `spare-report`, `sync-check`, `scan-en-check`, `check-faults` (eight planted faults),
+`trial-top` and `trial-faults` (three planted faults).
 
 ## Status
 
@@ -63,37 +67,42 @@ and keeps its net, keeps every buffer off the synchronizers' first-stage nets an
 clock leaf, and moves registers off upper-level clock nets and upsizes leaf buffers to hold clock slew at
 SS.
 
-**Release 1.3 is not signed off and not tagged.** Run 025's pass A built commit 07138cf's flow to
-sign-off: SIGNOFF FAIL with 28 checks passed and `clocks` (one register that the tree builder left on a
-level-3 net, 77.4 ps of slew at TT) and `rebuilt` (the views are still release 1.2.1's) failed, and
-`scan-en-check` failed (shift-mode hold repair put a buffer between the `scan_en` port and its buffer).
-The clock tree and global placement stages now fix both. Pass B built the fixed flow from global
-placement; its clock tree moved the register onto a leaf, but its detailed route stopped at the stage's
-route check on one line end beside a `VSS` via on M4 (two markers at 169.91, 129.58 um): `net4491` steps
-past a `VSS` strap through M3 and M2 and leaves its M4 end inside the keep-out of the strap's via landing,
-and a full routing pass, a fresh route of its neighbourhood with the next seed and a blockage of the spot
-all left it in place (`runs/025-release-1.3.rst`). `make gds` on this commit therefore stops in detailed routing. The
-next step is the cause of that line end, then the release run: one `make signoff` on a clean clone and
-`signoff run --release`, and the tag `v1.3`.
+**Release 1.3 is not signed off and not tagged.** The release run missed the `clk` port skew at FF by
+0.18 ps: `u_pyramid_store.readback_data[59]`, one of 208 registers at the `clk` ports, on the leaf net of
+`clkbuf_leaf_50_clk_regs`, arrives 47.2 ps after their mean arrival (229.0 ps against 181.8 ps), where
+the specification allows 5% of the period. The same register is 46.0 ps late at SS and 46.6 ps at TT.
+Run 025's pass A had passed this item with the clock tree before its slew fixes. The next step is to
+balance that register's leaf at the clock tree stage and to run the release again: one `make signoff` on
+a clean clone, `signoff run --release`, and the tag `v1.3`. Run 026 (`runs/026-release-1.3-flow.rst`)
+fixed the route check, the ECO round, the trial top's own timing and the planted faults of
+`spare-report` on the way to the release run.
 
-Release 1.2.1 (tag `v1.2.1`) is the signed-off release, and the committed views are its. It and release
-1.1 (tag `v1.1`) stay buildable at their tags, where the Makefile still carries release 1.2.1's ECO. Of
-that ECO's scripts, those that a later functional fix can reuse are kept: `flow/eco_cones.py` (the patch
-from two synthesized netlists, endpoint by endpoint), `flow/centre_ties.tcl` (applies such a patch to a
-final database, and places, clocks and chains new registers), `flow/centre_ties_repair.tcl` (a finishing
-repair on the routed extraction) and `scripts/frozen_except.py` (the `[frozen]` exceptions from two
-DEFs). They did not run on release 1.3's database. The ECO round of every build (`flow/eco.tcl`,
-`eco_shift.tcl`, `eco_reroute.tcl`, `eco_report.tcl`, `eco_common.tcl`) serves a timing fix on the
-routed database. The history is in [doc/release_notes.rst](doc/release_notes.rst).
+Release 1.2.1 (tag `v1.2.1`), release 1.1 (tag `v1.1`), release 1.0.1 (tag `v1.0.1`) and release 1.0 (tag
+`v1.0`) stay buildable at their tags; at `v1.2.1` the Makefile still carries release 1.2.1's ECO. Of that
+ECO's scripts, those that a later functional fix can reuse are kept: `flow/eco_cones.py` (the patch from
+two synthesized netlists, endpoint by endpoint), `flow/centre_ties.tcl` (applies such a patch to a final
+database, and places, clocks and chains new registers), `flow/centre_ties_repair.tcl` (a finishing repair
+on the routed extraction) and `scripts/frozen_except.py` (the `[frozen]` exceptions from two DEFs). They
+did not run on release 1.3's database. The ECO round of every build (`flow/eco.tcl`, `eco_shift.tcl`,
+`eco_reroute.tcl`, `eco_report.tcl`, `eco_common.tcl`) serves a timing fix on the routed database. The
+history is in [doc/release_notes.rst](doc/release_notes.rst).
 
 ## Open items
 
+- The worst setup paths at SS are the column rotator's staging paths, whose launch clock arrives up to
+  129 ps after the capture clock (`runs/027-paths.txt`). The capture registers are clocked through the
+  rotator's staging clock gate from the other tree, and the launch registers hang from
+  `clkbuf_leaf_52_clk_regs`, whose input sits at the far end of a level-3 net of 55.6 fF, 77 um from its
+  `BUFx16f` driver, with 166 ps of transition at SS. The tree does not balance these paths; in release
+  1.1 the same paths launched 83 ps late. They meet setup with the ECO round's sizing.
 - The trial top has no floorplan, cells or clock tree of its own, its grid was checked for connection only,
   and no DRC or LVS ran on it. The top's drop and its tree's balance against the block are the integration's.
 - The input budgets are the transitions that a `BUFx2` makes through 7 fF (3 fF at the clocks) in the
-  constraints; the views' `max_transition` is the smaller edge, so a top that drives a data pin from a
-  `BUFx2` has about 5 fF of wire within the budget, not 7. The `clk` pin's net runs about 46 um to the
-  tree's root, whose input sees 103 ps of rising transition at SS; no clock buffer stands at the pin.
+  constraints, and the views' pin capacitance includes that load (7.96 fF at a `cfg_addr` pin), so a top
+  that adds its own wire to the model's pin counts the 7 fF twice. The views' `max_transition` is the
+  smaller edge, so a top that drives a data pin from a `BUFx2` has about 5 fF of wire within the budget,
+  not 7. The `clk` pin's net runs 45.6 um to the root of one tree, whose input sees 92 to 101 ps of rising
+  transition at SS; no clock buffer stands at the pin.
 - No fix has been made with the spare cells. A spare register is a plain flip-flop outside the scan chains
   with its clock tied low; a fix that uses one adds a register that scan does not reach, which the fix must
   list. The kit has no multiplexer cell; AO22 with an inverter stands in for one. The spare report measures
@@ -101,20 +110,20 @@ routed database. The history is in [doc/release_notes.rst](doc/release_notes.rst
   just over 20 um from the row edge.
 - The route check that ends detailed routing and each ECO round runs in an OpenROAD session of its own,
   and so does each of its at most three repairs, which block each marker's spot 0.2 um around on its layer
-  and route the named nets again (`flow/route_check.sh`). The router keeps its own copy of the design
-  between commands of one session: in run 025 the repairs tried in the check's session did not see the
-  wires taken up or the blockage, and left the same marker. The router's own checker, tried in place of
-  the check pass, reported 346 markers on a route that had ended clean, so it was not kept.
-- An ECO route stopped with DRT-1231 on run 011's design, where the round changed 496 cells. The rounds
-  since changed 9 to 29 cells and routed without it. The fallback is a full reroute.
+  and route the named nets again (`flow/route_check.sh`). In run 026 one repair cleared the two markers
+  of `net4491`. The router's own checker, tried in place of the check pass in run 025, reported 346
+  markers on a route that had ended clean, so it was not kept.
+- The ECO round's incremental route stops on an untouched scan input without access point (DRT-1231) in
+  every build of release 1.3. The round then routes again with that pin's net taken up, which routed
+  clean in run 026; a full reroute follows only if that stops too.
 - Each gated register's load condition implies its gate's enable by construction (the same expression, or the
   same less one term). This was read in the RTL, not proved, and `gate-scramble` shows it on the twelve bench
   runs only.
 - The power figures are the command's estimate at the typical corner on the bench's workload.
-- The sign-off DRC ran on 62 of the die's 308 windows, and ASAP7 has no LVS deck, so LVS traced metal and
-  vias to the cell pins without extracting devices (notes of the command).
+- The sign-off DRC ran on 62 of 308 of the die's windows, and ASAP7 has no LVS deck, so LVS traced metal
+  and vias to the cell pins without extracting devices (notes of the command).
 - The command's proof that the final netlist equals the RTL holds with `scan_en` at 0 and leaves the scan
-  outputs to `scan-shift`. In run 025 it rested on 20,000 random cycles, not a proof, for 4 of its 40,749
+  outputs to `scan-shift`. In run 027 it rested on 20,000 random cycles, not a proof, for 4 of its 40,749
   compare points, registers of the search control's predictor.
 - A mutant that leaves a gate open (a bank's read gate with its test enable inverted) survives the locked
   bench, because an open gate behaves as release 1.0 at the ports. `gate-scramble` fails on such a gate
@@ -127,13 +136,12 @@ routed database. The history is in [doc/release_notes.rst](doc/release_notes.rst
   specification states (Resets). A first review fix had asked for asynchronous assertion.
 - The SRAM model has only a typical view and no layout, so every figure with an SRAM path is an estimate, and
   the SRAM cells of the GDS are empty.
-- The clock skew on the worst setup paths at SS (`make path-excerpts`) was not reported for release 1.3,
-  because no release 1.3 database has passed the full flow with its fixes. In release 1.2.1 the worst
-  setup paths at SS launched 51 to 57 ps after their capture clock.
-- Static drop rose from 1.20% (release 1.2.1) to 1.74% in run 025 under the same grid; the cause was not
-  looked into.
-- Duplicated lines that the repository tool lists: two paragraphs of the locked bench, and the input-load
-  procedure that `scripts/scan_en_port_check.tcl` and `scripts/sync_first_stage_check.tcl` each define.
+- Static drop on `VDD` is 1.67% in run 027 (1.20% in release 1.2.1) under the same grid. Its worst point
+  lies on the first row above the SRAM band (y 46.17 um) in both releases; why it rose was not looked into.
+- The repository tool lists 63 pairs of places with six or more lines of the same shape over the whole tree,
+  most of them in the RTL's generate blocks, the locked bench and the own checks' testbenches, among them the
+  input-load procedure that `scripts/scan_en_port_check.tcl` and `scripts/sync_first_stage_check.tcl` each
+  define. None was added by this release's changes since run 025; they were left as they are.
 
 ## Building and testing
 
