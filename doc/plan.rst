@@ -862,6 +862,16 @@ it. The order is written with the chain table, and ``scan-shift`` shifts every c
 in that order. The target is at most 1,500 hold buffers on scan inputs and hold buffers at most 2.5% of the
 cell area.
 
+The first and the last flop of each ``clk`` run are port registers: ``scan_in`` feeds the first and the
+last feeds ``scan_out`` through its buffer, and the specification holds every register on a port path
+within 5% of the period (47.05 ps) of the mean ``clk`` arrival at every corner. From 1.3 on, the order
+therefore estimates each ``clk`` register's clock arrival on the built tree from placement parasitics,
+late at SS and early at FF, and a run whose first or last flop lies more than 10 ps from the mean at
+either corner takes, from its first (last) 64 units, the nearest one within 10 ps and moves it to that
+end. The chain keeps its flops and length and gains one or two leaf changes. In release 1.3's first
+release run (run 027) chain 10 began on a pyramid store read-data register on a late leaf, 47.2 ps from
+the mean at FF.
+
 SRAM check margin
 ~~~~~~~~~~~~~~~~~
 

@@ -130,6 +130,71 @@ proc relink {links ordered} {
   $exit connect $previous
 }
 
+# Estimated clock arrival of each clk register against their mean, at the slow corner (late) and at the
+# fast corner (early), from the built tree on placement parasitics. A run's first and last flops are on
+# port paths (scan_in, scan_out), which sign-off holds within 5% of the period of the mean arrival at every
+# corner. In release 1.3's first release run the chain that began on a late pyramid store readback leaf
+# stood 47.2 ps from the mean at FF (limit 47.05); the estimate here put that flop 67 to 72 ps late.
+# Estimates and routed arrivals differed by 27 ps at most over all registers in that run.
+proc clock_deviations {block} {
+  set_propagated_clock [all_clocks]
+  set late {}
+  set early {}
+  foreach inst [$block getInsts] {
+    if {![regexp {^(SDFH|DFFH)} [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} continue
+    set pin [get_pins [$inst getName]/CLK]
+    set clocks [get_property $pin clocks]
+    if {[llength $clocks] != 1 || [get_property [lindex $clocks 0] full_name] ne "clk"} continue
+    dict set late $inst [get_property $pin arrival_max_rise]
+    dict set early $inst [get_property $pin arrival_min_rise]
+  }
+  set count [dict size $late]
+  if {$count == 0} {
+    error "scan order: no clk register arrival"
+  }
+  set late_mean [expr {[tcl::mathop::+ {*}[dict values $late]] / $count}]
+  set early_mean [expr {[tcl::mathop::+ {*}[dict values $early]] / $count}]
+  set deviations {}
+  dict for {inst arrival} $late {
+    dict set deviations $inst [expr {max(abs($arrival - $late_mean), abs([dict get $early $inst] - $early_mean))}]
+  }
+  puts "scan order: mean clk arrival [format %.1f $late_mean] ps late at the slow corner,\
+    [format %.1f $early_mean] ps early at the fast corner, $count registers"
+  return $deviations
+}
+
+# A run whose first (last) flop is more than 10 ps from the mean takes the nearest unit in its first
+# (last) 64 whose flop is within 10 ps, moved to that end. The chain keeps its flops and its length, and
+# gains one or two leaf changes.
+set end_deviation_limit 10.0
+proc settle_ends {units deviations chain} {
+  global end_deviation_limit
+  foreach end {head tail} {
+    set count [llength $units]
+    set indices [expr {$end eq "head" ? [lsearch -all [lrepeat $count x] x] : [lreverse [lsearch -all [lrepeat $count x] x]]}]
+    set pick ""
+    foreach index [lrange $indices 0 63] {
+      set inst [expr {$end eq "head" ? [lindex $units $index 0] : [lindex $units $index end]}]
+      if {[dict exists $deviations $inst] && [dict get $deviations $inst] <= $end_deviation_limit} {
+        set pick $index
+        break
+      }
+    }
+    if {$pick eq ""} {
+      error "scan order: chain $chain has no $end flop within $end_deviation_limit ps of the mean clk arrival"
+    }
+    set old [expr {$end eq "head" ? [lindex $units 0 0] : [lindex $units end end]}]
+    if {$pick == [lindex $indices 0]} continue
+    set unit [lindex $units $pick]
+    set units [lreplace $units $pick $pick]
+    set units [expr {$end eq "head" ? [linsert $units 0 $unit] : [linsert $units end $unit]}]
+    set new [expr {$end eq "head" ? [lindex $unit 0] : [lindex $unit end]}]
+    puts "scan order: chain $chain $end [$old getName] ([format %.1f [dict get $deviations $old]] ps from the mean)\
+      replaced by [$new getName] ([format %.1f [dict get $deviations $new]] ps), [expr {abs($pick - [lindex $indices 0])}] units in"
+  }
+  return $units
+}
+
 proc leaf_changes {ordered} {
   set changes 0
   set previous ""
@@ -175,6 +240,7 @@ proc order_scan_chains {stitched_table ordered_table} {
   }
 
   set clk_order [leaf_order $clk_units $band_height $bottom]
+  set deviations [clock_deviations $block]
   set ordered_runs {}
   set start 0
   foreach run $runs {
@@ -185,11 +251,13 @@ proc order_scan_chains {stitched_table ordered_table} {
       continue
     }
     set flops {}
+    set units {}
     while {[llength $flops] < [llength $elements] && $start < [llength $clk_order]} {
       lappend flops {*}[lindex $clk_order $start]
+      lappend units [lindex $clk_order $start]
       incr start
     }
-    lappend ordered_runs $flops
+    lappend ordered_runs [concat {*}[settle_ends $units $deviations $chain]]
   }
   if {$start != [llength $clk_order]} {
     error "scan order: [expr {[llength $clk_order] - $start}] clk units left over"
