@@ -7,14 +7,24 @@ set -o pipefail
 stage=$1
 shift
 dir=$BUILD_DIR/$stage
+# A check that stops on a pin without access point (DRT-1231) judged nothing. Its repair takes up the
+# nets of the pins that the check's log names and routes them again, and counts as one of the three.
 for pass in 1 2 3 4; do
-  ROUTE_STAGE=$stage ROUTE_PASS=$pass "$@" flow/route_check.tcl 2>&1 | tee "$dir/route_check_$pass.log" || exit 1
-  if [ -e "$dir/dargaville_me.odb" ]; then
+  log=$dir/route_check_$pass.log
+  access=()
+  if ! ROUTE_STAGE=$stage ROUTE_PASS=$pass "$@" flow/route_check.tcl 2>&1 | tee "$log"; then
+    if ! grep -q 'DRT-1231\] Pin .* does not have access point' "$log"; then
+      exit 1
+    fi
+    echo "$stage: route check $pass stopped on a pin without access point"
+    access=(ROUTE_ACCESS_LOG="$log")
+  elif [ -e "$dir/dargaville_me.odb" ]; then
     exit 0
   fi
   if [ "$pass" -eq 4 ]; then
     echo "$stage: violations left after three repairs"
     exit 1
   fi
-  ROUTE_STAGE=$stage ROUTE_PASS=$pass "$@" flow/route_repair.tcl 2>&1 | tee "$dir/route_repair_$pass.log" || exit 1
+  env ROUTE_STAGE=$stage ROUTE_PASS=$pass "${access[@]}" "$@" flow/route_repair.tcl 2>&1 \
+    | tee "$dir/route_repair_$pass.log" || exit 1
 done

@@ -22,19 +22,46 @@ set_routing_layers -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
-set file [open $reports/route_check_$pass.rpt]
-set text [read $file]
-close $file
+
+# A check that stopped on pins without access point (DRT-1231, ROUTE_ACCESS_LOG is its log) wrote no
+# markers. The nets of those pins are taken up instead, as the ECO round does (eco_reroute.tcl).
+set text ""
+set access_nets {}
+if {[info exists ::env(ROUTE_ACCESS_LOG)]} {
+  set file [open $::env(ROUTE_ACCESS_LOG)]
+  set pins [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} [read $file]]
+  close $file
+  if {$pins eq ""} {
+    error "$stage: repair $pass: no pin without access point in $::env(ROUTE_ACCESS_LOG)"
+  }
+  foreach {match pin} $pins {
+    set separator [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$separator - 1}]]]
+    if {$inst eq "NULL"} {
+      error "$stage: repair $pass: no instance of pin $pin"
+    }
+    set iterm [$inst findITerm [string range $pin [expr {$separator + 1}] end]]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      error "$stage: repair $pass: no net on pin $pin"
+    }
+    dict set access_nets [[$iterm getNet] getName] [$iterm getNet]
+    puts "$stage: repair $pass: [[$iterm getNet] getName] taken up for pin $pin without access point"
+  }
+} else {
+  set file [open $reports/route_check_$pass.rpt]
+  set text [read $file]
+  close $file
+}
 
 # Each marker is a block of three lines: its type, its sources and its box with the layer.
 set markers [regexp -all -inline -line \
   {^violation type: (.*)\n\s*srcs: (.*)\n\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} \
   $text]
 set count [regexp -all -line {^violation type:} $text]
-if {$count == 0 || [llength $markers] != 8 * $count} {
+if {($count == 0 && [dict size $access_nets] == 0) || [llength $markers] != 8 * $count} {
   error "$stage: route check $pass: [llength $markers] / 8 markers read of $count violations"
 }
-set nets {}
+set nets $access_nets
 set blockages {}
 set grow [ord::microns_to_dbu $margin]
 foreach {match type sources x0 y0 x1 y1 layer_name} $markers {
