@@ -110,8 +110,10 @@ history is in [doc/release_notes.rst](doc/release_notes.rst).
   just over 20 um from the row edge.
 - The route check that ends detailed routing and each ECO round runs in an OpenROAD session of its own,
   and so does each of its at most three repairs, which block each marker's spot 0.2 um around on its layer
-  and route the named nets again (`flow/route_check.sh`). In run 026 one repair cleared the two markers
-  of `net4491`. The router's own checker, tried in place of the check pass in run 025, reported 346
+  and route the named nets again (`flow/route_check.sh`). A check that stops on a pin without access point
+  (DRT-1231) has judged nothing; its repair takes up that pin's net and routes it again. In run 026 one
+  repair cleared the two markers of `net4491`; in run 028 the first check after detailed routing stopped
+  on a scan enable pin, and the check after one repair of its net (`net7436`) was clean. The router's own checker, tried in place of the check pass in run 025, reported 346
   markers on a route that had ended clean, so it was not kept.
 - The ECO round's incremental route stops on an untouched scan input without access point (DRT-1231) in
   every build of release 1.3. The round then routes again with that pin's net taken up, which routed
