@@ -4,10 +4,9 @@ Dargaville-ME integration notes
 Dargaville-ME is delivered to the chip as a hard macro, ``dargaville_me``, with an outline of
 211.68 x 133.65 um. The chip reads its abstract LEF and a pair of timing models at each of SS and FF from
 ``views/``, and takes its GDS, netlist, SPEF and the constraints of both modes from ``make views``
-(``build/views``). The committed views are release 1.3's, from run 026, and the release run (run 027)
-rebuilt them byte for byte. Release 1.3 is not signed off yet: run 027's sign-off failed one item, the
-``clk`` port skew at FF (47.2 ps against 47.05 ps), so release 1.2.1 (tag ``v1.2.1``) stays the signed-off
-release and its views are at that tag.
+(``build/views``). The committed views are release 1.3's (tag ``v1.3``), from run 028, and the release
+run (run 029) rebuilt them byte for byte and signed the release off. Release 1.2.1's views are at tag
+``v1.2.1``.
 
 Release 1.3 is a new implementation, from synthesis to routing, of release 1.2.1's function at the same
 outline and clock. The tie rule of the search, which releases 1.2 and 1.2.1 added as an ECO on release
@@ -71,17 +70,17 @@ budget, so a top must drive each pin within its budget at both corners.
      - SS
      - FF
    * - Data (pixel stream, ``m_axis_vec_tready``, register port)
-     - 47.1 to 59.5 ps
-     - 23.1 to 29.3 ps
+     - 47.2 to 59.6 ps
+     - 23.2 to 29.4 ps
    * - Scan (``scan_en``, ``scan_in``)
-     - 47.0 to 56.7 ps
-     - 23.1 to 28.9 ps
+     - 47.0 to 57.2 ps
+     - 23.1 to 29.1 ps
    * - Reset (``rst_n``, ``cfg_rst_n``)
-     - 55.1 ps (``rst_n``), 47.3 ps (``cfg_rst_n``)
-     - 27.1 ps (``rst_n``), 23.3 ps (``cfg_rst_n``)
+     - 55.4 ps (``rst_n``), 47.0 ps (``cfg_rst_n``)
+     - 27.3 ps (``rst_n``), 23.1 ps (``cfg_rst_n``)
    * - Clock (``clk``, ``cfg_clk``)
-     - 100.5 ps (``clk``), 50.0 ps (``cfg_clk``)
-     - 46.4 ps (``clk``), 23.0 ps (``cfg_clk``)
+     - 103.2 ps (``clk``), 50.2 ps (``cfg_clk``)
+     - 47.5 ps (``clk``), 23.1 ps (``cfg_clk``)
 
 Up to release 1.2.1 the constraints put the driver at the pin with no wire, which gave the data inputs of
 release 1.1 only 11.3 to 22.9 ps at SS and 5.3 to 11.4 ps at FF (run 019).
@@ -116,10 +115,10 @@ The specification allows a static drop of 2% per rail. In a hierarchy the drops 
 that figure is shared between the block and the levels above it.
 
 ================================ ================ ================
-Figure (run 027, commit 46b3a9f) ``VDD``           ``VSS``
+Figure (run 029, commit 4a2e8aa) ``VDD``           ``VSS``
 ================================ ================ ================
-Block's own worst drop           11.7 mV, 1.67%   6.6 mV, 0.94%
-Left for the levels above        2.3 mV, 0.33%    7.4 mV, 1.06%
+Block's own worst drop           11.7 mV, 1.68%   6.6 mV, 0.94%
+Left for the levels above        2.3 mV, 0.32%    7.4 mV, 1.06%
 ================================ ================ ================
 
 The block's drop was measured by the sign-off command at 0.7 V and 70.4 mW in total, of which 48.1 mW
@@ -169,7 +168,9 @@ The models are written for these conditions:
   10 ps later at SS than the block's own timing did, so the top should drive each clock pin from a buffer
   next to it. In release 1.3 the ``clk`` pin stands above the root of its tree. Its net runs 11.1 um on
   M5 to the first buffer, a delay buffer of the tree, and on to the root buffer, 45.6 um from the pin in
-  all. With the pin at its budget, the wire delays to the two buffers at SS are 1.7 ps and 3.8 ps.
+  all. With the pin at its budget, the wire delays to the two buffers at SS were 1.7 ps and 3.8 ps in
+  development run 026; on the released database the net's wire and load are 45.6 um and 12.98 fF, and
+  the buffers' inputs see 95 to 104 ps of rising transition at SS.
 
 .. list-table::
    :header-rows: 1
@@ -181,20 +182,20 @@ The models are written for these conditions:
      - Midpoint (ps)
    * - ``clk``
      - SS
-     - 242.1 to 351.5
-     - 296.8
+     - 246.1 to 352.9
+     - 299.5
    * - ``clk``
      - FF
-     - 145.1 to 235.6
-     - 190.4
+     - 147.3 to 236.7
+     - 192.0
    * - ``cfg_clk``
      - SS
-     - 68.3 to 73.5
-     - 70.9
+     - 68.9 to 75.1
+     - 72.0
    * - ``cfg_clk``
      - FF
-     - 40.1 to 44.3
-     - 42.2
+     - 40.8 to 45.7
+     - 43.3
 
 The figures are the models' own, without derate, and each clock's transition is its budget (Input
 transition budgets). The top's tree must reach the block's ``clk`` pin earlier than its own registers by
@@ -205,12 +206,12 @@ model.
 Three clock figures of the block measure different things, and each report says which:
 
 - ``make report-targets`` takes ``report_clock_latency`` with the 5% derate over the register and SRAM
-  clock pins: the earliest early arrival and the latest late arrival (264.5 to 412.0 ps at SS), so its
-  spread of 147.5 ps holds both the spread of the tree and the derate between early and late.
+  clock pins: the earliest early arrival and the latest late arrival (269.3 to 414.5 ps at SS in run 028), so its
+  spread of 145.2 ps holds both the spread of the tree and the derate between early and late.
 - ``make clock-report`` takes the late arrival with the 5% derate at every register and SRAM clock pin,
-  clock gates and spare registers left out (305.8 to 412.0 ps at SS, 106.2 ps apart).
+  clock gates and spare registers left out (311.6 to 414.5 ps at SS in run 028, 102.9 ps apart).
 - The sign-off command gives the mean ``clk`` latency, midway between early and late at each register as
-  ``mean_clock_arrival`` defines it (310.6 ps at SS in run 027), and a skew of its own (98.3 ps).
+  ``mean_clock_arrival`` defines it (313.4 ps at SS in run 028), and a skew of its own (95.2 ps).
 
 All three include the constraints' ``BUFx2`` on the ``clk`` port, which the models leave to the top.
 
@@ -518,7 +519,7 @@ chain with an odd number of flops (chains 11 to 15) delivers its bits inverted a
 
 ``scan_en`` has a budget of 30% of the shift period, 3,000 ps, from the tester side. The shift
 constraints time it as an input with that budget, so its tree to the scan flops and clock gates is
-checked at sign-off, where run 027 gave the shift mode +518.7 ps of setup slack at SS. The port drives
+checked at sign-off, where run 029 gave the shift mode +517.0 ps of setup slack at SS. The port drives
 one buffer beside the pin and nothing else. The models are written in
 the functional mode, where ``scan_en`` is held at 0, so they carry no arc for it.
 

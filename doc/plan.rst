@@ -552,7 +552,10 @@ register tree and 45.6 um in all to the root buffer of the other tree, 12.6 fF w
 the 3 fF of the constraints, and its wire delays to the two buffers are 1.7 and 3.8 ps at SS. The clock
 reaches the delay buffer's input 45.4 ps after the source edge on the late path and the root buffer's
 input 40.0 ps after it on the early path, the ``BUFx2`` of the constraints included, with a rising
-transition of 92 to 101 ps.
+transition of 92 to 101 ps. On release 1.3's final database (runs 028 and 029) the net has the same
+45.6 um of wire and 12.98 fF, and the clock reaches the delay buffer's input 46.5 ps after the source
+edge (late) and the root buffer's input 41.1 ps after it (early), with a rising transition of 95 to 104
+ps; the wire delays were not measured again there.
 
 The two clocks are asynchronous, so their pins must be at least 10 um apart, and no other pin may lie
 within 2 um of a clock pin on M4, M5 or M6. The clock pins are 82.2 um apart. The nearest other pin is
@@ -945,7 +948,8 @@ Area and cell count
 The 819 spare cells take 98.37 um2, 0.94% of the 10,415.0 um2 of standard cells without them, on the
 final database of development run 026. The spares are left out of the cell count that the size estimate
 of 52,000 placed cells is judged against. That database has 60,842 standard cells without them and
-61,661 with them, fill, decap, tap and endcap cells left out of both.
+61,661 with them, fill, decap, tap and endcap cells left out of both. On the released database (runs 028 and 029) the spares
+are 0.94% of 10,416.1 um2, with 60,861 standard cells without them and 61,680 with them.
 
 ``make spare-report`` lists the islands, the largest distance from any point of the logic to its nearest
 island and the spare cells by function, checks the ties, the open outputs and the dont_touch marks, and

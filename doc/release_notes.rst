@@ -6,16 +6,36 @@ and a minimum Liberty model at SS and at FF, the final netlist, SPEF and the SDC
 is one commit whose database ``make signoff`` rebuilds from a clean checkout and signs off. The newest
 release comes first.
 
-Release 1.3, not yet released
------------------------------
+Release 1.3
+-----------
 
 Release 1.3 is a new base for the same outline, clock and function as release 1.2.1. The centre tie rule
 and revision 1 in ``ID`` are in the RTL, the model and the bench, and the block is implemented in full
-from synthesis of the merged RTL. Its release run, run 027 (``runs/027-release.rst``), built commit
-46b3a9f from a clean clone with one ``make signoff``. Every own check passed, and the sign-off passed 28
-checks and failed ``clocks`` on one item, the ``clk`` port skew at FF (47.2 ps against 47.05 ps). No
-commit is tagged, and release 1.2.1 stays the signed-off release. Run 026
-(``runs/026-release-1.3-flow.rst``) and run 025 (``runs/025-release-1.3.rst``) record its development.
+from synthesis of the merged RTL. It supersedes release 1.2.1 (tag ``v1.2.1``).
+
+.. list-table::
+   :widths: 25 75
+
+   * - Commit
+     - 4a2e8aa, tagged ``v1.3``
+   * - Verdict
+     - SIGNOFF PASS (29 passed) from ``make signoff`` (own checks passed, status 0) and SIGNOFF PASS
+       (30 passed) from ``signoff run --release``, run 029
+   * - Hand-off views
+     - ``views/dargaville_me.lef`` and the four Liberty models, from run 028, equal to the ones run 029
+       rebuilt
+   * - Trial top
+     - ``make trial-top`` on the views, and its three planted faults, run 029
+   * - Record
+     - ``runs/029-release.rst``, ``runs/028-chain-ends.rst``, ``runs/027-release.rst``,
+       ``runs/026-release-1.3-flow.rst``, ``runs/025-release-1.3.rst``
+
+Run 029 was one ``make signoff SIGNOFF_ARGS=--record`` on a fresh clone of 4a2e8aa with an empty
+``build/`` (1 h 55 min 6 s, make status 0), followed by ``signoff run signoff/dargaville_me.toml --release``.
+Its databases and views equal run 028's. An earlier release run, run 027 on commit 46b3a9f, failed the
+``clk`` port skew at FF (47.2 ps against 47.05 ps) on the first flop of a scan chain; run 028 moved the
+chain ends to registers near the mean clock arrival. The commits after 4a2e8aa add only the release's
+records and the documents' account of them.
 
 Changes against release 1.2.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -47,6 +67,34 @@ Changes against release 1.2.1
   passed on the unchanged RTL.
 - ``make signoff`` builds and signs off release 1.3 alone. Release 1.2.1's ECO, its configuration and its
   checks left the default build and stay at tag ``v1.2.1``.
+- Each scan chain begins and ends on a register within 10 ps of the mean ``clk`` arrival in the clock
+  tree stage's estimate, since ``scan_in`` and ``scan_out`` put the chain ends on port paths.
+- A route check that stops on a pin without access point (DRT-1231) is followed by a repair that takes
+  up that pin's net.
+- The sign-off configuration lists bits 17 and 18 of the fit's result word, the skid word and the vector
+  data, which synthesis keeps in bit 19's register, under ``[[retimed]]``, so the RTL comparison rests
+  on the random runs for the two output bits.
+
+Release 1.3 against release 1.2.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+============================================ ================================ ================================
+Figure                                       Release 1.2.1 (run 024, 5403ee7) Release 1.3 (run 029, 4a2e8aa)
+============================================ ================================ ================================
+Build                                        ECO on release 1.1's database    full, from synthesis
+Spare cells                                  none                             39 islands, 98.37 um2 (0.94%)
+``clk`` and ``cfg_clk`` pins                 neighbouring M5 tracks           82.2 um apart
+Standard cells, cell area                    62,268, 10,580.2 um2             61,680, 10,514.5 um2
+Setup / hold, func SS                        +21.3 / +19.8 ps                 +29.4 / +16.8 ps
+Setup / hold, func TT                        +192.8 / +12.8 ps                +221.3 / +12.6 ps
+Setup / hold, func FF                        +269.5 / +5.0 ps                 +295.5 / +5.2 ps
+Setup, shift SS                              +532.4 ps                        +517.0 ps
+Power outside the SRAMs (workload, TT)       22.26 mW                         22.38 mW
+Wire length                                  563,795 um                       547,626 um
+Static IR drop, VDD                          1.20%                            1.68%
+Scan chains                                  802 to 814 flops                 803 to 804 flops
+``clk`` port skew, worst corner              28.5 ps at FF                   27.2 ps at FF
+============================================ ================================ ================================
 
 Release 1.2.1
 -------------

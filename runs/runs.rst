@@ -59,6 +59,11 @@ Run Design                Stage           WNS    TNS      Hold    Overflow DRC  
 026 margin 25, buffering  ECO round       -0.02  -0.02 ps +4.5    0        0      n/a    n/a
 026 sizing alone, ce09227 ECO round       +24.5  0 ps     +4.5    0        0      n/a    n/a
 027 46b3a9f, clean clone  sign-off        +24.5  0 ps     +2.1    n/a      0      61,661 10,513.4
+028 chain ends, 9eb4d41   global route    0.0    0 ps     +10.0   0        n/a    n/a    n/a
+028 c30757a               droute, checked n/a    n/a      n/a     n/a      0      n/a    n/a
+028 5525ee0               ECO round       +29.4  0 ps     +5.2    0        0      n/a    n/a
+028 5525ee0               sign-off        +29.4  0 ps     +1.4    n/a      0      61,680 10,514.5
+029 4a2e8aa, clean clone  sign-off        +29.4  0 ps     +1.4    n/a      0      61,680 10,514.5
 === ===================== =============== ====== ======== ======= ======== ====== ====== ==========
 
 Up to run 003, overflow is the global placer's share of overflowed tiles; from run 005 on it is the global
@@ -92,7 +97,12 @@ sign-off row gives the command's figures; pass B stopped at the route check of d
 two markers are its DRC figure. Run 026 took pass B's global route through the route check in sessions
 of its own and three versions of the ECO round (``runs/026-release-1.3-flow.rst``); its ECO rows are the
 stage's own timing on the routed extraction. Run 027 is the release run of release 1.3
-(``runs/027-release.rst``); its sign-off failed the ``clk`` port skew at FF by 0.18 ps.
+(``runs/027-release.rst``); its sign-off failed the ``clk`` port skew at FF by 0.18 ps. Run 028 moved
+the scan chain ends to registers near the mean clock arrival and rebuilt from the clock tree stage
+(``runs/028-chain-ends.rst``); its route check row follows one repair of a pin without access point,
+and its sign-off failed only the RTL comparison, on two output bits that synthesis merges. Run 029 is
+the release run of release 1.3 (``runs/029-release.rst``), whose databases are byte for byte run 028's;
+``make signoff`` and ``signoff run --release`` gave SIGNOFF PASS.
 
 Source sign-off
 ---------------
