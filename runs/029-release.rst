@@ -85,3 +85,6 @@ CI
 threads, beside the release run, passed in 39 min 21 s: the source sign-off (lock, design, bench,
 coverage, mutants), the flow through global placement with its floorplan and constraint checks,
 ``signoff run --early``, ``gate-scramble`` (12 of 12 runs) and ``line-mutants`` (6 of 6 caught).
+
+``.ci/run`` on a fresh clone of commit 4bbaa2f (this record's first commit) with an empty HOME and eight
+threads passed in 38 min 45 s, with the same parts.

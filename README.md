@@ -118,7 +118,7 @@ history is in [doc/release_notes.rst](doc/release_notes.rst).
   markers on a route that had ended clean, so it was not kept.
 - The ECO round's incremental route stops on an untouched scan input without access point (DRT-1231) in
   every build of release 1.3. The round then routes again with that pin's net taken up, which routed
-  clean in run 026; a full reroute follows only if that stops too.
+  clean in runs 026, 028 and 029; a full reroute follows only if that stops too.
 - Each gated register's load condition implies its gate's enable by construction (the same expression, or the
   same less one term). This was read in the RTL, not proved, and `gate-scramble` shows it on the twelve bench
   runs only.
