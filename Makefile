@@ -10,6 +10,9 @@ STAMPS := $(BUILD_DIR)/stamps
 export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 export BUILD_DIR
 export SDC_FILE := constraints/func.sdc
+# The layout is closed at the 1.1875 GHz speed grade and signed off at both clocks. The constraints take
+# the clk period in ps from here in the flow, and from each sign-off configuration's modes.
+export CLK_PERIOD_PS ?= 842
 
 # floorplan and placement settings
 export MACRO_HALO := 2
@@ -70,7 +73,7 @@ DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* OAI22x1_ASAP
 ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
   WORK_HOME=$(ORFS_WORK) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE_CELLS)'
 
-$(eval $(call stamp,synth,$(RTL) flow/config.mk flow/synth_names.tcl flow/clock_gate_icg.v constraints/func.sdc,$(DONT_USE_CELLS)))
+$(eval $(call stamp,synth,$(RTL) flow/config.mk flow/synth_names.tcl flow/clock_gate_icg.v constraints/func.sdc,$(DONT_USE_CELLS) $(CLK_PERIOD_PS)))
 $(BUILD_DIR)/synth/$(DESIGN).odb: $(STAMPS)/synth.sha
 	@mkdir -p $(@D)
 	$(ORFS) clean_synth
@@ -89,7 +92,7 @@ $(BUILD_DIR)/synth/synth_units.txt: $(STAMPS)/synth.sha
 
 # own stages in OpenROAD, one database each
 SDC_FILES := constraints/func.sdc constraints/shift.sdc
-STAGE_SETTINGS := $(MACRO_HALO) $(PLACE_DENSITY) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER)
+STAGE_SETTINGS := $(MACRO_HALO) $(PLACE_DENSITY) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(CLK_PERIOD_PS)
 define stage
 $(eval $(call stamp,$(1),$(BUILD_DIR)/$(2)/$(DESIGN).odb flow/$(1).tcl flow/setup.tcl $(3) $(SDC_FILES),$(STAGE_SETTINGS)))
 $(BUILD_DIR)/$(1)/$(DESIGN).odb: $(STAMPS)/$(1).sha
@@ -189,6 +192,7 @@ ci-flow: check-floorplan check-constraints
 
 early: $(CHECK_DB)
 	signoff run signoff/$(DESIGN).toml -j $(NUM_CORES) --out $(BUILD_DIR)/signoff/early --early $(CHECK_DB)
+	signoff run signoff/$(DESIGN)_1188.toml -j $(NUM_CORES) --out $(BUILD_DIR)/signoff/early_1188 --early $(CHECK_DB)
 
 # own checks in simulation
 # FAULT plants a fault in the check's own copy to show that it fails: break or reorder for scan-shift,
@@ -262,7 +266,7 @@ check-faults:
 # SPEF, and the shift session writes only its constraints.
 VIEWS := $(BUILD_DIR)/views
 CORNER_FREE_VIEWS := $(addprefix $(VIEWS)/$(DESIGN),.spef _func.sdc .v .lef)
-$(eval $(call stamp,views,$(BUILD_DIR)/final/$(DESIGN).odb flow/views.tcl flow/setup.tcl $(SDC_FILES)))
+$(eval $(call stamp,views,$(BUILD_DIR)/final/$(DESIGN).odb flow/views.tcl flow/setup.tcl $(SDC_FILES),$(CLK_PERIOD_PS)))
 SLOW_MODELS := $(VIEWS)/$(DESIGN)_SS.lib $(VIEWS)/$(DESIGN)_SS_min.lib
 FAST_MODELS := $(VIEWS)/$(DESIGN)_FF.lib $(VIEWS)/$(DESIGN)_FF_min.lib
 views: gds $(CORNER_FREE_VIEWS) $(SLOW_MODELS) $(FAST_MODELS) $(VIEWS)/$(DESIGN)_shift.sdc
@@ -275,14 +279,21 @@ $(VIEWS)/$(DESIGN)_shift.sdc: $(STAMPS)/views.sha
 	@mkdir -p $(VIEWS)
 	VIEW_CORNER=slow SDC_FILE=constraints/shift.sdc $(OPENROAD) flow/views.tcl 2>&1 | tee $(VIEWS)/views_shift.log
 
-# full sign-off: the GDS and views, then the command's full run beside the own checks. Every part runs even
-# when an earlier one fails, and the target fails if any did. The checks call make again on the same build
-# folder, which is safe since each make writes its stamps through a file of its own
-# (scripts/two_makes.sh).
+# full sign-off: the GDS and views, then the command's full run in each configuration beside the own
+# checks. Every part runs even when an earlier one fails, and the target fails if any did. The two
+# configurations run one after the other, because each renews its own rows of runs/signoff.csv. The
+# checks call make again on the same build folder, which is safe since each make writes its stamps
+# through a file of its own (scripts/two_makes.sh).
 SIGNOFF_JOBS ?= 8
+CONFIGS := $(DESIGN) $(DESIGN)_1188
 .PHONY: signoff-run checks
 signoff-run: gds views
-	$(SIGNOFF) -j $(SIGNOFF_JOBS) --out $(BUILD_DIR)/signoff/full $(SIGNOFF_ARGS)
+	@status=0; \
+	for config in $(CONFIGS); do \
+	  signoff run signoff/$$config.toml -j $(SIGNOFF_JOBS) --out $(BUILD_DIR)/signoff/full$${config#$(DESIGN)} \
+	    $(SIGNOFF_ARGS) || status=1; \
+	done; \
+	exit $$status
 
 signoff:
 	@status=0; \

@@ -1,7 +1,10 @@
 source /opt/signoff/sdc.tcl
 
 # clocks
-create_clock -name clk -period 941 [get_ports clk]
+# The clk period is the speed grade's, in ps: 941 for the base clock and 842 for the 1.1875 GHz grade.
+# The bounds below that follow from it are derived from this one figure.
+set clk_period $::env(CLK_PERIOD_PS)
+create_clock -name clk -period $clk_period [get_ports clk]
 create_clock -name cfg_clk -period 10000 [get_ports cfg_clk]
 set_clock_uncertainty -setup 28 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
@@ -70,13 +73,13 @@ set_output_delay {*}$clk_outside -min 0 [get_ports scan_out]
 # They are launched at the clock edge of their own domain and get a bound of one clk period and no hold check.
 set_input_delay {*}$clk_outside 0 [get_ports rst_n]
 set_input_delay {*}$cfg_outside 0 [get_ports cfg_rst_n]
-set_max_delay 941 -ignore_clock_latency -from [get_ports {rst_n cfg_rst_n}]
+set_max_delay $clk_period -ignore_clock_latency -from [get_ports {rst_n cfg_rst_n}]
 set_false_path -hold -from [get_ports {rst_n cfg_rst_n}]
 
 # clk and cfg_clk are asynchronous. Every path between them ends in a synchronizer or in a register
 # whose source the handshake holds steady, so it gets a bound of one clk period and no hold check.
-set_max_delay 941 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks cfg_clk]
-set_max_delay 941 -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_clocks clk]
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks cfg_clk]
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks cfg_clk]
 set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks clk]
 

@@ -56,5 +56,5 @@ set_output_delay {*}$cfg_outside -min 0 [get_ports {cfg_ack cfg_rdata}]
 # and no hold check.
 set_input_delay {*}$clk_outside 0 [get_ports rst_n]
 set_input_delay {*}$cfg_outside 0 [get_ports cfg_rst_n]
-set_max_delay 941 -ignore_clock_latency -from [get_ports {rst_n cfg_rst_n}]
+set_max_delay $::env(CLK_PERIOD_PS) -ignore_clock_latency -from [get_ports {rst_n cfg_rst_n}]
 set_false_path -hold -from [get_ports {rst_n cfg_rst_n}]

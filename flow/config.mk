@@ -14,7 +14,7 @@ export SYNTH_CANONICALIZE_TCL = $(PROJECT_DIR)/flow/synth_names.tcl
 export VERILOG_FILES = $(filter-out %/clock_gate.sv,$(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv))) \
                        $(PROJECT_DIR)/flow/clock_gate_icg.v
 export SDC_FILE = $(PROJECT_DIR)/constraints/func.sdc
-export ABC_CLOCK_PERIOD_IN_PS = 941
+export ABC_CLOCK_PERIOD_IN_PS = $(CLK_PERIOD_PS)
 
 # The stock full and half adder map is slow at this clock. Synthesis builds the adders from gates.
 export ADDER_MAP_FILE =

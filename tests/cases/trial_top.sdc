@@ -3,7 +3,7 @@
 # transition of every input (input_transitions), so that the same file serves the top and the block.
 
 # clocks
-create_clock -name clk -period 941 [get_ports clk]
+create_clock -name clk -period $::env(CLK_PERIOD_PS) [get_ports clk]
 create_clock -name cfg_clk -period 10000 [get_ports cfg_clk]
 set_clock_uncertainty -setup 28 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
@@ -74,12 +74,12 @@ set_output_delay {*}$clk_outside -min [expr {-$clk_insertion}] [get_ports scan_o
 # They are launched at the clock edge of their own domain and get a bound of one clk period and no hold check.
 set_input_delay -clock clk 0 [get_ports rst_n]
 set_input_delay -clock cfg_clk 0 [get_ports cfg_rst_n]
-set_max_delay 941 -ignore_clock_latency -from [get_ports {rst_n cfg_rst_n}]
+set_max_delay $::env(CLK_PERIOD_PS) -ignore_clock_latency -from [get_ports {rst_n cfg_rst_n}]
 set_false_path -hold -from [get_ports {rst_n cfg_rst_n}]
 
 # clk and cfg_clk are asynchronous, and every path between them inside the block ends in a synchronizer
 # or in a register whose source the handshake holds steady.
-set_max_delay 941 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks cfg_clk]
-set_max_delay 941 -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_clocks clk]
+set_max_delay $::env(CLK_PERIOD_PS) -ignore_clock_latency -from [get_clocks clk] -to [get_clocks cfg_clk]
+set_max_delay $::env(CLK_PERIOD_PS) -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks cfg_clk]
 set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks clk]
