@@ -27,8 +27,11 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # SRAM grid
 # M5 straps cross the SRAM supply pins on M4. They keep clear of the pin edge on both orientations.
+# The top halo is 1.9 um, so that the core straps over the SRAMs come down onto the VDD rail of the first
+# row above them. With 2 um they stopped just above it, and that rail was fed only from the four channels,
+# 43.2 um apart, where release 1.3's worst drop stood (1.68% at the bank 2 clock buffer).
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells fakeram_256x64 \
-  -halo [list $::env(MACRO_HALO) $::env(MACRO_HALO) $::env(MACRO_HALO) $::env(MACRO_HALO)]
+  -halo [list $::env(MACRO_HALO) $::env(MACRO_HALO) $::env(MACRO_HALO) 1.9]
 add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.88 -offset 1.2
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
