@@ -40,11 +40,6 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement; the RTL ties the scan outputs low"
 
-[[retimed]]
-registers = ["result_word[17]", "result_word[18]", "m_axis_vec_tdata[17]", "m_axis_vec_tdata[18]",
-  "u_vector_output.skid_word_q[17]", "u_vector_output.skid_word_q[18]"]
-reason = "synthesis keeps one register for bits 17 to 19 of the fit's result word, the skid word and the vector data (sign bits of the quarter-pel y component, found equal), named after bit 19"
-
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_config_crossing.request_q", "u_config_crossing.start_ack_q", "u_config_crossing.busy_return_q",
