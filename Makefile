@@ -246,7 +246,8 @@ scan-en-check: $(REPORT_DB)
 # The planted faults of the layout checks above, each of which must make its check fail on its own
 # rule: the check ends with an error and prints a FAIL line, and the fault was one that it knows.
 CHECK_FAULTS := spare-report:far spare-report:no_spares spare-report:loose_input spare-report:driven_output \
-  spare-report:touchable spare-report:clock sync-check:planted_buffer scan-en-check:second_buffer
+  spare-report:touchable spare-report:clock sync-check:planted_buffer scan-en-check:second_buffer \
+  clock-report:far_root clock-report:weak_leaf
 check-faults:
 	@mkdir -p $(CHECKS)
 	@status=0; \
@@ -335,18 +336,24 @@ ci-signoff:
 # continuous integration: the sources, the flow through global placement and its constraints
 ci: ci-signoff ci-flow early gate-scramble line-mutants
 
-# clock arrival and slew by sink class, SRAM clocks against their bank registers and hold buffers by
-# endpoint class, at each corner in a session of its own; the final stage reads its extracted SPEF
+# clk tree limits, structure, arrival and slew by sink class, SRAM clocks against their bank registers
+# and hold buffers by endpoint class, at each corner in a session of its own; the final stage reads its
+# extracted SPEF. The reports go to CLOCK_REPORTS, in this build folder even when CLOCK_DB names another
+# build's database. FAULT plants far_root or weak_leaf in the session's own copy, at the slow corner alone.
 CLOCK_STAGE ?= final
 CLOCK_SPEF ?= $(if $(filter final,$(CLOCK_STAGE)),$(BUILD_DIR)/final/$(DESIGN).spef)
 CLOCK_DB ?= $(BUILD_DIR)/$(CLOCK_STAGE)/$(DESIGN).odb
+CLOCK_REPORTS ?= $(BUILD_DIR)/$(CLOCK_STAGE)
+CLOCK_SKEW_TABLE := flow/clock_skew_intended.tsv
 .PHONY: clock-report
-clock-report: $(CLOCK_DB)
+clock-report: $(CLOCK_DB) $(CLOCK_SKEW_TABLE)
+	@mkdir -p $(CLOCK_REPORTS)
 	@status=0; \
-	for corner in slow fast typical; do \
-	  CLOCK_CORNER=$$corner CLOCK_DB=$< CLOCK_SPEF=$(CLOCK_SPEF) CLOCK_REPORT=$(<D)/clock_$$corner.rpt \
-	    $(OPENROAD) scripts/clock_report.tcl > $(<D)/clock_$$corner.log 2>&1 || status=1; \
-	  grep -E '^(clock pins over|clock report FAIL)' $(<D)/clock_$$corner.log; \
+	for corner in $(if $(FAULT),slow,slow fast typical); do \
+	  report=$(CLOCK_REPORTS)/clock_$${corner}$(if $(FAULT),_$(FAULT)); \
+	  CLOCK_CORNER=$$corner CLOCK_DB=$< CLOCK_SPEF=$(CLOCK_SPEF) CLOCK_REPORT=$$report.rpt \
+	    CLOCK_SKEW_TABLE=$(CLOCK_SKEW_TABLE) FAULT=$(FAULT) $(OPENROAD) scripts/clock_report.tcl > $$report.log 2>&1 || status=1; \
+	  grep -E '^clock report (PASS|FAIL)' $$report.log || { echo "clock report FAIL at the $$corner corner: no verdict in $$report.log"; status=1; }; \
 	done; \
 	exit $$status
 

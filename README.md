@@ -185,7 +185,7 @@ Build results go under `build/`.
 | `make picture` | the layout picture of a stage (`PICTURE_STAGE`, final by default) |
 | `make views-commit` | copies the rebuilt LEF and Liberty views into `views/`, where the command compares them with every rebuild |
 | `make trial-top` | places the committed views in a small top, joins its M8/M9 grid to the block's M9 pins, routes the signal pins and times the top at SS and FF against the block's own timing; also holds the abstract's size, pins and supply layers to the floorplan |
-| `make clock-report` | clock arrival and slew by sink class, SRAM clocks against their bank registers, hold buffers by endpoint class, at SS, FF and TT |
+| `make clock-report` | the `clk` tree's limits (transition on every tree pin, the first buffers' distance from the pin, launch against capture clock on the 1,000 worst setup paths at SS, balance of the sink classes), its levels, cells, latency and skew, clock arrival and slew by sink class, SRAM clocks against their bank registers and hold buffers by endpoint class, at SS, FF and TT; reports in `CLOCK_REPORTS` |
 | `scripts/power_split.py` | the command's power report by class, by unit and hold buffers by endpoint class (`--instances`, `--netlist`, `--out`) |
 | `make path-excerpts RUN=N` | the worst setup, hold and `window_read` paths of `build/signoff/full` into `runs/N-paths.txt`, with the clock skew of every listed setup path at SS |
 
