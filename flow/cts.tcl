@@ -94,12 +94,40 @@ foreach gate $gates {
   }
   puts "cts: [$gate getName], [llength $points] registers in $count groups"
 }
+# clock entry
+# A BUFx24 stands under the clk pin and drives the whole tree, so that the outside driver sees a few
+# microns of wire and the trunk starts with a sharp edge. In release 1.3 the pin's 45.6 um of wire reached
+# the tree's root with about 100 ps of transition at SS.
+set clock_port [$block findBTerm clk]
+set clock_net [$clock_port getNet]
+set pin_box [[lindex [$clock_port getBPins] 0] getBBox]
+set entry_master [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set entry_x [expr {([$pin_box xMin] + [$pin_box xMax] - [$entry_master getWidth]) / 2}]
+set entry_y [expr {[[$block getCoreArea] yMax] - $row_height}]
+set entry [odb::dbInst_create $block $entry_master clock_entry_buffer]
+set trunk [odb::dbNet_create $block clk_trunk]
+$trunk setSigType CLOCK
+foreach term [$clock_net getITerms] {
+  $term disconnect
+  $term connect $trunk
+}
+[$entry findITerm A] connect $clock_net
+[$entry findITerm Y] connect $trunk
+$entry setLocation $entry_x $entry_y
+$entry setPlacementStatus PLACED
 detailed_placement
 check_placement -verbose
+$entry setPlacementStatus FIRM
+lassign [$entry getLocation] placed_x placed_y
+puts "cts: clock entry buffer [ord::dbu_to_microns [expr {abs($placed_x - $entry_x) + abs($placed_y - $entry_y)}]] um from its place under the pin"
 
 # clock tree
-# The tree is routed on M5 and above, whose resistance is well under the platform's default estimate.
-set_wire_rc -clock -layer M5
+# Clock wire estimate
+# Release 1.3 built the tree on M5's resistance, but the router laid its nets mostly on M3 and M4 (80% of
+# 47.6 mm), whose mix is 40% more resistive. The estimate takes that mix, from the layer values of the
+# global route stage, so that the builder sizes and balances the long branches for the wire they get.
+set_wire_rc -clock -resistance 0.0257 -capacitance 0.185
 
 # Buffers by level: a BUFx24 root drives the trunk from the north pin, BUFx16f buffers the upper
 # levels, and BUFx8 drives the leaf clusters.
@@ -110,12 +138,15 @@ set leaf_pin [get_property [lindex [get_lib_pins */SDFHx1_ASAP7_75t_L/CLK] 0] ca
 set leaf_size [expr {int(15.0 / $leaf_pin)}]
 puts "cts: leaf clusters of $leaf_size registers, [format %.3f $leaf_pin] fF a clock pin"
 
+# The builder takes the clock gate copies as sinks of a tree of their own. It grouped them four at a time
+# within 84 um by default, so the gates are grouped within 20 um like the registers.
 # The row trees of the window and tile files share one shape, so their upper levels stack up at a few
 # points. With the default double-spacing rule on those nets, detailed routing stalled there (run 008).
 clock_tree_synthesis -root_buf BUFx24_ASAP7_75t_L -tree_buf BUFx16f_ASAP7_75t_L \
   -buf_list {BUFx8_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L} \
   -sink_clustering_enable -sink_clustering_buffer BUFx8_ASAP7_75t_L \
   -sink_clustering_size $leaf_size -sink_clustering_max_diameter 20 \
+  -macro_clustering_size 4 -macro_clustering_max_diameter 20 \
   -repair_clock_nets -apply_ndr none
 
 # Each SRAM gets a leaf buffer of its own beside the leaf buffer of the nearest register whose clock
@@ -184,6 +215,41 @@ foreach bank [sram_banks] {
   $buffer setPlacementStatus PLACED
   puts "cts: [$bank getName] clocked beside [$leaf_buffer getName], [ord::dbu_to_microns $best_gap] um away"
 }
+
+# branch buffers at the centre of their loads
+# The builder puts each branch buffer above the leaves at a point of its H-tree, while it shares the leaf
+# clusters out between the branches by count. In release 1.3 one such BUFx16f stood at x = 129 um and drove
+# leaves from x = 54 to 141 um through 230 um of wire, whose far end saw 184 ps of transition at SS and came
+# 130 ps after the other branches. Each buffer that drives leaf buffers is moved to the centre of its
+# loads' bounding box, which halves the longest leg, and the legalizer then finds it a site.
+set centred 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]] || [string match clkbuf_leaf_* [$inst getName]]} continue
+  set net [[$inst findITerm Y] getNet]
+  set xs {}
+  set ys {}
+  set leaves 0
+  foreach term [$net getITerms] {
+    if {![$term isInputSignal]} continue
+    set load [$term getInst]
+    if {[string match clkbuf_leaf_* [$load getName]] || [string match *_clock_buffer [$load getName]]} {
+      incr leaves
+    }
+    lassign [$load getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  if {$leaves == 0} continue
+  set centre_x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+  set centre_y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+  lassign [$inst getLocation] x y
+  puts "cts: [$inst getName] moved [ord::dbu_to_microns [expr {abs($centre_x - $x) + abs($centre_y - $y)}]] um to the centre of its [llength $xs] loads"
+  $inst setLocation $centre_x $centre_y
+  $inst setPlacementStatus PLACED
+  incr centred
+}
+detailed_placement
+puts "cts: $centred branch buffers moved to the centre of their loads"
 
 # registers on an upper-level net
 # The tree builder can leave a register on a net of its upper levels, whose wire spans half the core: in

@@ -163,9 +163,9 @@ proc clock_deviations {block} {
   return $deviations
 }
 
-# A run whose first (last) flop is more than 10 ps from the mean takes the nearest unit in its first
-# (last) 64 whose flop is within 10 ps, moved to that end. The chain keeps its flops and its length, and
-# gains one or two leaf changes.
+# A run whose first (last) flop is more than 10 ps from the mean takes the nearest unit whose flop is
+# within 10 ps, moved to that end. The chain keeps its flops and its length, and gains one or two leaf
+# changes.
 set end_deviation_limit 10.0
 proc settle_ends {units deviations chain} {
   global end_deviation_limit
@@ -173,7 +173,7 @@ proc settle_ends {units deviations chain} {
     set count [llength $units]
     set indices [expr {$end eq "head" ? [lsearch -all [lrepeat $count x] x] : [lreverse [lsearch -all [lrepeat $count x] x]]}]
     set pick ""
-    foreach index [lrange $indices 0 63] {
+    foreach index $indices {
       set inst [expr {$end eq "head" ? [lindex $units $index 0] : [lindex $units $index end]}]
       if {[dict exists $deviations $inst] && [dict get $deviations $inst] <= $end_deviation_limit} {
         set pick $index

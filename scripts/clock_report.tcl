@@ -296,8 +296,10 @@ if {[lindex $distances end 0] > $root_limit} {
 }
 
 # launch against capture clock on the worst setup paths
-# The launch arrival is the late one and the capture arrival the early one, as the setup check takes
-# them. A skew that the flow sets on purpose is listed in the intended table with its amount and reason.
+# Both arrivals are the late ones, so the figure is the tree's own skew at the corner. The setup check
+# takes the capture arrival early, which adds the 5% derate of the capture clock's path (about 34 ps at
+# 340 ps), and that figure is printed beside it. A skew that the flow sets on purpose is listed in the
+# intended table with its amount and reason.
 set skew_limit 50.0
 set path_count 1000
 if {$corner eq "slow"} {
@@ -339,6 +341,7 @@ if {$corner eq "slow"} {
     dict set sink_names [string map {\\ {}} $pin] $pin
   }
   set pairs {}
+  set derated {}
   set unpaired 0
   foreach entry $path_ends {
     lassign $entry slack launch capture endpoint
@@ -347,8 +350,9 @@ if {$corner eq "slow"} {
       continue
     }
     set launch_arrival [pin_figure [get_pins [dict get $sink_names $launch]] arrival_max_rise]
-    set capture_arrival [pin_figure [get_pins [dict get $sink_names $capture]] arrival_min_rise]
+    set capture_arrival [pin_figure [get_pins [dict get $sink_names $capture]] arrival_max_rise]
     set skew [expr {$launch_arrival - $capture_arrival}]
+    lappend derated [expr {$launch_arrival - [pin_figure [get_pins [dict get $sink_names $capture]] arrival_min_rise]}]
     set launch_register [file dirname $launch]
     set capture_register [file dirname $capture]
     set state [expr {$skew > $skew_limit ? "over" : "within"}]
@@ -368,7 +372,8 @@ if {$corner eq "slow"} {
   set late [lmap pair $pairs {expr {[lindex $pair 7] eq "over" ? $pair : [continue]}}]
   set excused [lmap pair $pairs {expr {[string match intended* [lindex $pair 7]] ? $pair : [continue]}}]
   puts $report "\nlaunch clock against capture clock on the $path_count worst setup paths, every path group, limit $skew_limit ps"
-  puts $report "launch arrival late and capture arrival early, each with its derate, as the setup check takes them"
+  puts $report "both arrivals late; with the capture arrival early, as the setup check takes it, the worst is\
+    [expr {[llength $derated] ? [format %.1f [tcl::mathfunc::max {*}$derated]] : "-"}] ps"
   puts $report "[llength $path_ends] paths, [llength $pairs] between clk tree sinks, $unpaired from or to a port or another clock"
   puts $report [format "launch minus capture: mean %.1f ps, worst %.1f ps; over %.0f ps: %d, listed as intended: %d" \
     [mean [lmap pair $pairs {lindex $pair 0}]] [lindex $pairs 0 0] $skew_limit [llength $late] [llength $excused]]
