@@ -243,6 +243,16 @@ sync-check: $(REPORT_DB)
 scan-en-check: $(REPORT_DB)
 	CHECK_DB=$(REPORT_DB) FAULT=$(FAULT) $(OPENROAD) scripts/scan_en_port_check.tcl
 
+# markers of the router's own checker on a routed database, by rule and layer, with those that stay when the
+# checker's tiles are moved (scripts/route_markers.tcl), into build/checks/route_markers.rpt. FAULT=unparsed
+# plants a marker that cannot be read in the check's own report.
+ROUTE_DB ?= $(BUILD_DIR)/final/$(DESIGN).odb
+.PHONY: route-markers
+route-markers: $(ROUTE_DB)
+	@mkdir -p $(CHECKS)
+	ROUTE_DB=$(ROUTE_DB) ROUTE_MARKERS=$(CHECKS)/route_markers$(if $(FAULT),_$(FAULT)) FAULT=$(FAULT) \
+	  $(OPENROAD) scripts/route_markers.tcl 2>&1 | tee $(CHECKS)/route_markers$(if $(FAULT),_$(FAULT)).log
+
 # The planted faults of the layout checks above, each of which must make its check fail on its own
 # rule: the check ends with an error and prints a FAIL line, and the fault was one that it knows.
 CHECK_FAULTS := spare-report:far spare-report:no_spares spare-report:loose_input spare-report:driven_output \
