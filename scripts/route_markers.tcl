@@ -12,11 +12,11 @@ if {$fault ni {"" unparsed}} {
 }
 
 # Markers of one pass, each as {rule layer x0 y0 x1 y1 sources}. The report holds a block of lines per
-# marker: type, sources, an optional comment, box and layer. Blocks that cannot be read go to unread.
-set unread {}
+# marker: type, sources, an optional comment, box and layer. Blocks that cannot be read go to the failures.
+set failures {}
 proc read_markers {path category} {
   if {![file exists $path]} {
-    lappend ::unread "the checker wrote no report ($path)"
+    lappend ::failures "the checker wrote no report ($path)"
     return {}
   }
   set file [open $path]
@@ -24,7 +24,7 @@ proc read_markers {path category} {
   close $file
   set blocks [split [string map [list "violation type: " \x1f] $text] \x1f]
   if {[string trim [lindex $blocks 0]] ne ""} {
-    lappend ::unread "$path: text before the first marker: [string range [lindex $blocks 0] 0 79]"
+    lappend ::failures "$path: text before the first marker: [string range [lindex $blocks 0] 0 79]"
   }
   set pattern {^([^\n]+)\n\tsrcs:([^\n]*)\n(?:\tcomment: [^\n]*\n)?\tbbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)\n$}
   set markers {}
@@ -40,13 +40,13 @@ proc read_markers {path category} {
     if {$read} {
       lappend markers [list $rule $layer $x0 $y0 $x1 $y1 [string trim $names]]
     } else {
-      lappend ::unread "$path: marker $number not read: [string map {\n { / } \t {}} [string trim $block]]"
+      lappend ::failures "$path: marker $number not read: [string map {\n { / } \t {}} [string trim $block]]"
     }
   }
   set stored [$::block findMarkerCategory $category]
   set stored [expr {$stored eq "NULL" ? 0 : [$stored getMarkerCount]}]
   if {$number != $stored} {
-    lappend ::unread "$path: $number markers in the report, $stored in the database"
+    lappend ::failures "$path: $number markers in the report, $stored in the database"
   }
   return $markers
 }
@@ -188,13 +188,18 @@ foreach line $lines {
   puts $line
   puts $file $line
 }
-foreach failure $unread {
+# A real violation lies in the layout, so the checker reports it wherever its tiles fall. Every marker
+# that stays with the tiles moved is taken as real.
+if {$total_stay > 0} {
+  lappend failures "$total_stay markers stay with the tiles moved"
+}
+foreach failure $failures {
   puts "route markers FAIL: $failure"
   puts $file "route markers FAIL: $failure"
 }
 puts $file "route markers: $summary"
 close $file
-if {[llength $unread] > 0} {
-  error "route markers: [llength $unread] failures"
+if {[llength $failures] > 0} {
+  error "route markers: [llength $failures] failures"
 }
 puts "route markers: $summary"
