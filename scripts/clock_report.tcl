@@ -340,6 +340,16 @@ if {$corner eq "slow"} {
   foreach pin [dict keys $sinks] {
     dict set sink_names [string map {\\ {}} $pin] $pin
   }
+  # A clock gate leads its registers by its own delay and its local tree, which its enable check must
+  # have. Its enable is therefore judged against the mean arrival at the registers that it gates.
+  set gate_sums {}
+  dict for {pin sink} $sinks {
+    lassign $sink class gate
+    if {$class eq "gated register"} {
+      dict lappend gate_sums $gate [pin_figure [get_pins $pin] arrival_max_rise]
+    }
+  }
+  set gate_means [dict map {gate arrivals} $gate_sums {mean $arrivals}]
   set pairs {}
   set derated {}
   set unpaired 0
@@ -351,8 +361,12 @@ if {$corner eq "slow"} {
     }
     set launch_arrival [pin_figure [get_pins [dict get $sink_names $launch]] arrival_max_rise]
     set capture_arrival [pin_figure [get_pins [dict get $sink_names $capture]] arrival_max_rise]
-    set skew [expr {$launch_arrival - $capture_arrival}]
     lappend derated [expr {$launch_arrival - [pin_figure [get_pins [dict get $sink_names $capture]] arrival_min_rise]}]
+    set gate [file dirname [dict get $sink_names $capture]]
+    if {[lindex [dict get $sinks [dict get $sink_names $capture]] 0] eq "clock gate" && [dict exists $gate_means $gate]} {
+      set capture_arrival [dict get $gate_means $gate]
+    }
+    set skew [expr {$launch_arrival - $capture_arrival}]
     set launch_register [file dirname $launch]
     set capture_register [file dirname $capture]
     set state [expr {$skew > $skew_limit ? "over" : "within"}]
@@ -372,7 +386,8 @@ if {$corner eq "slow"} {
   set late [lmap pair $pairs {expr {[lindex $pair 7] eq "over" ? $pair : [continue]}}]
   set excused [lmap pair $pairs {expr {[string match intended* [lindex $pair 7]] ? $pair : [continue]}}]
   puts $report "\nlaunch clock against capture clock on the $path_count worst setup paths, every path group, limit $skew_limit ps"
-  puts $report "both arrivals late; with the capture arrival early, as the setup check takes it, the worst is\
+  puts $report "both arrivals late, a clock gate's taken as the mean at its registers; with the capture\
+    arrival early at the capture pin, as the setup check takes it, the worst is\
     [expr {[llength $derated] ? [format %.1f [tcl::mathfunc::max {*}$derated]] : "-"}] ps"
   puts $report "[llength $path_ends] paths, [llength $pairs] between clk tree sinks, $unpaired from or to a port or another clock"
   puts $report [format "launch minus capture: mean %.1f ps, worst %.1f ps; over %.0f ps: %d, listed as intended: %d" \
