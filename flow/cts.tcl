@@ -363,6 +363,22 @@ foreach inst [$block getInsts] {
 }
 puts "cts: $first_stage_nets synchronizer first-stage nets marked dont_touch"
 
+# clock cells in place
+# The legalization after repair moved 60 clock gates up to 20 um away from the roots of their gated
+# trees in the first build of the speed grade, and those ICGx1 outputs then saw 104 ps of transition at
+# SS. The clock gates and the tree's cells keep their places from here on, and every later legalization
+# moves other cells around them. The upsized leaf buffers are legalized first.
+detailed_placement
+set held 0
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]] || [regexp {^(clkbuf_|delaybuf_|clkload)} [$inst getName]] \
+      || [string match *_clock_buffer [$inst getName]]} {
+    $inst setPlacementStatus FIRM
+    incr held
+  }
+}
+puts "cts: $held clock gates and clock tree cells held in place"
+
 # The constraints are read again with the tree built, so that the port budgets count from the mean
 # arrival at the registers.
 set ::clock_tree_built 1
