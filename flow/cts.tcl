@@ -216,6 +216,28 @@ foreach bank [sram_banks] {
   puts "cts: [$bank getName] clocked beside [$leaf_buffer getName], [ord::dbu_to_microns $best_gap] um away"
 }
 
+# clock gates beside their roots
+# The builder puts the root buffer of each gated tree at the centre of its sinks' region, not at the gate,
+# and an ICGx1 output is too weak for the wire between them. In the first build of release 1.4, 60 gates
+# stood up to 20 um from their roots, whose inputs saw 104 ps of transition at SS. Each gate is moved onto
+# its root's place, where the legalizer below sets the two side by side; the gate tree's leaf that clocks
+# it spans 20 um at most.
+set gates_moved 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set root ""
+  foreach term [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[$term isInputSignal]} {
+      set root [$term getInst]
+    }
+  }
+  if {$root eq "" || ![string match BUF* [[$root getMaster] getName]]} continue
+  $inst setLocation {*}[$root getLocation]
+  $inst setPlacementStatus PLACED
+  incr gates_moved
+}
+puts "cts: $gates_moved clock gates moved beside the roots of their trees"
+
 # branch buffers at the centre of their loads
 # The builder puts each branch buffer above the leaves at a point of its H-tree, while it shares the leaf
 # clusters out between the branches by count. In release 1.3 one such BUFx16f stood at x = 129 um and drove
@@ -364,10 +386,8 @@ foreach inst [$block getInsts] {
 puts "cts: $first_stage_nets synchronizer first-stage nets marked dont_touch"
 
 # clock cells in place
-# The legalization after repair moved 60 clock gates up to 20 um away from the roots of their gated
-# trees in the first build of the speed grade, and those ICGx1 outputs then saw 104 ps of transition at
-# SS. The clock gates and the tree's cells keep their places from here on, and every later legalization
-# moves other cells around them. The upsized leaf buffers are legalized first.
+# The clock gates and the tree's cells keep their places from here on, and the legalization after each
+# repair moves other cells around them. The upsized leaf buffers are legalized first.
 detailed_placement
 set held 0
 foreach inst [$block getInsts] {
