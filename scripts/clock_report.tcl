@@ -149,6 +149,8 @@ switch -- $fault {
     lassign [$buffer getLocation] x y
     set pin_y [[$port getBBox] yMin]
     set step [ord::microns_to_dbu 40]
+    # the flow holds the tree's cells in place, and a held cell cannot move
+    $buffer setPlacementStatus PLACED
     $buffer setLocation $x [expr {$y < $pin_y ? $y - $step : $y + $step}]
     puts "fault far_root: [$buffer getName] moved 40 um away from the clk pin"
   }
