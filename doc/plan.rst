@@ -425,6 +425,32 @@ Ports              input register and output flop at the pin edge
 
 The window read paths form the path group ``window_read``.
 
+Speed grade
+~~~~~~~~~~~
+
+From release 1.4 one layout serves two speed grades, the base clock of 1.0625 GHz (941 ps) and 1.1875 GHz
+(842 ps), two steps of 62.5 MHz above it. The layout is closed at 842 ps and signed off at both clocks, by
+the sign-off configurations ``dargaville_me`` (941 ps) and ``dargaville_me_1188`` (842 ps). Their limits
+differ only in the ``clk`` period, the bound on crossings and the throughput formula. The constraints take
+the ``clk`` period in ps from ``CLK_PERIOD_PS``, which each configuration's modes set and the flow sets to
+842, and the bounds of one ``clk`` period on the crossings and reset pins and the scan budgets of 30% of
+the period follow from it. The outside budgets of the interface stay absolute, so at 842 ps each ``clk``
+port keeps 99 ps less inside the block.
+
+============================================ ========== ================ ================
+Ports                                        Outside    Left at 941 ps   Left at 842 ps
+============================================ ========== ================ ================
+pixel stream inputs, ``s_axis_pix_tready``   420 ps     521 ps           422 ps
+vector stream, ``m_axis_vec_tready``         375 ps     566 ps           467 ps
+``scan_in``, ``scan_out`` (functional mode)  30%        658.7 ps         589.4 ps
+``rst_n``, ``cfg_rst_n``, crossings          bound      941 ps           842 ps
+============================================ ========== ================ ================
+
+Uncertainty stays 28 ps for setup and 8 ps for hold. At SS a cycle of 842 ps leaves about 700 ps for
+clock to output, logic and setup. Power outside the SRAMs scales with the clock, so its goal is 28.5 mW at
+842 ps, the 25.5 mW of the base clock scaled by 941/842, and the workload that gives the activity for power
+and drop runs at the grade's period (``[power]`` in the grade's configuration).
+
 Minimum tracking paths
 ~~~~~~~~~~~~~~~~~~~~~~
 
@@ -546,16 +572,12 @@ integration notes list them (Pins). The pin table that the global placement stag
 Each clock enters on M5 at the north edge, above the root of its tree. The tree builder places the
 ``clk`` root near the centre of the sinks, at about x 104 um and y 91 um in release 1.1, so ``clk`` is at
 x = 105.804 um. The root of the ``cfg_clk`` tree stands beside the register port at about x 188 um, so
-``cfg_clk`` is at x = 187.98 um. The wire from the ``clk`` pin to the first buffer and its delay at SS
-were, on the final database of development run 026: the pin's net runs 11.1 um to a delay buffer of the
-register tree and 45.6 um in all to the root buffer of the other tree, 12.6 fF with the pins, its wire and
-the 3 fF of the constraints, and its wire delays to the two buffers are 1.7 and 3.8 ps at SS. The clock
-reaches the delay buffer's input 45.4 ps after the source edge on the late path and the root buffer's
-input 40.0 ps after it on the early path, the ``BUFx2`` of the constraints included, with a rising
-transition of 92 to 101 ps. On release 1.3's final database (runs 028 and 029) the net has the same
-45.6 um of wire and 12.98 fF, and the clock reaches the delay buffer's input 46.5 ps after the source
-edge (late) and the root buffer's input 41.1 ps after it (early), with a rising transition of 95 to 104
-ps; the wire delays were not measured again there.
+``cfg_clk`` is at x = 187.98 um. Up to release 1.3 the ``clk`` pin's net ran 11.1 um to a delay buffer of
+the register tree and 45.6 um in all to the root buffer of the other tree, and the clock reached those
+inputs with a rising transition of 92 to 104 ps at SS, the ``BUFx2`` of the constraints included. From
+release 1.4 a ``BUFx24`` (``clock_entry_buffer``) stands in the top row under the pin and is the net's
+only load, so that the outside driver sees a few microns of wire and the pin's transition is set by that
+driver and the buffer's input.
 
 The two clocks are asynchronous, so their pins must be at least 10 um apart, and no other pin may lie
 within 2 um of a clock pin on M4, M5 or M6. The clock pins are 82.2 um apart. The nearest other pin is
@@ -589,9 +611,12 @@ Power and clock
 
 The rails are on M1 and M2, with straps on M5 and M6 and a mesh on M8 and M9 that forms the block's supply
 pins. Signals route on M1 to M7. A macro grid of M5 straps reaches each SRAM's M4 supply pins. Static IR
-drop is at most 2% per rail with 3 mW per SRAM. The ``clk`` tree enters at the north centre from the pin
-above its root (Pins), is estimated with the wire resistance of M5, and takes the SRAM clock pins on the
-register tree.
+drop is at most 2% per rail with 3 mW per SRAM. The core's M5 straps over the SRAMs come down to the
+first row above the band, because the SRAM grid's halo is 1.9 um on its top side. With the 2 um halo of
+the rows they stopped just above that row's ``VDD`` rail, which was then fed only from the four channels,
+43.2 um apart, and release 1.3's worst drop (1.68%) stood on it under a clock buffer. The ``clk`` tree
+enters at the north centre through a ``BUFx24`` under the pin (Pins), is estimated with the wire
+resistance of the layers that the router gives it, and takes the SRAM clock pins on the register tree.
 
 The registers behind one clock gate are not placed together. Those of a window-file or tile-file row lie
 across the core width, bit by bit, and those of a lane over about 150 um. A single gate per row or lane
@@ -604,7 +629,7 @@ netlist),
 so that every gated tree is local. Enable and test enable are shared by all copies of a gate, and
 equivalence proves the copies as enables.
 
-The buffers are chosen by level: a ``BUFx24`` root on the trunk from the north pin, ``BUFx16f`` on the
+The buffers are chosen by level: a ``BUFx24`` under the ``clk`` pin, ``BUFx24`` roots, ``BUFx16f`` on the
 upper levels and ``BUFx8`` at the leaves. A ``BUFx8`` makes about 45 ps of slew at the typical corner
 into 30 fF, which leaves room for wire resistance under the 60 ps clock slew limit. A leaf cluster 20 um
 across takes about 85 um of wire, or 15 fF at 0.17 fF/um, so the register clock pins (0.46 fF each) share
@@ -620,6 +645,24 @@ on one shared leaf net made 95 ps of slew. The constraints are read again
 once the tree is built, so that the port budgets count from the mean clock arrival at the registers, and
 timing is then repaired at the slow and the fast corner.
 
+Clock tree
+~~~~~~~~~~
+
+Below the ``BUFx24`` under the pin, the builder makes two trees. The sinks of one are the 277 clock gate
+copies, grouped four at a time within 20 um, and the sinks of the other are the ungated registers in leaf
+clusters. The register tree starts behind a chain of ``BUFx24`` delay buffers, which balance it against
+the gates and the gated trees below them. Both are H-trees of three levels. The builder leaves each branch
+buffer above the leaves on its H-tree point and shares the leaf clusters out between the branches by
+count, so a branch net could span half the core. In release 1.3 one ``BUFx16f`` drove leaves 87 um apart
+through 230 um of wire, and its far leaves saw 184 ps of transition at SS and clocked the window file's
+select registers and the rotator's staging registers 112 to 130 ps after the registers that they feed.
+Once the tree is built, each buffer that drives leaf buffers is moved to the centre of its loads and
+legalized, which halves the longest leg. The builder sizes and balances the tree on a clock wire estimate
+of 25.7 ohm and 0.185 fF a micron, the mix of M3 and M4 on which the router laid 80% of release 1.3's
+clock wire. It used M5's 19 ohm a micron before. From the end of the clock tree stage the clock gates and
+the tree's cells keep their places, so that the legalization after each repair moves other cells. In the
+first build of release 1.4 it had moved 60 clock gates up to 20 um from the roots of their gated trees.
+
 Clock slew at SS
 ~~~~~~~~~~~~~~~~
 
@@ -629,7 +672,12 @@ are sparse, their leaf clusters are wide: in release 1.1 a cluster of 32 registe
 tree is built, the clock tree stage therefore estimates the slew at SS at the clock pins of every leaf
 net, and each leaf buffer whose estimate exceeds 48 ps is upsized one step (``BUFx8``, ``BUFx12f``,
 ``BUFx16f``, ``BUFx24``), in up to three passes. The 48 ps leave room for that 15% under the limit.
-``make clock-report`` fails if any clock pin exceeds 60 ps at SS or at TT.
+``make clock-report`` fails if any pin of the ``clk`` tree exceeds 60 ps at SS or at TT, buffer and clock
+gate inputs included, if the first buffer stands more than 10 um from the pin, if a launch clock on one of
+the 1,000 worst setup paths at SS arrives more than 50 ps after its capture clock (a clock gate's capture
+taken as the mean arrival at its registers), or if the registers of a clock gate, an SRAM or the ungated
+registers lie more than 25 ps from the mean arrival at all registers. The 25 ps are the flow's own balance
+limit.
 
 Clock gating of held registers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -2,7 +2,8 @@ Runs
 ====
 
 Every figure is at SS, 0.63 V, 100 C with 5% derates and 28 ps of setup uncertainty, ideal clocks and
-placement parasitics unless a record says otherwise. Areas are standard cells without taps and macros.
+placement parasitics unless a record says otherwise. From run 030 the flow closes the 842 ps clock, and
+its rows are at 842 ps. Areas are standard cells without taps and macros.
 The SRAM has a typical-only view, so every figure that includes an SRAM path is an estimate.
 
 === ===================== =============== ====== ======== ======= ======== ====== ====== ==========
@@ -64,6 +65,13 @@ Run Design                Stage           WNS    TNS      Hold    Overflow DRC  
 028 5525ee0               ECO round       +29.4  0 ps     +5.2    0        0      n/a    n/a
 028 5525ee0               sign-off        +29.4  0 ps     +1.4    n/a      0      61,680 10,514.5
 029 4a2e8aa, clean clone  sign-off        +29.4  0 ps     +1.4    n/a      0      61,680 10,514.5
+030 1.3 placement, tree   global route    +18.4  0 ps     +10.0   0        n/a    n/a    n/a
+030 first build, 4fcf571  global route    0.0    0 ps     +9.9    0        n/a    n/a    n/a
+030 first build, 4fcf571  ECO round       +25.1  0 ps     +5.0    0        0      n/a    n/a
+030 first build, 4fcf571  timing sign-off +25.1  0 ps     +5.0    n/a      n/a    n/a    n/a
+030 third build, 44c4436  global route    0.0    0 ps     +10.0   0        n/a    n/a    n/a
+030 third build, 44c4436  detailed route  +9.6   0 ps     +0.0    n/a      0      n/a    n/a
+030 third build, 44c4436  ECO round       +25.6  0 ps     +5.1    0        0      n/a    n/a
 === ===================== =============== ====== ======== ======= ======== ====== ====== ==========
 
 Up to run 003, overflow is the global placer's share of overflowed tiles; from run 005 on it is the global

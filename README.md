@@ -87,22 +87,52 @@ did not run on release 1.3's database. The ECO round of every build (`flow/eco.t
 `eco_reroute.tcl`, `eco_report.tcl`, `eco_common.tcl`) serves a timing fix on the routed database. The
 history is in [doc/release_notes.rst](doc/release_notes.rst).
 
+## Release 1.4 in development
+
+Release 1.4 is the 1.1875 GHz speed grade: the same RTL, outline, pins and function closed at 842 ps and
+signed off at both clocks, by `signoff/dargaville_me.toml` (941 ps) and `signoff/dargaville_me_1188.toml`
+(842 ps). The flow at this commit builds that layout: the constraints take the `clk` period from
+`CLK_PERIOD_PS` (842 in the flow, set by each configuration's modes at sign-off), the clock tree has a
+`BUFx24` under the `clk` pin, moves each branch buffer above the leaves to the centre of its loads and
+each clock gate onto its tree's root, and holds the clock cells in place after the tree stage, the SRAM
+grid's straps reach the first row's `VDD` rail, and synthesis keeps one flip-flop per bit of the vector
+word. Run 030 (`runs/030-clock-tree.rst`) holds the diagnosis of release 1.3's tree and three builds of
+the grade. On the third build (commit 44c4436), one `make signoff` gave these figures:
+
+| Figure | 941 ps | 842 ps |
+|---|---|---|
+| Verdict | SIGNOFF FAIL: `record` only (the recorded setup slack moved) | SIGNOFF FAIL: `record` only (no recorded row yet) |
+| Setup at SS / TT / FF, at least +10 ps at SS | +124.6 / +244.3 / +301.6 ps | +25.6 / +145.3 / +202.6 ps |
+| Hold at SS / TT / FF, both modes | +23.5 / +13.7 / +5.1 ps | +23.5 / +13.7 / +5.1 ps |
+| Power outside the SRAMs, goal 25.5 and 28.5 mW | 22.43 mW | 25.00 mW |
+| Static drop `VDD` / `VSS`, at most 2% | 0.98% / 0.94% | 1.04% / 0.99% |
+| Throughput | 0.99 Gpx/s | 1.11 Gpx/s |
+
+Every other check of the command passed in both configurations, and every own check passed except
+`clock-report`, which fails on three of the tree's limits at SS: 3 tree pins over 60 ps (worst 69.4 ps,
+branch buffer inputs), 38 register pairs among the 1,000 worst setup paths whose launch clock arrives
+more than 50 ps after the capture clock (worst 62.6 ps, window reads), and 68 of 286 clock gates, SRAMs
+and the ungated registers more than 25 ps from the register mean (-51.4 to +43.1 ps). The first buffer
+stands 2.8 um from the pin. Release 1.4 is therefore not released. The committed views, the integration
+notes' view figures and `runs/signoff.csv` are still release 1.3's, so `make signoff` at this commit also
+fails `rebuilt` until the release's views are committed.
+
 ## Open items
 
-- The worst setup paths at SS are the column rotator's staging paths, whose launch clock arrives 112 to
-  129 ps after the capture clock (`runs/029-paths.txt`). The capture registers are clocked through the
-  rotator's staging clock gate from the other tree, and the launch registers hang from
-  `clkbuf_leaf_52_clk_regs`, whose input sits at the far end of a level-3 net of 54.2 fF (in run 027, 77
-  um from its `BUFx16f` driver, with 166 ps of transition at SS). The tree does not balance these paths;
-  in release 1.1 the same paths launched 83 ps late. They meet setup with the ECO round's sizing.
+- `clock-report` takes both arrivals late for the launch against capture figure, so it measures the tree's
+  skew; taken as the setup check takes them (capture early, at the capture pin), the third build's worst is
+  199.3 ps, most of it the lead of a clock gate over its registers and the 5% derate on about 380 ps of
+  latency. A clock gate's enable is judged against the mean arrival at its registers. The 25 ps balance limit is the flow's own
+  choice; the specification asks for balance without a figure.
 - The trial top has no floorplan, cells or clock tree of its own, its grid was checked for connection only,
   and no DRC or LVS ran on it. The top's drop and its tree's balance against the block are the integration's.
 - The input budgets are the transitions that a `BUFx2` makes through 7 fF (3 fF at the clocks) in the
   constraints, and the views' pin capacitance includes that load (7.96 fF at a `cfg_addr` pin), so a top
   that adds its own wire to the model's pin counts the 7 fF twice. The views' `max_transition` is the
   smaller edge, so a top that drives a data pin from a `BUFx2` has about 5 fF of wire within the budget,
-  not 7. The `clk` pin's net runs 45.6 um to the root of one tree, whose input sees 92 to 101 ps of rising
-  transition at SS; no clock buffer stands at the pin.
+  not 7. In release 1.3 the `clk` pin's net runs 45.6 um to the root of one tree, whose input sees 92 to
+  101 ps of rising transition at SS; from the third build of release 1.4 a `BUFx24` stands 2.8 um from
+  the pin and is its only load.
 - No fix has been made with the spare cells. A spare register is a plain flip-flop outside the scan chains
   with its clock tied low; a fix that uses one adds a register that scan does not reach, which the fix must
   list. The kit has no multiplexer cell; AO22 with an inverter stands in for one. The spare report measures
@@ -114,8 +144,12 @@ history is in [doc/release_notes.rst](doc/release_notes.rst).
   (DRT-1231) has judged nothing; its repair takes up that pin's net and routes it again. In run 026 one
   repair cleared the two markers of `net4491`; in run 028 the first check after detailed routing stopped
   on a scan enable pin, and the check after one repair of its net (`net7436`) was clean, as in run 029.
-  The router's own checker, tried in place of the check pass in run 025, reported 346
-  markers on a route that had ended clean, so it was not kept.
+  The router's own checker (`make route-markers`) reported 278 markers on release 1.3's final route and
+  346 on run 025's pass B route, both of which the router had ended at 0. Every marker on the final route
+  lies within 60 nm of the edge of the margin that the checker loads around its tile and moves when the
+  tiles move, none stays when they move by half a tile, and the kit's deck finds no rule broken there; the
+  two that stayed on pass B's route were the pair that the route check found and repaired in run 026
+  (`runs/030-clock-tree.rst`).
 - The ECO round's incremental route stops on an untouched scan input without access point (DRT-1231) in
   every build of release 1.3. The round then routes again with that pin's net taken up, which routed
   clean in runs 026, 028 and 029; a full reroute follows only if that stops too.
@@ -126,14 +160,17 @@ history is in [doc/release_notes.rst](doc/release_notes.rst).
 - The sign-off DRC ran on 62 of 308 of the die's windows, and ASAP7 has no LVS deck, so LVS traced metal
   and vias to the cell pins without extracting devices (notes of the command).
 - The command's proof that the final netlist equals the RTL holds with `scan_en` at 0 and leaves the scan
-  outputs to `scan-shift`. In run 029 it rests on 20,000 random cycles, not a proof, for 6 of its 39,531
-  compare points: four registers of the search control's predictor, as in every release, and the
-  outputs `m_axis_vec_tdata[17]` and `[18]`. Synthesis keeps one register for bits 17 to 19 of the fit's
-  result word, of the skid word and of the vector data (the sign bits of the quarter-pel y component,
-  which it found equal), named after bit 19. The command matched those registers itself in run 027, but
-  found no partner for bits 17 and 18 on run 028's netlist, which it proves equal to the same synthesized
-  netlist, and failed the two outputs; the configuration lists the six RTL registers under `[[retimed]]`
-  since run 029.
+  outputs to `scan-shift`. Release 1.3 (run 029) rested on 20,000 random cycles for 6 of 39,531 compare
+  points, among them the outputs `m_axis_vec_tdata[17]` and `[18]`, whose registers synthesis had merged
+  into bit 19's. Synthesis now keeps one flip-flop per bit of the fit's result word, the skid word and the
+  vector data (`flow/synth_names.tcl`), and on the third speed-grade build (run 030) the command proves
+  all 100 outputs and 13,094 of 13,098 registers. The four left to the random cycles are bit 0 of each
+  component of `predictor_l0a` and `predictor_l1a`. The search loads them from `twice()`, whose bit 0 is
+  always 0, so synthesis drops their data input, and each becomes a register that can be cleared but not
+  set where the RTL's loads a constant 0. The two next-state functions are equal in every state, and a SAT
+  comparison of the two cones proved them in 0.23 s outside the command, but the command leaves them
+  undecided on every netlist, and its logs do not say which step gave up. They have no reset, so they hold
+  their power-up value until the first load.
 - A mutant that leaves a gate open (a bank's read gate with its test enable inverted) survives the locked
   bench, because an open gate behaves as release 1.0 at the ports. `gate-scramble` fails on such a gate
   (`FAULT=open_gate`), and the command's mutant bars hold with it.
@@ -145,8 +182,6 @@ history is in [doc/release_notes.rst](doc/release_notes.rst).
   specification states (Resets). A first review fix had asked for asynchronous assertion.
 - The SRAM model has only a typical view and no layout, so every figure with an SRAM path is an estimate, and
   the SRAM cells of the GDS are empty.
-- Static drop on `VDD` is 1.68% in run 029 (1.20% in release 1.2.1) under the same grid. Its worst point
-  lies on the first row above the SRAM band (y 46.17 um) in both releases; why it rose was not looked into.
 - The repository tool lists 64 pairs of places with six or more lines of the same shape over the whole tree,
   most of them in the RTL's generate blocks, the locked bench and the own checks' testbenches, among them the
   input-load procedure that `scripts/scan_en_port_check.tcl` and `scripts/sync_first_stage_check.tcl` each
@@ -167,12 +202,12 @@ Build results go under `build/`.
 | `make place` | synthesis, floorplan, power grid, scan swap, global and detailed placement |
 | `make gds` | every stage to the routed, filled database and its GDS (`FINAL_FROM=droute` takes the final stage straight from detailed routing) |
 | `make views` | hand-off views: abstract LEF, a maximum and a minimum Liberty model at SS and at FF, netlist, SPEF, SDC |
-| `make signoff` | the GDS and the views, then the full `signoff run` beside `make checks`, every part running even when an earlier one fails |
+| `make signoff` | the GDS and the views, then the full `signoff run` of both configurations (`signoff/dargaville_me.toml` at 941 ps into `build/signoff/full`, then `signoff/dargaville_me_1188.toml` at 842 ps into `build/signoff/full_1188`) beside `make checks`, every part running even when an earlier one fails |
 | `make checks` | the own checks on the final database, the RTL and the bench, the simulations (`scan-shift`, `reset-xcheck`, `gate-scramble`, `line-mutants`) beside the OpenROAD checks (`report-targets`, `clock-report`, `spare-report`, `sync-check`, `scan-en-check`, `check-faults`, `trial-top` and `trial-faults`) |
 | `make spare-report` | the spare cell islands of a database (`SPARE_DB`, the final one unless told): each island, the largest distance from any point of the logic to its nearest island, the cells by function and area, the ties, and both cell counts |
 | `make sync-check` | no cell but synthesis's inverter and flops on a synchronizer's first-stage output |
 | `make scan-en-check` | one buffer behind the `scan_en` port, and no second in series |
-| `make check-faults` | the planted faults of the three checks above, each of which must make its check fail on its own rule |
+| `make check-faults` | the planted faults of the three checks above and of `clock-report`, each of which must make its check fail on its own rule |
 | `make line-mutants` | six mutants of the merged lines (centre tie distance compares reversed, distance bits stuck, best distance zero; the `ID` revision at 0), each of which the bench must catch once it has passed on the unchanged RTL (`FAULT=none` leaves one line unchanged and shows the check failing) |
 | `make trial-faults` | the trial top's planted faults (`min_as_max`, `hidden_pin`, `clock_neighbours`), each of which must fail its own item |
 | `scripts/two_makes.sh TARGET...` | two makes of the same targets at once on one build folder; fails if either runs a recipe or rewrites a stamp |
@@ -185,8 +220,9 @@ Build results go under `build/`.
 | `make picture` | the layout picture of a stage (`PICTURE_STAGE`, final by default) |
 | `make views-commit` | copies the rebuilt LEF and Liberty views into `views/`, where the command compares them with every rebuild |
 | `make trial-top` | places the committed views in a small top, joins its M8/M9 grid to the block's M9 pins, routes the signal pins and times the top at SS and FF against the block's own timing; also holds the abstract's size, pins and supply layers to the floorplan |
-| `make clock-report` | the `clk` tree's limits (transition on every tree pin, the first buffers' distance from the pin, launch against capture clock on the 1,000 worst setup paths at SS, balance of the sink classes), its levels, cells, latency and skew, clock arrival and slew by sink class, SRAM clocks against their bank registers and hold buffers by endpoint class, at SS, FF and TT; reports in `CLOCK_REPORTS` |
+| `make clock-report` | the `clk` tree's limits at SS, TT and FF: at most 60 ps of transition on every tree pin at SS and TT, the first buffer within 10 um of the pin, no launch clock more than 50 ps after its capture clock on the 1,000 worst setup paths at SS (a clock gate's capture taken at its registers; cases set on purpose listed in `flow/clock_skew_intended.tsv`), and every clock gate's registers, each SRAM and the ungated registers within 25 ps of the register mean (the flow's own balance limit); also its levels, cells, latency and skew, arrival and slew by sink class, SRAM clocks against their bank registers and hold buffers by endpoint class; reports in `CLOCK_REPORTS`; `FAULT=far_root` and `FAULT=weak_leaf` plant a fault |
 | `scripts/power_split.py` | the command's power report by class, by unit and hold buffers by endpoint class (`--instances`, `--netlist`, `--out`) |
+| `make route-markers` | the router's own checker on a routed database (`ROUTE_DB`, the final one unless told), run twice with its tiles moved by half a tile, its markers by rule and layer; fails on a marker that stays with the tiles moved or on one it cannot read (`FAULT=unparsed`) |
 | `make path-excerpts RUN=N` | the worst setup, hold and `window_read` paths of `build/signoff/full` into `runs/N-paths.txt`, with the clock skew of every listed setup path at SS |
 
 The stages are synth, floorplan, pdn, scan, global_place, place, stitch, cts, shift_hold, groute, droute, eco
@@ -206,7 +242,7 @@ that they fail. The block is one flat level, so its flat timing is the command's
 | `flow/` | ORFS synthesis settings, the project's own OpenROAD stages, the pin table, and the functional ECO scripts kept for reuse |
 | `scripts/` | own checks (constraints, floorplan, targets, scan shift, reset, gate scramble, line mutants, spares, synchronizers, `scan_en`, clocks, trial top), the power split, the pin table, the layout picture and the worst-path excerpts |
 | `tests/cases/` | testbenches of the own simulation checks and the trial top's constraints |
-| `signoff/` | the sign-off configuration; `dargaville_me.limits.toml` is locked |
+| `signoff/` | the sign-off configurations of the two speed grades, `dargaville_me.toml` (941 ps) and `dargaville_me_1188.toml` (842 ps), which share `dargaville_me.common.toml`; both limits files are locked |
 | `views/` | committed hand-off views: abstract LEF and the Liberty models |
 | `doc/` | the specification (`plan.rst`), the interface specification, the integration notes, the design review and the release notes |
 | `runs/` | the run table (`runs.rst`), a record of each run that decided something, `signoff.csv`, power splits and worst-path excerpts |
