@@ -268,3 +268,8 @@ configurations and the views of the release are still to come.
 
 Not checked here: the third build's two M1 markers of the router's checker against the GDS, and the
 integration notes' view figures, which are release 1.3's until the release's views are committed.
+
+``.ci/run`` on a fresh clone of commit 29349be with an empty HOME and four threads passed in 48 min 40 s,
+beside the third build's sign-off on the same machine: the source sign-off, the flow through global
+placement with its floorplan and constraint checks, ``signoff run --early`` in both configurations,
+``gate-scramble`` and ``line-mutants``.
