@@ -259,8 +259,13 @@ tree that meets them.
   the builder's own grouping of the gates, gave at global route (the stage's estimate) +19.7 ps on the
   ``clk`` group and +56.2 ps on ``window_read``, 8 register pairs launching over 50 ps late (worst 55.4),
   no register clock pin over 60 ps, and clock gate offsets from the register mean of -55.8 to +26.2 ps
-  (21 of 277 over 25). It was not routed, and the third build's offsets were measured only at its final
-  stage, so the two are not compared at one stage.
+  (21 of 277 over 25). Routed and checked (detailed route and route check, no ECO round) and read by
+  ``make clock-report``'s script on that extraction, it met the launch limit at SS (0 of 888 pairs over
+  50 ps, worst 49.5 ps) and the pin's distance, but still had 3 tree pins over 60 ps at SS (66.3 ps, the
+  same branch buffer input) and 1 at TT (60.6 ps), and 20 of 286 sinks more than 25 ps from the register
+  mean at SS (worst -53.7 ps, bank 0's read gate; 8 at TT, 5 at FF). Its register skew was 86.5, 66.2 and
+  57.8 ps at SS, TT and FF. This tree is the next step; it ran in a scratch folder from copies of the
+  stage scripts and is not in the flow.
 
 The grade itself closed on the third build: every check of both configurations but ``record`` passed at
 842 ps and at 941 ps. The record of the clean release run, ``--record`` and ``--release`` in both

@@ -113,7 +113,10 @@ Every other check of the command passed in both configurations, and every own ch
 branch buffer inputs), 38 register pairs among the 1,000 worst setup paths whose launch clock arrives
 more than 50 ps after the capture clock (worst 62.6 ps, window reads), and 68 of 286 clock gates, SRAMs
 and the ungated registers more than 25 ps from the register mean (-51.4 to +43.1 ps). The first buffer
-stands 2.8 um from the pin. Release 1.4 is therefore not released. The committed views, the integration
+stands 2.8 um from the pin. A further tree, with only the register tree's branch buffers centred and
+the tree builder's own grouping of the clock gates, routed in a scratch folder, met the launch limit (worst
+49.5 ps) and left 3 pins over 60 ps (66.3 ps) and 20 of 286 sinks over 25 ps (run 030); it is not yet in
+the flow. Release 1.4 is therefore not released. The committed views, the integration
 notes' view figures and `runs/signoff.csv` are still release 1.3's, so `make signoff` at this commit also
 fails `rebuilt` until the release's views are committed.
 
