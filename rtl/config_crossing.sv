@@ -27,6 +27,7 @@ module config_crossing (
 );
 
   // cfg_clk side
+  logic       start_pending_q;
   logic       request_q;
   logic [1:0] event_ack_q;
   logic       start_ack_sync;
@@ -51,10 +52,20 @@ module config_crossing (
   logic [1:0] event_idle;
 
   // start request, cfg_clk side
+  // A start is sent one edge after its access. The reset synchronizer masks cfg_ack from the edge at which
+  // its output rises but clears these flops only at the next one, so a start performed at that edge is
+  // dropped here with its acknowledge and the hub's held request is taken again after the reset.
+  always_ff @(posedge cfg_clk) begin
+    if (cfg_reset)
+      start_pending_q <= 1'b0;
+    else
+      start_pending_q <= start_request;
+  end
+
   always_ff @(posedge cfg_clk) begin
     if (cfg_reset)
       request_q <= 1'b0;
-    else if (start_request)
+    else if (start_pending_q)
       request_q <= 1'b1;
     else if (start_ack_sync | engine_reset_sync)
       request_q <= 1'b0;

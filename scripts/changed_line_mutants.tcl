@@ -1,10 +1,11 @@
 source [file dirname [info script]]/simulation.tcl
 
-# Mutants of the lines that release 1.3 merged into the RTL: the centre tie lines of the search control
-# and the revision in the register port's ID. Each mutant is one textual change of one file in a copy of
-# the repository's rtl/, and the bench is built with it and runs the jobs that reach the line: the edges
-# job (which holds the tie cases) and one random job for the tie lines, the register job for the
-# revision. A mutant that passes its jobs survives, and the check fails. The unchanged RTL runs every one
+# Mutants of the lines that release 1.3 merged into the RTL, the centre tie lines of the search control
+# and the revision in the register port's ID, and of the start that release 1.3.1 holds for one edge in
+# the crossing. Each mutant is one textual change of one file in a copy of the repository's rtl/, and the
+# bench is built with it and runs the jobs that reach the line: the edges job (which holds the tie cases)
+# and one random job for the tie lines, the register job for the revision, and the cfg_rst_n job for the
+# held start. A mutant that passes its jobs survives, and the check fails. The unchanged RTL runs every one
 # of those jobs first and must pass them, so that a bench that fails on its own catches nothing here.
 # FAULT=none puts the unchanged line in place of one mutant, which then survives.
 set work [file normalize $::env(WORK_DIR)]
@@ -23,6 +24,7 @@ foreach folder {rtl tb model} {
 set jobs {
   tie {{+test=edges} {+test=random +seed=1}}
   register {{+test=registers}}
+  config_reset {{+test=config_reset}}
 }
 
 # name, file, jobs, line, mutant
@@ -45,6 +47,12 @@ set mutants {
   revision_zero register_port.sv register
     {localparam logic [7:0] REVISION = 8'd1;}
     {localparam logic [7:0] REVISION = 8'd0;}
+  start_sent_at_access config_crossing.sv config_reset
+    {else if (start_pending_q)}
+    {else if (start_request)}
+  start_never_sent config_crossing.sv config_reset
+    {start_pending_q <= start_request;}
+    {start_pending_q <= 1'b0;}
 }
 set fields 5
 if {$fault eq "none"} {
