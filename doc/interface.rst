@@ -70,9 +70,10 @@ The register port is a four-phase handshake synchronous to ``cfg_clk``.
 
 1. The hub raises ``cfg_req`` with ``cfg_addr``, ``cfg_we`` and, for a write, ``cfg_wdata`` stable, and
    holds them until ``cfg_ack`` is high.
-2. The block performs the access in the first cycle in which it sees ``cfg_req`` high and ``cfg_ack`` low,
-   and raises ``cfg_ack`` at the next edge. For a read, ``cfg_rdata`` is valid while ``cfg_ack`` is high.
-3. The hub lowers ``cfg_req``, and the block lowers ``cfg_ack`` at the next edge on which it sees
+2. The block samples ``cfg_req`` at every rising edge of ``cfg_clk``. At the first edge at which it samples
+   ``cfg_req`` high with ``cfg_ack`` low, it performs the access and raises ``cfg_ack``. For a read,
+   ``cfg_rdata`` is valid while ``cfg_ack`` is high.
+3. The hub lowers ``cfg_req``, and the block lowers ``cfg_ack`` at the first edge at which it samples
    ``cfg_req`` low.
 
 Each access is performed exactly once. While ``cfg_rst_n`` holds the register port in reset, ``cfg_ack``
@@ -114,7 +115,9 @@ refused                     A start, or a write of a configuration register, was
 engine in reset             The ``clk`` side is in reset. A level.
 =========================== =================================================================================
 
-Writing ``CONTROL`` with bit 1 set clears done, input error and refused.
+Writing ``CONTROL`` with bit 1 set clears done, input error and refused. Done, and every input error of a
+job, are set at most five ``cfg_clk`` periods after the job ends, and busy falls at most four ``cfg_clk``
+periods after done is set.
 
 Refusals
 ~~~~~~~~
@@ -152,8 +155,11 @@ A start reaches ``clk`` in the cycle a job ends   It is refused: busy falls the 
 Two done events, or two input error events,       They are merged. The event is sent once more after the
 before the first is acknowledged                  first handshake completes, and the sticky bit is set.
 An input error and the job's end in one cycle     Both are reported, and their order is free.
-A done or input error event arrives during        The event is reported after the reset ends.
-``cfg_rst_n``
+A done or input error event meets ``cfg_rst_n``   An event that the engine raises more than one
+                                                  ``cfg_clk`` period (10 ns) after the ``cfg_rst_n`` pin
+                                                  falls is reported after the reset ends. One raised
+                                                  earlier can be cleared with the other status bits, and
+                                                  the job then reads as neither busy nor done.
 A done or input error event is raised less than   The event can be lost, and the job then reads as
 one ``cfg_clk`` period (10 ns) before ``rst_n``   aborted. An event raised earlier is reported.
 takes effect
@@ -161,8 +167,15 @@ A start is in flight when ``rst_n`` asserts       Dropped and reported refused o
                                                   arrives. If the ``clk`` side had already accepted it, the
                                                   job is aborted, and refused is set as well when the
                                                   acknowledge had not yet reached the port.
+A start meets ``cfg_rst_n``                       A start that ``cfg_ack`` acknowledged before the reset
+                                                  takes effect runs its job to the end, on the
+                                                  configuration held then. A start first sampled at the
+                                                  edge at which the reset takes effect is not performed.
+                                                  Its ``cfg_req``, still high in the first cycle after the
+                                                  reset ends, is a new access then, and starts one job on
+                                                  the register defaults.
 A start is accepted and ``cfg_rst_n`` asserts     The job runs to its end. The request seen after the
-before the acknowledge is seen                    reset ends is a new access, and is refused while the job
+before the hub has seen ``cfg_ack``               reset ends is a new access, and is refused while the job
                                                   runs.
 ================================================= ==========================================================
 
@@ -224,7 +237,10 @@ effect                                          beat is lost.
 A register access when ``rst_n`` takes effect   The access completes. A start or a configuration write is
                                                 refused while engine-in-reset reads 1.
 A register access when ``cfg_rst_n`` takes      ``cfg_ack`` falls, and a write in progress is undone by the
-effect                                          reset. A ``cfg_req`` still high in the first cycle after
-                                                the reset ends is a new access, performed in that cycle.
+effect                                          reset. An access first sampled at the edge at which the
+                                                reset takes effect is neither acknowledged nor performed:
+                                                a start is dropped before it reaches the crossing. A
+                                                ``cfg_req`` still high in the first cycle after the reset
+                                                ends is a new access, performed in that cycle.
 A pixel or vector transfer during ``cfg_rst_n`` Unaffected.
 =============================================== ==========================================================

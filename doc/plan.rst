@@ -57,8 +57,9 @@ the stopped stream. Until row 0 has closed, a beat without ``tuser[0]`` and with
 and a beat with ``tuser[0]`` while row 0 is open discards the open row and starts row 0 again without
 advancing the row count. Neither sets the input error bit, and the frame bits of row 0 are judged only
 when row 0 closes, so a discarded beat of an alternate row sets none either. The source must flush everything behind a held
-beat before it sends the next job, so that at most that one beat is stale. A short row 0 is therefore taken
-as a restart, and such a job waits for one more row than the source sent.
+beat before it sends the next job, so that at most that one beat is stale. A row 0 cut short by a beat with
+``tuser[0]`` is therefore taken as a restart, and such a job waits for one more row than the source sent.
+A row 0 closed early by ``tlast`` is a short row.
 
 Pyramid
 -------
@@ -103,9 +104,10 @@ search costs the same only where all that the search reads is flat: the tile, it
 range at level 0, and the wider windows of the coarse searches at levels 1 and 2. On such a tile (inside a
 black bar, a clipped highlight or a flat wall larger than those windows) every search returns its
 predictor, so the vector is zero. Where the windows differ from the tile, the coarse searches can move the
-predictor first: in the bench's stripes job every tile ties between one column left and one right (-4
-quarter pels by the raster rule), but the first tile, at the frame's left edge, gives +12, because the
-replicated edge column moves its coarse vectors. Along a straight edge the costs tie along the edge, and
+predictor first: in the bench's stripes job (the reference 60 in even and 180 in odd columns, the
+alternate the reverse) every tile ties between one column left and one right (-4 quarter pels by the
+raster rule), but the first tile, at the frame's left edge, gives +12, because the replicated edge column
+moves its coarse vectors. Along a straight edge the costs tie along the edge, and
 the search stays at the predictor's position along it. Releases up to 1.1 gave every tie to the first
 candidate in raster order, the search's top left corner. With ``SEARCH_RANGE`` 0x222 a tile without
 texture then gave v2 = (-2, -2), v1 = (-6, -6) and v0 = (-14, -14), an output of (-56, -56) quarter pels,
@@ -284,10 +286,16 @@ At 6 lanes and range 2, a search takes five passes, so a tile takes 20 cycles of
 2 x 40 of level 1 and 2 x 80 of level 0, 260 cycles in all. Because the fill latency is fixed and fills have
 the highest priority, the first pass of a search starts while its window is still being filled, as soon
 as the rows it reads are in place, and the tile load of the next level overlaps the drain of the last pass.
-The sustained workload takes 275 cycles a tile at 6 lanes (231 at 8), against the 384 that the target
-requires (0.71 Gpx/s) and the 544 the product needs (0.5 Gpx/s). These figures are the design's own
-limits: a fault that only slows the schedule still gives the right vectors, so the testbench fails its
-workload run above them.
+Search A of level 1 and of level 0 takes its predictor from the result of the level above, so its first
+pass issues 15 and 16 cycles after that level's last pass, once the result has left the lanes and the
+first rows of its window are filled. A tile therefore takes 31 cycles more than its passes whatever the
+content: at most 291 cycles at 6 lanes, when search B runs at levels 1 and 0, 251 with search B at level
+0 only and 171 with none, with the input always valid and the output always ready (run 031, frames in
+which every tile has its own motion). The 8-lane figure on these terms has not been measured. Against
+the 384 cycles that the target requires (0.71 Gpx/s) and the 544 the product needs (0.5 Gpx/s), 291
+cycles at 941 ps is 0.94 Gpx/s. The testbench's sustained workload skips search B on part of its tiles
+and takes 275 cycles a tile at 6 lanes (231 at 8). A fault that only slows the schedule still gives the
+right vectors, so the testbench fails its workload run above those two figures.
 
 The bank load per tile is about 84 writes, 80 readbacks, 72 window rows and 28 tile rows. The builder needs
 about 1,450 cycles for a group of 32 rows while fills take a quarter of the bank cycles, against 8 x 275
@@ -324,8 +332,8 @@ to reach the register port and drop a waiting start, 42.8 ns, which is rounded u
 ``cfg_rst_n`` alone restores the register defaults and clears the status bits, and a running job finishes.
 Its minimum length is four ``cfg_clk`` periods (40 ns): three for the synchronizer and one for the register
 state. The crossing's synchronizers are not reset, so the register port sees the true busy and
-engine-in-reset levels from the first cycle after its reset ends. A done or input error event that the
-engine raises during a ``cfg_rst_n`` is reported after it.
+engine-in-reset levels from the first cycle after its reset ends. Done and input error events that meet a
+``cfg_rst_n`` are reported as the Dargaville-ME interface specification gives in Requests that meet.
 
 Both resets together, for at least 50 ns with both clocks running, start the block from any state. A reset
 is required after scan shift.
@@ -334,7 +342,9 @@ Start crossing
 ~~~~~~~~~~~~~~
 
 A start crosses to ``clk`` as a request level with a four-phase acknowledge, through two-flop
-synchronizers. The register port raises the request only while the acknowledge it sees is low, and holds
+synchronizers. The register port raises the request at the edge after the access that wrote the start, so
+that a start whose ``cfg_ack`` the ``cfg_rst_n`` synchronizer masks is dropped by the same reset at that
+edge and never reaches ``clk``. It raises the request only while the acknowledge it sees is low, and holds
 ``FRAME_ROWS``, ``SEARCH_RANGE`` and ``THRESHOLD`` from request to acknowledge. The ``clk`` side takes a
 request only after it has seen the request low since its own reset ended. It accepts it when it is idle,
 captures the configuration and starts the job, or refuses it at once when it is busy, and returns that
