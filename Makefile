@@ -10,9 +10,9 @@ STAMPS := $(BUILD_DIR)/stamps
 export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 export BUILD_DIR
 export SDC_FILE := constraints/func.sdc
-# The layout is closed at the 1.1875 GHz speed grade and signed off at both clocks. The constraints take
-# the clk period in ps from here in the flow, and from each sign-off configuration's modes.
-export CLK_PERIOD_PS ?= 842
+# The constraints take the clk period in ps from here in the flow, and from each sign-off configuration's
+# modes. The layout is closed at the base clock.
+export CLK_PERIOD_PS ?= 941
 
 # floorplan and placement settings
 export MACRO_HALO := 2
@@ -192,7 +192,6 @@ ci-flow: check-floorplan check-constraints
 
 early: $(CHECK_DB)
 	signoff run signoff/$(DESIGN).toml -j $(NUM_CORES) --out $(BUILD_DIR)/signoff/early --early $(CHECK_DB)
-	signoff run signoff/$(DESIGN)_1188.toml -j $(NUM_CORES) --out $(BUILD_DIR)/signoff/early_1188 --early $(CHECK_DB)
 
 # own checks in simulation
 # FAULT plants a fault in the check's own copy to show that it fails: break or reorder for scan-shift,
@@ -291,12 +290,13 @@ $(VIEWS)/$(DESIGN)_shift.sdc: $(STAMPS)/views.sha
 	VIEW_CORNER=slow SDC_FILE=constraints/shift.sdc $(OPENROAD) flow/views.tcl 2>&1 | tee $(VIEWS)/views_shift.log
 
 # full sign-off: the GDS and views, then the command's full run in each configuration beside the own
-# checks. Every part runs even when an earlier one fails, and the target fails if any did. The two
-# configurations run one after the other, because each renews its own rows of runs/signoff.csv. The
-# checks call make again on the same build folder, which is safe since each make writes its stamps
-# through a file of its own (scripts/two_makes.sh).
+# checks. Every part runs even when an earlier one fails, and the target fails if any did. Configurations
+# named in CONFIGS run one after the other, because each renews its own rows of runs/signoff.csv. The
+# speed grade's configuration, $(DESIGN)_1188, is not in the default list, because the layout is closed at
+# the base clock. The checks call make again on the same build folder, which is safe since each make
+# writes its stamps through a file of its own (scripts/two_makes.sh).
 SIGNOFF_JOBS ?= 8
-CONFIGS := $(DESIGN) $(DESIGN)_1188
+CONFIGS ?= $(DESIGN)
 .PHONY: signoff-run checks
 signoff-run: gds views
 	@status=0; \

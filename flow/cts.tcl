@@ -138,15 +138,13 @@ set leaf_pin [get_property [lindex [get_lib_pins */SDFHx1_ASAP7_75t_L/CLK] 0] ca
 set leaf_size [expr {int(15.0 / $leaf_pin)}]
 puts "cts: leaf clusters of $leaf_size registers, [format %.3f $leaf_pin] fF a clock pin"
 
-# The builder takes the clock gate copies as sinks of a tree of their own. It grouped them four at a time
-# within 84 um by default, so the gates are grouped within 20 um like the registers.
+# The builder takes the clock gate copies as sinks of a tree of their own, grouped by its own rule.
 # The row trees of the window and tile files share one shape, so their upper levels stack up at a few
 # points. With the default double-spacing rule on those nets, detailed routing stalled there (run 008).
 clock_tree_synthesis -root_buf BUFx24_ASAP7_75t_L -tree_buf BUFx16f_ASAP7_75t_L \
   -buf_list {BUFx8_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L} \
   -sink_clustering_enable -sink_clustering_buffer BUFx8_ASAP7_75t_L \
   -sink_clustering_size $leaf_size -sink_clustering_max_diameter 20 \
-  -macro_clustering_size 4 -macro_clustering_max_diameter 20 \
   -repair_clock_nets -apply_ndr none
 
 # Each SRAM gets a leaf buffer of its own beside the leaf buffer of the nearest register whose clock
@@ -242,11 +240,12 @@ puts "cts: $gates_moved clock gates moved beside the roots of their trees"
 # The builder puts each branch buffer above the leaves at a point of its H-tree, while it shares the leaf
 # clusters out between the branches by count. In release 1.3 one such BUFx16f stood at x = 129 um and drove
 # leaves from x = 54 to 141 um through 230 um of wire, whose far end saw 184 ps of transition at SS and came
-# 130 ps after the other branches. Each buffer that drives leaf buffers is moved to the centre of its
-# loads' bounding box, which halves the longest leg, and the legalizer then finds it a site.
+# 130 ps after the other branches. Each buffer of the register tree that drives leaf buffers is moved to
+# the centre of its loads' bounding box, which halves the longest leg, and the legalizer then finds it a
+# site. The gate tree's branches are left on their points, because moved they unbalanced the gated trees.
 set centred 0
 foreach inst [$block getInsts] {
-  if {![string match clkbuf_* [$inst getName]] || [string match clkbuf_leaf_* [$inst getName]]} continue
+  if {![string match clkbuf_*_clk_trunk_regs [$inst getName]] || [string match clkbuf_leaf_* [$inst getName]]} continue
   set net [[$inst findITerm Y] getNet]
   set xs {}
   set ys {}
@@ -324,16 +323,20 @@ foreach inst [$block getInsts] {
 }
 puts "cts: $joined synchronizer second stages moved onto their first stage's leaf"
 
-# leaf slew at SS
+# tree slew at SS
 # Sparse ungated registers make wide leaf clusters (37 um and 32 registers in release 1.1), whose routed slew
-# reached 67.7 ps at SS against a 58.7 ps estimate here. A leaf buffer whose estimate at SS exceeds 48 ps is
-# upsized until it is under, which leaves room for that 15% under the 60 ps limit.
+# reached 67.7 ps at SS against a 58.7 ps estimate here. A centred branch buffer lengthens the net of the
+# buffer above it, whose far input reached 69.4 ps at SS once routed. A tree buffer whose loads' estimate
+# at SS exceeds 48 ps is upsized until it is under, which leaves room for that 15% under the 60 ps limit.
 estimate_parasitics -placement
 set leaf_sizes {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 set leaf_nets {}
 foreach inst [$block getInsts] {
   if {[regexp {^(SDFH|DFFH|ICG)} [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
     dict set leaf_nets [[$inst findITerm CLK] getNet] 1
+  }
+  if {[regexp {^(clkbuf_|delaybuf_)} [$inst getName]] || [string match *_clock_buffer [$inst getName]]} {
+    dict set leaf_nets [[$inst findITerm A] getNet] 1
   }
 }
 set upsized 0
@@ -345,6 +348,7 @@ foreach pass {1 2 3} {
         set driver [$term getInst]
       }
     }
+    if {$driver eq ""} continue
     set size [lsearch -exact $leaf_sizes [[$driver getMaster] getName]]
     if {$size < 0 || $size == [llength $leaf_sizes] - 1} continue
     set worst 0
@@ -359,7 +363,7 @@ foreach pass {1 2 3} {
     }
   }
 }
-puts "cts: $upsized leaf buffers upsized"
+puts "cts: $upsized tree buffers upsized"
 
 source [file dirname [info script]]/scan_order.tcl
 order_scan_chains $::env(BUILD_DIR)/stitch/scan_chains.tsv $::env(BUILD_DIR)/cts/scan_chains.tsv
@@ -384,6 +388,88 @@ foreach inst [$block getInsts] {
   }
 }
 puts "cts: $first_stage_nets synchronizer first-stage nets marked dont_touch"
+
+# balance of the gated trees
+# The builder balances the arrival at the clock gates, not at the registers below them, so a gate with a
+# small tree clocks its registers early: in the third build of the speed grade a bank read gate's
+# registers came 51 ps before the register mean at SS. A buffer goes in front of each clock gate, and of
+# each SRAM's clock buffer, whose registers' mean arrival at SS is more than 15 ps before the mean over
+# all registers, in up to three passes.
+proc clock_sinks {block} {
+  set sinks {}
+  set nets [list [list [[$block findBTerm clk] getNet] ""]]
+  for {set i 0} {$i < [llength $nets]} {incr i} {
+    lassign [lindex $nets $i] net gate
+    foreach term [$net getITerms] {
+      if {![$term isInputSignal]} continue
+      set inst [$term getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^(BUF|INV)} $master]} {
+        set output [$inst getFirstOutput]
+        if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+          lappend nets [list [$output getNet] $gate]
+        }
+      } elseif {[string match ICG* $master] && [[$term getMTerm] getName] eq "CLK"} {
+        lappend nets [list [[$inst findITerm GCLK] getNet] $inst]
+      } elseif {[regexp {^(SDFH|DFFH)} $master]} {
+        lappend sinks [list $inst $gate]
+      }
+    }
+  }
+  return $sinks
+}
+
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+set balance_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+set balanced 0
+foreach pass {1 2 3} {
+  estimate_parasitics -placement
+  set arrivals {}
+  set by_gate {}
+  foreach sink [clock_sinks $block] {
+    lassign $sink inst gate
+    set arrival [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
+    lappend arrivals $arrival
+    if {$gate ne ""} {
+      dict lappend by_gate $gate $arrival
+    }
+  }
+  set register_mean [expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}]
+  set early {}
+  dict for {gate values} $by_gate {
+    set offset [expr {[tcl::mathop::+ {*}$values] / double([llength $values]) - $register_mean}]
+    if {$offset < -15.0} {
+      lappend early [list [$gate findITerm CLK] [$gate getName] $offset]
+    }
+  }
+  foreach bank [sram_banks] {
+    set offset [expr {[get_property [get_pins [$bank getName]/clk] arrival_max_rise] - $register_mean}]
+    set buffer [$block findInst [$bank getName]_clock_buffer]
+    if {$offset < -15.0 && $buffer ne "NULL"} {
+      lappend early [list [$buffer findITerm A] [$bank getName] $offset]
+    }
+  }
+  puts "cts: balance pass $pass, register mean [format %.1f $register_mean] ps, [llength $early] sinks more than 15 ps early"
+  if {![llength $early]} break
+  foreach row $early {
+    lassign $row term name offset
+    set inst [$term getInst]
+    set buffer [odb::dbInst_create $block $balance_master clkbuf_balance_$balanced]
+    set net [odb::dbNet_create $block clk_balance_$balanced]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect [$term getNet]
+    [$buffer findITerm Y] connect $net
+    $term disconnect
+    $term connect $net
+    $buffer setLocation {*}[$inst getLocation]
+    $buffer setPlacementStatus PLACED
+    incr balanced
+    puts "cts: $name [format %+.1f $offset] ps, clkbuf_balance_[expr {$balanced - 1}] in front of [$inst getName]"
+  }
+}
+puts "cts: $balanced balance buffers"
 
 # clock cells in place
 # The clock gates and the tree's cells keep their places from here on, and the legalization after each
