@@ -2,8 +2,8 @@ Runs
 ====
 
 Every figure is at SS, 0.63 V, 100 C with 5% derates and 28 ps of setup uncertainty, ideal clocks and
-placement parasitics unless a record says otherwise. From run 030 the flow closes the 842 ps clock, and
-its rows are at 842 ps. Areas are standard cells without taps and macros.
+placement parasitics unless a record says otherwise. Run 030 closed the 842 ps clock, and its rows are at
+842 ps; from run 031 the flow closes 941 ps again. Areas are standard cells without taps and macros.
 The SRAM has a typical-only view, so every figure that includes an SRAM path is an estimate.
 
 === ===================== =============== ====== ======== ======= ======== ====== ====== ==========
@@ -72,6 +72,14 @@ Run Design                Stage           WNS    TNS      Hold    Overflow DRC  
 030 third build, 44c4436  global route    0.0    0 ps     +10.0   0        n/a    n/a    n/a
 030 third build, 44c4436  detailed route  +9.6   0 ps     +0.0    n/a      0      n/a    n/a
 030 third build, 44c4436  ECO round       +25.6  0 ps     +5.1    0        0      n/a    n/a
+031 variant D, scratch    global route    0.0    0 ps     +10.0   0        n/a    n/a    n/a
+031 variant E, scratch    global route    0.0    0 ps     +10.0   0        n/a    n/a    n/a
+031 de95bfc, development  global route    0.0    0 ps     +10.0   0        n/a    n/a    n/a
+031 de95bfc, development  detailed route  +12.5  0 ps     -0.2    n/a      0      n/a    n/a
+031 de95bfc, development  ECO round       +18.5  0 ps     +5.2    0        0      n/a    n/a
+031 de95bfc, development  sign-off        +18.5  0 ps     +5.2    n/a      0      61,354 10,508.6
+031 variant G, scratch    global route    0.0    0 ps     +9.5    0        n/a    n/a    n/a
+031 variant G, scratch    droute, stopped n/a    n/a      n/a     n/a      n/a    n/a    n/a
 === ===================== =============== ====== ======== ======= ======== ====== ====== ==========
 
 Up to run 003, overflow is the global placer's share of overflowed tiles; from run 005 on it is the global
