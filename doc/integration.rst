@@ -4,16 +4,21 @@ Dargaville-ME integration notes
 Dargaville-ME is delivered to the chip as a hard macro, ``dargaville_me``, with an outline of
 211.68 x 133.65 um. The chip reads its abstract LEF and a pair of timing models at each of SS and FF from
 ``views/``, and takes its GDS, netlist, SPEF and the constraints of both modes from ``make views``
-(``build/views``). The committed views are release 1.3's (tag ``v1.3``), from run 028, and the release
-run (run 029) rebuilt them byte for byte and signed the release off. Release 1.2.1's views are at tag
-``v1.2.1``.
+(``build/views``). The committed views are release 1.3.1's, from the development build of run 031, which
+that run's release build rebuilt. The views of release 1.3 and earlier releases are at their tags.
 
 Release 1.3 is a new implementation, from synthesis to routing, of release 1.2.1's function at the same
 outline and clock. The tie rule of the search, which releases 1.2 and 1.2.1 added as an ECO on release
 1.1's database, is part of the RTL. At the boundary release 1.3 differs from release 1.2.1 in three ways.
 The two clock pins stand apart (Pins), every input has a transition budget over which the views are
 characterised (Input transition budgets), and the block holds spare cells for the top's own ECOs (Spare
-cells). The figures below are release 1.3's, from that run, unless they name another run.
+cells).
+
+Release 1.3.1 keeps release 1.3's boundary: the same outline, pins, supply straps and budgets. Its
+register port drops a start that it first samples at the edge at which ``cfg_rst_n`` takes effect, as the
+Dargaville-ME interface specification gives in Resets at the ports, and its layout is new from synthesis,
+with a ``BUFx24`` under the ``clk`` pin. The figures below are release 1.3.1's, from run 031, unless they
+name another run.
 
 Every figure that includes an SRAM path or the SRAM supply current rests on ``fakeram_256x64``, a model
 with a typical view only and no layout, and is therefore an estimate. This covers the static drop and the
@@ -70,27 +75,30 @@ budget, so a top must drive each pin within its budget at both corners.
      - SS
      - FF
    * - Data (pixel stream, ``m_axis_vec_tready``, register port)
-     - 47.2 to 59.6 ps
-     - 23.2 to 29.4 ps
+     - 47.0 to 56.8 ps
+     - 23.1 to 28.0 ps
    * - Scan (``scan_en``, ``scan_in``)
-     - 47.0 to 57.2 ps
-     - 23.1 to 29.1 ps
+     - 47.0 to 56.8 ps
+     - 23.1 to 28.9 ps
    * - Reset (``rst_n``, ``cfg_rst_n``)
-     - 55.4 ps (``rst_n``), 47.0 ps (``cfg_rst_n``)
-     - 27.3 ps (``rst_n``), 23.1 ps (``cfg_rst_n``)
+     - 47.9 ps (``rst_n``), 47.8 ps (``cfg_rst_n``)
+     - 23.5 ps (``rst_n``), 23.5 ps (``cfg_rst_n``)
    * - Clock (``clk``, ``cfg_clk``)
-     - 103.2 ps (``clk``), 50.2 ps (``cfg_clk``)
-     - 47.5 ps (``clk``), 23.1 ps (``cfg_clk``)
+     - 45.7 ps (``clk``), 48.3 ps (``cfg_clk``)
+     - 21.0 ps (``clk``), 22.2 ps (``cfg_clk``)
 
-Up to release 1.2.1 the constraints put the driver at the pin with no wire, which gave the data inputs of
-release 1.1 only 11.3 to 22.9 ps at SS and 5.3 to 11.4 ps at FF (run 019).
+In release 1.3 the ``clk`` pin's budget was 103.2 ps at SS, because its net ran 45.6 um to the tree; the
+``BUFx24`` under the pin now is its only load. Up to release 1.2.1 the constraints put the driver at the
+pin with no wire, which gave the data inputs of release 1.1 only 11.3 to 22.9 ps at SS and 5.3 to 11.4 ps
+at FF (run 019).
 
 Supply pins
 -----------
 
 ``VDD`` and ``VSS`` are the block's mesh on M8 and M9, and no signal pin uses either layer. In the LEF of
-run 016 every strap is 1.6 um wide, and each net repeats every 21.6 um. Release 1.3 builds its grid with
-the same power grid stage at the same outline.
+run 016 every strap is 1.6 um wide, and each net repeats every 21.6 um. Releases 1.3 and 1.3.1 build their
+grid with the same power grid stage at the same outline, and release 1.3.1's SRAM grid reaches 0.1 um
+further north, to the first row's rail.
 
 ======= ========================= ================================================ ====================
 Net     Layer and direction       Centre lines (um, from the block origin)          Extent (um)
@@ -115,18 +123,19 @@ The specification allows a static drop of 2% per rail. In a hierarchy the drops 
 that figure is shared between the block and the levels above it.
 
 ================================ ================ ================
-Figure (run 029, commit 4a2e8aa) ``VDD``           ``VSS``
+Figure (run 031)                 ``VDD``           ``VSS``
 ================================ ================ ================
-Block's own worst drop           11.7 mV, 1.68%   6.6 mV, 0.94%
-Left for the levels above        2.3 mV, 0.32%    7.4 mV, 1.06%
+Block's own worst drop           6.9 mV, 0.98%    6.6 mV, 0.94%
+Left for the levels above        7.1 mV, 1.02%    7.4 mV, 1.06%
 ================================ ================ ================
 
-The block's drop was measured by the sign-off command at 0.7 V and 70.4 mW in total, of which 48.1 mW
+The block's drop was measured by the sign-off command at 0.7 V and 71.0 mW in total, of which 48.0 mW
 (about 6.0 mW for each SRAM) is in the SRAMs, and with every M9 pin of the net taken as an ideal source
-along its whole length. The worst ``VDD`` point lies on the first row above the SRAM band (y 46.17 um),
-where release 1.2.1 had its worst point too (8.4 mV). The top must therefore hold its own drop to the
-block's M9 pins within the share that is left, which is the smaller on ``VDD``. Because the SRAM current
-comes from the typical-only SRAM model, both drops are estimates.
+along its whole length. The worst ``VDD`` point is bank 7's SRAM supply pin. Up to release 1.3 it lay on
+the first row above the SRAM band (11.7 mV in release 1.3), whose rail had no via stack over the SRAM
+pairs; from release 1.3.1 the SRAM grid's straps reach that rail. The top must therefore hold its own drop
+to the block's M9 pins within the share that is left, which is the smaller on ``VDD``. Because the SRAM
+current comes from the typical-only SRAM model, both drops are estimates.
 
 Reading the views
 -----------------
@@ -166,11 +175,9 @@ The models are written for these conditions:
   pins have the longest such wires, from the north edge to the first buffers inside. In the development
   of run 016, a ``BUFx2`` driving the ``clk`` pin through the lumped load put the block's registers about
   10 ps later at SS than the block's own timing did, so the top should drive each clock pin from a buffer
-  next to it. In release 1.3 the ``clk`` pin stands above the root of its tree. Its net runs 11.1 um on
-  M5 to the first buffer, a delay buffer of the tree, and on to the root buffer, 45.6 um from the pin in
-  all. With the pin at its budget, the wire delays to the two buffers at SS were 1.7 ps and 3.8 ps in
-  development run 026; on the released database the net's wire and load are 45.6 um and 12.98 fF, and
-  the buffers' inputs see 95 to 104 ps of rising transition at SS.
+  next to it. From release 1.3.1 a ``BUFx24`` stands 2.8 um from the ``clk`` pin and is the only load of
+  its net, so the lumped load is the buffer's input and a few microns of wire. In release 1.3 the net ran
+  45.6 um to two buffers of the tree, and their inputs saw 95 to 104 ps of rising transition at SS.
 
 .. list-table::
    :header-rows: 1
@@ -182,20 +189,20 @@ The models are written for these conditions:
      - Midpoint (ps)
    * - ``clk``
      - SS
-     - 246.1 to 352.9
-     - 299.5
+     - 295.0 to 364.7
+     - 329.8
    * - ``clk``
      - FF
-     - 147.3 to 236.7
-     - 192.0
+     - 181.8 to 227.2
+     - 204.5
    * - ``cfg_clk``
      - SS
-     - 68.9 to 75.1
-     - 72.0
+     - 64.8 to 71.4
+     - 68.1
    * - ``cfg_clk``
      - FF
-     - 40.8 to 45.7
-     - 43.3
+     - 38.2 to 43.3
+     - 40.7
 
 The figures are the models' own, without derate, and each clock's transition is its budget (Input
 transition budgets). The top's tree must reach the block's ``clk`` pin earlier than its own registers by
@@ -206,12 +213,12 @@ model.
 Three clock figures of the block measure different things, and each report says which:
 
 - ``make report-targets`` takes ``report_clock_latency`` with the 5% derate over the register and SRAM
-  clock pins: the earliest early arrival and the latest late arrival (269.3 to 414.5 ps at SS in run 028), so its
-  spread of 145.2 ps holds both the spread of the tree and the derate between early and late.
+  clock pins: the earliest early arrival and the latest late arrival (295.9 to 403.2 ps at SS in run 031),
+  so its spread of 107.2 ps holds both the spread of the tree and the derate between early and late.
 - ``make clock-report`` takes the late arrival with the 5% derate at every register and SRAM clock pin,
-  clock gates and spare registers left out (311.6 to 414.5 ps at SS in run 028, 102.9 ps apart).
+  clock gates and spare registers left out (338.8 to 403.2 ps at SS in run 031, 64.3 ps apart).
 - The sign-off command gives the mean ``clk`` latency, midway between early and late at each register as
-  ``mean_clock_arrival`` defines it (313.4 ps at SS in run 028), and a skew of its own (95.2 ps).
+  ``mean_clock_arrival`` defines it (347.3 ps at SS in run 031), and a skew of its own (56.5 ps).
 
 All three include the constraints' ``BUFx2`` on the ``clk`` port, which the models leave to the top.
 
@@ -232,13 +239,13 @@ less the net inside the block. Outputs that are tied to a constant have no limit
      - SS
      - FF
    * - ``max_capacitance``, outputs
-     - 89.47 to 91.97 fF
-     - 89.47 to 91.97 fF
+     - 88.78 to 91.97 fF
+     - 88.78 to 91.97 fF
    * - ``area``
      - 28,291.0 um2
      - 28,291.0 um2
    * - ``cell_leakage_power``
-     - 1.93 mW
+     - 1.91 mW
      - 1.09 mW
 
 The area is the die, the block's footprint. The leakage is the whole block's at the corner, spares
@@ -283,35 +290,35 @@ the pin.
      - Setup FF
      - Hold FF
    * - ``s_axis_pix_tdata``
-     - -36.1 ps
-     - 212.8 ps
-     - -66.9 ps
-     - 156.5 ps
+     - -64.1 ps
+     - 240.2 ps
+     - -85.3 ps
+     - 176.4 ps
    * - ``s_axis_pix_tuser``
-     - 88.8 ps
-     - 204.4 ps
-     - 6.1 ps
-     - 155.3 ps
+     - 68.1 ps
+     - 221.7 ps
+     - 2.0 ps
+     - 168.7 ps
    * - ``s_axis_pix_tvalid``
-     - -6.4 ps
-     - 201.6 ps
-     - -40.5 ps
-     - 153.0 ps
+     - -31.4 ps
+     - 221.6 ps
+     - -51.6 ps
+     - 169.0 ps
    * - ``s_axis_pix_tlast``
-     - 87.6 ps
-     - 210.0 ps
-     - 6.8 ps
-     - 155.3 ps
+     - 44.5 ps
+     - 228.3 ps
+     - -9.7 ps
+     - 170.1 ps
    * - ``m_axis_vec_tready``
-     - 138.3 ps
-     - 194.3 ps
-     - 52.0 ps
-     - 141.8 ps
+     - 106.9 ps
+     - 232.5 ps
+     - 54.9 ps
+     - 164.7 ps
    * - ``cfg_req``, ``cfg_we``, ``cfg_addr``, ``cfg_wdata[15:0]`` (to ``cfg_clk``)
-     - 452.3 ps
-     - 31.9 ps
-     - 226.1 ps
-     - 25.7 ps
+     - 461.0 ps
+     - 23.6 ps
+     - 233.9 ps
+     - 20.7 ps
 
 .. list-table::
    :header-rows: 1
@@ -323,35 +330,35 @@ the pin.
      - Latest FF
      - Earliest FF
    * - ``s_axis_pix_tready``
-     - 538.3 ps
-     - 401.7 ps
-     - 322.9 ps
-     - 243.9 ps
+     - 615.6 ps
+     - 467.0 ps
+     - 381.5 ps
+     - 282.5 ps
    * - ``m_axis_vec_tvalid``
-     - 532.1 ps
-     - 423.4 ps
-     - 309.7 ps
-     - 254.0 ps
+     - 593.6 ps
+     - 475.5 ps
+     - 346.7 ps
+     - 282.9 ps
    * - ``m_axis_vec_tdata[54:0]``
-     - 491.3 ps
-     - 365.0 ps
-     - 279.2 ps
-     - 226.7 ps
+     - 518.9 ps
+     - 423.2 ps
+     - 296.5 ps
+     - 257.1 ps
    * - ``m_axis_vec_tlast``
-     - 457.7 ps
-     - 414.4 ps
-     - 269.0 ps
-     - 250.0 ps
+     - 482.2 ps
+     - 451.6 ps
+     - 285.6 ps
+     - 271.4 ps
    * - ``cfg_ack`` (from ``cfg_clk``)
-     - 278.3 ps
-     - 202.9 ps
-     - 142.9 ps
-     - 110.1 ps
+     - 282.6 ps
+     - 197.7 ps
+     - 143.8 ps
+     - 107.7 ps
    * - ``cfg_rdata`` (from ``cfg_clk``)
-     - 262.9 ps
-     - 175.7 ps
-     - 134.5 ps
-     - 99.4 ps
+     - 228.7 ps
+     - 171.0 ps
+     - 119.6 ps
+     - 96.1 ps
 
 The latest clock-to-output is the maximum model's and the earliest the minimum model's, both without
 derate. ``cfg_wdata[31:16]``, the constant bits of ``cfg_rdata`` (16, 19 to 23 and 25 to 31) and
@@ -412,34 +419,34 @@ side has and the other lacks.
      - 0 violations, none unrouted
      - same
    * - Inputs, top minus block at the models' edges
-     - -0.01 to +0.01 ps
-     - 0.00 ps
+     - -0.01 to 0.00 ps
+     - 0.00 to +0.01 ps
    * - Outputs, top minus block at the models' edges
-     - -1.23 to +1.64 ps (up to 7.40 ps allowed)
-     - -1.21 to +1.39 ps
+     - -2.09 to +3.04 ps (up to 18.16 ps allowed)
+     - -1.93 to +2.39 ps
    * - Block at the trial's edges minus top, least
-     - -0.51 ps (output setup, allowed -7.40 ps), +11.67 ps (input hold), +12.41 ps (output hold),
-       +12.93 ps (input setup)
-     - -0.97 ps (output setup, allowed -7.40 ps), +4.60 ps (input hold), +4.82 ps (input setup),
-       +4.87 ps (output hold)
+     - -1.95 ps (output setup, allowed -18.16 ps), +11.36 ps (input hold), +11.51 ps (output hold),
+       +12.72 ps (input setup)
+     - -1.99 ps (output setup, allowed -18.16 ps), +4.37 ps (output hold), +4.39 ps (input hold),
+       +4.72 ps (input setup)
    * - Figures within their bounds
      - 346 of 346
      - 346 of 346
    * - The top's own routed wires, largest effect
-     - 3.37 ps
-     - 2.17 ps
+     - 3.39 ps
+     - 2.27 ps
    * - Routed top, worst setup / hold slack
-     - +103.59 ps / +31.12 ps
-     - +296.36 ps / +8.60 ps
+     - +95.27 ps / +36.63 ps
+     - +278.85 ps / +12.17 ps
    * - Pin limits in the routed top
      - 0 transition, 0 capacitance violations
      - same
 
 At the models' own edges the inputs match the block to the rounding (0.01 ps), and the outputs to within
-1.64 ps, inside the output wire's allowance. At the trial's edges every input setup and output hold
-figure is at least 12.4 ps more pessimistic than the block's at SS (4.8 ps at FF), the price of bounding
-every edge down to a step, and every input hold figure at least 11.7 ps (4.6 ps). The output setup
-figures come up to 0.51 ps on the optimistic side of the block at SS and 0.97 ps at FF, both on
+3.04 ps, inside the output wire's allowance. At the trial's edges every input setup and output hold
+figure is at least 11.5 ps more pessimistic than the block's at SS (4.4 ps at FF), the price of bounding
+every edge down to a step, and every input hold figure at least 11.4 ps (4.4 ps). The output setup
+figures come up to 1.95 ps on the optimistic side of the block at SS and 1.99 ps at FF, both on
 ``cfg_rdata[24]``, inside the allowance.
 
 The check fails when a view is wrong. In run 016, with the maximum model read as the minimum one
@@ -448,11 +455,11 @@ optimistic at SS and 96.8 ps at FF (``s_axis_pix_tready``), and with an obstruct
 ``s_axis_pix_tvalid`` (``FAULT=hidden_pin``) detailed routing stopped with DRT-0073, no access point. Run
 024 planted both again on release 1.2.1's views, and each made the check fail. A third fault moves
 ``cfg_clk`` onto the M5 track beside ``clk`` (``FAULT=clock_neighbours``), which the clock pin separation
-must fail. On release 1.3's views each fault made the check fail on its own item. With ``min_as_max`` all
-78 output hold figures at each corner left their bounds, up to 124.0 ps optimistic at SS and 71.9 ps at
-FF (``s_axis_pix_tready``). With ``hidden_pin`` detailed routing stopped with DRT-0073, and with
-``clock_neighbours`` the clock pins stood 0.072 um apart and failed both the separation and the neighbour
-item.
+must fail. On release 1.3.1's views each fault made the check fail on its own item (run 031). With
+``min_as_max`` the output hold figures moved by +20.4 to +141.0 ps at SS, every one outside its bound of
+18.16 ps, and by +8.1 to +89.3 ps at FF (``s_axis_pix_tready`` the most). With ``hidden_pin`` detailed
+routing stopped with DRT-0073, and with ``clock_neighbours`` the clock pins stood 0.072 um apart and
+failed both the separation and the neighbour item.
 
 The trial does not stand in for the integration. It has no floorplan around the block, no cells and no
 clock tree of its own, and its grid was checked for connection only, so the top's own drop, the balance
@@ -519,7 +526,7 @@ chain with an odd number of flops (chains 11 to 15) delivers its bits inverted a
 
 ``scan_en`` has a budget of 30% of the shift period, 3,000 ps, from the tester side. The shift
 constraints time it as an input with that budget, so its tree to the scan flops and clock gates is
-checked at sign-off, where run 029 gave the shift mode +517.0 ps of setup slack at SS. The port drives
+checked at sign-off, where run 031 gave the shift mode +500.1 ps of setup slack at SS. The port drives
 one buffer beside the pin and nothing else. The models are written in
 the functional mode, where ``scan_en`` is held at 0, so they carry no arc for it.
 
@@ -541,7 +548,7 @@ The block holds 39 islands of spare cells over its standard-cell rows for the to
 on the block's database. Every point of the rows lies within 20 um (Manhattan) of an island's nearest
 edge, the specification's limit. The islands are placed with fixed placement before the logic is
 legalized, and no repair of the block changes them. ``make spare-report`` lists them, with the largest
-distance from any point of the logic to its nearest island (17.68 um on the final database).
+distance from any point of the logic to its nearest island (17.66 um on release 1.3.1's final database).
 
 Each island fills two rows over about 4.9 um with 21 LVT cells (``_ASAP7_75t_L``). Its instances are
 named ``spare_<n>_<role>_<k>``, with n the island index from 0, the role below and k the copy from 0,

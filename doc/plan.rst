@@ -438,13 +438,14 @@ The window read paths form the path group ``window_read``.
 Speed grade
 ~~~~~~~~~~~
 
-From release 1.4 one layout serves two speed grades, the base clock of 1.0625 GHz (941 ps) and 1.1875 GHz
-(842 ps), two steps of 62.5 MHz above it. The layout is closed at 842 ps and signed off at both clocks, by
-the sign-off configurations ``dargaville_me`` (941 ps) and ``dargaville_me_1188`` (842 ps). Their limits
-differ only in the ``clk`` period, the bound on crossings and the throughput formula. The constraints take
-the ``clk`` period in ps from ``CLK_PERIOD_PS``, which each configuration's modes set and the flow sets to
-842, and the bounds of one ``clk`` period on the crossings and reset pins and the scan budgets of 30% of
-the period follow from it. The outside budgets of the interface stay absolute, so at 842 ps each ``clk``
+A second speed grade of 1.1875 GHz (842 ps), two steps of 62.5 MHz above the base clock of 1.0625 GHz
+(941 ps), is planned for one layout signed off at both clocks, by the sign-off configurations
+``dargaville_me`` (941 ps) and ``dargaville_me_1188`` (842 ps). The grade is deferred: release 1.3.1 is
+closed at 941 ps and signed off by ``dargaville_me`` alone. The two configurations' limits differ only in
+the ``clk`` period, the bound on crossings and the throughput formula. The constraints take the ``clk``
+period in ps from ``CLK_PERIOD_PS``, which each configuration's modes set and the flow sets to 941, and
+the bounds of one ``clk`` period on the crossings and reset pins and the scan budgets of 30% of the period
+follow from it. The outside budgets of the interface stay absolute, so at 842 ps each ``clk``
 port keeps 99 ps less inside the block.
 
 ============================================ ========== ================ ================
@@ -585,7 +586,7 @@ x = 105.804 um. The root of the ``cfg_clk`` tree stands beside the register port
 ``cfg_clk`` is at x = 187.98 um. Up to release 1.3 the ``clk`` pin's net ran 11.1 um to a delay buffer of
 the register tree and 45.6 um in all to the root buffer of the other tree, and the clock reached those
 inputs with a rising transition of 92 to 104 ps at SS, the ``BUFx2`` of the constraints included. From
-release 1.4 a ``BUFx24`` (``clock_entry_buffer``) stands in the top row under the pin and is the net's
+release 1.3.1 a ``BUFx24`` (``clock_entry_buffer``) stands in the top row under the pin and is the net's
 only load, so that the outside driver sees a few microns of wire and the pin's transition is set by that
 driver and the buffer's input.
 
@@ -659,19 +660,29 @@ Clock tree
 ~~~~~~~~~~
 
 Below the ``BUFx24`` under the pin, the builder makes two trees. The sinks of one are the 277 clock gate
-copies, grouped four at a time within 20 um, and the sinks of the other are the ungated registers in leaf
+copies, grouped by the builder's own rule, and the sinks of the other are the ungated registers in leaf
 clusters. The register tree starts behind a chain of ``BUFx24`` delay buffers, which balance it against
 the gates and the gated trees below them. Both are H-trees of three levels. The builder leaves each branch
 buffer above the leaves on its H-tree point and shares the leaf clusters out between the branches by
 count, so a branch net could span half the core. In release 1.3 one ``BUFx16f`` drove leaves 87 um apart
 through 230 um of wire, and its far leaves saw 184 ps of transition at SS and clocked the window file's
 select registers and the rotator's staging registers 112 to 130 ps after the registers that they feed.
-Once the tree is built, each buffer that drives leaf buffers is moved to the centre of its loads and
-legalized, which halves the longest leg. The builder sizes and balances the tree on a clock wire estimate
+Once the tree is built, each buffer of the register tree that drives leaf buffers is moved to the centre
+of its loads and legalized, which halves the longest leg. The gate tree's branches stay on their points,
+because moved they unbalanced the gated trees. The builder sizes and balances the tree on a clock wire estimate
 of 25.7 ohm and 0.185 fF a micron, the mix of M3 and M4 on which the router laid 80% of release 1.3's
 clock wire. It used M5's 19 ohm a micron before. From the end of the clock tree stage the clock gates and
 the tree's cells keep their places, so that the legalization after each repair moves other cells. In the
-first build of release 1.4 it had moved 60 clock gates up to 20 um from the roots of their gated trees.
+first build of the speed grade it had moved 60 clock gates up to 20 um from the roots of their gated
+trees.
+
+The builder balances the arrival at the clock gates, not at the registers below them, and each gate then
+moves beside its tree's root, so the gated trees come apart by tens of picoseconds. The clock tree stage
+therefore times the tree at SS on the placement and puts a ``BUFx2`` in front of each clock gate, and of
+each SRAM's clock buffer, whose registers' mean arrival is more than 15 ps before the mean over all
+registers, in up to three passes. Release 1.3.1 has 100 of them. Late gates are left as they are, and on
+release 1.3.1's final database nine gates of the pyramid builder and of lanes 4 and 5 lie 25.4 to 27.4 ps
+after the register mean at SS (run 031).
 
 Clock slew at SS
 ~~~~~~~~~~~~~~~~
@@ -680,8 +691,10 @@ The clock slew limit of 60 ps holds at SS as well as at TT from release 1.3 on. 
 are sparse, their leaf clusters are wide: in release 1.1 a cluster of 32 registers over 37 um reached
 67.7 ps at SS once routed, against 58.7 ps estimated in the clock tree stage, about 15% more. Once the
 tree is built, the clock tree stage therefore estimates the slew at SS at the clock pins of every leaf
-net, and each leaf buffer whose estimate exceeds 48 ps is upsized one step (``BUFx8``, ``BUFx12f``,
-``BUFx16f``, ``BUFx24``), in up to three passes. The 48 ps leave room for that 15% under the limit.
+net and at the inputs of every tree buffer, and each buffer whose loads' estimate exceeds 48 ps is
+upsized one step (``BUFx8``, ``BUFx12f``, ``BUFx16f``, ``BUFx24``), in up to three passes. A centred branch
+buffer lengthens the net of the buffer above it, whose far input reached 69.4 ps at SS in the third
+build of the speed grade. The 48 ps leave room for that 15% under the limit.
 ``make clock-report`` fails if any pin of the ``clk`` tree exceeds 60 ps at SS or at TT, buffer and clock
 gate inputs included, if the first buffer stands more than 10 um from the pin, if a launch clock on one of
 the 1,000 worst setup paths at SS arrives more than 50 ps after its capture clock (a clock gate's capture

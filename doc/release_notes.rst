@@ -6,6 +6,78 @@ and a minimum Liberty model at SS and at FF, the final netlist, SPEF and the SDC
 is one commit whose database ``make signoff`` rebuilds from a clean checkout and signs off. The newest
 release comes first.
 
+Release 1.3.1
+-------------
+
+Release 1.3.1 has release 1.3's function, outline, pins and budgets, with one fault of the register port
+mended. A start that the port first sampled at the edge at which ``cfg_rst_n`` takes effect ran a job
+that ``cfg_ack`` never acknowledged; the crossing now sends a start one edge after its access, so the
+reset drops it and the held request starts one job on the defaults after the reset. The block is laid
+out anew from synthesis at 941 ps, with the clock tree of the speed grade's development. It supersedes
+release 1.3 (tag ``v1.3``).
+
+.. list-table::
+   :widths: 25 75
+
+   * - Commit
+     - d2d0863, tagged ``v1.3.1``
+   * - Verdict
+     - SIGNOFF PASS (29 passed) from ``make signoff`` and SIGNOFF PASS (30 passed) from ``signoff run
+       --release``, run 031. Not signed off: ``clock-report`` and ``scan-en-check`` fail (make status 2),
+       and both stand in ``signoff/pending``
+   * - Hand-off views
+     - ``views/dargaville_me.lef`` (release 1.3's, byte for byte) and the four Liberty models, from the
+       development build of run 031, equal to the ones its release build rebuilt
+   * - Trial top
+     - ``make trial-top`` on the views, and its three planted faults, run 031
+   * - Record
+     - ``runs/031-release-1.3.1.rst``, ``runs/030-clock-tree.rst``
+
+Run 031's release build was one ``make signoff SIGNOFF_ARGS=--record`` on a fresh clone of d2d0863 with
+an empty ``build/`` (1 h 23 min 24 s, make status 2), followed by ``signoff run signoff/dargaville_me.toml
+--release``. Its databases and views equal the development build's. The commits after d2d0863 add only
+the release's records, the documents' account of them and ``signoff/pending``.
+
+Changes against release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- ``config_crossing`` holds a start for one ``cfg_clk`` edge in ``start_pending_q`` before it raises the
+  request, and the same reset clears it, so a start that the port performs at the edge at which
+  ``cfg_rst_n`` takes effect never reaches ``clk``. The locked bench's ``config_reset`` run covers the
+  case, and ``line-mutants`` has two mutants of the new lines.
+- A ``BUFx24`` under the ``clk`` pin drives the whole tree. The builder sizes the tree on the wire of M3
+  and M4, the register tree's branch buffers move to the centre of their loads, every clock gate stands
+  beside its tree's root, the tree's cells are held in place after the stage, the slew upsizing at SS
+  covers every tree net, and early gated trees get a ``BUFx2`` in front of their gate.
+- The SRAM grid's straps reach the first row's ``VDD`` rail (static drop 0.98% against 1.68%).
+- Synthesis keeps one flip-flop per bit of the fit's result word, the skid word and the vector data, so
+  the RTL comparison needs no ``[[retimed]]`` entry.
+- ``make clock-report`` judges every tree pin, the first buffer's distance from the pin, launch against
+  capture on the worst setup paths and the balance of the gated trees. Release 1.3.1 misses two of those
+  limits at SS, and ``make scan-en-check`` fails on a hold buffer in series behind the ``scan_en`` port
+  buffer; both misses stand in ``signoff/pending``, so the release is not signed off.
+- The constraints take the ``clk`` period from ``CLK_PERIOD_PS``, 941 in the flow. The 1.1875 GHz
+  grade's configuration is kept but deferred, and ``make signoff`` runs the base configuration alone.
+
+Release 1.3.1 against release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+============================================ ================================ ================================
+Figure                                       Release 1.3 (run 029, 4a2e8aa)   Release 1.3.1 (run 031, d2d0863)
+============================================ ================================ ================================
+Standard cells with spares, cell area        61,680, 10,514.5 um2             61,354, 10,508.6 um2
+Setup / hold, func SS                        +29.4 / +16.8 ps                 +18.5 / +15.5 ps
+Setup / hold, func TT                        +221.3 / +12.6 ps                +185.3 / +10.8 ps
+Setup / hold, func FF                        +295.5 / +5.2 ps                 +255.5 / +5.2 ps
+Setup, shift SS                              +517.0 ps                        +500.1 ps
+``clk`` port skew, worst corner              27.2 ps at FF                    19.6 ps at FF
+``clk`` pin budget at SS                     103.2 ps                         45.7 ps
+Power outside the SRAMs (workload, TT)       22.38 mW                         22.94 mW
+Wire length                                  547,626 um                       560,457 um
+Static IR drop, VDD                          1.68%                            0.98%
+Hold buffers, share of cell area             1.57%                            1.26%
+============================================ ================================ ================================
+
 Release 1.3
 -----------
 
@@ -93,7 +165,7 @@ Power outside the SRAMs (workload, TT)       22.26 mW                         22
 Wire length                                  563,795 um                       547,626 um
 Static IR drop, VDD                          1.20%                            1.68%
 Scan chains                                  802 to 814 flops                 803 to 804 flops
-``clk`` port skew, worst corner              28.5 ps at FF                   27.2 ps at FF
+``clk`` port skew, worst corner              28.5 ps at FF                    27.2 ps at FF
 ============================================ ================================ ================================
 
 Release 1.2.1
