@@ -185,3 +185,13 @@ synthesized cells, timed endpoints and wire length moved from release 1.3's figu
 gives. ``runs/031-paths.txt`` holds the worst paths and ``runs/031-power-split.txt`` the power split of
 this build. Not run: the router's own checker (``make route-markers``) and a DRC of the windows that the
 command's deck left out.
+
+A last scratch variant H, run beside the release build at low priority and not in the flow, took variant
+G's tree, held the net behind the ``scan_en`` port buffer from the shift stage's hold repair on, and let
+``flow/route_check.sh`` run a repair again when the repair itself stops on a pin without access point,
+with that pin's net taken up too. The retry was needed once and the second route check was clean. On its
+final database ``clock-report`` at SS passed the tree pins (worst 57.7 ps) and the launch limit (worst
+32.6 ps) and left 6 gate means over 25 ps (worst +28.7 ps, the pyramid builder's level-2 gate), and
+``scan-en-check`` failed again: the shift stage's ``repair_design`` had put a wire buffer (``wire7994``, a
+``BUFx24``) behind the port buffer as its only load, which in the development build stood behind
+``hold8196``. None of variant H is committed.

@@ -15,8 +15,11 @@ shows.
 
 ## Targets
 
-Release 1.3.1 is commit d2d0863 (tag `v1.3.1`). Its release run, run 031 (`runs/031-release-1.3.1.rst`),
-built that commit from a clean clone with one `make signoff`: SIGNOFF PASS with 29 checks passed, and every own check passed but `clock-report` and `scan-en-check`, so make ended with status 2; `signoff run --release` on the same results then gave SIGNOFF PASS (30 passed). The figures below are run 031's.
+Release 1.3.1 is commit d2d0863 (tag `v1.3.1`), and it is not signed off. Its release run, run 031
+(`runs/031-release-1.3.1.rst`), built that commit from a clean clone with one `make signoff`: SIGNOFF PASS
+with 29 checks passed, and every own check passed but `clock-report` and `scan-en-check`, so make ended
+with status 2. `signoff run --release` on the same results then gave SIGNOFF PASS (30 passed). The figures
+below are run 031's. The commits after d2d0863 add only records, documents and `signoff/pending`.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -74,8 +77,8 @@ at FF. Two own checks fail, so release 1.3.1 is not signed off, and both misses 
 gates, in the pyramid builder and lanes 4 and 5, whose registers come 25.4 to 27.4 ps after the register
 mean, against the flow's own 25 ps. Release 1.3 met that report's earlier limits only; its tree breaks
 the present ones at 52 pins (run 030). `scan-en-check` fails because the shift stage's hold repair put a
-`BUFx2` in series behind the `scan_en` port buffer. Release 1.3 remains the last release that every
-check signed off.
+`BUFx2` in series behind the `scan_en` port buffer. Release 1.3 remains the last release that passed
+every own check of its time.
 
 Release 1.3 (tag `v1.3`), release 1.2.1 (tag `v1.2.1`), release 1.1 (tag `v1.1`), release 1.0.1 (tag
 `v1.0.1`) and release 1.0 (tag `v1.0`) stay buildable at their tags; at `v1.2.1` the Makefile still
@@ -92,8 +95,8 @@ database. The history is in [doc/release_notes.rst](doc/release_notes.rst).
 
 The 1.1875 GHz (842 ps) speed grade is deferred. Its sign-off configuration,
 `signoff/dargaville_me_1188.toml`, and its locked limits stay in the tree, and the constraints still take
-the `clk` period from `CLK_PERIOD_PS`, but `make signoff` and `make early` run the base configuration
-alone (`CONFIGS` names others). The grade's last layout, the third build of run 030 (commit 44c4436),
+the `clk` period from `CLK_PERIOD_PS`, but `make early` and `make signoff` run the base configuration
+alone (`CONFIGS` names others for `make signoff`). The grade's last layout, the third build of run 030 (commit 44c4436),
 closed setup at 842 ps with +25.6 ps at SS and gave SIGNOFF FAIL on `record` alone at both clocks, and
 `clock-report` failed there on its tree (`runs/030-clock-tree.rst`). No layout of release 1.3.1 was built
 at 842 ps.
@@ -106,12 +109,16 @@ at 842 ps.
   nine clock gates of the pyramid builder and of lanes 4 and 5 whose registers' mean comes 25.4 to 27.4 ps
   after the register mean. Those gates are late at their own inputs, whose arrival spreads 62 ps, and the
   clock tree stage only delays early gates. A scratch variant that centred every register tree level and
-  upsized the drivers of late gates passed the pin and left 3 gates at up to +26.3 ps, and its route check
-  then stopped (`runs/031-release-1.3.1.rst`).
+  upsized the drivers of late gates passed the pin and left 3 gates at up to +26.3 ps on its detailed
+  route, and 6 at up to +28.7 ps on its final database once a retry of the route repair let it finish
+  (`runs/031-release-1.3.1.rst`); the pyramid builder's gates stay late there too.
 - `scan-en-check` fails on release 1.3.1 (`signoff/pending`): the shift stage's hold repair put
   `hold8196`, a `BUFx2`, behind the `scan_en` port buffer as its only load, so two buffers stand in series
   in front of the `scan_en` tree. The port's own net is held from the placement stage, but the port
-  buffer's output net is not.
+  buffer's output net is not. Behind `hold8196` stands a wire buffer of the shift stage's `repair_design`,
+  and a scratch variant that held the net from the hold repair on left that buffer in series instead
+  (run 031), so a fix must hold the net before the shift stage's repair, or state why a buffer in series
+  is harmless there.
 - `clock-report` takes both arrivals late for the launch against capture figure, so it measures the tree's
   skew; taken as the setup check takes them (capture early, at the capture pin), release 1.3.1's worst is
   156.8 ps, most of it the lead of a clock gate over its registers and the 5% derate on about 375 ps of
@@ -120,7 +127,7 @@ at 842 ps.
 - The trial top has no floorplan, cells or clock tree of its own, its grid was checked for connection only,
   and no DRC or LVS ran on it. The top's drop and its tree's balance against the block are the integration's.
 - The input budgets are the transitions that a `BUFx2` makes through 7 fF (3 fF at the clocks) in the
-  constraints, and the views' pin capacitance includes that load (7.96 fF at a `cfg_addr` pin), so a top
+  constraints, and the views' pin capacitance includes that load (7.99 fF at a `cfg_addr` pin), so a top
   that adds its own wire to the model's pin counts the 7 fF twice. The views' `max_transition` is the
   smaller edge, so a top that drives a data pin from a `BUFx2` has about 5 fF of wire within the budget,
   not 7. In release 1.3 the `clk` pin's net ran 45.6 um to the root of one tree, whose input saw 92 to
