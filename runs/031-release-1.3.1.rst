@@ -195,3 +195,8 @@ final database ``clock-report`` at SS passed the tree pins (worst 57.7 ps) and t
 ``scan-en-check`` failed again: the shift stage's ``repair_design`` had put a wire buffer (``wire7994``, a
 ``BUFx24``) behind the port buffer as its only load, which in the development build stood behind
 ``hold8196``. None of variant H is committed.
+
+``.ci/run`` on a fresh clone of 59b0b47 with an empty HOME and the Makefile's thread counts passed in
+40 min 52 s: the source sign-off (bench 16 of 16, coverage, mutants), the flow through global placement
+with its floorplan and constraint checks, ``signoff run --early``, ``gate-scramble`` (12 of 12) and
+``line-mutants`` (8 of 8). The commits after 59b0b47 change only the README and this record.
