@@ -411,8 +411,14 @@ found by its connection, not by its name. The port counts as buffered when it dr
 nothing else, and the stage then adds none. The shift session of the ECO round applies the same test and
 adds no second buffer. Up to release 1.2.1 that session inserted the buffer. The port's own net is then
 marked dont_touch, because shift-mode hold repair otherwise puts the delay that every scan enable pin
-needs between the port and its buffer, as it did in development run 025, and the delay goes behind the
-buffer instead. ``make scan-en-check`` checks the connection on the final database.
+needs between the port and its buffer, as it did in development run 025.
+
+The shift stage, before it buffers the ``scan_en`` tree, shares the port buffer's loads out in x order
+between four ``BUFx24`` beside it (``scan_en_split_0`` to ``scan_en_split_3``, about 3,290 pins each) and
+marks the port buffer's output net dont_touch as well. Each quarter's tree, and any hold delay, is then
+built behind its own buffer, and no repair can put a buffer in series behind the port buffer. In release
+1.3.1 the stage's ``repair_design`` put a wire buffer there and its hold repair a ``BUFx2``, one behind the
+other (run 031). ``make scan-en-check`` checks the connection on the final database.
 
 Timing
 ------
@@ -667,9 +673,11 @@ buffer above the leaves on its H-tree point and shares the leaf clusters out bet
 count, so a branch net could span half the core. In release 1.3 one ``BUFx16f`` drove leaves 87 um apart
 through 230 um of wire, and its far leaves saw 184 ps of transition at SS and clocked the window file's
 select registers and the rotator's staging registers 112 to 130 ps after the registers that they feed.
-Once the tree is built, each buffer of the register tree that drives leaf buffers is moved to the centre
-of its loads and legalized, which halves the longest leg. The gate tree's branches stay on their points,
-because moved they unbalanced the gated trees. The builder sizes and balances the tree on a clock wire estimate
+Once the tree is built, each buffer of the register tree above the leaves is moved to the centre of its
+loads and legalized, the lowest level first so that each level follows the moves below it, which halves
+the longest leg. With only the buffers that drive leaves moved, a level-1 buffer of release 1.3.1's first
+build stood at the edge of its loads, and its far input saw 60.7 ps at SS. The gate tree's branches stay
+on their points, because moved they unbalanced the gated trees. The builder sizes and balances the tree on a clock wire estimate
 of 25.7 ohm and 0.185 fF a micron, the mix of M3 and M4 on which the router laid 80% of release 1.3's
 clock wire. It used M5's 19 ohm a micron before. From the end of the clock tree stage the clock gates and
 the tree's cells keep their places, so that the legalization after each repair moves other cells. In the
@@ -677,12 +685,16 @@ first build of the speed grade it had moved 60 clock gates up to 20 um from the 
 trees.
 
 The builder balances the arrival at the clock gates, not at the registers below them, and each gate then
-moves beside its tree's root, so the gated trees come apart by tens of picoseconds. The clock tree stage
-therefore times the tree at SS on the placement and puts a ``BUFx2`` in front of each clock gate, and of
-each SRAM's clock buffer, whose registers' mean arrival is more than 15 ps before the mean over all
-registers, in up to three passes. Release 1.3.1 has 100 of them. Late gates are left as they are, and on
-release 1.3.1's final database nine gates of the pyramid builder and of lanes 4 and 5 lie 25.4 to 27.4 ps
-after the register mean at SS (run 031).
+moves beside its tree's root, so the gated trees come apart by tens of picoseconds both ways. The clock
+tree stage therefore times the tree at SS on the placement, with the clock wire estimate above, and takes
+the mean arrival at each gate's registers against the mean over all registers, in up to four passes. A
+``BUFx2`` goes in front of each clock gate, and of each SRAM's clock buffer, whose registers come more than
+15 ps early. Where every clock gate below one of the builder's delay buffers comes more than 12 ps late,
+that delay buffer is taken out, the highest such buffer first, and its loads join its input net. The last
+pass only adds ``BUFx2``. In release 1.3.1's first build, which had the first rule alone, the gates below
+four delay buffers of the pyramid builder and one of lanes 4 and 5 came 25.4 to 27.4 ps late on the final
+database, and this estimate had put every gate within 9 ps of its routed mean (run 031). The margin of
+12 ps leaves room for that error under the 25 ps limit below.
 
 Clock slew at SS
 ~~~~~~~~~~~~~~~~
@@ -1038,13 +1050,13 @@ The global placement stage places the pins from the pin table (Pins) and inserts
 buffer before global placement (Scan enable port buffer). The placement stage repairs tie fanout and
 electrical rules, creates the spare islands with fixed placement (Spare cells), and then legalizes the
 logic around them. The clock tree stage clones the clock gates, builds the tree, gives each SRAM its own
-leaf, upsizes the leaf buffers against the slew at SS (Clock slew at SS), orders the chains by clock leaf
-and marks the synchronizers' first-stage nets dont_touch (Synchronizer first stages). It then reads the
-constraints again and repairs timing.
+leaf, upsizes the leaf buffers against the slew at SS (Clock slew at SS), orders the chains by clock leaf,
+marks the synchronizers' first-stage nets dont_touch (Synchronizer first stages) and balances the gated
+trees (Clock tree). It then reads the constraints again and repairs timing.
 
-The functional constraints hold ``scan_en`` at 0, so the shift stage reads the shift constraints,
-buffers the ``scan_en`` tree against its budget and mends hold between ``clk`` and ``cfg_clk``, which one
-tester clock drives in that mode. Its slew margin of 30% covers the amount by which the routed slew
+The functional constraints hold ``scan_en`` at 0, so the shift stage reads the shift constraints, splits
+the ``scan_en`` port buffer's loads in four (Scan enable port buffer), buffers the tree against its budget
+and mends hold between ``clk`` and ``cfg_clk``, which one tester clock drives in that mode. Its slew margin of 30% covers the amount by which the routed slew
 exceeds repair's own estimate.
 
 Global routing estimates the wires with resistance and capacitance per um of each layer fitted to an
@@ -1054,7 +1066,9 @@ about 30 ps early, mostly on nets of 50 to 200 um whose coupling the estimate la
 
 Detailed routing ends with a check pass that judges every wire as it stands, because the router does not
 check the patches of its own last pass again. Violations found there are routed again, and the stage
-fails if any remain after three checks.
+fails if any remain after three checks. A check or a repair that stops on a pin without access point
+(DRT-1231) judged or routed nothing, so the repair runs again with that pin's net taken up too, up to
+three times for each check.
 
 The ECO stage is one round on the routed database and its extracted parasitics: functional repair, then
 the ``scan_en`` tree and hold in the shift mode, then a detailed route of the nets of every new or

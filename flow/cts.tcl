@@ -240,27 +240,30 @@ puts "cts: $gates_moved clock gates moved beside the roots of their trees"
 # The builder puts each branch buffer above the leaves at a point of its H-tree, while it shares the leaf
 # clusters out between the branches by count. In release 1.3 one such BUFx16f stood at x = 129 um and drove
 # leaves from x = 54 to 141 um through 230 um of wire, whose far end saw 184 ps of transition at SS and came
-# 130 ps after the other branches. Each buffer of the register tree that drives leaf buffers is moved to
-# the centre of its loads' bounding box, which halves the longest leg, and the legalizer then finds it a
-# site. The gate tree's branches are left on their points, because moved they unbalanced the gated trees.
-set centred 0
+# 130 ps after the other branches. Each buffer of the register tree above the leaves is moved to the centre
+# of its loads' bounding box, the lowest level first so that each level follows the moves below it, which
+# halves the longest leg, and the legalizer then finds it a site. With only the leaves' drivers moved, a
+# level-1 buffer of release 1.3.1's first build stood at the edge of its loads, whose far input saw 60.7 ps
+# at SS. The gate tree's branches are left on their points, because moved they unbalanced the gated trees.
+set branches {}
 foreach inst [$block getInsts] {
-  if {![string match clkbuf_*_clk_trunk_regs [$inst getName]] || [string match clkbuf_leaf_* [$inst getName]]} continue
+  if {[regexp {^clkbuf_([0-9]+)_.*_clk_trunk_regs$} [$inst getName] -> level] && $level > 0} {
+    lappend branches [list $level $inst]
+  }
+}
+set centred 0
+foreach branch [lsort -integer -decreasing -index 0 $branches] {
+  set inst [lindex $branch 1]
   set net [[$inst findITerm Y] getNet]
   set xs {}
   set ys {}
-  set leaves 0
   foreach term [$net getITerms] {
     if {![$term isInputSignal]} continue
-    set load [$term getInst]
-    if {[string match clkbuf_leaf_* [$load getName]] || [string match *_clock_buffer [$load getName]]} {
-      incr leaves
-    }
-    lassign [$load getLocation] x y
+    lassign [[$term getInst] getLocation] x y
     lappend xs $x
     lappend ys $y
   }
-  if {$leaves == 0} continue
+  if {![llength $xs]} continue
   set centre_x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
   set centre_y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
   lassign [$inst getLocation] x y
@@ -328,42 +331,46 @@ puts "cts: $joined synchronizer second stages moved onto their first stage's lea
 # reached 67.7 ps at SS against a 58.7 ps estimate here. A centred branch buffer lengthens the net of the
 # buffer above it, whose far input reached 69.4 ps at SS once routed. A tree buffer whose loads' estimate
 # at SS exceeds 48 ps is upsized until it is under, which leaves room for that 15% under the 60 ps limit.
-estimate_parasitics -placement
+# The pass runs again after the balance below, which moves clock gates onto other nets.
 set leaf_sizes {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
-set leaf_nets {}
-foreach inst [$block getInsts] {
-  if {[regexp {^(SDFH|DFFH|ICG)} [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
-    dict set leaf_nets [[$inst findITerm CLK] getNet] 1
+proc upsize_tree {block leaf_sizes} {
+  estimate_parasitics -placement
+  set leaf_nets {}
+  foreach inst [$block getInsts] {
+    if {[regexp {^(SDFH|DFFH|ICG)} [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
+      dict set leaf_nets [[$inst findITerm CLK] getNet] 1
+    }
+    if {[regexp {^(clkbuf_|delaybuf_)} [$inst getName]] || [string match *_clock_buffer [$inst getName]]} {
+      dict set leaf_nets [[$inst findITerm A] getNet] 1
+    }
   }
-  if {[regexp {^(clkbuf_|delaybuf_)} [$inst getName]] || [string match *_clock_buffer [$inst getName]]} {
-    dict set leaf_nets [[$inst findITerm A] getNet] 1
-  }
-}
-set upsized 0
-foreach pass {1 2 3} {
-  foreach net [dict keys $leaf_nets] {
-    set driver ""
-    foreach term [$net getITerms] {
-      if {[$term isOutputSignal]} {
-        set driver [$term getInst]
+  set upsized 0
+  foreach pass {1 2 3} {
+    foreach net [dict keys $leaf_nets] {
+      set driver ""
+      foreach term [$net getITerms] {
+        if {[$term isOutputSignal]} {
+          set driver [$term getInst]
+        }
+      }
+      if {$driver eq ""} continue
+      set size [lsearch -exact $leaf_sizes [[$driver getMaster] getName]]
+      if {$size < 0 || $size == [llength $leaf_sizes] - 1} continue
+      set worst 0
+      set pins [get_pins -of_objects [get_nets [$net getName]] -filter "direction == input"]
+      foreach pin $pins {
+        set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+      }
+      if {$worst > 48.0} {
+        puts "cts: [$driver getName] [lindex $leaf_sizes $size] to [lindex $leaf_sizes $size+1], [llength $pins] pins at [format %.1f $worst] ps"
+        $driver swapMaster [[ord::get_db] findMaster [lindex $leaf_sizes $size+1]]
+        incr upsized
       }
     }
-    if {$driver eq ""} continue
-    set size [lsearch -exact $leaf_sizes [[$driver getMaster] getName]]
-    if {$size < 0 || $size == [llength $leaf_sizes] - 1} continue
-    set worst 0
-    set pins [get_pins -of_objects [get_nets [$net getName]] -filter "direction == input"]
-    foreach pin $pins {
-      set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
-    }
-    if {$worst > 48.0} {
-      puts "cts: [$driver getName] [lindex $leaf_sizes $size] to [lindex $leaf_sizes $size+1], [llength $pins] pins at [format %.1f $worst] ps"
-      $driver swapMaster [[ord::get_db] findMaster [lindex $leaf_sizes $size+1]]
-      incr upsized
-    }
   }
+  puts "cts: $upsized tree buffers upsized"
 }
-puts "cts: $upsized tree buffers upsized"
+upsize_tree $block $leaf_sizes
 
 source [file dirname [info script]]/scan_order.tcl
 order_scan_chains $::env(BUILD_DIR)/stitch/scan_chains.tsv $::env(BUILD_DIR)/cts/scan_chains.tsv
@@ -390,11 +397,18 @@ foreach inst [$block getInsts] {
 puts "cts: $first_stage_nets synchronizer first-stage nets marked dont_touch"
 
 # balance of the gated trees
-# The builder balances the arrival at the clock gates, not at the registers below them, so a gate with a
-# small tree clocks its registers early: in the third build of the speed grade a bank read gate's
-# registers came 51 ps before the register mean at SS. A buffer goes in front of each clock gate, and of
-# each SRAM's clock buffer, whose registers' mean arrival at SS is more than 15 ps before the mean over
-# all registers, in up to three passes.
+# The builder balances the arrival at the clock gates, not at the registers below them, and the gates
+# then move beside their roots, so the gated trees come apart both ways: in the third build of the speed
+# grade a bank read gate's registers came 51 ps before the register mean at SS, and in the first build of
+# release 1.3.1 the registers of lanes 4 and 5 and of the pyramid builder came up to 27 ps after it, every
+# gate below one of the builder's delay buffers late. The means are taken at SS on this stage's estimate,
+# which came within 9 ps of the routed means there, in up to four passes:
+# - A buffer goes in front of each clock gate, and of each SRAM's clock buffer, whose registers come more
+#   than 15 ps before the register mean.
+# - A delay buffer of the gate tree below which every clock gate's registers come more than 12 ps after
+#   the register mean is taken out, the highest such buffer first, and its loads join its input net.
+#   Gates that this makes early are taken up by the first rule in the next pass, which is the only rule
+#   in the last.
 proc clock_sinks {block} {
   set sinks {}
   set nets [list [list [[$block findBTerm clk] getNet] ""]]
@@ -419,12 +433,37 @@ proc clock_sinks {block} {
   return $sinks
 }
 
+# the clock gates below a buffer of the gate tree, the buffers between, and the count of other sinks
+proc gates_below {buffer} {
+  set gates {}
+  set buffers {}
+  set others 0
+  set nets [list [[$buffer getFirstOutput] getNet]]
+  for {set i 0} {$i < [llength $nets]} {incr i} {
+    foreach term [[lindex $nets $i] getITerms] {
+      if {![$term isInputSignal]} continue
+      set inst [$term getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match ICG* $master]} {
+        lappend gates [$inst getName]
+      } elseif {[string match BUF* $master] && [$inst getFirstOutput] ne "NULL"} {
+        lappend buffers [$inst getName]
+        lappend nets [[$inst getFirstOutput] getNet]
+      } elseif {![regexp {INV} $master]} {
+        incr others
+      }
+    }
+  }
+  return [list $gates $buffers $others]
+}
+
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 set balance_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
 set balanced 0
-foreach pass {1 2 3} {
+set removed 0
+foreach pass {1 2 3 4} {
   estimate_parasitics -placement
   set arrivals {}
   set by_gate {}
@@ -438,8 +477,10 @@ foreach pass {1 2 3} {
   }
   set register_mean [expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}]
   set early {}
+  set gate_offsets {}
   dict for {gate values} $by_gate {
     set offset [expr {[tcl::mathop::+ {*}$values] / double([llength $values]) - $register_mean}]
+    dict set gate_offsets [$gate getName] $offset
     if {$offset < -15.0} {
       lappend early [list [$gate findITerm CLK] [$gate getName] $offset]
     }
@@ -451,8 +492,42 @@ foreach pass {1 2 3} {
       lappend early [list [$buffer findITerm A] [$bank getName] $offset]
     }
   }
-  puts "cts: balance pass $pass, register mean [format %.1f $register_mean] ps, [llength $early] sinks more than 15 ps early"
-  if {![llength $early]} break
+  set late {}
+  if {$pass < 4} {
+    foreach inst [$block getInsts] {
+      if {![string match delaybuf_* [$inst getName]]} continue
+      lassign [gates_below $inst] gates buffers others
+      if {![llength $gates] || $others} continue
+      set offsets [lmap gate $gates {expr {[dict exists $gate_offsets $gate] ? [dict get $gate_offsets $gate] : 0.0}}]
+      if {[tcl::mathfunc::min {*}$offsets] > 12.0} {
+        lappend late [list $inst [llength $buffers] [llength $gates] [tcl::mathfunc::min {*}$offsets] \
+          [tcl::mathfunc::max {*}$offsets] $buffers]
+      }
+    }
+  }
+  puts "cts: balance pass $pass, register mean [format %.1f $register_mean] ps,\
+    [llength $early] sinks more than 15 ps early, [llength $late] delay buffers with only late gates below"
+  if {![llength $early] && ![llength $late]} break
+  set below_removed {}
+  foreach row [lsort -integer -decreasing -index 1 $late] {
+    lassign $row inst count gates earliest latest buffers
+    if {[dict exists $below_removed [$inst getName]]} continue
+    foreach buffer $buffers {
+      dict set below_removed $buffer 1
+    }
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst getFirstOutput] getNet]
+    foreach term [$output getITerms] {
+      if {[$term isInputSignal]} {
+        $term disconnect
+        $term connect $input
+      }
+    }
+    puts "cts: [$inst getName] removed, $gates gates below it [format %+.1f $earliest] to [format %+.1f $latest] ps"
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+    incr removed
+  }
   foreach row $early {
     lassign $row term name offset
     set inst [$term getInst]
@@ -469,7 +544,8 @@ foreach pass {1 2 3} {
     puts "cts: $name [format %+.1f $offset] ps, clkbuf_balance_[expr {$balanced - 1}] in front of [$inst getName]"
   }
 }
-puts "cts: $balanced balance buffers"
+puts "cts: $balanced balance buffers, $removed delay buffers removed"
+upsize_tree $block $leaf_sizes
 
 # clock cells in place
 # The clock gates and the tree's cells keep their places from here on, and the legalization after each

@@ -25,6 +25,19 @@ for pass in 1 2 3 4; do
     echo "$stage: violations left after three repairs"
     exit 1
   fi
-  env ROUTE_STAGE=$stage ROUTE_PASS=$pass "${access[@]}" "$@" flow/route_repair.tcl 2>&1 \
-    | tee "$dir/route_repair_$pass.log" || exit 1
+  # A repair that itself stops on a pin without access point (DRT-1231) runs again with that pin's net
+  # taken up too, at most three times; each attempt keeps its own log.
+  for attempt in 1 2 3; do
+    repair_log=$dir/route_repair_$pass.log
+    [ "$attempt" -gt 1 ] && repair_log=$dir/route_repair_${pass}_$attempt.log
+    if env ROUTE_STAGE=$stage ROUTE_PASS=$pass "${access[@]}" "$@" flow/route_repair.tcl 2>&1 | tee "$repair_log"; then
+      break
+    fi
+    if [ "$attempt" -eq 3 ] || ! grep -q 'DRT-1231\] Pin .* does not have access point' "$repair_log"; then
+      exit 1
+    fi
+    echo "$stage: repair $pass stopped on a pin without access point, attempt $attempt"
+    cat "$log" "$repair_log" >> "$dir/route_access_$pass.log"
+    access=(ROUTE_ACCESS_LOG="$dir/route_access_$pass.log")
+  done
 done
