@@ -30,7 +30,7 @@ set quarter [expr {([llength $enable_pins] + 3) / 4}]
 set split_master [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
 for {set part 0} {$part < 4} {incr part} {
   set buffer [odb::dbInst_create $block $split_master scan_en_split_$part]
-  set net [odb::dbNet_create $block scan_en_split_$part]
+  set net [odb::dbNet_create $block scan_en_quarter_$part]
   [$buffer findITerm A] connect $enable_net
   [$buffer findITerm Y] connect $net
   set members [lrange $enable_pins [expr {$part * $quarter}] [expr {($part + 1) * $quarter - 1}]]

@@ -41,6 +41,8 @@ switch -- $fault {
     }
     set first [[lindex $port_loads 0] getInst]
     set output [[$first getFirstOutput] getNet]
+    # the shift stage holds this net, so the fault releases it first
+    $output setDoNotTouch 0
     insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -net [get_nets [$output getName]] \
       -buffer_name scan_en_second_buffer -net_name scan_en_second
     puts "fault second_buffer: [describe [[lindex [loads [[$first getFirstOutput] getNet]] 0] getInst]] behind [$first getName]"
