@@ -4,7 +4,7 @@ Dargaville-ME integration notes
 Dargaville-ME is delivered to the chip as a hard macro, ``dargaville_me``, with an outline of
 211.68 x 133.65 um. The chip reads its abstract LEF and a pair of timing models at each of SS and FF from
 ``views/``, and takes its GDS, netlist, SPEF and the constraints of both modes from ``make views``
-(``build/views``). The committed views are release 1.3.1's, from the development build of run 031, which
+(``build/views``). The committed views are release 1.3.2's, from the development build of run 032, which
 that run's release build rebuilt. The views of release 1.3 and earlier releases are at their tags.
 
 Release 1.3 is a new implementation, from synthesis to routing, of release 1.2.1's function at the same
@@ -17,8 +17,10 @@ cells).
 Release 1.3.1 keeps release 1.3's boundary: the same outline, pins, supply straps and budgets. Its
 register port drops a start that it first samples at the edge at which ``cfg_rst_n`` takes effect, as the
 Dargaville-ME interface specification gives in Resets at the ports, and its layout is new from synthesis,
-with a ``BUFx24`` under the ``clk`` pin. The figures below are release 1.3.1's, from run 031, unless they
-name another run.
+with a ``BUFx24`` under the ``clk`` pin. Release 1.3.2 keeps the same boundary and RTL, with a clock tree
+whose gated trees are balanced within 17.2 ps of the register mean and a ``scan_en`` tree split in four
+behind its port buffer. The figures below are release 1.3.2's, from run 032, unless they name another
+run.
 
 Every figure that includes an SRAM path or the SRAM supply current rests on ``fakeram_256x64``, a model
 with a typical view only and no layout, and is therefore an estimate. This covers the static drop and the
@@ -75,17 +77,17 @@ budget, so a top must drive each pin within its budget at both corners.
      - SS
      - FF
    * - Data (pixel stream, ``m_axis_vec_tready``, register port)
-     - 47.0 to 56.8 ps
-     - 23.1 to 28.0 ps
+     - 47.0 to 59.2 ps
+     - 23.1 to 29.2 ps
    * - Scan (``scan_en``, ``scan_in``)
-     - 47.0 to 56.8 ps
-     - 23.1 to 28.9 ps
+     - 47.2 to 51.1 ps
+     - 23.2 to 25.4 ps
    * - Reset (``rst_n``, ``cfg_rst_n``)
-     - 47.9 ps (``rst_n``), 47.8 ps (``cfg_rst_n``)
-     - 23.5 ps (``rst_n``), 23.5 ps (``cfg_rst_n``)
+     - 47.9 ps (``rst_n``), 47.7 ps (``cfg_rst_n``)
+     - 23.6 ps (``rst_n``), 23.4 ps (``cfg_rst_n``)
    * - Clock (``clk``, ``cfg_clk``)
-     - 45.7 ps (``clk``), 48.3 ps (``cfg_clk``)
-     - 21.0 ps (``clk``), 22.2 ps (``cfg_clk``)
+     - 45.8 ps (``clk``), 48.5 ps (``cfg_clk``)
+     - 21.1 ps (``clk``), 22.2 ps (``cfg_clk``)
 
 In release 1.3 the ``clk`` pin's budget was 103.2 ps at SS, because its net ran 45.6 um to the tree; the
 ``BUFx24`` under the pin now is its only load. Up to release 1.2.1 the constraints put the driver at the
@@ -96,8 +98,8 @@ Supply pins
 -----------
 
 ``VDD`` and ``VSS`` are the block's mesh on M8 and M9, and no signal pin uses either layer. In the LEF of
-run 016 every strap is 1.6 um wide, and each net repeats every 21.6 um. Releases 1.3 and 1.3.1 build their
-grid with the same power grid stage at the same outline, and release 1.3.1's SRAM grid reaches 0.1 um
+run 016 every strap is 1.6 um wide, and each net repeats every 21.6 um. Releases 1.3 to 1.3.2 build their
+grid with the same power grid stage at the same outline, and from release 1.3.1 the SRAM grid reaches 0.1 um
 further north, to the first row's rail.
 
 ======= ========================= ================================================ ====================
@@ -123,13 +125,13 @@ The specification allows a static drop of 2% per rail. In a hierarchy the drops 
 that figure is shared between the block and the levels above it.
 
 ================================ ================ ================
-Figure (run 031)                 ``VDD``           ``VSS``
+Figure (run 032)                 ``VDD``           ``VSS``
 ================================ ================ ================
-Block's own worst drop           6.9 mV, 0.98%    6.6 mV, 0.94%
-Left for the levels above        7.1 mV, 1.02%    7.4 mV, 1.06%
+Block's own worst drop           6.9 mV, 0.98%    6.5 mV, 0.94%
+Left for the levels above        7.1 mV, 1.02%    7.5 mV, 1.06%
 ================================ ================ ================
 
-The block's drop was measured by the sign-off command at 0.7 V and 71.0 mW in total, of which 48.0 mW
+The block's drop was measured by the sign-off command at 0.7 V and 70.8 mW in total, of which 48.0 mW
 (about 6.0 mW for each SRAM) is in the SRAMs, and with every M9 pin of the net taken as an ideal source
 along its whole length. The worst ``VDD`` point is bank 7's SRAM supply pin. Up to release 1.3 it lay on
 the first row above the SRAM band (11.7 mV in release 1.3), whose rail had no via stack over the SRAM
@@ -189,20 +191,20 @@ The models are written for these conditions:
      - Midpoint (ps)
    * - ``clk``
      - SS
-     - 295.0 to 364.7
-     - 329.8
+     - 303.4 to 359.1
+     - 331.3
    * - ``clk``
      - FF
-     - 181.8 to 227.2
-     - 204.5
+     - 186.5 to 227.8
+     - 207.2
    * - ``cfg_clk``
      - SS
-     - 64.8 to 71.4
-     - 68.1
+     - 64.7 to 71.3
+     - 68.0
    * - ``cfg_clk``
      - FF
-     - 38.2 to 43.3
-     - 40.7
+     - 38.1 to 43.2
+     - 40.6
 
 The figures are the models' own, without derate, and each clock's transition is its budget (Input
 transition budgets). The top's tree must reach the block's ``clk`` pin earlier than its own registers by
@@ -213,12 +215,12 @@ model.
 Three clock figures of the block measure different things, and each report says which:
 
 - ``make report-targets`` takes ``report_clock_latency`` with the 5% derate over the register and SRAM
-  clock pins: the earliest early arrival and the latest late arrival (295.9 to 403.2 ps at SS in run 031),
-  so its spread of 107.2 ps holds both the spread of the tree and the derate between early and late.
+  clock pins: the earliest early arrival and the latest late arrival (303.9 to 397.3 ps at SS in run 032),
+  so its spread of 93.4 ps holds both the spread of the tree and the derate between early and late.
 - ``make clock-report`` takes the late arrival with the 5% derate at every register and SRAM clock pin,
-  clock gates and spare registers left out (338.8 to 403.2 ps at SS in run 031, 64.3 ps apart).
+  clock gates and spare registers left out (351.8 to 397.3 ps at SS in run 032, 45.5 ps apart).
 - The sign-off command gives the mean ``clk`` latency, midway between early and late at each register as
-  ``mean_clock_arrival`` defines it (347.3 ps at SS in run 031), and a skew of its own (56.5 ps).
+  ``mean_clock_arrival`` defines it (348.9 ps at SS in run 032), and a skew of its own (38.7 ps).
 
 All three include the constraints' ``BUFx2`` on the ``clk`` port, which the models leave to the top.
 
@@ -239,8 +241,8 @@ less the net inside the block. Outputs that are tied to a constant have no limit
      - SS
      - FF
    * - ``max_capacitance``, outputs
-     - 88.78 to 91.97 fF
-     - 88.78 to 91.97 fF
+     - 88.91 to 91.97 fF
+     - 88.91 to 91.97 fF
    * - ``area``
      - 28,291.0 um2
      - 28,291.0 um2
@@ -290,35 +292,35 @@ the pin.
      - Setup FF
      - Hold FF
    * - ``s_axis_pix_tdata``
-     - -64.1 ps
-     - 240.2 ps
-     - -85.3 ps
-     - 176.4 ps
+     - -96.4 ps
+     - 270.7 ps
+     - -96.8 ps
+     - 182.9 ps
    * - ``s_axis_pix_tuser``
-     - 68.1 ps
-     - 221.7 ps
-     - 2.0 ps
-     - 168.7 ps
+     - 47.2 ps
+     - 241.9 ps
+     - -4.6 ps
+     - 173.6 ps
    * - ``s_axis_pix_tvalid``
-     - -31.4 ps
-     - 221.6 ps
-     - -51.6 ps
-     - 169.0 ps
+     - -55.0 ps
+     - 243.4 ps
+     - -59.3 ps
+     - 174.3 ps
    * - ``s_axis_pix_tlast``
-     - 44.5 ps
-     - 228.3 ps
-     - -9.7 ps
-     - 170.1 ps
+     - 20.1 ps
+     - 251.4 ps
+     - -17.9 ps
+     - 176.6 ps
    * - ``m_axis_vec_tready``
-     - 106.9 ps
-     - 232.5 ps
-     - 54.9 ps
-     - 164.7 ps
+     - 144.7 ps
+     - 217.8 ps
+     - 74.1 ps
+     - 163.5 ps
    * - ``cfg_req``, ``cfg_we``, ``cfg_addr``, ``cfg_wdata[15:0]`` (to ``cfg_clk``)
-     - 461.0 ps
-     - 23.6 ps
-     - 233.9 ps
-     - 20.7 ps
+     - 463.4 ps
+     - 22.8 ps
+     - 235.2 ps
+     - 19.9 ps
 
 .. list-table::
    :header-rows: 1
@@ -330,35 +332,35 @@ the pin.
      - Latest FF
      - Earliest FF
    * - ``s_axis_pix_tready``
-     - 615.6 ps
-     - 467.0 ps
-     - 381.5 ps
-     - 282.5 ps
+     - 650.2 ps
+     - 466.3 ps
+     - 404.8 ps
+     - 278.4 ps
    * - ``m_axis_vec_tvalid``
-     - 593.6 ps
-     - 475.5 ps
-     - 346.7 ps
-     - 282.9 ps
+     - 591.7 ps
+     - 486.0 ps
+     - 346.3 ps
+     - 292.7 ps
    * - ``m_axis_vec_tdata[54:0]``
-     - 518.9 ps
-     - 423.2 ps
-     - 296.5 ps
-     - 257.1 ps
+     - 530.3 ps
+     - 425.7 ps
+     - 308.5 ps
+     - 262.3 ps
    * - ``m_axis_vec_tlast``
-     - 482.2 ps
-     - 451.6 ps
-     - 285.6 ps
-     - 271.4 ps
+     - 494.2 ps
+     - 462.8 ps
+     - 296.8 ps
+     - 281.6 ps
    * - ``cfg_ack`` (from ``cfg_clk``)
-     - 282.6 ps
-     - 197.7 ps
-     - 143.8 ps
-     - 107.7 ps
+     - 291.0 ps
+     - 196.9 ps
+     - 147.6 ps
+     - 107.0 ps
    * - ``cfg_rdata`` (from ``cfg_clk``)
-     - 228.7 ps
-     - 171.0 ps
-     - 119.6 ps
-     - 96.1 ps
+     - 229.1 ps
+     - 170.3 ps
+     - 119.5 ps
+     - 95.5 ps
 
 The latest clock-to-output is the maximum model's and the earliest the minimum model's, both without
 derate. ``cfg_wdata[31:16]``, the constant bits of ``cfg_rdata`` (16, 19 to 23 and 25 to 31) and
@@ -419,16 +421,16 @@ side has and the other lacks.
      - 0 violations, none unrouted
      - same
    * - Inputs, top minus block at the models' edges
-     - -0.01 to 0.00 ps
-     - 0.00 to +0.01 ps
+     - 0.00 ps
+     - 0.00 ps
    * - Outputs, top minus block at the models' edges
-     - -2.09 to +3.04 ps (up to 18.16 ps allowed)
-     - -1.93 to +2.39 ps
+     - -2.13 to +3.07 ps (up to 18.16 ps allowed)
+     - -1.96 to +2.43 ps
    * - Block at the trial's edges minus top, least
-     - -1.95 ps (output setup, allowed -18.16 ps), +11.36 ps (input hold), +11.51 ps (output hold),
-       +12.72 ps (input setup)
-     - -1.99 ps (output setup, allowed -18.16 ps), +4.37 ps (output hold), +4.39 ps (input hold),
-       +4.72 ps (input setup)
+     - -1.98 ps (output setup, allowed -18.16 ps), +11.36 ps (output hold), +11.38 ps (input hold),
+       +12.75 ps (input setup)
+     - -2.03 ps (output setup, allowed -18.16 ps), +4.37 ps (output hold), +4.46 ps (input hold),
+       +4.73 ps (input setup)
    * - Figures within their bounds
      - 346 of 346
      - 346 of 346
@@ -436,17 +438,17 @@ side has and the other lacks.
      - 3.39 ps
      - 2.27 ps
    * - Routed top, worst setup / hold slack
-     - +95.27 ps / +36.63 ps
-     - +278.85 ps / +12.17 ps
+     - +62.26 ps / +37.38 ps
+     - +256.93 ps / +12.85 ps
    * - Pin limits in the routed top
      - 0 transition, 0 capacitance violations
      - same
 
 At the models' own edges the inputs match the block to the rounding (0.01 ps), and the outputs to within
-3.04 ps, inside the output wire's allowance. At the trial's edges every input setup and output hold
-figure is at least 11.5 ps more pessimistic than the block's at SS (4.4 ps at FF), the price of bounding
-every edge down to a step, and every input hold figure at least 11.4 ps (4.4 ps). The output setup
-figures come up to 1.95 ps on the optimistic side of the block at SS and 1.99 ps at FF, both on
+3.07 ps, inside the output wire's allowance. At the trial's edges every input setup and output hold
+figure is at least 11.3 ps more pessimistic than the block's at SS (4.3 ps at FF), the price of bounding
+every edge down to a step, and every input hold figure at least 11.3 ps (4.4 ps). The output setup
+figures come up to 1.98 ps on the optimistic side of the block at SS and 2.03 ps at FF, both on
 ``cfg_rdata[24]``, inside the allowance.
 
 The check fails when a view is wrong. In run 016, with the maximum model read as the minimum one
@@ -455,9 +457,9 @@ optimistic at SS and 96.8 ps at FF (``s_axis_pix_tready``), and with an obstruct
 ``s_axis_pix_tvalid`` (``FAULT=hidden_pin``) detailed routing stopped with DRT-0073, no access point. Run
 024 planted both again on release 1.2.1's views, and each made the check fail. A third fault moves
 ``cfg_clk`` onto the M5 track beside ``clk`` (``FAULT=clock_neighbours``), which the clock pin separation
-must fail. On release 1.3.1's views each fault made the check fail on its own item (run 031). With
-``min_as_max`` the output hold figures moved by +20.4 to +141.0 ps at SS, every one outside its bound of
-18.16 ps, and by +8.1 to +89.3 ps at FF (``s_axis_pix_tready`` the most). With ``hidden_pin`` detailed
+must fail. On release 1.3.2's views each fault made the check fail on its own item (run 032). With
+``min_as_max`` the output hold figures moved by +20.6 to +172.9 ps at SS, every one outside its bound of
+18.16 ps, and by +8.1 to +117.0 ps at FF (``s_axis_pix_tready`` the most). With ``hidden_pin`` detailed
 routing stopped with DRT-0073, and with ``clock_neighbours`` the clock pins stood 0.072 um apart and
 failed both the separation and the neighbour item.
 
@@ -526,8 +528,9 @@ chain with an odd number of flops (chains 11 to 15) delivers its bits inverted a
 
 ``scan_en`` has a budget of 30% of the shift period, 3,000 ps, from the tester side. The shift
 constraints time it as an input with that budget, so its tree to the scan flops and clock gates is
-checked at sign-off, where run 031 gave the shift mode +500.1 ps of setup slack at SS. The port drives
-one buffer beside the pin and nothing else. The models are written in
+checked at sign-off, where run 032 gave the shift mode +495.1 ps of setup slack at SS. The port drives
+one buffer beside the pin and nothing else, and that buffer drives four ``BUFx24`` beside it, one for each
+quarter of the scan enable pins in x. The models are written in
 the functional mode, where ``scan_en`` is held at 0, so they carry no arc for it.
 
 Halos and keep-outs
@@ -548,7 +551,7 @@ The block holds 39 islands of spare cells over its standard-cell rows for the to
 on the block's database. Every point of the rows lies within 20 um (Manhattan) of an island's nearest
 edge, the specification's limit. The islands are placed with fixed placement before the logic is
 legalized, and no repair of the block changes them. ``make spare-report`` lists them, with the largest
-distance from any point of the logic to its nearest island (17.66 um on release 1.3.1's final database).
+distance from any point of the logic to its nearest island (17.66 um on release 1.3.2's final database).
 
 Each island fills two rows over about 4.9 um with 21 LVT cells (``_ASAP7_75t_L``). Its instances are
 named ``spare_<n>_<role>_<k>``, with n the island index from 0, the role below and k the copy from 0,

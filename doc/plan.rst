@@ -446,8 +446,8 @@ Speed grade
 
 A second speed grade of 1.1875 GHz (842 ps), two steps of 62.5 MHz above the base clock of 1.0625 GHz
 (941 ps), is planned for one layout signed off at both clocks, by the sign-off configurations
-``dargaville_me`` (941 ps) and ``dargaville_me_1188`` (842 ps). The grade is deferred: release 1.3.1 is
-closed at 941 ps and signed off by ``dargaville_me`` alone. The two configurations' limits differ only in
+``dargaville_me`` (941 ps) and ``dargaville_me_1188`` (842 ps). The grade is deferred: releases 1.3.1 and
+1.3.2 are closed at 941 ps and judged by ``dargaville_me`` alone. The two configurations' limits differ only in
 the ``clk`` period, the bound on crossings and the throughput formula. The constraints take the ``clk``
 period in ps from ``CLK_PERIOD_PS``, which each configuration's modes set and the flow sets to 941, and
 the bounds of one ``clk`` period on the crossings and reset pins and the scan budgets of 30% of the period
@@ -1031,8 +1031,9 @@ Area and cell count
 The 819 spare cells take 98.37 um2, 0.94% of the 10,415.0 um2 of standard cells without them, on the
 final database of development run 026. The spares are left out of the cell count that the size estimate
 of 52,000 placed cells is judged against. That database has 60,842 standard cells without them and
-61,661 with them, fill, decap, tap and endcap cells left out of both. On the released database (runs 028 and 029) the spares
-are 0.94% of 10,416.1 um2, with 60,861 standard cells without them and 61,680 with them.
+61,661 with them, fill, decap, tap and endcap cells left out of both. On release 1.3's database (runs 028 and 029) the spares
+are 0.94% of 10,416.1 um2, with 60,861 standard cells without them and 61,680 with them, and on release
+1.3.2's (run 032) 0.95% of 10,396.2 um2, with 60,437 and 61,256.
 
 ``make spare-report`` lists the islands, the largest distance from any point of the logic to its nearest
 island and the spare cells by function, checks the ties, the open outputs and the dont_touch marks, and

@@ -6,6 +6,62 @@ and a minimum Liberty model at SS and at FF, the final netlist, SPEF and the SDC
 is one commit whose database ``make signoff`` rebuilds from a clean checkout and signs off. The newest
 release comes first.
 
+Release 1.3.2
+-------------
+
+Release 1.3.2 has release 1.3.1's RTL, constraints, outline, pins and budgets. It is laid out again from
+the clock tree stage, whose gated trees now come within the flow's own balance limit, and its shift
+stage no longer puts buffers in series behind the ``scan_en`` port buffer. It is signed off and
+supersedes release 1.3.1 (tag ``v1.3.1``), which was not.
+
+.. list-table::
+   :widths: 25 75
+
+   * - Commit
+     - 533aee1, tagged ``v1.3.2``
+   * - Verdict
+     - SIGNOFF PASS (29 passed) from ``make signoff`` (own checks passed, status 0) and SIGNOFF PASS
+       (30 passed) from ``signoff run --release``, run 032
+   * - Hand-off views
+     - ``views/dargaville_me.lef`` (release 1.3's, byte for byte) and the four Liberty models, from the
+       development build of run 032, equal to the ones its release build rebuilt
+   * - Trial top
+     - ``make trial-top`` on the views, and its three planted faults, run 032
+   * - Record
+     - ``runs/032-release-1.3.2.rst``
+
+Changes against release 1.3.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The clock tree stage centres every register tree buffer above the leaves, the lowest level first, and
+  takes out each of the builder's delay buffers below which every clock gate comes more than 12 ps after
+  the register mean, before it pads early gates as before. The gate arrivals spread 39.9 ps at SS
+  against 62.2 ps, and every gated tree lies within 17.2 ps of the register mean.
+- The shift stage shares the ``scan_en`` port buffer's loads out between four ``BUFx24`` beside it and
+  holds the port buffer's output net before its repairs.
+- The route check runs a repair again when the repair itself stops on a pin without access point.
+- ``make scan-en-check``'s planted fault releases the held net in its own session.
+
+Release 1.3.2 against release 1.3.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+============================================ ================================ ================================
+Figure                                       Release 1.3.1 (run 031, d2d0863) Release 1.3.2 (run 032, 533aee1)
+============================================ ================================ ================================
+Standard cells with spares, cell area        61,354, 10,508.6 um2             61,256, 10,494.5 um2
+Setup / hold, func SS                        +18.5 / +15.5 ps                 +12.6 / +21.4 ps
+Setup / hold, func TT                        +185.3 / +10.8 ps                +159.0 / +13.5 ps
+Setup / hold, func FF                        +255.5 / +5.2 ps                 +234.8 / +4.8 ps
+Setup, shift SS                              +500.1 ps                        +495.1 ps
+``clk`` port skew, worst corner              19.6 ps at FF                    18.9 ps at FF
+Worst ``clk`` tree pin at SS                 60.7 ps                          58.4 ps
+Worst gated tree against the register mean   +27.4 ps at SS                   +17.2 ps at SS
+Power outside the SRAMs (workload, TT)       22.94 mW                         22.77 mW
+Wire length                                  560,457 um                       560,172 um
+Static IR drop, VDD                          0.98%                            0.98%
+Hold buffers, share of cell area             1.26%                            1.21%
+============================================ ================================ ================================
+
 Release 1.3.1
 -------------
 

@@ -80,6 +80,15 @@ Run Design                Stage           WNS    TNS      Hold    Overflow DRC  
 031 de95bfc, development  sign-off        +18.5  0 ps     +5.2    n/a      0      61,354 10,508.6
 031 variant G, scratch    global route    0.0    0 ps     +9.5    0        n/a    n/a    n/a
 031 variant G, scratch    droute, stopped n/a    n/a      n/a     n/a      n/a    n/a    n/a
+032 gates one up, scratch clock tree      n/a    n/a      n/a     n/a      n/a    n/a    n/a
+032 gates one up, scratch droute, stopped n/a    n/a      n/a     n/a      n/a    n/a    n/a
+032 7904b97, development  global route    0.0    0 ps     +10.0   0        n/a    n/a    n/a
+032 7904b97, development  detailed route  +5.8   0 ps     -0.7    n/a      0      n/a    n/a
+032 7904b97, development  ECO round       +12.7  0 ps     +4.8    0        0      n/a    n/a
+032 7a4df91, clean clone  sign-off        failed n/a      n/a     n/a      0      n/a    n/a
+032 6731509, development  ECO round       +12.6  0 ps     +4.8    0        0      n/a    n/a
+032 6731509, development  sign-off        +12.6  0 ps     +4.8    n/a      0      61,256 10,494.5
+032 533aee1, clean clone  sign-off        +12.6  0 ps     +4.8    n/a      0      61,256 10,494.5
 === ===================== =============== ====== ======== ======= ======== ====== ====== ==========
 
 Up to run 003, overflow is the global placer's share of overflowed tiles; from run 005 on it is the global

@@ -1,20 +1,20 @@
 name,figure,value
 dargaville_me,bench_tile_cycles,274
-dargaville_me,cell_area_um2,10508.6
+dargaville_me,cell_area_um2,10494.5
 dargaville_me,core_area_um2,26817.9
 dargaville_me,die_area_um2,28291
 dargaville_me,excepted_endpoints,92
 dargaville_me,exceptions,9
-dargaville_me,hold_slack_ns,0.005235
-dargaville_me,logic_power_mw,22.9445
+dargaville_me,hold_slack_ns,0.004828
+dargaville_me,logic_power_mw,22.7651
 dargaville_me,max_delays_ns,0.941
 dargaville_me,period_ns,0.941
-dargaville_me,power_mw,70.9904
-dargaville_me,setup_slack_ns,0.018508
+dargaville_me,power_mw,70.8124
+dargaville_me,setup_slack_ns,0.012573
 dargaville_me,synth_cells,56621
 dargaville_me,throughput_gpxs,0.992887
 dargaville_me,timed_endpoints,66571
-dargaville_me,wire_length_um,560457
+dargaville_me,wire_length_um,560172
 dargaville_me_eco,bench_tile_cycles,274
 dargaville_me_eco,cell_area_um2,10580.2
 dargaville_me_eco,core_area_um2,26817.9

@@ -8,88 +8,87 @@ with a register port on its own 100 MHz clock.
 
 ![Routed and filled design: SRAM band in the south, cells coloured by unit](runs/final.png)
 
-The picture is release 1.3.1's final database from run 031, drawn by the commands of `make picture`
+The picture is release 1.3.2's final database from run 032, drawn by the commands of `make picture`
 (`scripts/layout_dump.tcl`, `scripts/layout_picture.py`). Cells that carry a unit's name are coloured by
 unit, and logic that synthesis flattened, the buffers and the spare cells are light grey, as its legend
 shows.
 
 ## Targets
 
-Release 1.3.1 is commit d2d0863 (tag `v1.3.1`), and it is not signed off. Its release run, run 031
-(`runs/031-release-1.3.1.rst`), built that commit from a clean clone with one `make signoff`: SIGNOFF PASS
-with 29 checks passed, and every own check passed but `clock-report` and `scan-en-check`, so make ended
-with status 2. `signoff run --release` on the same results then gave SIGNOFF PASS (30 passed). The figures
-below are run 031's. The commits after d2d0863 add only records, documents and `signoff/pending`.
+Release 1.3.2 is commit 533aee1 (tag `v1.3.2`), and it is signed off. Its release run, run 032
+(`runs/032-release-1.3.2.rst`), built that commit from a clean clone with one `make signoff`: SIGNOFF PASS
+with 29 checks passed, and every own check passed (make status 0). `signoff run --release` on the same
+results then gave SIGNOFF PASS (30 passed). The figures below are run 032's. The commits after 533aee1
+add only records and documents.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Bench on the RTL, 12 runs | all pass | all pass, 16 of 16 items | `signoff run`, run 031 |
+| Bench on the RTL, 12 runs | all pass | all pass, 16 of 16 items | `signoff run`, run 032 |
 | Coverage of lines and branches | 90% | 98.8% lines, 95.9% branches | same run |
 | Mutants caught | 85% of 30, 70% of 20 in control | 96.7% and 85% (29 of 30, 17 of 20) (survivors below) | same run |
 | Throughput (`bench_tile_cycles`) | 384 cycles a tile, 0.5 Gpx/s | 274 (0.99 Gpx/s); at most 291 cycles a tile under full search (0.94 Gpx/s) | same run; the specification, Schedule and throughput |
 | Bench on the synthesized and final netlists | all pass | all pass, 24 of 24 | same run |
 | Final netlist equal to the synthesized one and to the RTL | proved | proved (equiv: 12,876 registers, 100 outputs); rtl with 4 of 39,543 compare points on random cycles (below) | same run |
 | Crossings and structure | listed schemes | pass | same run |
-| `clk` setup, extracted, SS / TT / FF | 941 ps, at least +10 ps at SS | +18.5 ps / +185.3 ps / +255.5 ps | same run |
-| Hold, func and shift, SS / TT / FF | met | +15.5 ps / +10.8 ps / +5.2 ps | same run |
-| Shift setup, `scan_en` timed at 30% of 10 ns | met | +500.1 ps at SS | same run |
+| `clk` setup, extracted, SS / TT / FF | 941 ps, at least +10 ps at SS | +12.6 ps / +159.0 ps / +234.8 ps | same run |
+| Hold, func and shift, SS / TT / FF | met | +21.4 ps / +13.5 ps / +4.8 ps | same run |
+| Shift setup, `scan_en` timed at 30% of 10 ns | met | +495.1 ps at SS | same run |
 | Slew, capacitance, fanout; a buffer at each port | Liberty and SDC limits | met | same run |
-| Clock latency, skew and slew at TT | limits of the specification | met: `clk` port registers within 19.6 ps of the mean arrival at FF (limit 47.05 ps, 5% of the period), 16.2 and 18.4 ps at SS and TT; slew 41.0 ps, latency 347.3 ps at SS | same run |
+| Clock latency, skew and slew at TT | limits of the specification | met: `clk` port registers within 18.9 ps of the mean arrival at FF (limit 47.05 ps, 5% of the period), 17.0 and 18.2 ps at SS and TT; slew 41.0 ps, latency 348.9 ps at SS | same run |
 | Routing, DRC, LVS | clean | 0 router violations, 0 DRC markers, LVS passes | same run |
-| Static IR drop | 2% per rail | 0.98% on `VDD` (6.9 mV), 0.94% on `VSS` (6.6 mV) | same run |
-| Power outside the SRAMs on the workload | at most 25.5 mW (goal) | 22.94 mW (70.99 mW in all, 48.05 mW in the SRAMs) | same run |
+| Static IR drop | 2% per rail | 0.98% on `VDD` (6.9 mV), 0.94% on `VSS` (6.5 mV) | same run |
+| Power outside the SRAMs on the workload | at most 25.5 mW (goal) | 22.77 mW (70.81 mW in all, 48.05 mW in the SRAMs) | same run |
 | Committed views against the rebuilt ones | equal | equal, 5 of 5 (the views of the development build) | same run |
-| `clk` tree limits (`clock-report`) | 60 ps of transition at every tree pin at SS and TT; launch at most 50 ps after capture; sink means within 25 ps of the register mean | **not met at SS**: one tree pin at 60.7 ps (`clkbuf_3_2_0_clk_trunk_regs/A`), 9 of 286 clock gate means +25.4 to +27.4 ps from the register mean; launch limit met; all limits met at TT and FF | `clock-report`, run 031 |
-| Input transition budgets | at least 40 ps at SS at every data pin | 47.0 to 56.8 ps at SS (23.1 to 28.0 ps at FF); `clk` 45.7 ps | views of run 031 |
-| Clock pins | `clk` and `cfg_clk` at least 10 um apart, no other pin within 2 um on M4 to M6 | 82.2 um apart; no other pin within 2 um; the nearest is 7.8 um from `cfg_clk` | `trial-top`, run 031 |
-| Trial top on the views | its own timing equal to the block's, grid and route clean, three planted faults fail | pass: grid reaches all 20 M9 pins, 248 of 250 nets routed with 0 violations, 346 figures a corner within their tolerances of the block's own timing at SS and FF (inputs within 0.01 ps, outputs within 3.04 ps, tolerance 18.16 ps); each planted fault fails its item | `trial-top`, `trial-faults`, run 031 |
-| Spare cell islands | an island within 20 um of any point of the logic; a register and each gate function in every island; about 1% of the cell area | 39 islands of 21 cells; worst distance 17.66 um; 98.37 um2, 0.94% | `spare-report`, run 031 |
-| `scan_en` port buffer | one, from the placement stage, and no second in series | **not met**: `scan_en_port_buffer176` stands 2.7 um from the pin and is the port's only load, but the shift stage's hold repair put `hold8196` behind it as its only load | `scan-en-check`, run 031 |
-| Synchronizer first stages | no buffer on their output | pass, ten synchronizers, both stages on one clock net | `sync-check`, run 031 |
-| Scan chains | 16 within 2% | 16 chains of 804 and 805 flops, shifted through with 0 errors | `scan-shift`, run 031 |
-| Hold buffers, SLVT | at most 2.5% of cell area, at most 32% of cells | hold buffers 1.26% of the cell area (1,814); SLVT 8.2% of cells | `report-targets`, run 031 |
-| Cells | the size estimate | 60,535 standard cells without the spares, 61,354 with them; 56,621 synthesized | `spare-report`, `signoff run` (size), run 031 |
-| Outline | 1.6:1 at 56%, frozen die | die 211.68 x 133.65 um, core 207.36 x 129.33 um; 60.3% at the end | same run |
+| `clk` tree limits (`clock-report`) | 60 ps of transition at every tree pin at SS and TT; launch at most 50 ps after capture; sink means within 25 ps of the register mean | met: worst tree pin 58.4 ps at SS (53.4 ps at TT); launch at most 27.5 ps after capture; every clock gate, SRAM and the ungated registers within +17.2 ps of the register mean at SS (+14.1 ps at TT, -12.3 ps at FF) | `clock-report`, run 032 |
+| Input transition budgets | at least 40 ps at SS at every data pin | 47.0 to 59.2 ps at SS (23.1 to 29.2 ps at FF); `clk` 45.8 ps | views of run 032 |
+| Clock pins | `clk` and `cfg_clk` at least 10 um apart, no other pin within 2 um on M4 to M6 | 82.2 um apart; no other pin within 2 um; the nearest is 7.8 um from `cfg_clk` | `trial-top`, run 032 |
+| Trial top on the views | its own timing equal to the block's, grid and route clean, three planted faults fail | pass: grid reaches all 20 M9 pins, 248 of 250 nets routed with 0 violations, 346 figures a corner within their tolerances of the block's own timing at SS and FF (inputs within 0.01 ps, outputs within 3.07 ps, tolerance 18.16 ps); each planted fault fails its item | `trial-top`, `trial-faults`, run 032 |
+| Spare cell islands | an island within 20 um of any point of the logic; a register and each gate function in every island; about 1% of the cell area | 39 islands of 21 cells; worst distance 17.66 um; 98.37 um2, 0.95% | `spare-report`, run 032 |
+| `scan_en` port buffer | one, from the placement stage, and no second in series | met: `scan_en_port_buffer176` stands 3.5 um from the pin and is the port's only load, and drives the four quarter buffers of the `scan_en` tree | `scan-en-check`, run 032 |
+| Synchronizer first stages | no buffer on their output | pass, ten synchronizers, both stages on one clock net | `sync-check`, run 032 |
+| Scan chains | 16 within 2% | 16 chains of 804 and 805 flops, shifted through with 0 errors | `scan-shift`, run 032 |
+| Hold buffers, SLVT | at most 2.5% of cell area, at most 32% of cells | hold buffers 1.21% of the cell area (1,735); SLVT 8.2% of cells | `report-targets`, run 032 |
+| Cells | the size estimate | 60,437 standard cells without the spares, 61,256 with them; 56,621 synthesized | `spare-report`, `signoff run` (size), run 032 |
+| Outline | 1.6:1 at 56%, frozen die | die 211.68 x 133.65 um, core 207.36 x 129.33 um; 60.1% at the end | same run |
 
-The own checks ran inside the same `make signoff` on run 031's database. `scan-shift`, `reset-xcheck`,
-`gate-scramble` (12 of 12 runs), `line-mutants` (8 of 8 caught), `report-targets`, `spare-report`,
-`sync-check`, `check-faults` (eight planted faults), `trial-top` and `trial-faults` (three planted faults)
-passed, and `clock-report` and `scan-en-check` failed (below).
+The own checks ran inside the same `make signoff` on run 032's database and all passed: `scan-shift`,
+`reset-xcheck`, `gate-scramble` (12 of 12 runs), `line-mutants` (8 of 8 caught), `report-targets`,
+`clock-report`, `spare-report`, `sync-check`, `scan-en-check`, `check-faults` (ten planted faults),
+`trial-top` and `trial-faults` (three planted faults).
 
 ## Status
 
-Release 1.3.1 is release 1.3's function, outline, pins and budgets with one fault of the register port
-mended, laid out anew from synthesis. A start that the port first sampled at the edge at which
-`cfg_rst_n` takes effect was performed while `cfg_ack` was already masked, so it ran a job that the hub
-was never told of, and the held request was then performed again after the reset and refused. The
-crossing now sends a start one edge after its access, and the same reset drops it at that edge, so the
-held request starts one job on the register defaults after the reset (the Dargaville-ME interface
-specification, Resets at the ports). The locked bench's `config_reset` run failed on release 1.3's RTL at
-every `cfg_clk` phase tried and passes on release 1.3.1's (run 031).
+Release 1.3.2 is release 1.3.1's RTL, constraints, outline, pins and budgets, laid out again with a
+rebalanced clock tree and a split `scan_en` tree, and it is signed off. Release 1.3.1 mended one fault of
+the register port. A start that the port first sampled at the edge at which `cfg_rst_n` takes effect was
+performed while `cfg_ack` was already masked, so it ran a job that the hub was never told of, and the held
+request was then performed again after the reset and refused. The crossing now sends a start one edge
+after its access, and the same reset drops it at that edge, so the held request starts one job on the
+register defaults after the reset (the Dargaville-ME interface specification, Resets at the ports). The
+locked bench's `config_reset` run failed on release 1.3's RTL at every `cfg_clk` phase tried and passes
+on release 1.3.1's (run 031).
 
-The layout is closed at 941 ps with the clock tree that the speed grade's development built: a `BUFx24`
-under the `clk` pin, the register tree's branch buffers at the centre of their loads, every clock gate
-beside its tree's root and the clock cells held in place, slew upsizing at SS over every tree net, and a
-`BUFx2` in front of each clock gate or SRAM clock buffer whose registers come more than 15 ps before the
-register mean. It meets every target of the command, and its `clk` port skew fell from 27.2 ps to 19.6 ps
-at FF. Two own checks fail, so release 1.3.1 is not signed off, and both misses stand in
-`signoff/pending`. `clock-report` fails at SS alone, on one tree pin 0.7 ps over its 60 ps and on nine
-gates, in the pyramid builder and lanes 4 and 5, whose registers come 25.4 to 27.4 ps after the register
-mean, against the flow's own 25 ps. Release 1.3 met that report's earlier limits only; its tree breaks
-the present ones at 52 pins (run 030). `scan-en-check` fails because the shift stage's hold repair put a
-`BUFx2` in series behind the `scan_en` port buffer. Release 1.3 remains the last release that passed
-every own check of its time.
+Release 1.3.1 was not signed off, because two own checks failed on its layout (run 031). `clock-report`
+failed at SS on one tree pin at 60.7 ps and on nine clock gates whose registers came up to 27.4 ps after
+the register mean, all of them below delay buffers that the tree builder had added for balance.
+`scan-en-check` failed on two buffers that the shift stage's repairs put in series behind the `scan_en`
+port buffer. Release 1.3.2's clock tree stage centres every register tree level from the lowest up, takes
+out each of the builder's delay buffers below which every clock gate comes more than 12 ps late, and puts
+a `BUFx2` in front of each gate that comes more than 15 ps early. Its shift stage shares the `scan_en` port
+buffer's loads out between four buffers beside it and holds the port buffer's net before any repair (run
+032). The layout is closed at 941 ps and meets every target of the command and every own check.
 
-Release 1.3 (tag `v1.3`), release 1.2.1 (tag `v1.2.1`), release 1.1 (tag `v1.1`), release 1.0.1 (tag
-`v1.0.1`) and release 1.0 (tag `v1.0`) stay buildable at their tags; at `v1.2.1` the Makefile still
-carries release 1.2.1's ECO. Of that ECO's scripts, those that a later functional fix can reuse are kept:
-`flow/eco_cones.py` (the patch from two synthesized netlists, endpoint by endpoint), `flow/centre_ties.tcl`
-(applies such a patch to a final database, and places, clocks and chains new registers),
-`flow/centre_ties_repair.tcl` (a finishing repair on the routed extraction) and `scripts/frozen_except.py`
-(the `[frozen]` exceptions from two DEFs). They run at commit 5403ee7 (tag `v1.2.1`), not in the build or
-CI, and did not run on release 1.3's or 1.3.1's database. The ECO round of every build (`flow/eco.tcl`,
-`eco_shift.tcl`, `eco_reroute.tcl`, `eco_report.tcl`, `eco_common.tcl`) serves a timing fix on the routed
-database. The history is in [doc/release_notes.rst](doc/release_notes.rst).
+Release 1.3.1 (tag `v1.3.1`), release 1.3 (tag `v1.3`), release 1.2.1 (tag `v1.2.1`), release 1.1 (tag
+`v1.1`), release 1.0.1 (tag `v1.0.1`) and release 1.0 (tag `v1.0`) stay buildable at their tags; at
+`v1.2.1` the Makefile still carries release 1.2.1's ECO. Of that ECO's scripts, those that a later
+functional fix can reuse are kept: `flow/eco_cones.py` (the patch from two synthesized netlists, endpoint
+by endpoint), `flow/centre_ties.tcl` (applies such a patch to a final database, and places, clocks and
+chains new registers), `flow/centre_ties_repair.tcl` (a finishing repair on the routed extraction) and
+`scripts/frozen_except.py` (the `[frozen]` exceptions from two DEFs). They run at commit 5403ee7 (tag
+`v1.2.1`), not in the build or CI, and did not run on the databases of releases 1.3, 1.3.1 or 1.3.2. The
+ECO round of every build (`flow/eco.tcl`, `eco_shift.tcl`, `eco_reroute.tcl`, `eco_report.tcl`,
+`eco_common.tcl`) serves a timing fix on the routed database. The history is in
+[doc/release_notes.rst](doc/release_notes.rst).
 
 ## Speed grade
 
@@ -98,30 +97,14 @@ The 1.1875 GHz (842 ps) speed grade is deferred. Its sign-off configuration,
 the `clk` period from `CLK_PERIOD_PS`, but `make early` and `make signoff` run the base configuration
 alone (`CONFIGS` names others for `make signoff`). The grade's last layout, the third build of run 030 (commit 44c4436),
 closed setup at 842 ps with +25.6 ps at SS and gave SIGNOFF FAIL on `record` alone at both clocks, and
-`clock-report` failed there on its tree (`runs/030-clock-tree.rst`). No layout of release 1.3.1 was built
-at 842 ps.
+`clock-report` failed there on its tree (`runs/030-clock-tree.rst`). No layout of release 1.3.1 or 1.3.2
+was built at 842 ps, and the clock tree stage's balance rules were judged at 941 ps only.
 
 ## Open items
 
-- `clock-report` fails at SS on release 1.3.1 (`signoff/pending`): one tree pin at 60.7 ps against 60 ps,
-  `clkbuf_3_2_0_clk_trunk_regs/A`, at the far end of a level-1 net of the register tree whose `BUFx24`
-  driver stands at the east edge of its loads once the buffers below it have moved to their centres; and
-  nine clock gates of the pyramid builder and of lanes 4 and 5 whose registers' mean comes 25.4 to 27.4 ps
-  after the register mean. Those gates are late at their own inputs, whose arrival spreads 62 ps, and the
-  clock tree stage only delays early gates. A scratch variant that centred every register tree level and
-  upsized the drivers of late gates passed the pin and left 3 gates at up to +26.3 ps on its detailed
-  route, and 6 at up to +28.7 ps on its final database once a retry of the route repair let it finish
-  (`runs/031-release-1.3.1.rst`); the pyramid builder's gates stay late there too.
-- `scan-en-check` fails on release 1.3.1 (`signoff/pending`): the shift stage's hold repair put
-  `hold8196`, a `BUFx2`, behind the `scan_en` port buffer as its only load, so two buffers stand in series
-  in front of the `scan_en` tree. The port's own net is held from the placement stage, but the port
-  buffer's output net is not. Behind `hold8196` stands a wire buffer of the shift stage's `repair_design`,
-  and a scratch variant that held the net from the hold repair on left that buffer in series instead
-  (run 031), so a fix must hold the net before the shift stage's repair, or state why a buffer in series
-  is harmless there.
 - `clock-report` takes both arrivals late for the launch against capture figure, so it measures the tree's
-  skew; taken as the setup check takes them (capture early, at the capture pin), release 1.3.1's worst is
-  156.8 ps, most of it the lead of a clock gate over its registers and the 5% derate on about 375 ps of
+  skew; taken as the setup check takes them (capture early, at the capture pin), release 1.3.2's worst is
+  151.5 ps, most of it the lead of a clock gate over its registers and the 5% derate on about 375 ps of
   latency. A clock gate's enable is judged against the mean arrival at its registers. The 25 ps balance limit is the flow's own
   choice; the specification asks for balance without a figure.
 - The trial top has no floorplan, cells or clock tree of its own, its grid was checked for connection only,
@@ -149,12 +132,13 @@ at 842 ps.
   lies within 60 nm of the edge of the margin that the checker loads around its tile and moves when the
   tiles move, none stays when they move by half a tile, and the kit's deck finds no rule broken there; the
   two that stayed on pass B's route were the pair that the route check found and repaired in run 026
-  (`runs/030-clock-tree.rst`). A repair that itself stops on a pin without access point ends the stage,
-  as it did on a scratch build in run 031; the check has no retry for that case.
+  (`runs/030-clock-tree.rst`). A repair that itself stops on a pin without access point runs again with
+  that pin's net taken up too, up to three times; a scratch build of run 031 had stopped there. Release
+  1.3.2's route checks needed no repair, so the retry has not run in the flow.
 - The ECO round's incremental route stopped on an untouched scan input without access point (DRT-1231) in
   every build of release 1.3. The round then routes again with that pin's net taken up, which routed
-  clean in runs 026, 028 and 029; a full reroute follows only if that stops too. Release 1.3.1's round
-  routed without it.
+  clean in runs 026, 028 and 029; a full reroute follows only if that stops too. The rounds of releases
+  1.3.1 and 1.3.2 routed without it.
 - Each gated register's load condition implies its gate's enable by construction (the same expression, or the
   same less one term). This was read in the RTL, not proved, and `gate-scramble` shows it on the twelve bench
   runs only.
@@ -165,9 +149,9 @@ at 842 ps.
   outputs to `scan-shift`. Release 1.3 (run 029) rested on 20,000 random cycles for 6 of 39,531 compare
   points, among them the outputs `m_axis_vec_tdata[17]` and `[18]`, whose registers synthesis had merged
   into bit 19's. Synthesis now keeps one flip-flop per bit of the fit's result word, the skid word and the
-  vector data (`flow/synth_names.tcl`), and on release 1.3.1 (run 031) the command proves all 100 outputs
-  and 13,095 of 13,099 registers. The four left to the random cycles are bit 0 of each
-  component of `predictor_l0a` and `predictor_l1a`. The search loads them from `twice()`, whose bit 0 is
+  vector data (`flow/synth_names.tcl`), and on releases 1.3.1 and 1.3.2 (runs 031 and 032) the command
+  proves all 100 outputs and 13,095 of 13,099 registers. The four left to the random cycles are bit 0 of
+  each component of `predictor_l0a` and `predictor_l1a`. The search loads them from `twice()`, whose bit 0 is
   always 0, so synthesis drops their data input, and each becomes a register that can be cleared but not
   set where the RTL's loads a constant 0. The two next-state functions are equal in every state, and a SAT
   comparison of the two cones proved them in 0.23 s outside the command, but the command leaves them
@@ -244,7 +228,7 @@ that they fail. The block is one flat level, so its flat timing is the command's
 | `flow/` | ORFS synthesis settings, the project's own OpenROAD stages, the pin table, and the functional ECO scripts kept for reuse |
 | `scripts/` | own checks (constraints, floorplan, targets, scan shift, reset, gate scramble, line mutants, spares, synchronizers, `scan_en`, clocks, trial top), the power split, the pin table, the layout picture and the worst-path excerpts |
 | `tests/cases/` | testbenches of the own simulation checks and the trial top's constraints |
-| `signoff/` | the sign-off configuration `dargaville_me.toml` (941 ps) and the deferred speed grade's `dargaville_me_1188.toml` (842 ps), which share `dargaville_me.common.toml`; both limits files are locked; `pending` lists the own check that release 1.3.1 misses |
+| `signoff/` | the sign-off configuration `dargaville_me.toml` (941 ps) and the deferred speed grade's `dargaville_me_1188.toml` (842 ps), which share `dargaville_me.common.toml`; both limits files are locked; `pending` would list a miss, and release 1.3.2 has none |
 | `views/` | committed hand-off views: abstract LEF and the Liberty models |
 | `doc/` | the specification (`plan.rst`), the interface specification, the integration notes, the design review and the release notes |
 | `runs/` | the run table (`runs.rst`), a record of each run that decided something, `signoff.csv`, power splits and worst-path excerpts |
