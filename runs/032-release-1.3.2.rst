@@ -204,5 +204,6 @@ CI
 ``.ci/run`` on a fresh clone of 7a4df91 with an empty HOME, at six threads and low priority beside the first
 release build, passed in 37 min 26 s: the source sign-off (bench 16 of 16, coverage, mutants), the flow
 through global placement with its floorplan and constraint checks, ``signoff run --early``,
-``gate-scramble`` (12 of 12) and ``line-mutants`` (8 of 8). The commits after it change the shift stage and
-``scan-en-check``, which CI does not run, the views and the records.
+``gate-scramble`` (12 of 12) and ``line-mutants`` (8 of 8). ``.ci/run`` on a fresh clone of 056afe9 (the
+records of this run) with an empty HOME and the Makefile's thread counts passed in 39 min 7 s; the last
+commit adds only this line.
