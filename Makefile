@@ -315,7 +315,7 @@ signoff:
 # own checks on the final database, the RTL and the bench, each part running even when one fails
 # The simulations and the OpenROAD checks run side by side. The OpenROAD checks stay in one sequence,
 # because each session writes its mended Liberty copies into the one build folder.
-SIMULATION_CHECKS := scan-shift reset-xcheck gate-scramble line-mutants
+SIMULATION_CHECKS := scan-shift reset-xcheck gate-scramble line-mutants status-order
 LAYOUT_CHECKS := report-targets clock-report spare-report sync-check scan-en-check check-faults trial-top trial-faults
 .PHONY: checks simulation-checks layout-checks
 checks:
@@ -344,7 +344,7 @@ ci-signoff:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out $(BUILD_DIR)/signoff/ci
 
 # continuous integration: the sources, the flow through global placement and its constraints
-ci: ci-signoff ci-flow early gate-scramble line-mutants
+ci: ci-signoff ci-flow early gate-scramble line-mutants status-order
 
 # clk tree limits, structure, arrival and slew by sink class, SRAM clocks against their bank registers
 # and hold buffers by endpoint class, at each corner in a session of its own; the final stage reads its
@@ -407,7 +407,7 @@ trial-top: $(TRIAL)/block_SS.tsv $(TRIAL)/block_FF.tsv
 	exit $$status
 
 # The trial top's planted faults, each of which must fail its own item.
-.PHONY: trial-faults line-mutants
+.PHONY: trial-faults line-mutants status-order
 TRIAL_FAULTS := min_as_max:timing hidden_pin:route clock_neighbours:clock_spacing
 trial-faults:
 	@mkdir -p $(CHECKS)
@@ -425,11 +425,17 @@ trial-faults:
 	done; \
 	exit $$status
 
-# Mutants of the lines merged in release 1.3 (the centre tie lines and the ID revision), each of which
-# the bench must catch, after the bench has passed on the unchanged RTL. FAULT=none leaves one line
-# unchanged, so that it survives and the check fails.
+# Mutants of listed lines (the centre tie lines and the ID revision merged in release 1.3, the held start
+# and the busy return of the crossing), each of which the main bench or the status order bench must catch,
+# after both have passed on the unchanged RTL. FAULT=none leaves one line unchanged, so that it survives
+# and the check fails.
 line-mutants:
 	WORK_DIR=$(CHECKS)/line_mutants FAULT=$(FAULT) tclsh scripts/changed_line_mutants.tcl
+
+# STATUS read back to back while jobs end at every phase of cfg_clk, none of which may read neither busy
+# nor done
+status-order:
+	WORK_DIR=$(CHECKS)/status_order tclsh scripts/status_order.tcl
 
 clean:
 	rm -rf $(STAMPS) $(ORFS_WORK) $(foreach stage,synth floorplan pdn scan global_place place stitch cts shift_hold groute \

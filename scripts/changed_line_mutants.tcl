@@ -1,13 +1,14 @@
 source [file dirname [info script]]/simulation.tcl
 
 # Mutants of the lines that release 1.3 merged into the RTL, the centre tie lines of the search control
-# and the revision in the register port's ID, and of the start that release 1.3.1 holds for one edge in
-# the crossing. Each mutant is one textual change of one file in a copy of the repository's rtl/, and the
-# bench is built with it and runs the jobs that reach the line: the edges job (which holds the tie cases)
-# and one random job for the tie lines, the register job for the revision, and the cfg_rst_n job for the
-# held start. A mutant that passes its jobs survives, and the check fails. The unchanged RTL runs every one
-# of those jobs first and must pass them, so that a bench that fails on its own catches nothing here.
-# FAULT=none puts the unchanged line in place of one mutant, which then survives.
+# and the revision in the register port's ID, of the start that release 1.3.1 holds for one edge in the
+# crossing, and of the crossing's busy return. Each mutant is one textual change of one file in a copy of
+# the repository's rtl/, and a bench is built with it and runs the jobs that reach the line. The main
+# bench runs the edges job (which holds the tie cases) and one random job for the tie lines, the register
+# job for the revision, and the cfg_rst_n job for the held start. The status order bench runs its one job
+# for the busy return. A mutant that passes its jobs survives, and the check fails. The unchanged RTL
+# runs every one of those jobs first and must pass them, so that a bench that fails on its own catches
+# nothing here. FAULT=none puts the unchanged line in place of one mutant, which then survives.
 set work [file normalize $::env(WORK_DIR)]
 set fault [expr {[info exists ::env(FAULT)] ? $::env(FAULT) : ""}]
 file mkdir $work
@@ -20,11 +21,15 @@ file mkdir $sources
 foreach folder {rtl tb model} {
   file copy $repository/$folder $sources/$folder
 }
+file mkdir $sources/cases
+file copy $repository/tests/cases/status_order_tb.sv $sources/cases/
 
+# job set: bench and jobs
 set jobs {
-  tie {{+test=edges} {+test=random +seed=1}}
-  register {{+test=registers}}
-  config_reset {{+test=config_reset}}
+  tie {main {{+test=edges} {+test=random +seed=1}}}
+  register {main {{+test=registers}}}
+  config_reset {main {{+test=config_reset}}}
+  status {status {{+cfg_phase_ps=3217}}}
 }
 
 # name, file, jobs, line, mutant
@@ -53,6 +58,9 @@ set mutants {
   start_never_sent config_crossing.sv config_reset
     {start_pending_q <= start_request;}
     {start_pending_q <= 1'b0;}
+  busy_held_by_input_error config_crossing.sv status
+    {busy_return_q <= busy_q | event_request_q[0];}
+    {busy_return_q <= busy_q | event_request_q[1];}
 }
 set fields 5
 if {$fault eq "none"} {
@@ -63,32 +71,37 @@ if {$fault eq "none"} {
 
 set sram_model [bench_sram_model $work]
 
-# The first failing job of a bench, or "" when it passes them all.
-proc first_failure {bench job_list} {
-  foreach job $job_list {
-    catch {exec prlimit --stack=1000000000 $bench +verilator+seed+1 {*}$job +period_ns=0.941 2>@1} output
-    set reason [lsearch -inline -glob [split $output \n] "BENCH FAIL*"]
-    set passed [lsearch -inline -glob [split $output \n] "BENCH PASS*"]
-    if {$reason ne ""} {
-      return "$job: $reason"
+# The bench of a job set, built in the folder obj from an RTL folder once for every job set that shares it.
+proc job_bench {job_set obj rtl} {
+  global jobs sources sram_model
+  set kind [lindex [dict get $jobs $job_set] 0]
+  if {[file executable $obj/$kind/bench]} {
+    return $obj/$kind/bench
+  }
+  switch $kind {
+    main {
+      return [build_bench $obj/main $rtl $sources/model $sources/tb $sram_model]
     }
-    if {$passed eq ""} {
-      return "$job: no BENCH PASS line"
+    status {
+      return [build_status_bench $obj/status $rtl $sources/model $sources/cases $sram_model]
     }
   }
-  return ""
 }
 
 # the unchanged RTL, with every job that a mutant runs
 file delete -force $work/unchanged
 file mkdir $work/unchanged
-set bench [build_bench $work/unchanged/obj $sources/rtl $sources/model $sources/tb $sram_model]
-set failure [first_failure $bench [concat {*}[dict values $jobs]]]
-if {$failure ne ""} {
-  puts "mutants: FAIL the bench fails on the unchanged RTL, [string range $failure 0 200]"
-  exit 1
+set job_count 0
+dict for {job_set entry} $jobs {
+  set bench [job_bench $job_set $work/unchanged/obj $sources/rtl]
+  set failure [first_failure $bench [lindex $entry 1]]
+  if {$failure ne ""} {
+    puts "mutants: FAIL the $job_set jobs fail on the unchanged RTL, [string range $failure 0 200]"
+    exit 1
+  }
+  incr job_count [llength [lindex $entry 1]]
 }
-puts "mutants: the unchanged RTL passes [llength [concat {*}[dict values $jobs]]] jobs"
+puts "mutants: the unchanged RTL passes $job_count jobs"
 
 set survivors 0
 foreach {name file job_set from to} $mutants {
@@ -109,8 +122,8 @@ foreach {name file job_set from to} $mutants {
   set index [string first $from $original]
   set text [string replace $original $index [expr {$index + [string length $from] - 1}] $to]
   write_text $dir/rtl/$file $text
-  set bench [build_bench $dir/obj $dir/rtl $sources/model $sources/tb $sram_model]
-  set caught [first_failure $bench [dict get $jobs $job_set]]
+  set bench [job_bench $job_set $dir/obj $dir/rtl]
+  set caught [first_failure $bench [lindex [dict get $jobs $job_set] 1]]
   if {$caught ne ""} {
     puts "mutants: $name caught by [string range $caught 0 200]"
   } else {
@@ -120,7 +133,7 @@ foreach {name file job_set from to} $mutants {
 }
 set total [expr {[llength $mutants] / $fields}]
 if {$survivors > 0} {
-  puts "mutants: $survivors of $total mutants of the merged lines survive"
+  puts "mutants: $survivors of $total listed mutants survive"
   exit 1
 }
-puts "mutants: $total of $total mutants of the merged lines caught"
+puts "mutants: $total of $total listed mutants caught"

@@ -95,14 +95,18 @@ proc bench_sram_model {work} {
   return $work/fakeram_256x64.v
 }
 
-# The bench built by Verilator in the folder obj from an RTL, a model and a bench folder. Returns the
-# executable.
-proc build_bench {obj rtl model tb sram_model} {
-  set sources [list $sram_model {*}[lsort [glob $rtl/*.sv]] $model/dargaville_me_model.sv \
-    $tb/dargaville_me_stimulus.sv $tb/dargaville_me_tb.sv]
+# A bench of the design built by Verilator in the folder obj from an RTL folder, the bench's top module and
+# its sources. Returns the executable.
+proc verilate_bench {obj rtl top bench_sources sram_model} {
+  file mkdir $obj
+  set sources [list $sram_model {*}[lsort [glob $rtl/*.sv]] {*}$bench_sources]
+  set includes {}
+  foreach source $bench_sources {
+    lappend includes -I[file dirname $source]
+  }
   set command [list verilator --timing --timescale 1ps/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
     -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique --cc --main --exe \
-    --Mdir $obj --prefix Vbench --top-module dargaville_me_tb -o bench -I$rtl -I$model -I$tb {*}$sources]
+    --Mdir $obj --prefix Vbench --top-module $top -o bench -I$rtl {*}[lsort -unique $includes] {*}$sources]
   if {[catch {exec {*}$command 2>@1} output]} {
     puts $output
     error "verilator failed on $rtl"
@@ -114,3 +118,30 @@ proc build_bench {obj rtl model tb sram_model} {
   return $obj/bench
 }
 
+# the main bench from a model and a bench folder
+proc build_bench {obj rtl model tb sram_model} {
+  return [verilate_bench $obj $rtl dargaville_me_tb \
+    [list $model/dargaville_me_model.sv $tb/dargaville_me_stimulus.sv $tb/dargaville_me_tb.sv] $sram_model]
+}
+
+# the status order bench from a model and a folder of test cases
+proc build_status_bench {obj rtl model cases sram_model} {
+  return [verilate_bench $obj $rtl status_order_tb [list $model/dargaville_me_model.sv $cases/status_order_tb.sv] \
+    $sram_model]
+}
+
+# The first failing job of a bench, or "" when it passes them all.
+proc first_failure {bench job_list} {
+  foreach job $job_list {
+    catch {exec prlimit --stack=1000000000 $bench +verilator+seed+1 {*}$job +period_ns=0.941 2>@1} output
+    set reason [lsearch -inline -glob [split $output \n] "BENCH FAIL*"]
+    set passed [lsearch -inline -glob [split $output \n] "BENCH PASS*"]
+    if {$reason ne ""} {
+      return "$job: $reason"
+    }
+    if {$passed eq ""} {
+      return "$job: no BENCH PASS line"
+    }
+  }
+  return ""
+}
