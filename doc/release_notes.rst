@@ -6,6 +6,20 @@ and a minimum Liberty model at SS and at FF, the final netlist, SPEF and the SDC
 is one commit whose database ``make signoff`` rebuilds from a clean checkout and signs off. The newest
 release comes first.
 
+After release 1.3.2
+-------------------
+
+The tests gained one bench, and release 1.3.2's RTL, constraints, flow and layout are unchanged, so
+release 1.3.2 stands as signed off.
+
+- The status-order bench (``make status-order``, in ``make ci`` and ``make checks``) reads ``STATUS`` back
+  to back while ten jobs end. Each job's last vector is held at the port and released at one of five
+  phases of the ``cfg_clk`` cycle, at both parities of the reads, and a read after the start that shows
+  neither busy nor done fails the run (the Dargaville-ME interface specification, Status bits).
+- ``make line-mutants`` has a ninth mutant, which returns busy to ``cfg_clk`` from the input error event in
+  place of the done event. Busy can then fall one ``cfg_clk`` cycle before done is set.
+  The locked bench passes all twelve runs with it, and the status-order bench fails.
+
 Release 1.3.2
 -------------
 

@@ -19,7 +19,7 @@ Release 1.3.2 is commit 533aee1 (tag `v1.3.2`), and it is signed off. Its releas
 (`runs/032-release-1.3.2.rst`), built that commit from a clean clone with one `make signoff`: SIGNOFF PASS
 with 29 checks passed, and every own check passed (make status 0). `signoff run --release` on the same
 results then gave SIGNOFF PASS (30 passed). The figures below are run 032's. The commits after 533aee1
-add only records and documents.
+add records, documents and one test, and change no RTL, constraint or flow script.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -55,6 +55,17 @@ The own checks ran inside the same `make signoff` on run 032's database and all 
 `reset-xcheck`, `gate-scramble` (12 of 12 runs), `line-mutants` (8 of 8 caught), `report-targets`,
 `clock-report`, `spare-report`, `sync-check`, `scan-en-check`, `check-faults` (ten planted faults),
 `trial-top` and `trial-faults` (three planted faults).
+
+The `status-order` bench (`tests/cases/status_order_tb.sv`) came after run 032. It reads `STATUS` back
+to back while ten jobs end, each with its last vector held at the port and released at one of five
+phases of the `cfg_clk` cycle, at both parities of the reads, and fails on any read after a start that
+shows neither busy nor done (the Dargaville-ME interface specification, Status bits). On release 1.3.2's
+RTL it passes, and `line-mutants` now holds nine mutants and catches all nine. The ninth returns busy
+from the input error event instead of the done event, so busy can fall one `cfg_clk` cycle before done
+is set. The
+status-order bench catches it in 4 or 5 of its 10 jobs at each of ten `cfg_clk` phases tried, and none
+of the twelve runs of the locked bench does. These figures are from commit ad9877b; the release was not
+built again, since neither its RTL nor its layout changed.
 
 ## Status
 
@@ -143,6 +154,12 @@ was built at 842 ps, and the clock tree stage's balance rules were judged at 941
   same less one term). This was read in the RTL, not proved, and `gate-scramble` shows it on the twelve bench
   runs only.
 - The power figures are the command's estimate at the typical corner on the bench's workload.
+- `status-order` checks that busy falls after done is set, at the granularity of a read every two
+  `cfg_clk` edges, which the four-phase handshake allows. No test checks the interface specification's
+  bound that busy falls at most four `cfg_clk` periods after done is set; in the status-order bench's ten
+  jobs the first read with busy low came two edges after the first read with done set. The bench runs on
+  the RTL only, at `cfg_clk` 10 ns, and is not one of the command's benches, so the command's coverage
+  and mutant figures do not include it.
 - The sign-off DRC ran on 62 of 308 of the die's windows, and ASAP7 has no LVS deck, so LVS traced metal
   and vias to the cell pins without extracting devices (notes of the command).
 - The command's proof that the final netlist equals the RTL holds with `scan_en` at 0 and leaves the scan
@@ -183,18 +200,19 @@ Build results go under `build/`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command, which `.ci/run` calls: sign-off of the sources (lock, design, bench, coverage, mutants), the flow through global placement with its constraint and floorplan checks, `signoff run --early`, `gate-scramble` and `line-mutants` |
+| `make ci` | the test command, which `.ci/run` calls: sign-off of the sources (lock, design, bench, coverage, mutants), the flow through global placement with its constraint and floorplan checks, `signoff run --early`, `gate-scramble`, `line-mutants` and `status-order` |
 | `make bench` | `signoff run --only lock,design,bench` |
 | `make place` | synthesis, floorplan, power grid, scan swap, global and detailed placement |
 | `make gds` | every stage to the routed, filled database and its GDS (`FINAL_FROM=droute` takes the final stage straight from detailed routing) |
 | `make views` | hand-off views: abstract LEF, a maximum and a minimum Liberty model at SS and at FF, netlist, SPEF, SDC |
 | `make signoff` | the GDS and the views, then the full `signoff run` of `signoff/dargaville_me.toml` at 941 ps into `build/signoff/full` beside `make checks`, every part running even when an earlier one fails; `CONFIGS="dargaville_me dargaville_me_1188"` adds the deferred speed grade's configuration, into `build/signoff/full_1188` |
-| `make checks` | the own checks on the final database, the RTL and the bench, the simulations (`scan-shift`, `reset-xcheck`, `gate-scramble`, `line-mutants`) beside the OpenROAD checks (`report-targets`, `clock-report`, `spare-report`, `sync-check`, `scan-en-check`, `check-faults`, `trial-top` and `trial-faults`) |
+| `make checks` | the own checks on the final database, the RTL and the bench, the simulations (`scan-shift`, `reset-xcheck`, `gate-scramble`, `line-mutants`, `status-order`) beside the OpenROAD checks (`report-targets`, `clock-report`, `spare-report`, `sync-check`, `scan-en-check`, `check-faults`, `trial-top` and `trial-faults`) |
 | `make spare-report` | the spare cell islands of a database (`SPARE_DB`, the final one unless told): each island, the largest distance from any point of the logic to its nearest island, the cells by function and area, the ties, and both cell counts |
 | `make sync-check` | no cell but synthesis's inverter and flops on a synchronizer's first-stage output |
 | `make scan-en-check` | one buffer behind the `scan_en` port, and no second in series |
 | `make check-faults` | the planted faults of the three checks above and of `clock-report`, each of which must make its check fail on its own rule |
-| `make line-mutants` | eight mutants of the merged and mended lines (centre tie distance compares reversed, distance bits stuck, best distance zero; the `ID` revision at 0; the start sent from its access again, or never), each of which the bench must catch once it has passed on the unchanged RTL (`FAULT=none` leaves one line unchanged and shows the check failing) |
+| `make line-mutants` | nine mutants of listed lines (centre tie distance compares reversed, distance bits stuck, best distance zero; the `ID` revision at 0; the start sent from its access again, or never; busy returned from the input error event), each of which the locked bench or the status-order bench must catch once both have passed on the unchanged RTL (`FAULT=none` leaves one line unchanged and shows the check failing) |
+| `make status-order` | the status-order bench on the RTL: `STATUS` read back to back while ten jobs end at five phases of `cfg_clk` and both parities of the reads; fails on a read after a start with neither busy nor done |
 | `make trial-faults` | the trial top's planted faults (`min_as_max`, `hidden_pin`, `clock_neighbours`), each of which must fail its own item |
 | `scripts/two_makes.sh TARGET...` | two makes of the same targets at once on one build folder; fails if either runs a recipe or rewrites a stamp |
 | `scripts/synth_paths.tcl` | worst paths at SS into the search control's register groups of a synthesized netlist, without wires (OpenSTA, `NETLIST=...`) |
@@ -227,7 +245,7 @@ that they fail. The block is one flat level, so its flat timing is the command's
 | `constraints/` | SDC for the modes `func` and `shift` |
 | `flow/` | ORFS synthesis settings, the project's own OpenROAD stages, the pin table, and the functional ECO scripts kept for reuse |
 | `scripts/` | own checks (constraints, floorplan, targets, scan shift, reset, gate scramble, line mutants, spares, synchronizers, `scan_en`, clocks, trial top), the power split, the pin table, the layout picture and the worst-path excerpts |
-| `tests/cases/` | testbenches of the own simulation checks and the trial top's constraints |
+| `tests/cases/` | testbenches of the own simulation checks (among them the status-order bench) and the trial top's constraints |
 | `signoff/` | the sign-off configuration `dargaville_me.toml` (941 ps) and the deferred speed grade's `dargaville_me_1188.toml` (842 ps), which share `dargaville_me.common.toml`; both limits files are locked; `pending` would list a miss, and release 1.3.2 has none |
 | `views/` | committed hand-off views: abstract LEF and the Liberty models |
 | `doc/` | the specification (`plan.rst`), the interface specification, the integration notes, the design review and the release notes |
