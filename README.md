@@ -19,7 +19,8 @@ Release 1.3.2 is commit 533aee1 (tag `v1.3.2`), and it is signed off. Its releas
 (`runs/032-release-1.3.2.rst`), built that commit from a clean clone with one `make signoff`: SIGNOFF PASS
 with 29 checks passed, and every own check passed (make status 0). `signoff run --release` on the same
 results then gave SIGNOFF PASS (30 passed). The figures below are run 032's. The commits after 533aee1
-add records, documents and one test, and change no RTL, constraint or flow script.
+add records, documents and the status-order test (its bench, scripts and Makefile targets), and change no
+RTL, constraint or layout stage.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
